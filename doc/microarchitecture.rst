@@ -1,0 +1,250 @@
+.. ===========================================================================
+.. microarchitecture.rst
+.. Pipeline, units and their internal interfaces
+.. ===========================================================================
+
+=============================
+Anole-REN Microarchitecture
+=============================
+
+This document describes how the block meets the interface document. The
+module names, boundaries and timing given here are binding for the RTL.
+
+1 Pipeline
+==========
+
+A group moves through six registered stages. A decode transfer in cycle 0
+loads DQ, and the micro-op is presented on its dispatch link in cycle 5. Its
+copies are presented in cycle 4.
+
+===== ========================== ==============================================
+Stage Register at its end        Work in the cycle
+===== ========================== ==============================================
+DQ    ``ren_decode_queue``       Port register with a skid entry; ``dec_ready``
+                                 is a flip-flop
+ID    ``ren_idiom`` output       Idiom detection, in-group dependencies, bundle
+                                 split, allocation ranks, alias margin check
+RN    ``ren_rename`` output      Map read, override, allocation, map
+                                 write-back, count requests, checkpoint
+                                 allocation, map snapshot capture
+CS    ``ren_copy_sched`` output  Replica look-up, copy selection, copy output
+                                 registers and wait register loaded
+CW    ``ren_dispatch`` wait reg  Micro-ops wait while their copies transfer
+DO    ``ren_dispatch`` output    Dispatch output registers drive the pins
+===== ========================== ==============================================
+
+The cycle after RN is also the update cycle (U) of the count array, in which
+the group's allocation and alias requests, registered at the end of RN, are
+added. The counts and replica macros are written in the U cycle, so that they
+hold the state at the start of the group.
+
+1.1 Bundles
+-----------
+
+ID splits a group into at most two bundles. The first bundle ends before the
+fifth micro-op of either cluster. Each bundle therefore holds at most four
+micro-ops of each cluster, and RN takes one bundle a cycle. RN, CS, CW and DO
+work on bundles. A micro-op reads an override from an earlier slot of its
+own bundle only; a dependence on the first bundle reads the map, which the
+first bundle has written.
+
+1.2 Stalls
+----------
+
+Each stage holds its content while the next cannot take it. RN stalls on a
+bundle whose allocations exceed the registers in its cluster's free queue,
+and on the first bundle of a group with a branch while no checkpoint entry is
+free. CS holds a bundle until all its copies are loaded into the copy output
+registers. CW holds a link's micro-ops until no copy is waiting in the copy
+output registers of the other cluster's link, and until DO is free or
+transferring.
+
+2 Units
+=======
+
+2.1 Idiom detector (``ren_idiom``)
+----------------------------------
+
+For each slot it computes, from the DQ register and the current map:
+
+* zeroing idiom (class XOR or SUB with equal valid sources, or MOVZ) when
+  ``zero_en``;
+* move candidates (class MOV with ``src0_v`` and ``dst_v``) when ``move_en``,
+  whose source no slot of the group writes and the group in RN does not
+  write, and whose source mapping is zero or has ``low_count`` set; the first
+  four such moves in lane order are aliased, and each receives an alias port
+  index 0 to 3;
+* for each source and for the destination's old mapping, the latest earlier
+  slot of the same bundle that writes the register, if any;
+* whether the slot is the last writer of its destination in its bundle;
+* the bundle number, and for each allocating slot its rank among the
+  allocating slots of its cluster in its bundle, 0 to 3.
+
+The margin check reads ``low_count`` straight from the count flip-flops. At
+that point the counts hold every group up to three ahead, and miss at most
+the group in U, the group in RN and the group itself, four increments each.
+A count of 3 or less therefore stays at 15 or less.
+
+2.2 Map unit (``ren_map`` inside ``ren_rename``)
+-----------------------------------------------
+
+The map holds 32 entries of a 9-bit register and a zero flag. In RN each
+source and destination reads the map, and the override from an earlier slot
+of the bundle replaces the value. A slot's new mapping is the zero mapping,
+the map value of its move source (for an alias, never an override), or the
+free-queue head of its rank. The last writer of each register writes the map
+at the end of RN. This read, override and write-back is the one-cycle loop;
+nothing else sits on it.
+
+RN also registers, for the map snapshot, the map at the start of the group
+and the group's record, and asks the state unit to write them to the map
+macros in the next cycle, after each bundle of a group with a checkpoint.
+
+On a restore the map is loaded with the snapshot, and the record's slots 0 to
+``k - 1`` are applied in lane order.
+
+2.3 Reference-count array (``ren_count_array``, ``ren_count_slice``)
+-------------------------------------------------------------------
+
+Each of 8 slices holds 64 registers, with a 4-bit acquire count A, a 4-bit
+release count R and a reserve bit each. In every cycle:
+
+* A of each register is raised by the number of allocation ports (8) and
+  alias ports (4) that name it, and its reserve bit is cleared by an
+  allocation;
+* R is raised by the number of release ports (8) that name it;
+* a restore loads A from the snapshot and leaves R alone;
+* each slice picks its lowest free register (A = R, not reserved) when its
+  cluster's free queue has room and no restore is under way, sets its
+  reserve bit and pushes it into the free queue.
+
+``low_count[p]`` is ``(A - R) mod 16 <= 3``.
+
+2.4 Free queues (``ren_free_queue``)
+-----------------------------------
+
+One queue for each cluster holds up to 16 registers. It takes up to four
+picks a cycle, from its cluster's four slices, and gives its four oldest
+entries as heads. RN takes ``n`` heads in a cycle by popping ``n``.
+
+2.5 Replica tracker (``ren_replica``) and copy scheduler (``ren_copy_sched``)
+----------------------------------------------------------------------------
+
+The replica array holds two bits for each register, one for each cluster.
+A pick sets the register's mask to its home bit alone. A scheduled copy sets
+the other bit. A restore sets each mask to the home bit and the snapshot's
+other bit ANDed with the current one. The replay of a restore sets the masks
+of the kept slots' new registers to the home bit alone.
+
+CS looks up all 24 sources of its bundle. A source that an earlier slot of
+the bundle allocated is taken as home only. A source needs a copy when it is
+valid, not zero, its home is not the consumer's cluster, and the other bit
+is clear. Needs are merged by register, and up to two a direction are loaded
+into the copy output registers each cycle, each with the age tag of its
+lowest-numbered consumer. The bundle moves to CW in the cycle that its last
+copies are loaded. The look-up is repeated in every cycle that the bundle
+waits, and copies already scheduled are seen as present.
+
+2.6 Dispatch (``ren_dispatch``)
+------------------------------
+
+One instance for each link holds the CW register and the DO register of four
+renamed micro-ops. Copies for cluster 1 leave on ``copy0`` and copies for
+cluster 0 on ``copy1``. CW of link 1 moves to DO when every copy now held in
+the ``copy0`` output registers transfers at this edge, or none is held, and DO
+is empty or transferring. Link 0 waits on ``copy1`` alike. Copies loaded at
+the same edge belong to the next bundle. The condition comes from the copy
+valid flip-flops and the copy ready input, never from a dispatch ready.
+
+2.7 State unit (``ren_state``: counts, free queues, checkpoints)
+---------------------------------------------------------------
+
+``ren_state`` contains the count array, both free queues, the checkpoint
+controller ``ren_checkpoint`` and the 14 macros behind ``ren_sram_64x256``.
+
+Checkpoint entries form a circular list from ``head`` (oldest) to ``tail``
+(next). RN allocates at ``tail`` with the first bundle of a group that holds a
+branch. Each bit of ``ckfree`` advances ``head``.
+
+A squash that arrives registered in cycle c1 is accepted when its entry is
+allocated (after the frees of c1) and, during a restore, its point is older.
+The sequence is:
+
+===== ====================================================================
+Cycle Action
+===== ====================================================================
+c0    ``sq_valid`` at the port; the top registers it
+c1    ``flush`` with point and ``tail``; pipeline entries younger than the
+      point are dropped at the end of c1; macros read at ``sq_ckpt``;
+      ``tail`` set to ``i + 1``
+c2    A, replica masks and map loaded from the macros; record registered
+c3    Kept slots replayed into the alias and allocation ports and the
+      replica home set
+c4    Pickers resume; ``dec_ready`` may be 1
+===== ====================================================================
+
+A macro read takes priority over a snapshot write in the same cycle. Such a
+write always belongs to a squashed group.
+
+2.8 Memory words
+----------------
+
+=========== ================================================================
+Macro       Word at entry ``i``
+=========== ================================================================
+Count ``j`` A of register ``64j + r`` at bits ``4r+3 : 4r``
+Replica     Mask of register ``128j + r`` at bits ``2r+1 : 2r``, bit 0 for
+``j``       cluster 0 and bit 1 for cluster 1
+Map         Entries at bits ``10e+9 : 10e`` (register, then zero flag at bit
+            9), and record slot ``s`` at bits ``320+17s+16 : 320+17s``
+            (valid, destination, zero, alias, register from bit 0 up)
+=========== ================================================================
+
+The two map macros hold one word of 512 bits: macro 0 bits 255:0 and macro 1
+bits 511:256. Bits 511:456 are written as 0.
+
+3 Internal Interfaces
+=====================
+
+The signals between the pipeline and ``ren_state`` are listed here. Buses of
+registers are packed, lane 0 in the low bits.
+
+==================== ===== ======== =====================================================
+Signal               Dir   Width    Meaning
+==================== ===== ======== =====================================================
+rel_valid, rel_preg  in    8, 72    Registered commit releases
+ckfree               in    8        Registered ``cmt_ckfree``
+sq_valid, sq_ckpt,   in    1,6,4    Registered squash
+sq_keep
+alloc_valid,         in    8, 72    RN allocations, registered at the end of RN
+alloc_preg
+alias_valid,         in    4, 36    RN alias increments, registered at the end of RN
+alias_preg
+fq_pop0, fq_pop1     in    3, 3     Heads taken by RN this cycle
+ck_alloc             in    1        RN allocates entry ``ck_next`` this cycle
+rep_snap             in    1024     Replica flip-flops, for the snapshot
+map_snap_we,         in    1,6,456  Map word to write this cycle
+map_snap_id,
+map_snap_data
+low_count            out   512      Count of 3 or less
+fq_count0, fq_count1 out   5, 5     Registers in each free queue
+fq_head0, fq_head1   out   36, 36   Four oldest registers of each queue
+pick_valid,          out   8, 72    Registers picked this cycle, one per slice
+pick_preg
+ck_avail             out   1        An entry is free
+ck_next              out   6        Entry that the next allocation takes
+ck_latest            out   6        Latest allocated entry, for age tags
+flush                out   1        A squash is accepted this cycle
+flush_ckpt,          out   6,4,6    Its point and the ``tail`` before it
+flush_keep,
+flush_tail
+busy                 out   1        Restore under way (c1 to c3)
+busy_last            out   1        Last cycle of the restore (c3, no new squash)
+rep_restore,         out   1, 1024  Snapshot masks, valid in c2
+rep_restore_data
+rep_home_valid,      out   8, 72    Replay home-only set, valid in c3
+rep_home_preg
+map_restore,         out   1, 456,  Snapshot map word and keep, valid in c2
+map_restore_data,          4
+map_restore_keep
+==================== ===== ======== =====================================================
