@@ -248,3 +248,49 @@ map_restore,         out   1, 456,  Snapshot map word and keep, valid in c2
 map_restore_data,          4
 map_restore_keep
 ==================== ===== ======== =====================================================
+
+3.1 Rename to copy scheduler
+----------------------------
+
+``ren_rename`` hands each bundle to ``ren_back``, which holds the replica
+array, the copy scheduler and both dispatch units.
+
+================ ===== ======== ===================================================
+Signal           Dir   Width    Meaning
+================ ===== ======== ===================================================
+rn_valid         in    1        RN output register holds a bundle
+rn_slot_valid    in    8        Slots of the bundle
+rn_slot_cluster  in    8        Cluster of each slot
+rn_uop           in    768      Renamed micro-ops in the interface format
+rn_src_local     in    24       Bit ``3s+n``: source ``n`` of slot ``s`` was allocated
+                                by an earlier slot of the bundle
+cs_ready         out   1        CS takes the bundle at this edge
+================ ===== ======== ===================================================
+
+The allocation and alias requests for the count array are separate one-cycle
+registers, loaded only at the edge at which RN renames a bundle, so that a
+bundle held in the RN output register is counted once.
+
+3.2 Support modules
+-------------------
+
+================= =================================================================
+Module            Ports
+================= =================================================================
+ren_clock_gate    ``clk``, ``enable``, ``test_enable``, ``gated_clk``; one
+                  ``ICGx1_ASAP7_75t_L`` cell
+ren_sync          parameter ``WIDTH``; ``clk``, ``d``, ``q``; two flip-flops a bit,
+                  no reset
+ren_reset_sync    ``clk``, ``rst_n``, ``scan_mode``, ``reset`` (active high,
+                  asserted asynchronously, released after two edges, equal to
+                  ``!rst_n`` when ``scan_mode`` is 1)
+ren_sram_64x256   ``clk``, ``ce``, ``we``, ``addr[5:0]``, ``wdata[255:0]``,
+                  ``rdata[255:0]``; one ``fakeram7_64x256``
+ren_apb           ``pclk``, ``presetn``, the ``apb_*`` ports, ``scan_mode``,
+                  ``clk``, ``rst_n``, ``core_reset``, ``events[31:0]`` (eight
+                  4-bit increments, Section 7 of the interface document for the
+                  order), ``move_en``, ``zero_en`` (core domain)
+================= =================================================================
+
+Core flip-flops use ``reset`` synchronously. Only the reset synchronizers
+have an asynchronous reset.
