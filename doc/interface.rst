@@ -344,7 +344,8 @@ Squash while a dispatch or copy link is        Older entries stay and transfer; 
 stalled                                        follow Section 5
 Squash and decode transfer in one cycle        The decode group is discarded
 APB clear and counter increment in one cycle   The clear wins; that cycle's increment is lost
-APB read that overlaps a core reset            Ends with ``apb_pslverr``
+APB read that overlaps a core reset            Ends with ``apb_pslverr``, or with OKAY and the
+                                               value captured before the reset began
 APB write of ``CTRL`` and a rename             The rename uses the old or the new enable; the
                                                new one is used within 4 ``clk`` cycles after
                                                the write ends
@@ -380,7 +381,14 @@ Address  Name       Type Reset    Fields
 
 The counters are 32 bits, count only while ``count_en`` is 1, wrap at
 2\ :sup:`32`, and are cleared by a core reset. A counter read returns the
-value at one instant during the read's handshake.
+value at one instant during the read's handshake, and takes 7 wait states.
+A read whose handshake a core reset interrupts before the value is captured
+ends with ``apb_pslverr``. A core reset that begins in the last cycles of a
+read, after the capture, may let the read end with OKAY and the value from
+before the reset. A value captured across a reset is never returned with
+OKAY. A read of ``CLEAR`` returns 0. A ``CLEAR`` write with bit 0 clear ends
+at once and has no effect. In the two ``pclk`` cycles after ``presetn``
+rises, ``apb_pready`` stays 0, so an access begun there takes wait states.
 
 8 Resets
 ========
@@ -404,7 +412,8 @@ registers as they are. While it is asserted and for two ``clk`` cycles after
 it ends, ``dec_valid``, ``cmt_*`` and ``sq_*`` are ignored and no dispatch or
 copy valid is driven. ``dec_ready`` rises within four ``clk`` cycles of the
 end of the reset. ``STATUS[0]`` is 1 while the core is in reset and until two
-``pclk`` edges after it ends.
+``pclk`` edges after it ends, and never before the core's own reset
+synchronizer has released.
 
 An APB reset alone returns ``CTRL`` to its defaults, which reach the core
 through the synchronizers within four ``clk`` cycles, and ends any APB

@@ -1,0 +1,140 @@
+.. ===========================================================================
+.. design_review.rst
+.. Findings of the plan reviews and their fixes
+.. ===========================================================================
+
+==========================
+Anole-REN Design Review
+==========================
+
+The architecture plan was reviewed before design work by working concrete
+cases through it: area and pins against the floorplan, timing budgets across
+boundaries and corners, the clock and power plans, and the design's own
+hazards. The first review found ten faults (F1 to F10) and noted one item
+without change (N1). A second review of the revised plan found six more (S1
+to S6). Every fix is part of the Anole-REN Specification, Interface and
+Microarchitecture. A later change to the architecture is reviewed the same
+way and adds its rows here.
+
+1 Findings
+==========
+
+The table gives, for each finding, the failing case, its severity, the fix
+or the reason for none, and what covers it. Bench runs are named by their
+test (``test=NAME``), and layout runs by the record that they leave. The
+table lists the covering tests and runs only. Whether each of them passes is
+recorded in runs/, not here.
+
+==== ================================================== ======== ================================================== ==============================
+No.  Failing case                                       Severity Fix, or reason for none                            Covered by
+==== ================================================== ======== ================================================== ==============================
+F1   Under the first threshold (a count of 7 or less),  Serious  A move is aliased only at a count of 3 or less.    ``test=alias``
+     a register with a count of 1 and four back-to-back          The check misses at most three groups of four
+     groups, each with four moves from it, all pass the          increments (S3), so a count stays at 15 or less.
+     margin check, because each check misses the groups
+     still ahead of it. The count reaches 17 and wraps
+     to 1, and one release then frees a register that
+     16 mappings still name.
+
+F2   Cluster 0 register q was copied to cluster 1 in an Serious  A mask is set to the home bit when its register is ``test=replica``
+     earlier life and freed with both mask bits set. It          picked into a free queue. A restore ANDs the
+     is allocated just before a group with a branch,             snapshot's other-cluster bit with the current one
+     whose snapshot still holds both bits. A squash to           and sets the home bit. A source allocated earlier
+     that group restores them, and a cluster 1 consumer          in its bundle is taken as home only.
+     of q gets no copy and reads a stale value. A
+     cluster 1 consumer of a register allocated earlier
+     in its own group fails the same way.
+
+F3   Group i has branches in slots 2 and 5. Squash (i,  Serious  A restore restarts only for an older point, which  ``test=squash``
+     keep 3) arrives, and squash (i, keep 6) follows a           is an older entry in circular order or the same
+     cycle later. Restarting on the second replays               entry with a smaller keep. Younger points and
+     slots 3 to 5, which the clusters have already               freed entries are ignored (Anole-REN Interface,
+     discarded, so their consumers wait forever and              Section 6).
+     their registers never free. A squash that names a
+     freed entry does the same.
+
+F4   Group i has slot 0 for cluster 1 and a branch in   Serious  Every dispatch and copy entry carries an age tag,  ``test=stall_squash``
+     slot 1 for cluster 0. The branch leaves, but                and a squash drops only entries younger than its
+     ``disp1_ready`` stays low, so slot 0 waits in DO1.          point.
+     Squash (i, keep 2) clears DO1, and slot 0 is never
+     dispatched. A copy waiting for an older consumer
+     is lost the same way.
+
+F5   A group's copies and micro-ops enter their output  Serious  Copies are loaded in CS, a stage ahead of DO. A    ``test=copies``
+     registers together. In the next cycle                       micro-op moves from CW to DO only when the copies
+     ``copy0_ready`` is 0 and ``disp1_ready`` is 1, so           held for the other link transfer, a condition
+     the consumer transfers before its copy. Gating the          taken from flip-flops and the copy ready alone.
+     dispatch valid with the copy ready in the same
+     cycle is impossible, because 590 ps and 540 ps add
+     up to more than 1071.8 ps.
+
+F6   The count slices need about 14,850 to 18,950 cells Serious  SLVT is used only on the rename loop and the worst runs/ placement record
+     of port matches, popcounts and adders, which is             port paths. The slices close in LVT and RVT by     (Vt-mix script), on every
+     30% to 38% of 50,000 cells, so SLVT on the slices           structure, with releases merged by register in the placed run
+     alone breaks the 25% limit.                                 commit register if they miss.
+
+F7   The first floorplan put 256 registers, at about    Serious  Three count columns of two macros stand in the     runs/ first placement record
+     8.4 um2 of cells each, into each 35 by 93.6 um              southwest, each with a 30 um channel for 128       (channel density, congestion
+     channel. That is 63% to 67% density before                  registers (about 38%), and the fourth pair stands  map)
+     buffers, hold cells and ECO room, and the band              in the north band. Channel widths are set from the
+     west of the notch could not widen.                          density measured at the first placement.
+
+F8   A group split over two RN cycles, or one needing   Moderate The bound applies without contention, which the    ``test=workload``
+     more than two copies one way, reached dispatch in           Anole-REN Interface, Section 4 defines. The        (``dispatch_latency_cycles``),
+     six or seven cycles, so the reserve cycle that the          pipeline gives five cycles with or without copies, ``test=limits``
+     plan claimed did not exist.                                 leaving one cycle of the bound unused.
+
+F9   If insertion delay counted against the port        Moderate Port budgets count from the mean clock arrival at  Clock tree stage port-skew
+     budget, the copy port's 449.8 ps would leave about          the registers, so insertion delay is not part of   report (not run yet)
+     343 ps for insertion, against 280 to 405 ps                 them. The limit is the skew of the port registers
+     estimated for a trunk that reaches DO1 beyond the           from that mean, which the trunk must meet at DQ,
+     notch.                                                      DO0, DO1 and the commit registers.
+
+F10  A counter read's acknowledge is in the APB         Moderate A core-in-reset flag is set asynchronously in the  ``test=apb``,
+     synchronizer when ``rst_n`` falls, and the hold             APB domain. A read that a core reset interrupts    ``test=reset_core``
+     register clears before the APB side samples it, so          before its value is captured ends with
+     the read returns 0 or mixed bits with OKAY.                 ``apb_pslverr``, and a value captured across the
+                                                                 reset is never returned with OKAY.
+
+N1   Each register holds two 4-bit counters, eight      None     No change. The count itself is 4 bits. The release ``test=squash``
+     flip-flops against the four bits that the                   counter lets a restore keep the releases made
+     specification names.                                        since the snapshot in one cycle, so it serves the
+                                                                 function.
+
+S1   With one dispatch register per link, a micro-op    Serious  A wait register (CW) stands ahead of DO on each    ``test=workload``,
+     that waits there for its copies blocks the link,            link. Micro-ops wait in CW while their copies      ``test=copies``
+     and a stream of groups that need copies sustains            transfer, and DO keeps transferring.
+     about 5.3 micro-ops per cycle against the
+     specification's eight.
+
+S2   Copies carried only a checkpoint entry. After      Serious  Every copy carries the full age tag (entry,        ``test=stall_squash``,
+     squash (i, keep 3), a copy for slot 1 of group i            ``ingrp`` and slot) of its oldest consumer, 19     ``test=replica``
+     cannot be told from one for slot 5, so dropping it          bits with the register.
+     can lose a copy that a kept consumer needs.
+
+S3   Count updates land in the U cycle after RN. A      Serious  The margin check reads the count flip-flops        ``test=alias``
+     margin flag read a cycle before ID then misses              directly and misses only the groups in U and RN
+     four groups, so a count of 3 can reach 19, and a            and the group itself, so 3 + 12 = 15. The count
+     count snapshot written in RN misses the increments          and replica macros are written in the U cycle,
+     of the group ahead.                                         when the flip-flops hold the state at the start of
+                                                                 the group.
+
+S4   A younger micro-op presented in the cycle of       Serious  Settled in the Anole-REN Interface, Section 5.     ``test=squash``,
+     ``sq_valid`` can transfer before the block has              Younger entries may transfer in the cycle of       ``test=stall_squash``
+     registered the squash, and so enters a cluster              ``sq_valid`` and the next, and the clusters
+     that has already flushed.                                   discard them by age tag.
+
+S5   A group with a branch that is split over two       Serious  The map word is written after each bundle, with    ``test=limits``
+     bundles is renamed over two cycles. One map-macro           the map at the start of the group and the record
+     write after the first bundle lacks the record of            so far.
+     the second, so a squash with a keep beyond the
+     first bundle replays too few slots.
+
+S6   A kept slot's new register can have its            Serious  The replay of the kept slots sets the masks of     ``test=replica``
+     other-cluster bit set both in the snapshot, left            their new registers to the home bit alone.
+     from its previous life, and in the current mask,
+     set by a copy for a squashed consumer that the
+     squash then drops. The AND keeps the bit, so the
+     restored mask claims a copy that never
+     transferred.
+==== ================================================== ======== ================================================== ==============================
