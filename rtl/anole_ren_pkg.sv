@@ -31,7 +31,7 @@ package anole_ren_pkg;
   localparam int COPY_OP_W  = 19;
   localparam int AGE_W      = 10;
   localparam int OP_W       = 26;
-  localparam int MAP_W      = 11;
+  localparam int MAP_W      = PREG_W + 1;
   localparam int RECORD_W   = 17;
   localparam int EVENTS     = 8;
 

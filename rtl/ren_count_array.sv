@@ -1,0 +1,59 @@
+// ============================================================================
+// ren_count_array.sv
+// Reference counts and pickers for 512 registers
+// ============================================================================
+
+module ren_count_array
+  import anole_ren_pkg::*;
+(
+  input  logic                                  clk,
+  input  logic                                  reset,
+
+  // count ports
+  input  logic [LANES-1:0]                      alloc_valid,
+  input  logic [LANES*PREG_W-1:0]               alloc_preg,
+  input  logic [MOVES_PER_GROUP-1:0]            alias_valid,
+  input  logic [MOVES_PER_GROUP*PREG_W-1:0]     alias_preg,
+  input  logic [LANES-1:0]                      release_valid,
+  input  logic [LANES*PREG_W-1:0]               release_preg,
+  input  logic                                  replay,
+
+  // restore
+  input  logic                                  restore,
+  input  logic [PREGS*COUNT_W-1:0]              restore_acquire,
+
+  // pickers, one enable for each cluster
+  input  logic [CLUSTERS-1:0]                   pick_enable,
+  output logic [SLICES-1:0]                     pick_valid,
+  output logic [SLICES*PREG_W-1:0]              pick_preg,
+
+  output logic [PREGS*COUNT_W-1:0]              acquire,
+  output logic [PREGS-1:0]                      low_count
+);
+
+  localparam int SLICES_PER_CLUSTER = SLICES / CLUSTERS;
+
+  for (genvar s = 0; s < SLICES; s++) begin : g_slice
+    ren_count_slice #(
+      .SLICE (s)
+    ) u_slice (
+      .clk             (clk),
+      .reset           (reset),
+      .alloc_valid     (alloc_valid),
+      .alloc_preg      (alloc_preg),
+      .alias_valid     (alias_valid),
+      .alias_preg      (alias_preg),
+      .release_valid   (release_valid),
+      .release_preg    (release_preg),
+      .replay          (replay),
+      .restore         (restore),
+      .restore_acquire (restore_acquire[s*SLICE_REGS*COUNT_W +: SLICE_REGS*COUNT_W]),
+      .pick_enable     (pick_enable[s / SLICES_PER_CLUSTER]),
+      .pick_valid      (pick_valid[s]),
+      .pick_preg       (pick_preg[s*PREG_W +: PREG_W]),
+      .acquire         (acquire[s*SLICE_REGS*COUNT_W +: SLICE_REGS*COUNT_W]),
+      .low_count       (low_count[s*SLICE_REGS +: SLICE_REGS])
+    );
+  end
+
+endmodule

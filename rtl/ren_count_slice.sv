@@ -1,0 +1,231 @@
+// ============================================================================
+// ren_count_slice.sv
+// Acquire and release counts for 64 registers
+// ============================================================================
+
+module ren_count_slice
+  import anole_ren_pkg::*;
+#(
+  parameter int SLICE = 0
+) (
+  input  logic                                  clk,
+  input  logic                                  reset,
+
+  // count ports
+  input  logic [LANES-1:0]                      alloc_valid,
+  input  logic [LANES*PREG_W-1:0]               alloc_preg,
+  input  logic [MOVES_PER_GROUP-1:0]            alias_valid,
+  input  logic [MOVES_PER_GROUP*PREG_W-1:0]     alias_preg,
+  input  logic [LANES-1:0]                      release_valid,
+  input  logic [LANES*PREG_W-1:0]               release_preg,
+  input  logic                                  replay,
+
+  // restore
+  input  logic                                  restore,
+  input  logic [SLICE_REGS*COUNT_W-1:0]         restore_acquire,
+
+  // picker
+  input  logic                                  pick_enable,
+  output logic                                  pick_valid,
+  output logic [PREG_W-1:0]                     pick_preg,
+
+  output logic [SLICE_REGS*COUNT_W-1:0]         acquire,
+  output logic [SLICE_REGS-1:0]                 low_count
+);
+
+  localparam int INDEX_W = $clog2(SLICE_REGS);
+  localparam int GROUPS  = SLICE_REGS / 8;
+
+  localparam logic [PREG_W-INDEX_W-1:0] SLICE_ID = (PREG_W-INDEX_W)'(SLICE);
+
+  logic [SLICE_REGS-1:0][COUNT_W-1:0] acquire_count;
+  logic [SLICE_REGS-1:0][COUNT_W-1:0] release_count;
+  logic [SLICE_REGS-1:0]              reserved;
+
+  assign acquire = acquire_count;
+
+  // ---------------------------------------------------------------- port decode
+  // Each port is decoded once here and the one-hot lines are shared by all 64
+  // registers.
+  function automatic logic [SLICE_REGS-1:0] decode(input logic valid, input logic [PREG_W-1:0] preg);
+    decode = SLICE_REGS'(valid && preg[PREG_W-1:INDEX_W] == SLICE_ID) << preg[INDEX_W-1:0];
+  endfunction
+
+  logic [LANES-1:0][SLICE_REGS-1:0]           alloc_hit;
+  logic [MOVES_PER_GROUP-1:0][SLICE_REGS-1:0] alias_hit;
+  logic [LANES-1:0][SLICE_REGS-1:0]           release_hit;
+
+  always_comb begin
+    for (int port = 0; port < LANES; port++) begin
+      alloc_hit[port]   = decode(alloc_valid[port], alloc_preg[port*PREG_W +: PREG_W]);
+      release_hit[port] = decode(release_valid[port], release_preg[port*PREG_W +: PREG_W]);
+    end
+    for (int port = 0; port < MOVES_PER_GROUP; port++) begin
+      alias_hit[port] = decode(alias_valid[port], alias_preg[port*PREG_W +: PREG_W]);
+    end
+  end
+
+  // ---------------------------------------------------------------- clock enables
+  logic acquire_enable;
+  logic release_enable;
+
+  always_comb begin
+    acquire_enable = reset || restore;
+    release_enable = reset;
+    for (int port = 0; port < LANES; port++) begin
+      acquire_enable = acquire_enable || (alloc_valid[port] && alloc_preg[port*PREG_W+INDEX_W +: PREG_W-INDEX_W] == SLICE_ID);
+      release_enable = release_enable || (release_valid[port] && release_preg[port*PREG_W+INDEX_W +: PREG_W-INDEX_W] == SLICE_ID);
+    end
+    for (int port = 0; port < MOVES_PER_GROUP; port++) begin
+      acquire_enable = acquire_enable || (alias_valid[port] && alias_preg[port*PREG_W+INDEX_W +: PREG_W-INDEX_W] == SLICE_ID);
+    end
+  end
+
+  // ---------------------------------------------------------------- count update
+  // An allocated register has no mapping yet, so no alias names it in the same
+  // cycle. The allocation is therefore ORed into bit 0 of the alias sum rather
+  // than added.
+  logic [SLICE_REGS-1:0]              allocated;
+  logic [SLICE_REGS-1:0][2:0]         alias_add;
+  logic [SLICE_REGS-1:0][2:0]         acquire_add;
+  logic [SLICE_REGS-1:0][COUNT_W-1:0] release_add;
+  logic [SLICE_REGS-1:0][COUNT_W-1:0] acquire_next;
+  logic [SLICE_REGS-1:0][COUNT_W-1:0] release_next;
+
+  always_comb begin
+    for (int r = 0; r < SLICE_REGS; r++) begin
+      allocated[r] = 1'b0;
+      for (int port = 0; port < LANES; port++) begin
+        allocated[r] = allocated[r] | alloc_hit[port][r];
+      end
+
+      alias_add[r]   = (3'(alias_hit[0][r]) + 3'(alias_hit[1][r])) + (3'(alias_hit[2][r]) + 3'(alias_hit[3][r]));
+      acquire_add[r] = {alias_add[r][2:1], alias_add[r][0] | allocated[r]};
+
+      release_add[r] = ((COUNT_W'(release_hit[0][r]) + COUNT_W'(release_hit[1][r]))
+                     +  (COUNT_W'(release_hit[2][r]) + COUNT_W'(release_hit[3][r])))
+                     + ((COUNT_W'(release_hit[4][r]) + COUNT_W'(release_hit[5][r]))
+                     +  (COUNT_W'(release_hit[6][r]) + COUNT_W'(release_hit[7][r])));
+
+      if (restore) begin
+        acquire_next[r] = restore_acquire[r*COUNT_W +: COUNT_W];
+      end else begin
+        acquire_next[r] = acquire_count[r] + COUNT_W'(acquire_add[r]);
+      end
+      release_next[r] = release_count[r] + release_add[r];
+    end
+  end
+
+  // ---------------------------------------------------------------- count flags
+  logic [SLICE_REGS-1:0][COUNT_W-1:0] live;
+  logic [SLICE_REGS-1:0]              free;
+
+  always_comb begin
+    for (int r = 0; r < SLICE_REGS; r++) begin
+      live[r]      = acquire_count[r] - release_count[r];
+      low_count[r] = live[r] <= COUNT_W'(3);
+      free[r]      = live[r] == '0 && !reserved[r];
+    end
+  end
+
+  // ---------------------------------------------------------------- picker
+  function automatic logic [2:0] lowest(input logic [7:0] bits);
+    lowest = 3'd0;
+    for (int b = 7; b >= 0; b--) begin
+      if (bits[b]) begin
+        lowest = 3'(b);
+      end
+    end
+  endfunction
+
+  logic [GROUPS-1:0]        group_any;
+  logic [GROUPS-1:0][2:0]   group_lowest;
+  logic [2:0]               pick_group;
+  logic [INDEX_W-1:0]       pick_index;
+  logic [SLICE_REGS-1:0]    pick_hot;
+
+  always_comb begin
+    for (int g = 0; g < GROUPS; g++) begin
+      group_any[g]    = |free[g*8 +: 8];
+      group_lowest[g] = lowest(free[g*8 +: 8]);
+    end
+    pick_group = lowest(group_any);
+    pick_index = {pick_group, group_lowest[pick_group]};
+    pick_valid = pick_enable && |group_any;
+    pick_preg  = {SLICE_ID, pick_index};
+    pick_hot   = SLICE_REGS'(pick_valid) << pick_index;
+  end
+
+  // ---------------------------------------------------------------- reserve bits
+  // A replay leaves every reserve bit alone. A kept slot's register may have
+  // been released and picked again before the restore, and clearing its bit
+  // would let it be picked a second time.
+  logic [SLICE_REGS-1:0] reserved_next;
+
+  always_comb begin
+    for (int r = 0; r < SLICE_REGS; r++) begin
+      reserved_next[r] = (reserved[r] || pick_hot[r]) && !(allocated[r] && !replay);
+    end
+  end
+
+  // ---------------------------------------------------------------- registers
+  logic acquire_clk;
+  logic release_clk;
+
+  ren_clock_gate u_acquire_gate (
+    .clk         (clk),
+    .enable      (acquire_enable),
+    .test_enable (1'b0),
+    .gated_clk   (acquire_clk)
+  );
+
+  ren_clock_gate u_release_gate (
+    .clk         (clk),
+    .enable      (release_enable),
+    .test_enable (1'b0),
+    .gated_clk   (release_clk)
+  );
+
+  always_ff @(posedge acquire_clk) begin
+    if (reset) begin
+      acquire_count <= '0;
+    end else begin
+      acquire_count <= acquire_next;
+    end
+  end
+
+  always_ff @(posedge release_clk) begin
+    if (reset) begin
+      release_count <= '0;
+    end else begin
+      release_count <= release_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      reserved <= '0;
+    end else begin
+      reserved <= reserved_next;
+    end
+  end
+
+  // ---------------------------------------------------------------- assertions
+  // Between the restore load and the replay a count can sit one below zero, so
+  // the range checks skip those two cycles.
+  always_ff @(posedge clk) begin
+    if (!reset) begin
+      assert (!pick_valid || free[pick_index]);
+      for (int r = 0; r < SLICE_REGS; r++) begin
+        assert (!(allocated[r] && alias_add[r] != '0));
+        assert (5'(alloc_hit[0][r]) + 5'(alloc_hit[1][r]) + 5'(alloc_hit[2][r]) + 5'(alloc_hit[3][r])
+              + 5'(alloc_hit[4][r]) + 5'(alloc_hit[5][r]) + 5'(alloc_hit[6][r]) + 5'(alloc_hit[7][r]) <= 5'd1);
+        if (!restore && !replay) begin
+          assert (5'(live[r]) + 5'(acquire_add[r]) <= 5'd15 + 5'(release_add[r]));
+          assert (5'(live[r]) + 5'(acquire_add[r]) >= 5'(release_add[r]));
+        end
+      end
+    end
+  end
+
+endmodule
