@@ -1,0 +1,372 @@
+// ============================================================================
+// ren_copy_sched.sv
+// Copy selection and copy output registers
+// ============================================================================
+
+module ren_copy_sched
+  import anole_ren_pkg::*;
+(
+  input  logic                                     clk,
+  input  logic                                     reset,
+  input  logic                                     scan_en,
+
+  // bundle in the rename output register
+  input  logic                                     rn_valid,
+  input  logic [LANES-1:0]                         rn_slot_valid,
+  input  logic [LANES-1:0]                         rn_slot_cluster,
+  input  logic [LANES*REN_UOP_W-1:0]               rn_uop,
+  input  logic [LANES*SRCS-1:0]                    rn_src_local,
+  output logic                                     cs_ready,
+
+  // flush
+  input  logic                                     flush,
+  input  logic [CKPT_W-1:0]                        flush_ckpt,
+  input  logic [3:0]                               flush_keep,
+  input  logic [CKPT_W-1:0]                        flush_tail,
+
+  // replica
+  output logic [LANES-1:0]                         lookup_cluster,
+  output logic [LANES*SRCS*(PREG_W-1)-1:0]         lookup_index,
+  input  logic [LANES*SRCS-1:0]                    lookup_present,
+  output logic [2*COPIES_PER_LINK-1:0]             copy_set_valid,
+  output logic [2*COPIES_PER_LINK*(PREG_W-1)-1:0]  copy_set_preg,
+
+  // wait registers, index is the cluster
+  input  logic [CLUSTERS-1:0]                      cw_free,
+  output logic [CLUSTERS-1:0]                      cw_load,
+  output logic [CLUSTERS*LINK_LANES-1:0]           cw_lane_valid,
+  output logic [CLUSTERS*LINK_LANES*REN_UOP_W-1:0] cw_uop,
+
+  // copy links
+  output logic [COPIES_PER_LINK-1:0]               copy0_valid,
+  output logic [COPIES_PER_LINK*COPY_OP_W-1:0]     copy0_op,
+  input  logic                                     copy0_ready,
+  output logic [COPIES_PER_LINK-1:0]               copy1_valid,
+  output logic [COPIES_PER_LINK*COPY_OP_W-1:0]     copy1_op,
+  input  logic                                     copy1_ready
+);
+
+  localparam int SOURCES    = LANES * SRCS;
+  localparam int SRC_STRIDE = R_PSRC1 - R_PSRC0;
+  localparam int AGE_INGRP  = R_AGE_IN - R_AGE_CK;
+  localparam int AGE_SLOT   = R_AGE_SLOT - R_AGE_CK;
+  localparam int SLOT_W     = AGE_W - AGE_SLOT;
+
+  function automatic logic younger(
+    input logic [AGE_W-1:0]  age,
+    input logic [CKPT_W-1:0] point,
+    input logic [3:0]        keep,
+    input logic [CKPT_W-1:0] tail
+  );
+    logic [CKPT_W-1:0] age_after;
+    logic [CKPT_W-1:0] tail_after;
+    logic              same_entry;
+
+    age_after  = age[CKPT_W-1:0] - point - 1'b1;
+    tail_after = tail - point - 1'b1;
+    same_entry = age[CKPT_W-1:0] == point
+                 && (!age[AGE_INGRP] || {1'b0, age[AGE_SLOT +: SLOT_W]} >= keep);
+    younger    = same_entry || age_after < tail_after;
+  endfunction
+
+  logic [LANES-1:0]                  kill_q;
+  logic [LANES-1:0]                  slot_live;
+  logic [LANES-1:0]                  slot_younger;
+  logic [AGE_W-1:0]                  age [LANES];
+  logic [PREG_W-1:0]                 preg [SOURCES];
+  logic [SOURCES-1:0]                remote;
+  logic [SOURCES-1:0]                same_reg [SOURCES];
+  logic [SOURCES-1:0]                first_remote;
+  logic [SOURCES-1:0]                local_sent_q;
+  logic [SOURCES-1:0]                local_sent;
+  logic [SOURCES-1:0]                copy_loaded;
+  logic [SOURCES-1:0]                missing;
+  logic [SOURCES-1:0]                need [CLUSTERS];
+  logic [SOURCES-1:0]                pick_first [CLUSTERS];
+  logic [SOURCES-1:0]                pick_second [CLUSTERS];
+  logic [CLUSTERS-1:0]               need_one;
+  logic [CLUSTERS-1:0]               need_two;
+  logic [CLUSTERS-1:0]               need_more;
+  logic [COPY_OP_W-1:0]              op_first [CLUSTERS];
+  logic [COPY_OP_W-1:0]              op_second [CLUSTERS];
+
+  logic [CLUSTERS-1:0]               copy_ready;
+  logic [COPIES_PER_LINK-1:0]        copy_valid_q [CLUSTERS];
+  logic [COPIES_PER_LINK*COPY_OP_W-1:0] copy_op_q [CLUSTERS];
+  logic [CLUSTERS-1:0]               link_open;
+  logic [CLUSTERS-1:0]               copy_load;
+  logic [CLUSTERS-1:0]               copies_done;
+
+  logic [CLUSTERS-1:0]               has_link;
+  logic [CLUSTERS-1:0]               link_ok;
+  logic [CLUSTERS-1:0]               lane_overflow;
+  logic                              bundle_done;
+  logic                              cs_move;
+
+  // bundle fields
+  assign lookup_cluster = rn_slot_cluster;
+  assign slot_live = {LANES{rn_valid}} & rn_slot_valid & ~kill_q;
+
+  always_comb begin
+    for (int slot = 0; slot < LANES; slot++) begin
+      age[slot]          = rn_uop[slot*REN_UOP_W+R_AGE_CK +: AGE_W];
+      slot_younger[slot] = younger(age[slot], flush_ckpt, flush_keep, flush_tail);
+      for (int n = 0; n < SRCS; n++) begin
+        preg[slot*SRCS+n]   = rn_uop[slot*REN_UOP_W+R_PSRC0+n*SRC_STRIDE +: PREG_W];
+        remote[slot*SRCS+n] = slot_live[slot]
+                              && rn_uop[slot*REN_UOP_W+R_SRC0_V+n*SRC_STRIDE]
+                              && !rn_uop[slot*REN_UOP_W+R_SRC0_Z+n*SRC_STRIDE]
+                              && preg[slot*SRCS+n][PREG_W-1] != rn_slot_cluster[slot];
+        lookup_index[(slot*SRCS+n)*(PREG_W-1) +: PREG_W-1] = preg[slot*SRCS+n][PREG_W-2:0];
+      end
+    end
+  end
+
+  // Merge by register. The first source of a register in slot order stands for
+  // all of them, so it carries the age of the lowest-numbered consumer. This
+  // uses the bundle fields only and settles while the look-up runs.
+  always_comb begin
+    for (int source = 0; source < SOURCES; source++) begin
+      for (int earlier = 0; earlier < SOURCES; earlier++) begin
+        same_reg[source][earlier] = earlier < source
+                                    && remote[earlier]
+                                    && preg[earlier] == preg[source]
+                                    && rn_src_local[earlier] == rn_src_local[source];
+      end
+      first_remote[source] = remote[source] && !(|same_reg[source]);
+    end
+  end
+
+  // needs by direction
+  assign missing = (rn_src_local & ~local_sent_q) | (~rn_src_local & ~lookup_present);
+
+  always_comb begin
+    for (int home = 0; home < CLUSTERS; home++) begin
+      for (int source = 0; source < SOURCES; source++) begin
+        need[home][source] = first_remote[source]
+                             && missing[source]
+                             && preg[source][PREG_W-1] == home[0];
+      end
+    end
+  end
+
+  // first two needs of each direction
+  always_comb begin
+    for (int home = 0; home < CLUSTERS; home++) begin
+      logic seen_one;
+      logic seen_two;
+      logic seen_more;
+
+      seen_one  = 1'b0;
+      seen_two  = 1'b0;
+      seen_more = 1'b0;
+      for (int source = 0; source < SOURCES; source++) begin
+        pick_first[home][source]  = need[home][source] && !seen_one;
+        pick_second[home][source] = need[home][source] && seen_one && !seen_two;
+        seen_more = seen_more || (need[home][source] && seen_two);
+        seen_two  = seen_two || (need[home][source] && seen_one);
+        seen_one  = seen_one || need[home][source];
+      end
+      need_one[home]  = seen_one;
+      need_two[home]  = seen_two;
+      need_more[home] = seen_more;
+    end
+  end
+
+  always_comb begin
+    for (int home = 0; home < CLUSTERS; home++) begin
+      op_first[home]  = '0;
+      op_second[home] = '0;
+      for (int source = 0; source < SOURCES; source++) begin
+        if (pick_first[home][source]) begin
+          op_first[home] = op_first[home] | {age[source/SRCS], preg[source]};
+        end
+        if (pick_second[home][source]) begin
+          op_second[home] = op_second[home] | {age[source/SRCS], preg[source]};
+        end
+      end
+    end
+  end
+
+  // copy link state
+  assign copy_ready = {copy1_ready, copy0_ready};
+
+  always_comb begin
+    for (int home = 0; home < CLUSTERS; home++) begin
+      link_open[home]   = !(|copy_valid_q[home]) || copy_ready[home];
+      copy_load[home]   = !flush && need_one[home] && link_open[home];
+      copies_done[home] = !need_one[home] || (!need_more[home] && link_open[home]);
+    end
+  end
+
+  // replica set at the load edge
+  always_comb begin
+    for (int home = 0; home < CLUSTERS; home++) begin
+      copy_set_valid[home*COPIES_PER_LINK]     = copy_load[home];
+      copy_set_valid[home*COPIES_PER_LINK+1]   = copy_load[home] && need_two[home];
+      copy_set_preg[home*COPIES_PER_LINK*(PREG_W-1) +: PREG_W-1]     = op_first[home][PREG_W-2:0];
+      copy_set_preg[(home*COPIES_PER_LINK+1)*(PREG_W-1) +: PREG_W-1] = op_second[home][PREG_W-2:0];
+    end
+  end
+
+  // A source allocated in the bundle is taken as home only, so the replica bit
+  // set by its own copy cannot mark it present. Copies loaded for such sources
+  // while the bundle waits are remembered here, or they would be sent again in
+  // every cycle.
+  always_comb begin
+    for (int source = 0; source < SOURCES; source++) begin
+      copy_loaded[source] = 1'b0;
+      for (int home = 0; home < CLUSTERS; home++) begin
+        if (copy_load[home] && (pick_first[home][source] || pick_second[home][source])) begin
+          copy_loaded[source] = 1'b1;
+        end
+      end
+    end
+    for (int source = 0; source < SOURCES; source++) begin
+      local_sent[source] = copy_loaded[source] || |(same_reg[source] & copy_loaded);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      local_sent_q <= '0;
+    end else if (cs_ready) begin
+      local_sent_q <= '0;
+    end else begin
+      local_sent_q <= local_sent_q | (local_sent & rn_src_local);
+    end
+  end
+
+  // move to the wait registers
+  always_comb begin
+    for (int cluster = 0; cluster < CLUSTERS; cluster++) begin
+      has_link[cluster] = 1'b0;
+      for (int slot = 0; slot < LANES; slot++) begin
+        if (slot_live[slot] && rn_slot_cluster[slot] == cluster[0]) begin
+          has_link[cluster] = 1'b1;
+        end
+      end
+      link_ok[cluster] = !has_link[cluster] || cw_free[cluster];
+    end
+  end
+
+  assign bundle_done = &copies_done && &link_ok;
+  assign cs_move     = rn_valid && !flush && bundle_done;
+  assign cs_ready    = !flush && (!rn_valid || bundle_done);
+  assign cw_load     = {CLUSTERS{cs_move}} & has_link;
+
+  // Each link takes its cluster's slots in slot order. The rank is kept one-hot.
+  always_comb begin
+    for (int cluster = 0; cluster < CLUSTERS; cluster++) begin
+      logic [LINK_LANES:0] rank;
+
+      rank = {{LINK_LANES{1'b0}}, 1'b1};
+      lane_overflow[cluster] = 1'b0;
+      for (int lane = 0; lane < LINK_LANES; lane++) begin
+        cw_lane_valid[cluster*LINK_LANES+lane]                 = 1'b0;
+        cw_uop[(cluster*LINK_LANES+lane)*REN_UOP_W +: REN_UOP_W] = '0;
+      end
+      for (int slot = 0; slot < LANES; slot++) begin
+        if (slot_live[slot] && rn_slot_cluster[slot] == cluster[0]) begin
+          for (int lane = 0; lane < LINK_LANES; lane++) begin
+            if (rank[lane]) begin
+              cw_lane_valid[cluster*LINK_LANES+lane] = 1'b1;
+              cw_uop[(cluster*LINK_LANES+lane)*REN_UOP_W +: REN_UOP_W] =
+                cw_uop[(cluster*LINK_LANES+lane)*REN_UOP_W +: REN_UOP_W]
+                | rn_uop[slot*REN_UOP_W +: REN_UOP_W];
+            end
+          end
+          lane_overflow[cluster] = lane_overflow[cluster] || rank[LINK_LANES];
+          rank = rank << 1;
+        end
+      end
+    end
+  end
+
+  // Slots found younger at a flush stay masked until the bundle leaves, in case
+  // the rename output register still holds them.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      kill_q <= '0;
+    end else if (flush) begin
+      kill_q <= kill_q | (slot_younger & rn_slot_valid & {LANES{rn_valid}});
+    end else if (cs_ready) begin
+      kill_q <= '0;
+    end
+  end
+
+  // copy output registers
+  for (genvar home = 0; home < CLUSTERS; home++) begin : g_copy
+    logic [COPIES_PER_LINK-1:0]           valid_q;
+    logic [COPIES_PER_LINK*COPY_OP_W-1:0] op_q;
+    logic [COPIES_PER_LINK-1:0]           lane_younger;
+    logic [COPIES_PER_LINK-1:0]           valid_next;
+    logic                                 op_clk;
+
+    always_comb begin
+      for (int lane = 0; lane < COPIES_PER_LINK; lane++) begin
+        lane_younger[lane] = younger(op_q[lane*COPY_OP_W+C_AGE +: AGE_W],
+                                     flush_ckpt, flush_keep, flush_tail);
+      end
+    end
+
+    always_comb begin
+      valid_next = valid_q;
+      if (flush) begin
+        valid_next = copy_ready[home] ? '0 : valid_q & ~lane_younger;
+      end else if (copy_load[home]) begin
+        valid_next = {need_two[home], 1'b1};
+      end else if (copy_ready[home]) begin
+        valid_next = '0;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        valid_q <= '0;
+      end else begin
+        valid_q <= valid_next;
+      end
+    end
+
+    ren_clock_gate u_op_gate (
+      .clk         (clk),
+      .enable      (copy_load[home] || reset),
+      .test_enable (scan_en),
+      .gated_clk   (op_clk)
+    );
+
+    always_ff @(posedge op_clk) begin
+      if (reset) begin
+        op_q <= '0;
+      end else begin
+        op_q <= {op_second[home], op_first[home]};
+      end
+    end
+
+    assign copy_valid_q[home] = valid_q;
+    assign copy_op_q[home]    = op_q;
+
+    copy_lanes_contiguous : assert property (
+      @(posedge clk) disable iff (reset)
+      !valid_q[1] || valid_q[0]
+    );
+
+    flush_drops_upper_copies : assert property (
+      @(posedge clk) disable iff (reset)
+      !(flush && &valid_q) || !lane_younger[0] || lane_younger[1]
+    );
+  end
+
+  assign copy0_valid = copy_valid_q[0];
+  assign copy0_op    = copy_op_q[0];
+  assign copy1_valid = copy_valid_q[1];
+  assign copy1_op    = copy_op_q[1];
+
+  // checks
+  bundle_fits_links : assume property (
+    @(posedge clk) disable iff (reset)
+    !rn_valid || !(|lane_overflow)
+  );
+
+endmodule
