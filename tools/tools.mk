@@ -1,0 +1,102 @@
+# ============================================================================
+# tools.mk
+# Tool names, libraries and options for the make flow
+# ============================================================================
+
+# ============================================================================
+# Tools
+# ============================================================================
+
+SYNTH_TOOL  := gatesyn
+EQUIV_TOOL  := eqcheck
+LAYOUT_TOOL := laypnr
+SIM_TOOL    := poppy
+
+# The OpenROAD flow scripts run the layout tool in place of openroad
+export OPENROAD_EXE := $(shell command -v $(LAYOUT_TOOL))
+
+# ============================================================================
+# Libraries
+# ============================================================================
+
+# Slow corner. Flip-flops and clock gates are LVT, logic RVT with SLVT where
+# timing needs it. The macro's view comes last because the first file sets
+# the units.
+ASAP7_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+
+export SYNTH_LIBS := \
+    $(ASAP7_LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
+    $(ASAP7_LIB_DIR)/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz \
+    $(ASAP7_LIB_DIR)/asap7sc7p5t_SIMPLE_RVT_SS_nldm_211120.lib.gz \
+    $(ASAP7_LIB_DIR)/asap7sc7p5t_AO_RVT_SS_nldm_211120.lib.gz \
+    $(ASAP7_LIB_DIR)/asap7sc7p5t_OA_RVT_SS_nldm_211120.lib.gz \
+    $(ASAP7_LIB_DIR)/asap7sc7p5t_INVBUF_SLVT_SS_nldm_220122.lib.gz \
+    $(ASAP7_LIB_DIR)/asap7sc7p5t_SIMPLE_SLVT_SS_nldm_211120.lib.gz \
+    $(ASAP7_LIB_DIR)/asap7sc7p5t_AO_SLVT_SS_nldm_211120.lib.gz \
+    $(ASAP7_LIB_DIR)/asap7sc7p5t_OA_SLVT_SS_nldm_211120.lib.gz \
+    $(ASAP7_LIB_DIR)/fakeram7_64x256.lib
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+
+SYNTH_SCRIPT := tools/synth.tcl
+SYNTH_CMD    := $(SYNTH_TOOL) $(SYNTH_SCRIPT)
+
+# Cells, area, slack and the self-check from the log
+SYNTH_SUMMARY := grep -E 'FLOW-040|PROOF-001'
+
+# ============================================================================
+# Equivalence
+# ============================================================================
+
+# The checker refuses a path through a link and inputs in its own folder, so
+# it runs in the real build folder with its inputs in eqcheck/in.
+EQUIV_ROOT   = $(realpath build)
+EQUIV_IN     := build/eqcheck/in
+EQUIV_WALL_S := 3600
+
+# Reference without the scan outputs, which only the layout connects
+$(EQUIV_IN)/ref.v: $(RTL_FILES)
+	mkdir -p $(EQUIV_IN)
+	$(SYNTH_TOOL) ref --top anole_ren $(addprefix --lib ,$(SYNTH_LIBS)) \
+	    --remove-port scan_out --findings $(EQUIV_IN)/ref.findings \
+	    -o $@ $(RTL_FILES) > $(EQUIV_IN)/ref.log 2>&1
+
+# A copy of a netlist with the scan outputs turned into plain wires
+define equiv_netlist
+	mkdir -p $(EQUIV_IN)
+	perl -0pe 's/(module\s+anole_ren\s*\([^;]*?)\s*,?\s*\bscan_out\b\s*(,?)/$$1$$2/s; s/\boutput\s+(\[\d+:\d+\]\s+)?scan_out\s*;/wire $$1scan_out;/' $(1) > $(2)
+endef
+
+$(EQUIV_IN)/synth.v: $(NETLIST)
+	$(call equiv_netlist,$<,$@)
+
+$(EQUIV_IN)/layout.v: $(LAYOUT_NETLIST)
+	$(call equiv_netlist,$<,$@)
+
+# Stage and hint folders are copied, as a link into them is refused too
+$(EQUIV_IN)/synth_hints: $(NETLIST)
+	rm -rf $@
+	cp -r $(SYNTH_DIR)/hints $@
+
+# One job for each netlist, from tools/eqcheck/job.yaml
+define equiv_job
+	sed -e 's|@NETLIST@|in/$(1).v|' -e 's|@HINTS@|in/synth_hints|' \
+	    -e 's|@WALL@|$(EQUIV_WALL_S)|' -e 's|@NAME@|$(1)|' \
+	    -e 's|@LIBS@|$(subst $(space),$(comma) ,$(strip $(SYNTH_LIBS)))|' \
+	    tools/eqcheck/job.yaml > build/eqcheck/$(1).yaml
+	cd $(EQUIV_ROOT)/eqcheck && $(EQUIV_TOOL) --config $(1).yaml > $(1).out 2>&1; \
+	    status=$$?; tail -n 5 $(1).out; exit $$status
+endef
+
+comma := ,
+space := $(empty) $(empty)
+
+.PHONY: eqcheck eqcheck-layout
+
+eqcheck: $(EQUIV_IN)/ref.v $(EQUIV_IN)/synth.v $(EQUIV_IN)/synth_hints
+	$(call equiv_job,synth)
+
+eqcheck-layout: $(EQUIV_IN)/ref.v $(EQUIV_IN)/layout.v $(EQUIV_IN)/synth_hints
+	$(call equiv_job,layout)
