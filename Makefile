@@ -1,0 +1,68 @@
+# ============================================================================
+# Makefile
+# Synthesis, equivalence, sign-off and layout of anole_ren
+# ============================================================================
+
+SHELL := /bin/bash
+
+# ============================================================================
+# Sources and constraints
+# ============================================================================
+
+# The macro and clock gate models in the file list serve simulation only
+RTL_LIST  := rtl/anole_ren.f
+RTL_FILES := $(filter-out rtl/sim/% sim/%,$(shell grep -v '^\s*\(#\|//\|$$\)' $(RTL_LIST)))
+
+# For the layout, which sources the SDC again once the clock tree is built
+# (after 'set ::clock_tree_built 1') so that port budgets follow the tree
+export FUNC_SDC  := $(CURDIR)/flow/anole_ren_func.sdc
+export SHIFT_SDC := $(CURDIR)/flow/anole_ren_shift.sdc
+
+SYNTH_DIR      := build/synth
+NETLIST        := $(SYNTH_DIR)/anole_ren.v
+LAYOUT_NETLIST ?= build/layout/final.v
+
+SIGNOFF_CONFIG := signoff/anole_ren.toml
+
+include tools/tools.mk
+include flow/layout.mk
+
+.PHONY: all synth bench early signoff ci-lock ci-bench
+
+all: synth
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+
+synth: $(NETLIST)
+
+$(NETLIST): $(RTL_FILES) $(RTL_LIST) $(FUNC_SDC) $(SYNTH_SCRIPT) tools/tools.mk
+	mkdir -p $(SYNTH_DIR)
+	$(SYNTH_CMD) $(SYNTH_DIR) $(FUNC_SDC) $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 \
+	    || { tail -n 30 $(SYNTH_DIR)/synth.log; exit 1; }
+	$(SYNTH_SUMMARY) $(SYNTH_DIR)/synth.log
+	cp $(FUNC_SDC) $(SYNTH_DIR)/anole_ren.sdc
+
+# ============================================================================
+# Sign-off
+# ============================================================================
+
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+
+# Constraints and taps before routing, on the placed layout once there is
+# one and on the synthesized netlist before that
+EARLY_DB ?= $(if $(wildcard $(PLACED_DEF)),$(PLACED_DEF),$(NETLIST))
+
+early: $(EARLY_DB)
+	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_DB) --out build/signoff/anole_ren.early
+
+signoff:
+	signoff run $(SIGNOFF_CONFIG)
+
+ci-lock:
+	signoff run $(SIGNOFF_CONFIG) --only lock --out build/signoff/anole_ren.lock
+
+ci-bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/anole_ren.bench

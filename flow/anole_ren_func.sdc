@@ -1,0 +1,123 @@
+# ============================================================================
+# anole_ren_func.sdc
+# Functional mode constraints, in ps and fF
+# ============================================================================
+
+# ============================================================================
+# Clocks
+# ============================================================================
+
+create_clock -name core_clk -period 1071.8 [get_ports clk]
+create_clock -name apb_clk  -period 10000  [get_ports pclk]
+
+set_clock_uncertainty -setup 32 [all_clocks]
+set_clock_uncertainty -hold  5  [all_clocks]
+
+# ============================================================================
+# Test inputs
+# ============================================================================
+
+# Functional operation holds the reset bypass off
+set_case_analysis 0 [get_ports scan_mode]
+
+# Functional operation holds scan shift off
+set_case_analysis 0 [get_ports scan_en]
+
+# ============================================================================
+# Variation and design rules
+# ============================================================================
+
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# The snapshot macros have a typical view only, so they take twice the derate
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_64x256]
+set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram7_64x256]
+
+set_max_transition 100 [current_design]
+set_max_transition 75  -clock_path [all_clocks]
+
+# ============================================================================
+# Port electrical environment
+# ============================================================================
+
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4.0 [all_inputs]
+set_load 4.0 [all_outputs]
+
+# ============================================================================
+# Port budgets, core_clk
+# ============================================================================
+
+source /opt/signoff/sdc.tcl
+set core_arrival [at_mean_arrival core_clk]
+
+# Decode link
+set_input_delay  {*}$core_arrival -max 480 [get_ports {dec_valid[*] dec_uop[*]}]
+set_input_delay  {*}$core_arrival -min 0   [get_ports {dec_valid[*] dec_uop[*]}]
+set_output_delay {*}$core_arrival -max 480 [get_ports dec_ready]
+set_output_delay {*}$core_arrival -min 0   [get_ports dec_ready]
+
+# Dispatch links
+set_input_delay  {*}$core_arrival -max 540 [get_ports {disp0_ready disp1_ready}]
+set_input_delay  {*}$core_arrival -min 0   [get_ports {disp0_ready disp1_ready}]
+set_output_delay {*}$core_arrival -max 540 [get_ports {disp0_valid[*] disp0_uop[*] disp1_valid[*] disp1_uop[*]}]
+set_output_delay {*}$core_arrival -min 0   [get_ports {disp0_valid[*] disp0_uop[*] disp1_valid[*] disp1_uop[*]}]
+
+# Copy links
+set_input_delay  {*}$core_arrival -max 590 [get_ports {copy0_ready copy1_ready}]
+set_input_delay  {*}$core_arrival -min 0   [get_ports {copy0_ready copy1_ready}]
+set_output_delay {*}$core_arrival -max 590 [get_ports {copy0_valid[*] copy0_op[*] copy1_valid[*] copy1_op[*]}]
+set_output_delay {*}$core_arrival -min 0   [get_ports {copy0_valid[*] copy0_op[*] copy1_valid[*] copy1_op[*]}]
+
+# Commit and squash
+set_input_delay  {*}$core_arrival -max 430 [get_ports {cmt_valid[*] cmt_preg[*] cmt_ckfree[*]}]
+set_input_delay  {*}$core_arrival -min 0   [get_ports {cmt_valid[*] cmt_preg[*] cmt_ckfree[*]}]
+set_input_delay  {*}$core_arrival -max 430 [get_ports {sq_valid sq_ckpt[*] sq_keep[*]}]
+set_input_delay  {*}$core_arrival -min 0   [get_ports {sq_valid sq_ckpt[*] sq_keep[*]}]
+
+# ============================================================================
+# Port budgets, apb_clk
+# ============================================================================
+
+set apb_arrival [at_mean_arrival apb_clk]
+
+set_input_delay  {*}$apb_arrival -max 4000 [get_ports {apb_paddr[*] apb_psel apb_penable apb_pwrite apb_pwdata[*]}]
+set_input_delay  {*}$apb_arrival -min 0    [get_ports {apb_paddr[*] apb_psel apb_penable apb_pwrite apb_pwdata[*]}]
+set_output_delay {*}$apb_arrival -max 4000 [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
+set_output_delay {*}$apb_arrival -min 0    [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
+
+# ============================================================================
+# Clock-domain crossings
+# ============================================================================
+
+# Every path between the domains ends at a two-flop synchronizer or at a
+# register that a synchronized handshake qualifies. Its delay is bounded by
+# one core period, and hold is not checked across.
+set_max_delay 1071.8 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks apb_clk]
+set_max_delay 1071.8 -ignore_clock_latency -from [get_clocks apb_clk]  -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks apb_clk]
+set_false_path -hold -from [get_clocks apb_clk]  -to [get_clocks core_clk]
+
+# ============================================================================
+# Asynchronous inputs
+# ============================================================================
+
+# Both resets assert asynchronously and are released through two-flop reset
+# synchronizers, so only their wire delay is bounded.
+set_max_delay 1071.8 -from [get_ports {rst_n presetn}]
+set_false_path -hold -from [get_ports {rst_n presetn}]
+
+# The resets also reach the APB response through the synchronizers' scan
+# bypass, which synthesis merges into the status and ready logic. Those
+# paths keep the APB output budget on top of the reset bound.
+set_max_delay 5071.8 -from [get_ports {rst_n presetn}] -to [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
+
+# Scan ports carry no data in this mode. Their wires are bounded so that the
+# chains stay short once they are stitched.
+set_max_delay 1071.8 -from [get_ports {scan_in[*]}]
+set_max_delay 1071.8 -to   [get_ports {scan_out[*]}]
+set_false_path -hold -from [get_ports {scan_in[*]}]
+set_false_path -hold -to   [get_ports {scan_out[*]}]
