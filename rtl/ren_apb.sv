@@ -20,6 +20,7 @@ module ren_apb
   output logic                  apb_pready,
   output logic                  apb_pslverr,
   input  logic                  scan_mode,
+  input  logic                  scan_en,
   input  logic                  clk,
   input  logic                  rst_n,
   input  logic                  core_reset,
@@ -163,7 +164,7 @@ module ren_apb
   ren_apb_counters u_counters (
     .clk           (clk),
     .reset         (core_reset),
-    .scan_mode     (scan_mode),
+    .scan_en       (scan_en),
     .count_en      (count_en),
     .events        (events),
     .request       (request),

@@ -8,7 +8,7 @@ module ren_apb_counters
 (
   input  logic                  clk,
   input  logic                  reset,
-  input  logic                  scan_mode,
+  input  logic                  scan_en,
   input  logic                  count_en,
   input  logic [4*EVENTS-1:0]   events,
   input  logic                  request,
@@ -79,7 +79,7 @@ module ren_apb_counters
   ren_clock_gate u_hold_gate (
     .clk         (clk),
     .enable      (hold_load),
-    .test_enable (scan_mode),
+    .test_enable (scan_en),
     .gated_clk   (hold_clk)
   );
 

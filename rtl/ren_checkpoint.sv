@@ -8,6 +8,7 @@ module ren_checkpoint
 (
   input  logic                                  clk,
   input  logic                                  reset,
+  input  logic                                  scan_en,
 
   // allocation, frees and squash
   input  logic                                  ck_alloc,
@@ -174,7 +175,7 @@ module ren_checkpoint
   ren_clock_gate u_record_gate (
     .clk         (clk),
     .enable      (restore_load || reset),
-    .test_enable (1'b0),
+    .test_enable (scan_en),
     .gated_clk   (record_clk)
   );
 

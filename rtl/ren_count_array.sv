@@ -8,6 +8,7 @@ module ren_count_array
 (
   input  logic                                  clk,
   input  logic                                  reset,
+  input  logic                                  scan_en,
 
   // count ports
   input  logic [LANES-1:0]                      alloc_valid,
@@ -39,6 +40,7 @@ module ren_count_array
     ) u_slice (
       .clk             (clk),
       .reset           (reset),
+      .scan_en         (scan_en),
       .alloc_valid     (alloc_valid),
       .alloc_preg      (alloc_preg),
       .alias_valid     (alias_valid),

@@ -10,6 +10,7 @@ module ren_count_slice
 ) (
   input  logic                                  clk,
   input  logic                                  reset,
+  input  logic                                  scan_en,
 
   // count ports
   input  logic [LANES-1:0]                      alloc_valid,
@@ -175,14 +176,14 @@ module ren_count_slice
   ren_clock_gate u_acquire_gate (
     .clk         (clk),
     .enable      (acquire_enable),
-    .test_enable (1'b0),
+    .test_enable (scan_en),
     .gated_clk   (acquire_clk)
   );
 
   ren_clock_gate u_release_gate (
     .clk         (clk),
     .enable      (release_enable),
-    .test_enable (1'b0),
+    .test_enable (scan_en),
     .gated_clk   (release_clk)
   );
 

@@ -22,7 +22,23 @@ module ren_reset_sync (
     end
   end
 
+  logic rst_n_low;
+  logic sync_low;
+  logic functional;
+
+  assign rst_n_low  = !rst_n;
+  assign sync_low   = !stage[1];
+  assign functional = !scan_mode;
+
   // Scan bypass
-  assign reset = scan_mode ? !rst_n : !stage[1];
+  // A kit AND-OR cell keeps the raw reset gated by scan_mode. A synthesized
+  // mux adds a consensus term from rst_n that case analysis cannot cut.
+  AO22x1_ASAP7_75t_R u_bypass (
+    .A1 (scan_mode),
+    .A2 (rst_n_low),
+    .B1 (functional),
+    .B2 (sync_low),
+    .Y  (reset)
+  );
 
 endmodule

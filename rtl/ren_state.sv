@@ -8,6 +8,7 @@ module ren_state
 (
   input  logic                                  clk,
   input  logic                                  reset,
+  input  logic                                  scan_en,
 
   // commit and squash
   input  logic [LANES-1:0]                      rel_valid,
@@ -87,6 +88,7 @@ module ren_state
   ren_checkpoint u_checkpoint (
     .clk                (clk),
     .reset              (reset),
+    .scan_en            (scan_en),
     .ck_alloc           (ck_alloc),
     .ckfree             (ckfree),
     .sq_valid           (sq_valid),
@@ -157,6 +159,7 @@ module ren_state
   ren_count_array u_counts (
     .clk             (clk),
     .reset           (reset),
+    .scan_en         (scan_en),
     .alloc_valid     (port_alloc_valid),
     .alloc_preg      (port_alloc_preg),
     .alias_valid     (port_alias_valid),
