@@ -1,0 +1,1847 @@
+// ============================================================================
+// anole_ren_tb.sv
+// Self-checking top-level testbench of Anole-REN
+// ============================================================================
+
+module anole_ren_tb;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import anole_ren_pkg::*;
+  import anole_ren_model::*;
+  import anole_ren_stim::*;
+
+  // ==========================================================================
+  // Ports
+  // ==========================================================================
+
+  real          period_ns;
+  logic         clk;
+  logic         pclk;
+  logic         rst_n;
+  logic         presetn;
+  logic [7:0]   dec_valid;
+  logic [575:0] dec_uop;
+  logic         dec_ready;
+  logic [3:0]   disp0_valid;
+  logic [383:0] disp0_uop;
+  logic         disp0_ready;
+  logic [3:0]   disp1_valid;
+  logic [383:0] disp1_uop;
+  logic         disp1_ready;
+  logic [1:0]   copy0_valid;
+  logic [37:0]  copy0_op;
+  logic         copy0_ready;
+  logic [1:0]   copy1_valid;
+  logic [37:0]  copy1_op;
+  logic         copy1_ready;
+  logic [7:0]   cmt_valid;
+  logic [71:0]  cmt_preg;
+  logic [7:0]   cmt_ckfree;
+  logic         sq_valid;
+  logic [5:0]   sq_ckpt;
+  logic [3:0]   sq_keep;
+  logic [11:0]  apb_paddr;
+  logic         apb_psel;
+  logic         apb_penable;
+  logic         apb_pwrite;
+  logic [31:0]  apb_pwdata;
+  logic [31:0]  apb_prdata;
+  logic         apb_pready;
+  logic         apb_pslverr;
+  logic         scan_mode;
+  logic         scan_en;
+  logic [39:0]  scan_in;
+  logic [39:0]  scan_out;
+
+  anole_ren dut (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .pclk        (pclk),
+    .presetn     (presetn),
+    .dec_valid   (dec_valid),
+    .dec_uop     (dec_uop),
+    .dec_ready   (dec_ready),
+    .disp0_valid (disp0_valid),
+    .disp0_uop   (disp0_uop),
+    .disp0_ready (disp0_ready),
+    .disp1_valid (disp1_valid),
+    .disp1_uop   (disp1_uop),
+    .disp1_ready (disp1_ready),
+    .copy0_valid (copy0_valid),
+    .copy0_op    (copy0_op),
+    .copy0_ready (copy0_ready),
+    .copy1_valid (copy1_valid),
+    .copy1_op    (copy1_op),
+    .copy1_ready (copy1_ready),
+    .cmt_valid   (cmt_valid),
+    .cmt_preg    (cmt_preg),
+    .cmt_ckfree  (cmt_ckfree),
+    .sq_valid    (sq_valid),
+    .sq_ckpt     (sq_ckpt),
+    .sq_keep     (sq_keep),
+    .apb_paddr   (apb_paddr),
+    .apb_psel    (apb_psel),
+    .apb_penable (apb_penable),
+    .apb_pwrite  (apb_pwrite),
+    .apb_pwdata  (apb_pwdata),
+    .apb_prdata  (apb_prdata),
+    .apb_pready  (apb_pready),
+    .apb_pslverr (apb_pslverr),
+    .scan_mode   (scan_mode),
+    .scan_en     (scan_en),
+    .scan_in     (scan_in),
+    .scan_out    (scan_out)
+  );
+
+  // ==========================================================================
+  // Clocks
+  // ==========================================================================
+
+  initial begin
+    period_ns = 1.0718;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    clk = 0;
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  // APB clock with a phase unrelated to clk
+  initial begin
+    pclk = 0;
+    #3.71;
+    forever #5.0 pclk = ~pclk;
+  end
+
+  // ==========================================================================
+  // Bench state
+  // ==========================================================================
+
+  localparam int SQ_NONE     = 0;
+  localparam int SQ_RANDOM   = 1;
+  localparam int SQ_YOUNGEST = 2;
+  localparam int SQ_EXPLICIT = 3;
+  localparam int SQ_AT_FREE  = 4;
+  localparam int SQ_SEQ      = 5;
+
+  string         test;
+  int            seed;
+  bit            trace;
+  int            cyc;
+  ren_model      model;
+  ren_stimulus   stim;
+  ren_random     rng;
+  int            bench_errors;
+
+  // decode side
+  ren_stim_group dec_fifo [$];
+  ren_stim_group shown;
+  int            next_seq;
+  bit            traffic_on;
+
+  // cluster side
+  int            disp_ready_pct [2];
+  int            copy_ready_pct [2];
+  logic [3:0]    prev_disp_valid [2];
+  logic [383:0]  prev_disp_uop [2];
+  bit            prev_disp_moved [2];
+  logic [1:0]    prev_copy_valid [2];
+  logic [37:0]   prev_copy_op [2];
+  bit            prev_copy_moved [2];
+
+  // reorder buffer side
+  bit            commit_on;
+  int            commit_pct;
+  int            commit_max;
+  bit            ckfree_on;
+  int            squash_pct;
+  int            squash_gap;
+  int            sq_kind;
+  bit   [5:0]    sq_req_entry;
+  int            sq_req_keep;
+  int            sq_req_seq;
+  bit            sq_req_release;
+  bit            sq_req_free;
+  bit            sq_last_taken;
+  int            sq_last_cycle;
+  int            sq_cycles [$];
+  bit            junk_on;
+
+  // reset tracking
+  bit            in_reset;
+  int            reset_start;
+  int            reset_end;
+  bit            ready_seen;
+
+  // figures
+  int            lat_from;
+  int            lat_to;
+  int            lat_max;
+  int            xfer_from;
+  int            xfer_to;
+  int            xfer_count;
+  int            sq_lat_cycle;
+  bit            sq_lat_armed;
+  bit            sq_lat_measure;
+  int            sq_lat_max;
+  int            sq_lat_count;
+  int            dec_ready_low_from;
+  int            dec_ready_low_until;
+  int            last_progress;
+
+  // counter bookkeeping
+  bit            count_link;
+  int            stall_any;
+  int            stall_sum;
+  bit   [2:0]    ctrl_shadow;
+  bit            log_decode;
+  bit            presetn_seen_low;
+
+  typedef struct {
+    int cycle;
+    int size;
+  } dec_log_t;
+
+  dec_log_t      dec_log [$];
+
+  // ==========================================================================
+  // Reporting
+  // ==========================================================================
+
+  function automatic void fail(string text);
+    bench_errors++;
+    $display("BENCH ERROR cycle %0d: %s", cyc, text);
+  endfunction
+
+  function automatic int total_errors();
+    return bench_errors + model.errors;
+  endfunction
+
+  task automatic finish_run();
+    if (total_errors() == 0) begin
+      $display("FIGURE cycles %0d", cyc);
+      $display("BENCH PASS");
+    end else begin
+      $display("%0d errors", total_errors());
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  // ==========================================================================
+  // Link utilities
+  // ==========================================================================
+
+  function automatic bit contiguous(logic [3:0] valid);
+    return valid == 4'b0000 || valid == 4'b0001 || valid == 4'b0011 || valid == 4'b0111 || valid == 4'b1111;
+  endfunction
+
+  function automatic bit sq_at(int when);
+    foreach (sq_cycles[s])
+      if (sq_cycles[s] == when)
+        return 1;
+    return 0;
+  endfunction
+
+  function automatic bit copy_may_drop(logic [18:0] copy);
+    foreach (model.squashes[s])
+      if ((model.squashes[s].cycle == cyc - 1 || model.squashes[s].cycle == cyc - 2) && model.copy_younger(model.squashes[s], copy))
+        return 1;
+    return 0;
+  endfunction
+
+  // ==========================================================================
+  // Observation of one cycle
+  // ==========================================================================
+
+  task automatic observe_decode();
+    if (cyc >= dec_ready_low_from && cyc <= dec_ready_low_until && dec_ready !== 1'b0)
+      fail("dec_ready is not 0 during a restore");
+    if (dec_ready === 1'b1 && dec_valid != 0) begin
+      if (shown == null) begin
+        fail("decode transfer with no group");
+        return;
+      end
+      if (sq_valid === 1'b1) begin
+        model.note_writes(shown.writes());
+      end else begin
+        void'(model.new_group(shown.lanes, shown.seqs, cyc));
+        if (trace)
+          foreach (shown.lanes[l])
+            $display("trace %0d: decode seq %0d clu %0d class %0d dst %0d/%0d src %0d/%0d %0d/%0d %0d/%0d br %0d", cyc, shown.seqs[l],
+                     shown.lanes[l][D_CLUSTER], shown.lanes[l][D_CLASS +: 4], shown.lanes[l][D_DST_V], shown.lanes[l][D_DST +: 5],
+                     shown.lanes[l][D_SRC0_V], shown.lanes[l][D_SRC0 +: 5], shown.lanes[l][D_SRC1_V], shown.lanes[l][D_SRC1 +: 5],
+                     shown.lanes[l][D_SRC2_V], shown.lanes[l][D_SRC2 +: 5], shown.lanes[l][D_BRANCH]);
+        if (log_decode)
+          dec_log.push_back('{cycle: cyc, size: shown.lanes.size()});
+        if (sq_lat_armed) begin
+          sq_lat_count++;
+          if (cyc - sq_lat_cycle > sq_lat_max)
+            sq_lat_max = cyc - sq_lat_cycle;
+          if (cyc - sq_lat_cycle > 7)
+            fail($sformatf("squash latency %0d cycles", cyc - sq_lat_cycle));
+        end
+        sq_lat_armed = 0;
+      end
+      shown = null;
+    end else if (dec_valid == 0) begin
+      sq_lat_armed = 0;
+    end
+  endtask
+
+  task automatic observe_dispatch(int link, logic [3:0] valid, logic [383:0] data, logic ready);
+    ren_uop      uop;
+    ren_uop      lanes [4];
+    int          kept;
+    logic [95:0] lane_data;
+
+    if (^valid === 1'bx) begin
+      fail($sformatf("disp%0d_valid is unknown", link));
+      return;
+    end
+    if (!contiguous(valid))
+      fail($sformatf("disp%0d_valid %b is not contiguous", link, valid));
+
+    // stable until transfer, but for the squash window
+    if (prev_disp_valid[link] != 0 && !prev_disp_moved[link]) begin
+      if (sq_at(cyc - 1) || sq_at(cyc - 2)) begin
+        kept = 0;
+        for (int l = 0; l < 4; l++) begin
+          if (prev_disp_valid[link][l]) begin
+            uop = model.lookup(prev_disp_uop[link][96 * l +: 96]);
+            if (uop != null && !uop.squashed) begin
+              if (!valid[kept] || data[96 * kept +: 96] !== prev_disp_uop[link][96 * l +: 96])
+                fail($sformatf("disp%0d dropped older seq %0d without a transfer", link, uop.seq));
+              kept++;
+            end
+          end
+        end
+      end else if (valid !== prev_disp_valid[link]) begin
+        fail($sformatf("disp%0d_valid changed from %b to %b without a transfer", link, prev_disp_valid[link], valid));
+      end else begin
+        for (int l = 0; l < 4; l++)
+          if (valid[l] && data[96 * l +: 96] !== prev_disp_uop[link][96 * l +: 96])
+            fail($sformatf("disp%0d lane %0d changed without a transfer", link, l));
+      end
+    end
+
+    // presentation
+    for (int l = 0; l < 4; l++) begin
+      lanes[l] = null;
+      if (valid[l]) begin
+        lane_data = data[96 * l +: 96];
+        uop = model.lookup(lane_data);
+        if (uop == null) begin
+          fail($sformatf("disp%0d lane %0d carries an unknown micro-op (payload %h)", link, l, lane_data[R_OP +: OP_W]));
+        end else begin
+          if (uop.present_cycle < 0 && cyc >= lat_from && cyc <= lat_to) begin
+            if (cyc - uop.decode_cycle > lat_max)
+              lat_max = cyc - uop.decode_cycle;
+          end
+          model.uop_presented(link, uop);
+          lanes[l] = uop;
+        end
+      end
+    end
+
+    if (trace && valid != 0)
+      $display("trace %0d: disp%0d presents seq %0d %0d %0d %0d%s", cyc, link,
+               lanes[0] != null ? lanes[0].seq : -1, lanes[1] != null ? lanes[1].seq : -1,
+               lanes[2] != null ? lanes[2].seq : -1, lanes[3] != null ? lanes[3].seq : -1, ready === 1'b1 ? ", taken" : "");
+
+    // transfer
+    if (ready === 1'b1) begin
+      for (int l = 0; l < 4; l++) begin
+        if (lanes[l] != null) begin
+          if (model.uop_transfer(link, lanes[l], data[96 * l +: 96])) begin
+            last_progress = cyc;
+            if (cyc >= xfer_from && cyc < xfer_to)
+              xfer_count++;
+          end
+        end
+      end
+    end
+
+    if (count_link && valid != 0 && ready !== 1'b1)
+      stall_sum++;
+    prev_disp_valid[link] = valid;
+    prev_disp_uop[link]   = data;
+    prev_disp_moved[link] = ready === 1'b1;
+  endtask
+
+  task automatic observe_copy(int link, logic [1:0] valid, logic [37:0] data, logic ready);
+    int          kept;
+    logic [18:0] copy;
+
+    if (^valid === 1'bx) begin
+      fail($sformatf("copy%0d_valid is unknown", link));
+      return;
+    end
+    if (valid == 2'b10)
+      fail($sformatf("copy%0d_valid %b is not contiguous", link, valid));
+    if (valid == 2'b11 && data[8:0] === data[27:19])
+      fail($sformatf("copy%0d sends p%0d twice in one cycle", link, data[8:0]));
+
+    if (prev_copy_valid[link] != 0 && !prev_copy_moved[link]) begin
+      if (sq_at(cyc - 1) || sq_at(cyc - 2)) begin
+        kept = 0;
+        for (int l = 0; l < 2; l++) begin
+          copy = prev_copy_op[link][19 * l +: 19];
+          if (prev_copy_valid[link][l] && !copy_may_drop(copy)) begin
+            if (!valid[kept] || data[19 * kept +: 19] !== copy)
+              fail($sformatf("copy%0d dropped an older copy of p%0d without a transfer", link, copy[8:0]));
+            kept++;
+          end
+        end
+      end else if (valid !== prev_copy_valid[link] || (valid[0] && data[18:0] !== prev_copy_op[link][18:0])
+                   || (valid[1] && data[37:19] !== prev_copy_op[link][37:19])) begin
+        fail($sformatf("copy%0d changed without a transfer", link));
+      end
+    end
+
+    for (int l = 0; l < 2; l++) begin
+      if (valid[l]) begin
+        model.copy_presented(link, data[19 * l +: 19]);
+        if (ready === 1'b1) begin
+          model.copy_transfer(link, data[19 * l +: 19]);
+          last_progress = cyc;
+        end
+      end
+    end
+
+    prev_copy_valid[link] = valid;
+    prev_copy_op[link]    = data;
+    prev_copy_moved[link] = ready === 1'b1;
+  endtask
+
+  task automatic check_quiet();
+    if (cyc <= reset_start)
+      return;
+    if (dec_ready !== 1'b0)
+      fail("dec_ready is not 0 during a core reset");
+    if (disp0_valid !== 0 || disp1_valid !== 0 || copy0_valid !== 0 || copy1_valid !== 0)
+      fail("a dispatch or copy valid is driven during a core reset");
+  endtask
+
+  function automatic void forget_links();
+    for (int c = 0; c < 2; c++) begin
+      prev_disp_valid[c] = 0;
+      prev_disp_moved[c] = 1;
+      prev_copy_valid[c] = 0;
+      prev_copy_moved[c] = 1;
+    end
+  endfunction
+
+  // ==========================================================================
+  // Decisions for the next cycle
+  // ==========================================================================
+
+  function automatic int first_live_lane(ren_group group);
+    foreach (group.uops[l])
+      if (!group.uops[l].committed)
+        return l;
+    return 8;
+  endfunction
+
+  // Squash point at a dispatched branch, keep chosen among uncommitted lanes
+  function automatic bit branch_point(int kind, int seq_wanted, int keep_wanted, output bit [5:0] entry, output int keep);
+    ren_uop   candidates [$];
+    ren_uop   uop;
+    ren_group group;
+    int       first_live;
+    foreach (model.rob[n])
+      if (model.rob[n].branch)
+        candidates.push_back(model.rob[n]);
+    foreach (model.pending[n])
+      if (model.pending[n].branch && model.pending[n].transferred)
+        candidates.push_back(model.pending[n]);
+    if (kind == SQ_SEQ)
+      candidates = candidates.find(u) with (u.seq == seq_wanted);
+    if (candidates.size() == 0)
+      return 0;
+    candidates.sort(u) with (u.seq);
+    case (kind)
+      SQ_YOUNGEST: uop = candidates[candidates.size() - 1];
+      SQ_SEQ:      uop = candidates[0];
+      default:     uop = candidates[rng.range(0, candidates.size() - 1)];
+    endcase
+    group = model.groups[uop.gid];
+    if (group.epoch == 0 || group.epoch <= model.freed_count)
+      return 0;
+    first_live = first_live_lane(group);
+    entry = model.entry_of(group.epoch);
+    if (keep_wanted >= 0)
+      keep = keep_wanted < first_live ? first_live : keep_wanted;
+    else if (rng.chance(60))
+      keep = uop.lane + 1;
+    else
+      keep = rng.range(first_live, 8);
+    return 1;
+  endfunction
+
+  task automatic decide();
+    bit [7:0]  valid;
+    bit [71:0] pregs;
+    int        frees;
+    bit        squash_now;
+    bit [5:0]  entry;
+    int        keep;
+    bit        taken;
+    bit        hide_decode;
+    bit        quiet;
+    int        first_seq;
+
+    quiet = in_reset || cyc + 1 <= reset_end + 2;
+
+    // readies
+    disp0_ready <= rng.chance(disp_ready_pct[0]);
+    disp1_ready <= rng.chance(disp_ready_pct[1]);
+    copy0_ready <= rng.chance(copy_ready_pct[0]);
+    copy1_ready <= rng.chance(copy_ready_pct[1]);
+
+    // commits and frees
+    valid = 0;
+    pregs = 0;
+    frees = 0;
+    if (quiet) begin
+      if (junk_on) begin
+        valid         = 8'(rng.next());
+        pregs[31:0]   = rng.next();
+        pregs[63:32]  = rng.next();
+        pregs[71:64]  = 8'(rng.next());
+        frees         = rng.range(0, 2);
+      end
+    end else if (commit_on) begin
+      if (rng.chance(commit_pct)) begin
+        model.commit(commit_max, valid, pregs, cyc + 1);
+        if (ckfree_on)
+          frees = model.free_checkpoints(8, cyc + 1);
+      end
+    end
+    cmt_valid  <= valid;
+    cmt_preg   <= pregs;
+    cmt_ckfree <= 8'((1 << frees) - 1);
+
+    // squash
+    squash_now  = 0;
+    hide_decode = 0;
+    taken       = 0;
+    entry       = 0;
+    keep        = 0;
+    if (quiet) begin
+      if (junk_on) begin
+        if (rng.chance(30)) begin
+          squash_now = 1;
+          entry      = 6'(rng.next());
+          keep       = rng.range(0, 8);
+        end
+      end
+    end else begin
+      if (sq_kind == SQ_NONE) begin
+        if (squash_pct > 0 && cyc + 1 - sq_last_cycle >= squash_gap) begin
+          if (rng.chance(squash_pct))
+            squash_now = branch_point(SQ_RANDOM, 0, -1, entry, keep);
+        end
+      end else if (sq_kind == SQ_EXPLICIT) begin
+        squash_now = 1;
+        entry      = sq_req_entry;
+        keep       = sq_req_keep;
+      end else if (sq_kind == SQ_AT_FREE) begin
+        if (frees > 0) begin
+          squash_now = 1;
+          entry      = model.entry_of(model.freed_count);
+          keep       = sq_req_keep;
+        end
+      end else if (sq_kind != SQ_NONE) begin
+        squash_now = branch_point(sq_kind, sq_req_seq, sq_req_keep, entry, keep);
+      end
+      if (squash_now && ((sq_req_release && valid == 0) || (sq_req_free && frees == 0)))
+        squash_now = 0;
+      if (squash_now) begin
+        first_seq       = -1;
+        if (model.epoch_group.exists(model.epoch_of_entry(entry)))
+          first_seq = model.epoch_group[model.epoch_of_entry(entry)].uops[0].seq;
+        taken           = model.squash(entry, keep, cyc + 1);
+        hide_decode     = !taken;
+        sq_kind         = SQ_NONE;
+        sq_req_release  = 0;
+        sq_req_free     = 0;
+        sq_last_taken   = taken;
+        sq_last_cycle   = cyc + 1;
+        if (taken) begin
+          dec_ready_low_from  = cyc + 2;
+          dec_ready_low_until = cyc + 4;
+          sq_lat_cycle        = cyc + 1;
+          sq_lat_armed        = sq_lat_measure;
+        end
+        $display("cycle %0d: squash at entry %0d keep %0d (group from seq %0d) %s", cyc + 1, entry, keep, first_seq,
+                 taken ? "taken" : "ignored");
+      end
+    end
+    sq_valid <= squash_now;
+    sq_ckpt  <= entry;
+    sq_keep  <= 4'(keep);
+    if (squash_now) begin
+      sq_cycles.push_back(cyc + 1);
+      while (sq_cycles.size() > 4)
+        void'(sq_cycles.pop_front());
+    end
+
+    // decode
+    if (shown == null) begin
+      if (dec_fifo.size() != 0)
+        shown = dec_fifo.pop_front();
+      else if (traffic_on)
+        shown = stim.group();
+      if (shown != null) begin
+        shown.seqs.delete();
+        foreach (shown.lanes[l]) begin
+          shown.lanes[l][D_OP + 6 +: 20] = 20'(next_seq);
+          shown.seqs.push_back(next_seq);
+          next_seq++;
+        end
+      end
+    end
+    if (shown != null && !hide_decode) begin
+      dec_valid <= 8'((1 << shown.lanes.size()) - 1);
+      for (int l = 0; l < 8; l++)
+        dec_uop[72 * l +: 72] <= l < shown.lanes.size() ? shown.lanes[l] : 72'(0);
+    end else begin
+      dec_valid <= 0;
+    end
+  endtask
+
+  // ==========================================================================
+  // Engine, one step a clk cycle
+  // ==========================================================================
+
+  always @(posedge clk) begin : engine
+    cyc++;
+    model.cycle = cyc;
+
+    // core reset
+    if (rst_n !== 1'b1) begin
+      if (!in_reset) begin
+        in_reset    = 1;
+        reset_start = cyc;
+        model.reset();
+        forget_links();
+        sq_lat_armed = 0;
+        dec_ready_low_until = 0;
+        shown = null;
+        dec_fifo.delete();
+        stim.forget();
+      end
+    end else if (in_reset) begin
+      in_reset   = 0;
+      reset_end  = cyc;
+      ready_seen = 0;
+    end
+
+    if (trace)
+      $display("trace %0d: dec %b/%b disp0 %b/%b disp1 %b/%b copy0 %b/%b copy1 %b/%b cmt %b free %b sq %b",
+               cyc, dec_valid, dec_ready, disp0_valid, disp0_ready, disp1_valid, disp1_ready,
+               copy0_valid, copy0_ready, copy1_valid, copy1_ready, cmt_valid, cmt_ckfree, sq_valid);
+    if (trace && (copy0_valid != 0 || copy1_valid != 0))
+      $display("trace %0d: copy0 %h %h copy1 %h %h", cyc, copy0_op[18:0], copy0_op[37:19], copy1_op[18:0], copy1_op[37:19]);
+
+    if (in_reset || cyc <= reset_end + 2) begin
+      check_quiet();
+    end else begin
+      if (!ready_seen) begin
+        if (dec_ready === 1'b1)
+          ready_seen = 1;
+        else if (cyc >= reset_end + 4)
+          fail("dec_ready has not risen four cycles after the core reset");
+        ready_seen = ready_seen || cyc >= reset_end + 4;
+      end
+      observe_decode();
+      if (count_link && ((disp0_valid != 0 && disp0_ready !== 1'b1) || (disp1_valid != 0 && disp1_ready !== 1'b1)))
+        stall_any++;
+      observe_dispatch(0, disp0_valid, disp0_uop, disp0_ready);
+      observe_dispatch(1, disp1_valid, disp1_uop, disp1_ready);
+      observe_copy(0, copy0_valid, copy0_op, copy0_ready);
+      observe_copy(1, copy1_valid, copy1_op, copy1_ready);
+      model.process();
+      if (model.pending.size() == 0)
+        last_progress = cyc;
+      if (cyc - last_progress > 3000)
+        fail("no micro-op has transferred for 3000 cycles");
+    end
+
+    decide();
+
+    if (total_errors() >= 20) begin
+      $display("too many errors");
+      finish_run();
+    end
+  end
+
+  // ==========================================================================
+  // APB master
+  // ==========================================================================
+
+  task automatic apb_access(bit write, logic [11:0] addr, logic [31:0] wdata,
+                            output logic [31:0] rdata, output bit error, output int waits, output bit aborted);
+    aborted = 0;
+    error   = 0;
+    rdata   = 0;
+    waits   = 0;
+    @(posedge pclk);
+    apb_psel    <= 1;
+    apb_penable <= 0;
+    apb_paddr   <= addr;
+    apb_pwrite  <= write;
+    apb_pwdata  <= wdata;
+    @(posedge pclk);
+    apb_penable <= 1;
+    forever begin
+      @(posedge pclk);
+      if (presetn !== 1'b1) begin
+        aborted = 1;
+        break;
+      end
+      if (apb_pready === 1'b1)
+        break;
+      if (apb_pready !== 1'b0)
+        fail("apb_pready is unknown");
+      waits++;
+      if (waits > 200) begin
+        fail($sformatf("APB access to %h never ends", addr));
+        break;
+      end
+    end
+    rdata = apb_prdata;
+    error = apb_pslverr === 1'b1;
+    if (!aborted && apb_pslverr !== 1'b0 && apb_pslverr !== 1'b1)
+      fail("apb_pslverr is unknown");
+    apb_psel    <= 0;
+    apb_penable <= 0;
+  endtask
+
+  task automatic apb_read(logic [11:0] addr, output logic [31:0] rdata, output bit error);
+    int waits;
+    bit aborted;
+    apb_access(0, addr, 0, rdata, error, waits, aborted);
+    if ((addr == ADDR_CTRL || addr == ADDR_STATUS) && waits != 0)
+      fail($sformatf("read of %h took %0d wait states", addr, waits));
+  endtask
+
+  task automatic apb_write(logic [11:0] addr, logic [31:0] wdata, output bit error);
+    logic [31:0] rdata;
+    int          waits;
+    bit          aborted;
+    int          events;
+    events = model.ctrl_events.size();
+    if (addr == ADDR_CTRL)
+      model.ctrl_write(cyc, cyc + 100000, ctrl_shadow, wdata[2:0]);
+    apb_access(1, addr, wdata, rdata, error, waits, aborted);
+    if (addr == ADDR_CTRL) begin
+      model.ctrl_events[events].end_cycle = cyc;
+      if (!error)
+        ctrl_shadow = wdata[2:0];
+      if (waits != 0)
+        fail($sformatf("write of CTRL took %0d wait states", waits));
+    end
+  endtask
+
+  task automatic expect_read(logic [11:0] addr, logic [31:0] value, bit error_wanted);
+    logic [31:0] rdata;
+    bit          error;
+    apb_read(addr, rdata, error);
+    if (error != error_wanted)
+      fail($sformatf("read of %h ends with pslverr %0d, expected %0d", addr, error, error_wanted));
+    else if (!error && rdata !== value)
+      fail($sformatf("read of %h gives %h, expected %h", addr, rdata, value));
+  endtask
+
+  task automatic expect_write(logic [11:0] addr, logic [31:0] value, bit error_wanted);
+    bit error;
+    apb_write(addr, value, error);
+    if (error != error_wanted)
+      fail($sformatf("write of %h ends with pslverr %0d, expected %0d", addr, error, error_wanted));
+  endtask
+
+  // ==========================================================================
+  // Test utilities
+  // ==========================================================================
+
+  task automatic cycles(int count);
+    repeat (count) @(negedge clk);
+  endtask
+
+  task automatic all_ready();
+    disp_ready_pct[0] = 100;
+    disp_ready_pct[1] = 100;
+    copy_ready_pct[0] = 100;
+    copy_ready_pct[1] = 100;
+  endtask
+
+  task automatic set_readies(int dispatch, int copy);
+    disp_ready_pct[0] = dispatch;
+    disp_ready_pct[1] = dispatch;
+    copy_ready_pct[0] = copy;
+    copy_ready_pct[1] = copy;
+  endtask
+
+  // Stops decode and waits until every micro-op has left and committed
+  task automatic drain();
+    int waited;
+    traffic_on = 0;
+    commit_on  = 1;
+    commit_pct = 100;
+    ckfree_on  = 1;
+    squash_pct = 0;
+    all_ready();
+    waited = 0;
+    while ((shown != null || dec_fifo.size() != 0 || model.pending.size() != 0 || model.rob.size() != 0
+            || model.allocated_entries() != 0) && waited < 2000) begin
+      cycles(1);
+      waited++;
+    end
+    if (waited >= 2000)
+      fail($sformatf("drain did not finish: %0d micro-ops wait, %0d uncommitted", model.pending.size(), model.rob.size()));
+    cycles(8);
+  endtask
+
+  task automatic core_reset(int length);
+    @(negedge clk);
+    rst_n = 0;
+    cycles(length);
+    rst_n = 1;
+  endtask
+
+  task automatic wait_ready();
+    int waited;
+    waited = 0;
+    while (dec_ready !== 1'b1 && waited < 100) begin
+      cycles(1);
+      waited++;
+    end
+  endtask
+
+  task automatic push_group(ren_stim_group group);
+    dec_fifo.push_back(group);
+  endtask
+
+  task automatic wait_fifo();
+    int waited;
+    waited = 0;
+    while ((dec_fifo.size() != 0 || shown != null) && waited < 1000) begin
+      cycles(1);
+      waited++;
+    end
+  endtask
+
+  task automatic request_squash(int kind, int keep);
+    int waited;
+    sq_kind     = kind;
+    sq_req_keep = keep;
+    waited      = 0;
+    while (sq_kind != SQ_NONE && waited < 200) begin
+      cycles(1);
+      waited++;
+    end
+    if (sq_kind != SQ_NONE) begin
+      sq_kind = SQ_NONE;
+      fail("a requested squash found no point");
+    end
+  endtask
+
+  // Core traffic while the APB side toggles the enables
+  task automatic ctrl_toggler(int count);
+    bit error;
+    repeat (count) begin
+      repeat (rng.range(10, 40)) @(posedge pclk);
+      apb_write(ADDR_CTRL, {29'd0, 1'b1, 2'(rng.next())}, error);
+    end
+  endtask
+
+  // ==========================================================================
+  // Tests
+  // ==========================================================================
+
+  // ==========================================================================
+  // workload
+  // ==========================================================================
+
+  task automatic test_workload();
+    real rate;
+    stim.workload();
+    all_ready();
+    commit_on  = 1;
+    commit_pct = 100;
+    ckfree_on  = 1;
+    traffic_on = 1;
+    cycles(60);
+    lat_from  = cyc;
+    lat_to    = cyc + 2000;
+    xfer_from = cyc + 50;
+    xfer_to   = cyc + 2050;
+    cycles(2060);
+    traffic_on = 0;
+    rate = real'(xfer_count) / real'(xfer_to - xfer_from);
+    $display("FIGURE uops_per_cycle %0.3f", rate);
+    $display("FIGURE dispatch_latency_cycles %0d", lat_max);
+    if (xfer_count < 8 * (xfer_to - xfer_from))
+      fail($sformatf("%0d micro-ops dispatched in %0d cycles, below eight a cycle", xfer_count, xfer_to - xfer_from));
+    if (lat_max > 6)
+      fail($sformatf("dispatch latency %0d cycles", lat_max));
+  endtask
+
+  // ==========================================================================
+  // random
+  // ==========================================================================
+
+  task automatic test_random();
+    stim.random_mix();
+    commit_on  = 1;
+    commit_pct = 60;
+    ckfree_on  = 1;
+    squash_pct = 4;
+    squash_gap = 6;
+    traffic_on = 1;
+    fork
+      ctrl_toggler(14);
+    join_none
+    for (int phase = 0; phase < 6; phase++) begin
+      disp_ready_pct[0] = rng.range(30, 100);
+      disp_ready_pct[1] = rng.range(30, 100);
+      copy_ready_pct[0] = rng.range(30, 100);
+      copy_ready_pct[1] = rng.range(30, 100);
+      commit_pct        = rng.range(30, 100);
+      commit_max        = rng.range(1, 16);
+      cycles(450);
+    end
+    commit_max = 64;
+  endtask
+
+  // ==========================================================================
+  // squash
+  // ==========================================================================
+
+  // Dispatched branch groups that are not yet committed, oldest first
+  function automatic void branch_groups(output ren_group found [$]);
+    ren_group group;
+    found.delete();
+    foreach (model.rob[n]) begin
+      group = model.groups[model.rob[n].gid];
+      if (model.rob[n].branch && group.epoch > model.freed_count && (found.size() == 0 || found[found.size() - 1] != group))
+        found.push_back(group);
+    end
+  endfunction
+
+  function automatic int branch_lane(ren_group group);
+    foreach (group.uops[l])
+      if (group.uops[l].branch)
+        return l;
+    return 0;
+  endfunction
+
+  task automatic wait_branch_groups(int wanted);
+    ren_group found [$];
+    int       waited;
+    commit_on = 0;
+    waited    = 0;
+    branch_groups(found);
+    while (found.size() < wanted && waited < 300) begin
+      cycles(1);
+      waited++;
+      branch_groups(found);
+    end
+    if (found.size() < wanted)
+      fail("not enough dispatched branch groups");
+  endtask
+
+  // Keeps at least every committed lane, as the reorder buffer never squashes those
+  task automatic explicit_squash(ren_group group, int keep);
+    sq_kind      = SQ_EXPLICIT;
+    sq_req_entry = model.entry_of(group.epoch);
+    sq_req_keep  = keep < first_live_lane(group) ? first_live_lane(group) : keep;
+  endtask
+
+  // Two squashes a distance apart, the second at an older point (order 0), the
+  // same point (1), a larger keep (2) or a younger entry (3)
+  task automatic squash_pair(int distance, int order);
+    ren_group found [$];
+    ren_group first;
+    ren_group second;
+    int       keep_first;
+    int       keep_second;
+    wait_branch_groups(3);
+    branch_groups(found);
+    if (found.size() < 3)
+      return;
+    first      = found[1];
+    keep_first = branch_lane(first) + 1;
+    case (order)
+      0: begin
+        second      = found[0];
+        keep_second = branch_lane(second) + 1;
+      end
+      1: begin
+        second      = first;
+        keep_second = keep_first;
+      end
+      2: begin
+        second      = first;
+        keep_second = keep_first + 1;
+      end
+      default: begin
+        second      = found[found.size() - 1];
+        keep_second = branch_lane(second) + 1;
+      end
+    endcase
+    $display("squash pair: distance %0d order %0d", distance, order);
+    explicit_squash(first, keep_first);
+    cycles(distance);
+    explicit_squash(second, keep_second);
+    cycles(1);
+    if (sq_kind != SQ_NONE)
+      fail("squash request not taken");
+    cycles(12);
+    commit_on  = 1;
+    commit_pct = 40;
+    cycles(10);
+  endtask
+
+  task automatic test_squash();
+    ren_group found [$];
+    stim.random_mix();
+    stim.cluster_max = 4;
+    stim.branch_pct  = 70;
+    all_ready();
+    commit_on  = 1;
+    commit_pct = 30;
+    ckfree_on  = 1;
+    traffic_on = 1;
+    cycles(40);
+
+    // latency, each squash alone with every link ready
+    sq_lat_measure = 1;
+    for (int n = 0; n < 12; n++) begin
+      wait_branch_groups(1);
+      commit_on = 1;
+      request_squash(n % 2 ? SQ_YOUNGEST : SQ_RANDOM, -1);
+      cycles(rng.range(12, 20));
+    end
+    sq_lat_measure = 0;
+    $display("FIGURE squash_latency_cycles %0d", sq_lat_max);
+    if (sq_lat_count == 0)
+      fail("no squash latency was measured");
+
+    // two squashes one cycle apart, and one in each cycle of a restore
+    for (int distance = 1; distance <= 4; distance++)
+      for (int order = 0; order < 4; order++)
+        squash_pair(distance, order);
+
+    // an entry freed before
+    commit_on  = 1;
+    commit_pct = 100;
+    cycles(30);
+    if (model.freed_count >= 1 && model.allocated_entries() < 60) begin
+      sq_kind      = SQ_EXPLICIT;
+      sq_req_entry = model.entry_of(model.freed_count);
+      sq_req_keep  = 1;
+      cycles(2);
+      if (sq_last_taken)
+        fail("the bench expected a squash of a freed entry to be taken");
+    end else begin
+      fail("no freed entry to squash");
+    end
+    cycles(20);
+
+    // a squash naming the entry freed in the same cycle
+    for (int n = 0; n < 3; n++) begin
+      commit_pct = 20;
+      cycles(20);
+      commit_pct = 100;
+      request_squash(SQ_AT_FREE, 2);
+      cycles(15);
+    end
+
+    // a squash at a younger entry while the oldest is freed
+    for (int n = 0; n < 3; n++) begin
+      commit_pct = 20;
+      cycles(20);
+      commit_pct = 100;
+      sq_req_free = 1;
+      request_squash(SQ_YOUNGEST, -1);
+      cycles(15);
+    end
+
+    // a squash in a cycle with commit releases
+    for (int n = 0; n < 4; n++) begin
+      commit_pct = 100;
+      cycles(10);
+      sq_req_release = 1;
+      request_squash(SQ_YOUNGEST, -1);
+      cycles(15);
+    end
+  endtask
+
+  // ==========================================================================
+  // stall_squash
+  // ==========================================================================
+
+  task automatic test_stall_squash();
+    stim.random_mix();
+    stim.branch_pct  = 60;
+    stim.cross_pct   = 60;
+    commit_on  = 1;
+    commit_pct = 50;
+    ckfree_on  = 1;
+    traffic_on = 1;
+    for (int mode = 0; mode < 5; mode++) begin
+      for (int n = 0; n < 12; n++) begin
+        stim.cluster_max = n % 2 ? 8 : 4;
+        all_ready();
+        commit_on = 1;
+        cycles(rng.range(10, 20));
+        wait_branch_groups(1);
+        case (mode)
+          0: disp_ready_pct[1] = 0;
+          1: disp_ready_pct[0] = 0;
+          2: copy_ready_pct[0] = 0;
+          3: copy_ready_pct[1] = 0;
+          default: begin
+            disp_ready_pct[1] = 0;
+            copy_ready_pct[0] = 0;
+          end
+        endcase
+        cycles(rng.range(3, 8));
+        request_squash(n % 3 == 2 ? SQ_RANDOM : SQ_YOUNGEST, -1);
+        cycles(rng.range(1, 6));
+      end
+    end
+    commit_on = 1;
+    all_ready();
+  endtask
+
+  // ==========================================================================
+  // copies
+  // ==========================================================================
+
+  task automatic copy_burst();
+    ren_stim_group group;
+    bit [4:0]      base;
+    bit            home;
+    base  = 5'(rng.range(0, 3) * 8);
+    home  = rng.chance(50);
+    group = new();
+    for (int l = 0; l < 4; l++)
+      group.add(make_uop(CLASS_ALU, home, 0, 1, base + 5'(l), 1, 5'(rng.range(0, 31)), 0, 0, 0, 0));
+    for (int l = 0; l < 4; l++)
+      group.add(make_uop(CLASS_ALU, !home, 0, 1, base + 5'(l + 4), 1, 5'(rng.range(0, 31)), 0, 0, 0, 0));
+    push_group(group);
+    group = new();
+    for (int l = 0; l < 4; l++)
+      group.add(make_uop(CLASS_ALU, !home, l == 1, 1, 5'(rng.range(0, 31)), 1, base + 5'(l), 1, base + 5'((l + 1) % 4), 0, 0));
+    for (int l = 0; l < 4; l++)
+      group.add(make_uop(CLASS_STORE, home, 0, 0, 0, 1, base + 5'(l + 4), 1, base + 5'((l + 1) % 4 + 4), 0, 0));
+    push_group(group);
+  endtask
+
+  task automatic test_copies();
+    stim.random_mix();
+    stim.cross_pct = 90;
+    commit_on  = 1;
+    commit_pct = 70;
+    ckfree_on  = 1;
+    squash_pct = 1;
+    squash_gap = 20;
+    traffic_on = 1;
+    for (int phase = 0; phase < 8; phase++) begin
+      disp_ready_pct[0] = rng.range(30, 100);
+      disp_ready_pct[1] = rng.range(30, 100);
+      copy_ready_pct[0] = rng.range(15, 100);
+      copy_ready_pct[1] = rng.range(15, 100);
+      stim.cluster_max  = phase % 2 ? 8 : 4;
+      for (int n = 0; n < 6; n++) begin
+        copy_burst();
+        cycles(rng.range(20, 50));
+      end
+    end
+  endtask
+
+  // ==========================================================================
+  // alias
+  // ==========================================================================
+
+  task automatic test_alias();
+    ren_stim_group group;
+    int            dest;
+    drain();
+    dest = 8;
+    for (int count = 0; count <= 4; count++) begin
+      for (int variant = 0; variant < 2; variant++) begin
+        $display("alias: source count %0d, commits %s", count, variant ? "on" : "off");
+
+        // source register r1 with the wanted count
+        group = new();
+        if (count == 0)
+          group.add(make_uop(CLASS_MOVZ, 0, 0, 1, 1, 0, 0, 0, 0, 0, 0));
+        else
+          group.add(make_uop(CLASS_ALU, rng.chance(50), 0, 1, 1, 1, 2, 0, 0, 0, 0));
+        push_group(group);
+        wait_fifo();
+        cycles(8);
+        for (int n = 1; n < count; n++) begin
+          group = new();
+          group.add(make_uop(CLASS_MOV, rng.chance(50), 0, 1, 5'(2 + n), 1, 1, 0, 0, 0, 0));
+          push_group(group);
+          wait_fifo();
+          cycles(8);
+        end
+
+        // back-to-back groups of four moves from r1
+        commit_on = variant;
+        for (int g = 0; g < 6; g++) begin
+          group = new();
+          for (int l = 0; l < 4; l++) begin
+            group.add(make_uop(CLASS_MOV, rng.chance(50), 0, 1, 5'(dest), 1, 1, 0, 0, 0, 0));
+            dest = dest == 31 ? 8 : dest + 1;
+          end
+          push_group(group);
+        end
+        wait_fifo();
+        cycles(20);
+        drain();
+      end
+    end
+  endtask
+
+  // ==========================================================================
+  // replica
+  // ==========================================================================
+
+  // Waits until the group is on the decode link and gives its first sequence number
+  task automatic shown_seq(ren_stim_group group, output int seq);
+    int waited;
+    waited = 0;
+    while (group.seqs.size() == 0 && waited < 500) begin
+      cycles(1);
+      waited++;
+    end
+    seq = group.seqs.size() ? group.seqs[0] : -1;
+  endtask
+
+  task automatic test_replica();
+    ren_stim_group first;
+    ren_stim_group second;
+    ren_stim_group third;
+    int            seq;
+    bit            home;
+    all_ready();
+    commit_on  = 1;
+    commit_pct = 100;
+    ckfree_on  = 1;
+
+    // registers reused after a copy, then a squash to a group that allocates them
+    for (int n = 0; n < 40; n++) begin
+      home  = n % 2;
+      first = new();
+      first.add(make_uop(CLASS_ALU, home, 0, 1, 5, 1, 6, 1, 7, 0, 0));
+      first.add(make_uop(CLASS_ALU, !home, 0, 1, 9, 1, 5, 0, 0, 0, 0));
+      push_group(first);
+      second = new();
+      second.add(make_uop(CLASS_BRANCH, home, 1, 0, 0, 1, 6, 0, 0, 0, 0));
+      second.add(make_uop(CLASS_ALU, home, 0, 1, 5, 1, 6, 0, 0, 0, 0));
+      second.add(make_uop(CLASS_ALU, !home, 0, 1, 10, 1, 5, 0, 0, 0, 0));
+      second.add(make_uop(CLASS_ALU, home, 0, 1, 14, 1, 5, 0, 0, 0, 0));
+      push_group(second);
+      shown_seq(second, seq);
+      sq_req_seq = seq;
+      request_squash(SQ_SEQ, rng.range(1, 2));
+      third = new();
+      third.add(make_uop(CLASS_ALU, !home, 0, 1, 11, 1, 5, 0, 0, 0, 0));
+      third.add(make_uop(CLASS_ALU, home, 0, 1, 12, 1, 13, 0, 0, 0, 0));
+      third.add(make_uop(CLASS_ALU, home, 0, 1, 5, 1, 12, 0, 0, 0, 0));
+      third.add(make_uop(CLASS_ALU, !home, 0, 1, 13, 1, 5, 0, 0, 0, 0));
+      push_group(third);
+      wait_fifo();
+      cycles(rng.range(2, 8));
+    end
+    drain();
+
+    // a copy dropped by a squash while its link was stalled
+    for (int n = 0; n < 12; n++) begin
+      home  = n % 2;
+      first = new();
+      first.add(make_uop(CLASS_ALU, home, 0, 1, 20, 1, 21, 0, 0, 0, 0));
+      push_group(first);
+      wait_fifo();
+      cycles(8);
+      copy_ready_pct[home] = 0;
+      second = new();
+      second.add(make_uop(CLASS_BRANCH, home, 1, 0, 0, 1, 21, 0, 0, 0, 0));
+      second.add(make_uop(CLASS_ALU, !home, 0, 1, 22, 1, 20, 0, 0, 0, 0));
+      push_group(second);
+      shown_seq(second, seq);
+      sq_req_seq = seq;
+      request_squash(SQ_SEQ, n % 3 == 2 ? 2 : 1);
+      cycles(4);
+      copy_ready_pct[home] = 100;
+      third = new();
+      third.add(make_uop(CLASS_ALU, !home, 0, 1, 23, 1, 20, 0, 0, 0, 0));
+      push_group(third);
+      wait_fifo();
+      cycles(10);
+    end
+    all_ready();
+  endtask
+
+  // ==========================================================================
+  // limits
+  // ==========================================================================
+
+  task automatic test_limits();
+    ren_stim_group group;
+    int            seq;
+    int            waited;
+    bit   [4:0]    dst;
+    bit   [4:0]    src0;
+    bit   [4:0]    src1;
+    bit            home;
+    int            dispatch_pct;
+    int            copy_pct;
+    stim.random_mix();
+    stim.cluster_max = 4;
+    all_ready();
+    commit_on  = 1;
+    commit_pct = 100;
+    ckfree_on  = 1;
+
+    // every checkpoint entry in use
+    stim.branch_pct = 100;
+    stim.size_max   = 3;
+    ckfree_on  = 0;
+    traffic_on = 1;
+    waited     = 0;
+    while (model.allocated_entries() <= CKPTS && waited < 600) begin
+      cycles(1);
+      waited++;
+    end
+    if (model.allocated_entries() <= CKPTS)
+      fail("the checkpoint entries never ran out");
+    cycles(40);
+    ckfree_on = 1;
+    cycles(100);
+
+    // free queues run empty without commits
+    stim.random_mix();
+    stim.size_min    = 8;
+    stim.cluster_max = 4;
+    stim.branch_pct  = 0;
+    commit_on = 0;
+    cycles(200);
+    commit_on = 1;
+    cycles(150);
+    drain();
+
+    // groups of more than four micro-ops for one cluster
+    for (int n = 0; n < 8; n++) begin
+      group = new();
+      for (int l = 0; l < 8; l++) begin
+        dst  = 5'(rng.range(0, 31));
+        src0 = 5'(rng.range(0, 31));
+        src1 = 5'(rng.range(0, 31));
+        group.add(make_uop(l == 2 || l == 6 ? CLASS_BRANCH : CLASS_ALU, n % 4 == 3 ? 1'(l % 2) : 1'(n % 2),
+                           l == 2 || l == 6, l != 2 && l != 6, dst, 1, src0, 1, src1, 0, 0));
+      end
+      push_group(group);
+      shown_seq(group, seq);
+      if (n % 2 == 0) begin
+        sq_req_seq = seq + 2;
+        request_squash(SQ_SEQ, n % 4 == 0 ? 8 : 5);
+      end
+      cycles(12);
+    end
+
+    // keep 7 or 8 with a squash at the first bundle's branch while the
+    // second bundle is still on its way, readies drawn at random
+    for (int n = 0; n < 30; n++) begin
+      group = new();
+      for (int r = 1; r <= 4; r++)
+        group.add(make_uop(CLASS_ALU, r > 2, 0, 1, 5'(r), 1, 5'(rng.range(8, 31)), 0, 0, 0, 0));
+      push_group(group);
+      wait_fifo();
+      cycles(8);
+      dispatch_pct = rng.range(20, 80);
+      copy_pct     = rng.range(20, 80);
+      set_readies(dispatch_pct, copy_pct);
+      home  = rng.chance(50);
+      group = new();
+      group.add(make_uop(CLASS_BRANCH, !home, 1, 0, 0, 1, 5'(rng.range(1, 4)), 0, 0, 0, 0));
+      for (int l = 1; l < 8; l++) begin
+        dst  = 5'(rng.range(8, 31));
+        src0 = 5'(rng.range(1, 4));
+        group.add(make_uop(CLASS_ALU, l == 6 ? !home : home, 0, 1, dst, rng.chance(60), src0, 0, 0, 0, 0));
+      end
+      push_group(group);
+      shown_seq(group, seq);
+      sq_req_seq = seq;
+      request_squash(SQ_SEQ, 7 + n % 2);
+      cycles(rng.range(1, 4));
+      all_ready();
+      cycles(12);
+    end
+
+    stim.random_mix();
+    squash_pct = 3;
+    traffic_on = 1;
+    set_readies(80, 80);
+    cycles(500);
+  endtask
+
+  // ==========================================================================
+  // reset_core
+  // ==========================================================================
+
+  task automatic test_reset_core();
+    logic [31:0] rdata;
+    bit          error;
+    stim.random_mix();
+    set_readies(80, 80);
+    commit_on  = 1;
+    commit_pct = 70;
+    ckfree_on  = 1;
+    squash_pct = 2;
+    traffic_on = 1;
+    junk_on    = 1;
+    expect_write(ADDR_CTRL, 32'h5, 0);
+    cycles(300);
+
+    // a long reset, with APB reads while it is asserted
+    @(negedge clk);
+    rst_n = 0;
+    repeat (3) @(posedge pclk);
+    expect_read(ADDR_STATUS, 1, 0);
+    expect_read(ADDR_COUNTER, 0, 1);
+    expect_write(ADDR_CLEAR, 1, 1);
+    @(negedge clk);
+    rst_n = 1;
+    repeat (3) @(posedge pclk);
+    expect_read(ADDR_STATUS, 0, 0);
+    expect_read(ADDR_CTRL, 5, 0);
+    cycles(200);
+
+    // minimum length, alone
+    for (int n = 0; n < 3; n++) begin
+      core_reset(2);
+      cycles(rng.range(60, 150));
+    end
+    expect_read(ADDR_CTRL, 5, 0);
+
+    // minimum length, together with the APB reset
+    @(negedge clk);
+    rst_n = 0;
+    @(posedge pclk);
+    #1;
+    presetn = 0;
+    model.ctrl_write(cyc, cyc + 100000, ctrl_shadow, 3'b111);
+    @(negedge clk);
+    @(negedge clk);
+    rst_n = 1;
+    repeat (2) @(posedge pclk);
+    #1;
+    presetn = 1;
+    model.ctrl_events[model.ctrl_events.size() - 1].end_cycle = cyc;
+    ctrl_shadow = 3'b111;
+    cycles(100);
+    expect_read(ADDR_CTRL, 7, 0);
+    junk_on = 0;
+    cycles(100);
+  endtask
+
+  // ==========================================================================
+  // reset_apb
+  // ==========================================================================
+
+  task automatic apb_reset_pulse();
+    @(posedge pclk);
+    #1;
+    presetn = 0;
+    model.ctrl_write(cyc, cyc + 100000, ctrl_shadow, 3'b111);
+    repeat (2) @(posedge pclk);
+    #1;
+    presetn = 1;
+    model.ctrl_events[model.ctrl_events.size() - 1].end_cycle = cyc;
+    ctrl_shadow = 3'b111;
+  endtask
+
+  task automatic test_reset_apb();
+    logic [31:0] rdata;
+    bit          error;
+    int          waits;
+    bit          aborted;
+    stim.random_mix();
+    set_readies(85, 85);
+    commit_on  = 1;
+    commit_pct = 70;
+    ckfree_on  = 1;
+    squash_pct = 2;
+    traffic_on = 1;
+    cycles(100);
+
+    for (int n = 0; n < 4; n++) begin
+      // enables off, then an APB reset in mid-traffic
+      expect_write(ADDR_CTRL, 32'h0, 0);
+      cycles(rng.range(40, 120));
+      apb_reset_pulse();
+      expect_read(ADDR_CTRL, 7, 0);
+      cycles(rng.range(40, 120));
+    end
+
+    // an APB reset in the middle of counter reads and CLEAR writes
+    for (int n = 0; n < 4; n++) begin
+      expect_write(ADDR_CTRL, 32'h4, 0);
+      fork
+        apb_access(n % 2, n % 2 ? ADDR_CLEAR : ADDR_COUNTER, 1, rdata, error, waits, aborted);
+        begin
+          repeat (n % 2 + 1) @(posedge pclk);
+          apb_reset_pulse();
+        end
+      join
+      if (!aborted)
+        fail("the transfer under way ended although the APB reset came first");
+      expect_read(ADDR_CTRL, 7, 0);
+      cycles(rng.range(40, 80));
+    end
+  endtask
+
+  // Nothing answers while the APB reset is asserted
+  always @(posedge pclk)
+    if (presetn_seen_low && presetn === 1'b0 && apb_pready === 1'b1)
+      fail("apb_pready is 1 during the APB reset");
+
+  always @(posedge pclk)
+    presetn_seen_low <= presetn === 1'b0;
+
+  // ==========================================================================
+  // apb
+  // ==========================================================================
+
+  function automatic logic [11:0] counter_addr(int index);
+    return ADDR_COUNTER + 12'(4 * index);
+  endfunction
+
+  task automatic read_counter(int index, output logic [31:0] value);
+    bit error;
+    apb_read(counter_addr(index), value, error);
+    if (error)
+      fail($sformatf("read of counter %0d ends with pslverr", index));
+  endtask
+
+  task automatic clear_counters();
+    expect_write(ADDR_CLEAR, 1, 0);
+    model.clear_statistics();
+    stall_any = 0;
+    stall_sum = 0;
+    dec_log.delete();
+  endtask
+
+  task automatic test_apb();
+    logic [31:0] value;
+    logic [31:0] prior;
+    bit          error;
+    int          waits;
+    bit          aborted;
+    int          handshake;
+    int          lower;
+    int          upper;
+    int          clear_begin;
+    int          clear_end;
+    logic [11:0] bad [8];
+    int          dispatch_pct;
+    int          copy_pct;
+
+    // every register, and the errors
+    expect_read(ADDR_CTRL, 7, 0);
+    for (int v = 0; v < 8; v++) begin
+      expect_write(ADDR_CTRL, 32'hffff_fff8 | v, 0);
+      expect_read(ADDR_CTRL, v, 0);
+    end
+    expect_write(ADDR_CTRL, 7, 0);
+    expect_read(ADDR_STATUS, 0, 0);
+    expect_write(ADDR_STATUS, 1, 1);
+    expect_write(ADDR_CLEAR, 1, 0);
+    for (int c = 0; c < EVENTS; c++) begin
+      expect_read(counter_addr(c), 0, 0);
+      expect_write(counter_addr(c), 32'h1234, 1);
+    end
+    bad = '{12'h00c, 12'h030, 12'h034, 12'h0fc, 12'h800, 12'hffc, 12'h001, 12'h012};
+    foreach (bad[b]) begin
+      expect_read(bad[b], 0, 1);
+      expect_write(bad[b], 0, 1);
+    end
+
+    // counters against the bench's own counts
+    stim.workload();
+    commit_on  = 1;
+    commit_pct = 100;
+    ckfree_on  = 1;
+    clear_counters();
+    count_link = 1;
+    traffic_on = 1;
+    for (int phase = 0; phase < 4; phase++) begin
+      dispatch_pct = rng.range(50, 100);
+      copy_pct     = rng.range(50, 100);
+      set_readies(dispatch_pct, copy_pct);
+      cycles(100);
+    end
+    drain();
+    count_link = 0;
+    read_counter(EV_UOPS, value);
+    if (value != model.renamed_uops)
+      fail($sformatf("UOPS %0d, bench counted %0d", value, model.renamed_uops));
+    read_counter(EV_MOVES, value);
+    if (value != model.aliased_moves)
+      fail($sformatf("MOVES %0d, bench counted %0d", value, model.aliased_moves));
+    read_counter(EV_ZEROS, value);
+    if (value != model.zero_idioms)
+      fail($sformatf("ZEROS %0d, bench counted %0d", value, model.zero_idioms));
+    read_counter(EV_COPIES, value);
+    if (value != model.copies_sent)
+      fail($sformatf("COPIES %0d, bench counted %0d", value, model.copies_sent));
+    read_counter(EV_SQUASHES, value);
+    if (value != 0)
+      fail($sformatf("SQUASHES %0d without a squash", value));
+    read_counter(EV_STALL_FREE, value);
+    if (value != 0)
+      fail($sformatf("STALLFREE %0d with registers always free", value));
+    read_counter(EV_STALL_CKPT, value);
+    if (value != 0)
+      fail($sformatf("STALLCKPT %0d with entries always free", value));
+    read_counter(EV_STALL_LINK, value);
+    $display("STALLLINK %0d, cycles with a link stalled %0d, link-cycles %0d", value, stall_any, stall_sum);
+    if (value != stall_any && value != stall_sum)
+      fail($sformatf("STALLLINK %0d, bench counted %0d cycles or %0d link-cycles", value, stall_any, stall_sum));
+
+    // squashes
+    stim.random_mix();
+    clear_counters();
+    squash_pct = 4;
+    commit_pct = 50;
+    set_readies(80, 80);
+    traffic_on = 1;
+    cycles(400);
+    drain();
+    read_counter(EV_SQUASHES, value);
+    if (value != model.squashes_taken)
+      fail($sformatf("SQUASHES %0d, bench counted %0d", value, model.squashes_taken));
+
+    // waits for a checkpoint and for free registers
+    clear_counters();
+    stim.branch_pct = 100;
+    stim.size_max   = 2;
+    ckfree_on  = 0;
+    traffic_on = 1;
+    cycles(150);
+    ckfree_on = 1;
+    drain();
+    read_counter(EV_STALL_CKPT, value);
+    if (value == 0 || value > 150)
+      fail($sformatf("STALLCKPT %0d after a wait for a checkpoint", value));
+    clear_counters();
+    stim.workload();
+    stim.branch_pct = 0;
+    commit_on  = 0;
+    traffic_on = 1;
+    cycles(150);
+    commit_on = 1;
+    drain();
+    read_counter(EV_STALL_FREE, value);
+    if (value == 0 || value > 150)
+      fail($sformatf("STALLFREE %0d after a wait for registers", value));
+
+    // counting off
+    expect_write(ADDR_CTRL, 3, 0);
+    clear_counters();
+    stim.random_mix();
+    traffic_on = 1;
+    cycles(120);
+    drain();
+    for (int c = 0; c < EVENTS; c++)
+      expect_read(counter_addr(c), 0, 0);
+    expect_write(ADDR_CTRL, 7, 0);
+    cycles(8);
+
+    // CLEAR meeting increments at full rate
+    stim.workload();
+    all_ready();
+    traffic_on = 1;
+    log_decode = 1;
+    cycles(60);
+    clear_begin = cyc;
+    expect_write(ADDR_CLEAR, 1, 0);
+    clear_end = cyc;
+    cycles(40);
+    drain();
+    log_decode = 0;
+    lower = 0;
+    upper = 0;
+    foreach (dec_log[n]) begin
+      if (dec_log[n].cycle >= clear_end)
+        lower += dec_log[n].size;
+      if (dec_log[n].cycle >= clear_begin - 8)
+        upper += dec_log[n].size;
+    end
+    read_counter(EV_UOPS, value);
+    if (value < lower || value > upper)
+      fail($sformatf("UOPS %0d after a CLEAR in traffic, expected %0d to %0d", value, lower, upper));
+
+    // a core reset in each pclk cycle of a counter read
+    core_reset(2);
+    wait_ready();
+    stim.workload();
+    traffic_on = 1;
+    cycles(40);
+    drain();
+    apb_access(0, counter_addr(EV_UOPS), 0, value, error, waits, aborted);
+    handshake = waits + 2;
+    for (int edge_index = 0; edge_index <= handshake; edge_index++) begin
+      traffic_on = 1;
+      cycles(30);
+      drain();
+      prior = model.renamed_uops;
+      fork
+        apb_access(0, counter_addr(EV_UOPS), 0, value, error, waits, aborted);
+        begin
+          repeat (edge_index + 1) @(posedge pclk);
+          #1.3;
+          rst_n = 0;
+          repeat (4) @(negedge clk);
+          rst_n = 1;
+        end
+      join
+      if (!error && value != prior)
+        fail($sformatf("counter read overlapping a core reset at edge %0d gives %0d with OKAY, before the reset %0d",
+                       edge_index, value, prior));
+      $display("core reset at handshake edge %0d: %s %0d", edge_index, error ? "pslverr" : "okay", value);
+      wait_ready();
+      cycles(4);
+    end
+  endtask
+
+  // ==========================================================================
+  // Start
+  // ==========================================================================
+
+  initial begin
+    test = "workload";
+    seed = 1;
+    void'($value$plusargs("test=%s", test));
+    void'($value$plusargs("seed=%d", seed));
+    trace = $test$plusargs("trace");
+    model = new();
+    model.trace = trace;
+    stim  = new(seed * 7919 + test.len());
+    rng   = new(seed * 104729 + 17);
+    cyc   = 0;
+    bench_errors   = 0;
+    shown          = null;
+    traffic_on     = 0;
+    commit_on      = 0;
+    commit_pct     = 100;
+    ckfree_on      = 0;
+    squash_pct     = 0;
+    sq_kind        = SQ_NONE;
+    sq_req_entry   = 0;
+    sq_req_keep    = 0;
+    sq_req_seq     = 0;
+    sq_req_release = 0;
+    sq_req_free    = 0;
+    sq_last_taken  = 0;
+    junk_on        = 0;
+    lat_max        = 0;
+    xfer_count     = 0;
+    sq_lat_cycle   = 0;
+    sq_lat_armed   = 0;
+    sq_lat_measure = 0;
+    sq_lat_max     = 0;
+    sq_lat_count   = 0;
+    dec_ready_low_from  = 0;
+    dec_ready_low_until = 0;
+    count_link     = 0;
+    stall_any      = 0;
+    stall_sum      = 0;
+    log_decode     = 0;
+    presetn_seen_low = 0;
+    next_seq = 1;
+    reset_end   = -10;
+    reset_start = 0;
+    in_reset    = 0;
+    ready_seen  = 1;
+    last_progress = 0;
+    lat_from  = 1 << 30;
+    lat_to    = 0;
+    xfer_from = 1 << 30;
+    xfer_to   = 0;
+    sq_last_cycle = -100;
+    squash_gap    = 8;
+    commit_max    = 64;
+    ctrl_shadow   = 3'b111;
+    forget_links();
+    all_ready();
+
+    rst_n       = 0;
+    presetn     = 0;
+    dec_valid   = 0;
+    dec_uop     = 0;
+    disp0_ready = 0;
+    disp1_ready = 0;
+    copy0_ready = 0;
+    copy1_ready = 0;
+    cmt_valid   = 0;
+    cmt_preg    = 0;
+    cmt_ckfree  = 0;
+    sq_valid    = 0;
+    sq_ckpt     = 0;
+    sq_keep     = 0;
+    apb_paddr   = 0;
+    apb_psel    = 0;
+    apb_penable = 0;
+    apb_pwrite  = 0;
+    apb_pwdata  = 0;
+    scan_mode   = 0;
+    scan_en     = 0;
+    scan_in     = 0;
+
+    repeat (3) @(posedge pclk);
+    presetn = 1;
+    cycles(4);
+    rst_n = 1;
+    wait_ready();
+
+    case (test)
+      "workload":     test_workload();
+      "random":       test_random();
+      "squash":       test_squash();
+      "stall_squash": test_stall_squash();
+      "copies":       test_copies();
+      "alias":        test_alias();
+      "replica":      test_replica();
+      "limits":       test_limits();
+      "reset_core":   test_reset_core();
+      "reset_apb":    test_reset_apb();
+      "apb":          test_apb();
+      default:        fail($sformatf("unknown test %s", test));
+    endcase
+
+    drain();
+    if (model.link_queue[0].size() != 0 || model.link_queue[1].size() != 0)
+      fail("micro-ops never dispatched");
+    $display("moves aliased %0d, moves left unaliased %0d, zeroing idioms %0d, copies %0d, squashes %0d, largest count %0d",
+             model.aliased_moves, model.allowed_unaliased, model.zero_idioms, model.copies_sent, model.squashes_taken, model.max_count);
+    finish_run();
+  end
+
+  // Watchdog
+  initial begin
+    #400000;
+    fail("watchdog expired");
+    finish_run();
+  end
+
+endmodule

@@ -1,0 +1,2 @@
+-f rtl/anole_ren.f
+tb/reset_x_tb.sv
