@@ -36,7 +36,14 @@ DO    ``ren_dispatch`` output    Dispatch output registers drive the pins
 The cycle after RN is also the update cycle (U) of the count array, in which
 the group's allocation and alias requests, registered at the end of RN, are
 added. The counts and replica macros are written in the U cycle, so that they
-hold the state at the start of the group.
+hold the state at the start of the group. The map macros are written in the
+RN cycle of each bundle itself, with the group-start map and the record so
+far, because a squash read in the next cycle would otherwise win over the
+write and restore a record that lacks the second bundle.
+
+The RN output register has a skid entry behind it, so that renaming never
+waits on ``cs_ready``. That signal depends on the copy ready inputs and
+settles late in the cycle.
 
 1.1 Bundles
 -----------
@@ -51,7 +58,8 @@ first bundle has written.
 1.2 Stalls
 ----------
 
-Each stage holds its content while the next cannot take it. RN stalls on a
+Each stage holds its content while the next cannot take it. RN is held
+while a restore is under way and in the cycle of a registered squash. RN stalls on a
 bundle whose allocations exceed the registers in its cluster's free queue,
 and on the first bundle of a group with a branch while no checkpoint entry is
 free. CS holds a bundle until all its copies are loaded into the copy output
@@ -131,6 +139,8 @@ entries as heads. RN takes ``n`` heads in a cycle by popping ``n``.
 ----------------------------------------------------------------------------
 
 The replica array holds two bits for each register, one for each cluster.
+The home bit is 1 in every reachable state, so only the 512 other-cluster bits
+are flip-flops, and the snapshot carries the home bits as constants.
 A pick sets the register's mask to its home bit alone. A scheduled copy sets
 the other bit. A restore sets each mask to the home bit and the snapshot's
 other bit ANDed with the current one. The replay of a restore sets the masks
@@ -142,7 +152,8 @@ valid, not zero, its home is not the consumer's cluster, and the other bit
 is clear. Needs are merged by register, and up to two a direction are loaded
 into the copy output registers each cycle, each with the age tag of its
 lowest-numbered consumer. The bundle moves to CW in the cycle that its last
-copies are loaded. The look-up is repeated in every cycle that the bundle
+copies are loaded. A 24-bit register marks the local sources whose copies are
+already loaded, because a local source has no replica bit to record them. The look-up is repeated in every cycle that the bundle
 waits, and copies already scheduled are seen as present.
 
 2.6 Dispatch (``ren_dispatch``)
@@ -183,8 +194,14 @@ c3    Kept slots replayed into the alias and allocation ports and the
 c4    Pickers resume; ``dec_ready`` may be 1
 ===== ====================================================================
 
-A macro read takes priority over a snapshot write in the same cycle. Such a
-write always belongs to a squashed group.
+A macro read takes priority over a snapshot write in the same cycle. A flush
+drops only entries younger than the point. Lanes of a second bundle that a
+squash keeps can still wait in ID, RN or its skid entry, and they are renamed
+after the restore.
+
+After each restore the entry is written back with its record cut to the kept
+slots. A later squash that names the same entry with a larger keep then
+replays nothing that was discarded.
 
 2.8 Memory words
 ----------------
@@ -278,16 +295,18 @@ bundle held in the RN output register is counted once.
 Module            Ports
 ================= =================================================================
 ren_clock_gate    ``clk``, ``enable``, ``test_enable``, ``gated_clk``; one
-                  ``ICGx1_ASAP7_75t_L`` cell
+                  ``ICGx1_ASAP7_75t_L`` cell; ``test_enable`` is ``scan_en``
+                  everywhere, so that gated registers shift
 ren_sync          parameter ``WIDTH``; ``clk``, ``d``, ``q``; two flip-flops a bit,
                   no reset
 ren_reset_sync    ``clk``, ``rst_n``, ``scan_mode``, ``reset`` (active high,
                   asserted asynchronously, released after two edges, equal to
-                  ``!rst_n`` when ``scan_mode`` is 1)
+                  ``!rst_n`` when ``scan_mode`` is 1, through a kit
+                  AND-OR cell so that case analysis cuts the raw reset)
 ren_sram_64x256   ``clk``, ``ce``, ``we``, ``addr[5:0]``, ``wdata[255:0]``,
                   ``rdata[255:0]``; one ``fakeram7_64x256``
 ren_apb           ``pclk``, ``presetn``, the ``apb_*`` ports, ``scan_mode``,
-                  ``clk``, ``rst_n``, ``core_reset``, ``events[31:0]`` (eight
+                  ``scan_en``, ``clk``, ``rst_n``, ``core_reset``, ``events[31:0]`` (eight
                   4-bit increments, Section 7 of the interface document for the
                   order), ``move_en``, ``zero_en`` (core domain)
 ================= =================================================================
