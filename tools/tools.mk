@@ -100,3 +100,10 @@ eqcheck: $(EQUIV_IN)/ref.v $(EQUIV_IN)/synth.v $(EQUIV_IN)/synth_hints
 
 eqcheck-layout: $(EQUIV_IN)/ref.v $(EQUIV_IN)/layout.v $(EQUIV_IN)/synth_hints
 	$(call equiv_job,layout)
+
+# ============================================================================
+# Simulation
+# ============================================================================
+
+# Four-state run of a top module from a file list
+SIM_RUN = $(SIM_TOOL) sim --seed 1 --top $(1) -f $(2)
