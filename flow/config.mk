@@ -1,0 +1,133 @@
+# ============================================================================
+# config.mk
+# Layout settings of anole_ren for the asap7 platform
+# ============================================================================
+
+export DESIGN_NAME      = anole_ren
+export DESIGN_NICKNAME  = anole_ren
+export PLATFORM         = asap7
+
+export LAYOUT_SCRIPTS_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+
+# ============================================================================
+# Netlist and libraries
+# ============================================================================
+
+# The synthesized netlist and its SDC are given by the layout make include
+export SYNTH_NETLIST_FILES ?= $(LAYOUT_SCRIPTS_DIR)/../build/synth/anole_ren.v
+export SDC_FILE            ?= $(LAYOUT_SCRIPTS_DIR)/../build/synth/anole_ren.sdc
+
+# Flip-flops and clock gates are LVT, logic RVT and SLVT, as synthesized
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER       = WC
+
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
+
+# Repair sees both corners, each with the macro's only view
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# ============================================================================
+# Floorplan
+# ============================================================================
+
+# Cells and macros over the notched core
+export OUTLINE_UTILIZATION   = 0.52
+export OUTLINE_ASPECT_RATIO  = 1.6
+export NOTCH_WIDTH_FRACTION  = 0.35
+export NOTCH_HEIGHT_FRACTION = 0.45
+export CORE_MARGIN           = 2.16
+
+export PRE_FLOORPLAN_TCL  = $(LAYOUT_SCRIPTS_DIR)/outline.tcl
+export POST_FLOORPLAN_TCL = $(LAYOUT_SCRIPTS_DIR)/floorplan.tcl
+
+# ============================================================================
+# Macros
+# ============================================================================
+
+export MACRO_PLACEMENT_TCL = $(LAYOUT_SCRIPTS_DIR)/macros.tcl
+export MACRO_CHANNEL       = 30
+export REPLICA_CHANNEL     = 60
+export MACRO_PLACE_HALO    = 3 2
+export MACRO_ROWS_HALO_X   = 3
+export MACRO_ROWS_HALO_Y   = 2
+
+# Partial blockages in front of each column's pins leave the placer this
+# percent of the rows there
+export CHANNEL_PLACE_DENSITY = 70
+
+# ============================================================================
+# Pins
+# ============================================================================
+
+export PRE_IO_PLACEMENT_TCL  = $(LAYOUT_SCRIPTS_DIR)/pins.tcl
+export IO_PLACER_H           = M4 M6
+export IO_PLACER_V           = M5 M7
+export NOTCH_WEST_PIN_LAYER  = M4
+export NOTCH_NORTH_PIN_LAYER = M5
+export NOTCH_PIN_DEPTH       = 0.3
+export PIN_MACRO_CLEARANCE   = 3
+
+# ============================================================================
+# Power grid
+# ============================================================================
+
+export PDN_TCL = $(LAYOUT_SCRIPTS_DIR)/pdn.tcl
+
+# Each a VDD and VSS pair. The M5 pitch bounds the rail that one via stack
+# feeds, and the M8 and M9 pitches the mesh between bumps on a 40 um
+# checkerboard. At the slow corner, with 1.8 mW for each macro and the cells
+# at an input activity of 0.2 (108 mW in all), fed at the bump list's points,
+# the placed block dropped at most 1.5% on VDD and 1.6% on VSS, within the
+# specification's 2%.
+export PDN_STACK_WIDTH   = 0.504
+export PDN_STACK_SPACING = 2.952
+export PDN_STACK_PITCH   = 6.912
+export PDN_STACK_OFFSET  = 1.728
+export PDN_MESH_WIDTH    = 1.6
+export PDN_MESH_SPACING  = 1.6
+export PDN_MESH_PITCH    = 8.64
+export PDN_MESH_OFFSET   = 4.32
+export PDN_M8_PITCH      = 10.8
+export PDN_M8_OFFSET     = 4.32
+
+# Bump sites for the drop analysis, alternating VDD and VSS
+export BUMP_PITCH = 40
+export BUMP_PAD   = 16
+
+# Macro straps on M5
+export PDN_MACRO_WIDTH   = 0.504
+export PDN_MACRO_SPACING = 0.504
+export PDN_MACRO_PITCH   = 2.88
+export PDN_MACRO_OFFSET  = 0.72
+
+# ============================================================================
+# Scan
+# ============================================================================
+
+export SCAN_CHAINS     = 40
+export SCAN_EN_FANOUT  = 24
+export SCAN_EN_BUFFER  = BUFx4_ASAP7_75t_R
+
+# Synchronizer stages stay plain
+export SCAN_EXCLUDE = *_sync.stage* *_sync.q* *_reset.stage*
+
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(LAYOUT_SCRIPTS_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL         = $(LAYOUT_SCRIPTS_DIR)/scan_tree.tcl
+
+# ============================================================================
+# Placement
+# ============================================================================
+
+export PLACE_DENSITY           = 0.60
+export PLACE_UTILIZATION_LIMIT = 0.70
+export CHANNEL_DENSITY_LIMIT   = 0.50
+export GPL_TIMING_DRIVEN       = 1
+export GPL_ROUTABILITY_DRIVEN  = 1
+export SKIP_REPORT_METRICS     = 1
+export MIN_ROUTING_LAYER       = M2
+export MAX_ROUTING_LAYER       = M7
+export PRE_DETAIL_PLACE_TCL    = $(LAYOUT_SCRIPTS_DIR)/channels.tcl
+export POST_DETAIL_PLACE_TCL   = $(LAYOUT_SCRIPTS_DIR)/place_report.tcl
