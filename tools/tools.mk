@@ -19,9 +19,10 @@ export OPENROAD_EXE := $(shell command -v $(LAYOUT_TOOL))
 # Libraries
 # ============================================================================
 
-# Slow corner. Flip-flops and clock gates are LVT, logic RVT with SLVT where
-# timing needs it. The macro's view comes last because the first file sets
-# the units.
+# Slow corner. Flip-flops and clock gates are LVT, logic RVT with LVT where
+# timing needs it. SLVT is left to the layout's repair: mapped by synthesis it
+# took 28% of the cells, over the specification's 25%. The macro's view comes
+# last because the first file sets the units.
 ASAP7_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 
 export SYNTH_LIBS := \
@@ -30,10 +31,10 @@ export SYNTH_LIBS := \
     $(ASAP7_LIB_DIR)/asap7sc7p5t_SIMPLE_RVT_SS_nldm_211120.lib.gz \
     $(ASAP7_LIB_DIR)/asap7sc7p5t_AO_RVT_SS_nldm_211120.lib.gz \
     $(ASAP7_LIB_DIR)/asap7sc7p5t_OA_RVT_SS_nldm_211120.lib.gz \
-    $(ASAP7_LIB_DIR)/asap7sc7p5t_INVBUF_SLVT_SS_nldm_220122.lib.gz \
-    $(ASAP7_LIB_DIR)/asap7sc7p5t_SIMPLE_SLVT_SS_nldm_211120.lib.gz \
-    $(ASAP7_LIB_DIR)/asap7sc7p5t_AO_SLVT_SS_nldm_211120.lib.gz \
-    $(ASAP7_LIB_DIR)/asap7sc7p5t_OA_SLVT_SS_nldm_211120.lib.gz \
+    $(ASAP7_LIB_DIR)/asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib.gz \
+    $(ASAP7_LIB_DIR)/asap7sc7p5t_SIMPLE_LVT_SS_nldm_211120.lib.gz \
+    $(ASAP7_LIB_DIR)/asap7sc7p5t_AO_LVT_SS_nldm_211120.lib.gz \
+    $(ASAP7_LIB_DIR)/asap7sc7p5t_OA_LVT_SS_nldm_211120.lib.gz \
     $(ASAP7_LIB_DIR)/fakeram7_64x256.lib
 
 # ============================================================================
