@@ -57,6 +57,15 @@ EQUIV_ROOT   = $(realpath build)
 EQUIV_IN     := build/eqcheck/in
 EQUIV_WALL_S := 3600
 
+# Every Vt of every family, and the scan flops, which the layout brings in
+EQUIV_LIBS := $(ASAP7_LIB_DIR)/fakeram7_64x256.lib
+EQUIV_LIBS := $(foreach vt,LVT RVT SLVT, \
+    $(ASAP7_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
+    $(ASAP7_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+    $(ASAP7_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz \
+    $(ASAP7_LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+    $(ASAP7_LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz) $(EQUIV_LIBS)
+
 # Reference without the scan outputs, which only the layout connects
 $(EQUIV_IN)/ref.v: $(RTL_FILES)
 	mkdir -p $(EQUIV_IN)
@@ -76,6 +85,9 @@ $(EQUIV_IN)/synth.v: $(NETLIST)
 $(EQUIV_IN)/layout.v: $(LAYOUT_NETLIST)
 	$(call equiv_netlist,$<,$@)
 
+$(EQUIV_IN)/place.v: $(PLACED_NETLIST)
+	$(call equiv_netlist,$<,$@)
+
 # Stage and hint folders are copied, as a link into them is refused too
 $(EQUIV_IN)/synth_hints: $(NETLIST)
 	rm -rf $@
@@ -85,7 +97,7 @@ $(EQUIV_IN)/synth_hints: $(NETLIST)
 define equiv_job
 	sed -e 's|@NETLIST@|in/$(1).v|' -e 's|@HINTS@|in/synth_hints|' \
 	    -e 's|@WALL@|$(EQUIV_WALL_S)|' -e 's|@NAME@|$(1)|' \
-	    -e 's|@LIBS@|$(subst $(space),$(comma) ,$(strip $(SYNTH_LIBS)))|' \
+	    -e 's|@LIBS@|$(subst $(space),$(comma) ,$(strip $(EQUIV_LIBS)))|' \
 	    tools/eqcheck/job.yaml > build/eqcheck/$(1).yaml
 	cd $(EQUIV_ROOT)/eqcheck && $(EQUIV_TOOL) --config $(1).yaml > $(1).out 2>&1; \
 	    status=$$?; tail -n 5 $(1).out; exit $$status
@@ -94,12 +106,15 @@ endef
 comma := ,
 space := $(empty) $(empty)
 
-.PHONY: eqcheck eqcheck-layout
+.PHONY: equiv equiv-place equiv-layout
 
-eqcheck: $(EQUIV_IN)/ref.v $(EQUIV_IN)/synth.v $(EQUIV_IN)/synth_hints
+equiv: $(EQUIV_IN)/ref.v $(EQUIV_IN)/synth.v $(EQUIV_IN)/synth_hints
 	$(call equiv_job,synth)
 
-eqcheck-layout: $(EQUIV_IN)/ref.v $(EQUIV_IN)/layout.v $(EQUIV_IN)/synth_hints
+equiv-place: $(EQUIV_IN)/ref.v $(EQUIV_IN)/place.v $(EQUIV_IN)/synth_hints
+	$(call equiv_job,place)
+
+equiv-layout: $(EQUIV_IN)/ref.v $(EQUIV_IN)/layout.v $(EQUIV_IN)/synth_hints
 	$(call equiv_job,layout)
 
 # ============================================================================
