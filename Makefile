@@ -24,10 +24,12 @@ LAYOUT_NETLIST ?= build/layout/final.v
 
 SIGNOFF_CONFIG := signoff/anole_ren.toml
 
-include tools/tools.mk
-include flow/layout.mk
+.DEFAULT_GOAL := all
 
-.PHONY: all synth bench early signoff ci-lock ci-bench
+include flow/layout.mk
+include tools/tools.mk
+
+.PHONY: all synth bench early signoff ci-lock ci-bench reset-x
 
 all: synth
 
@@ -66,3 +68,7 @@ ci-lock:
 
 ci-bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/anole_ren.bench
+
+# Four-state check that no control output is unknown after reset
+reset-x:
+	BUILD_DIR=build/reset_x bash tests/sim_reset_x.sh

@@ -19,6 +19,7 @@ LAYOUT_LOGS       := $(LAYOUT_WORK)/logs/asap7/anole_ren/base
 
 FLOORPLAN_DEF     := $(LAYOUT_DIR)/floorplan.def
 PLACED_DEF        := $(LAYOUT_DIR)/place.def
+PLACED_NETLIST    := $(LAYOUT_DIR)/place.v
 
 # The netlist is copied in as the flow's synthesis result, and make is told
 # that it is up to date, so that no stage before the floorplan runs again.
@@ -50,7 +51,8 @@ floorplan: $(LAYOUT_RESULTS)/1_2_yosys.v
 
 place: floorplan
 	$(LAYOUT_FLOW) place
-	LAYOUT_ODB=$(LAYOUT_RESULTS)/3_place.odb LAYOUT_DEF_OUT=$(PLACED_DEF) $(WRITE_DEF)
+	LAYOUT_ODB=$(LAYOUT_RESULTS)/3_place.odb LAYOUT_DEF_OUT=$(PLACED_DEF) \
+	    LAYOUT_VERILOG_OUT=$(PLACED_NETLIST) $(WRITE_DEF)
 	cp $(LAYOUT_REPORTS)/place_report.txt $(LAYOUT_REPORTS)/power_sources.toml $(LAYOUT_DIR)/
 	$(PYTHON) scripts/layout_image.py --def $(PLACED_DEF) --out $(LAYOUT_DIR)/place.png \
 	    --congestion $(LAYOUT_DIR)/place_congestion.png

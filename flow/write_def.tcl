@@ -5,3 +5,8 @@
 
 read_db $::env(LAYOUT_ODB)
 write_def $::env(LAYOUT_DEF_OUT)
+
+# Netlist for the equivalence proof, without the physical-only cells
+if { [info exists ::env(LAYOUT_VERILOG_OUT)] } {
+  write_verilog $::env(LAYOUT_VERILOG_OUT)
+}

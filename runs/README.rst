@@ -1,0 +1,34 @@
+.. ===========================================================================
+.. README.rst
+.. Table of implementation runs
+.. ===========================================================================
+
+================
+Anole-REN Runs
+================
+
+Each run that decided something has a record in this folder. The table lists
+every such run with the stage it reached. Slack is at the slow corner (SS,
+0.63 V, 100 C) with the 5% and 10% derates and 32 ps setup uncertainty, in
+ns. Hold is at the same corner unless stated. Area is standard-cell area
+without the macros. A dash means that the stage did not produce the figure.
+
+========== ========= ============ ========= ========= ======== ========= ===== =========== ===============
+Run        Commit    Stage        WNS       TNS       Hold     Overflow  DRC   Area um2    Record
+========== ========= ============ ========= ========= ======== ========= ===== =========== ===============
+synth-01   (a)       synthesis    (c)       --        --       --        --    14,397      synth-01.rst
+synth-02   bd1d07e   synthesis    -0.196    -37.6     --       --        --    14,112      synth-01.rst
+synth-03   7575fba   synthesis    -0.229    -141.7    --       --        --    14,259      synth-01.rst
+place-01   (b)       placement    -0.421    -380.9    -0.009   25,270    --    19,700      place-01.rst
+place-02   7575fba   placement    -0.322    -335.1    -0.010   --        --    20,115      place-01.rst
+========== ========= ============ ========= ========= ======== ========= ===== =========== ===============
+
+(a) RTL before the first commit of the front pipeline, medium effort.
+(b) A netlist of the RTL before bd1d07e, with the first floorplan scripts
+    before their commit.
+(c) Not recorded as a slack. The tool's layout estimate missed the core clock
+    by about 0.110 ns, which led to high effort from synth-02 on.
+
+Synthesis slack is the synthesis tool's own figure with ideal clocks and
+wires estimated by fanout, before any repair. Overflow is from a global route
+of the placed design, which the placement stage does not run itself.
