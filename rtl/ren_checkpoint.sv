@@ -211,11 +211,16 @@ module ren_checkpoint
     replay_alias_valid = '0;
     replay_alias_preg  = '0;
     alias_rank         = '0;
+    // Each port compares the rank and writes at a fixed position. A write at
+    // a variable base can be netlisted as a part select with a negative base,
+    // which some simulators read as zero.
     for (int s = 0; s < LANES; s++) begin
       if (kept_alias[s]) begin
-        if (alias_rank < 3'(MOVES_PER_GROUP)) begin
-          replay_alias_valid[alias_rank[1:0]]                = 1'b1;
-          replay_alias_preg[alias_rank[1:0]*PREG_W +: PREG_W] = record[s][PREG_W-1:0];
+        for (int port = 0; port < MOVES_PER_GROUP; port++) begin
+          if (alias_rank == 3'(port)) begin
+            replay_alias_valid[port]                 = 1'b1;
+            replay_alias_preg[port*PREG_W +: PREG_W] = record[s][PREG_W-1:0];
+          end
         end
         alias_rank = alias_rank + 3'd1;
       end
