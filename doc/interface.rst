@@ -234,6 +234,12 @@ A commit slot with ``cmt_valid[j]`` releases one mapping of
 release the same register in one cycle, and each counts. A release of a
 register whose count is 0 is a protocol error, and the result is undefined.
 
+A register whose count has returned to 0 becomes available again. A group
+that waits for free registers of a cluster waits at most 24 cycles while that
+cluster has at least as many registers of count 0 as the group needs, not
+counting a restore under way. With no commits, a cluster can therefore have
+all 256 of its registers live at once.
+
 3.5 Copies
 ----------
 
@@ -423,6 +429,8 @@ transfer under way with no response. The core goes on renaming.
 ======
 
 With ``scan_mode`` = 1 the reset synchronizers are bypassed, so that the
-resets reach the flip-flops directly. With ``scan_en`` = 1 every scanned
+resets reach the flip-flops directly. With ``scan_mode`` = 1 and ``scan_en``
+= 0, ``dec_ready`` rises within two ``clk`` cycles after ``rst_n`` rises,
+where functional operation takes three. With ``scan_en`` = 1 every scanned
 flip-flop shifts from its chain input. Chains never mix the two clock
 domains. In functional operation both must be 0.
