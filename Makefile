@@ -27,6 +27,7 @@ SIGNOFF_CONFIG := signoff/anole_ren.toml
 .DEFAULT_GOAL := all
 
 include flow/layout.mk
+include flow/checks.mk
 include tools/tools.mk
 
 .PHONY: all synth bench early signoff ci-lock ci-bench reset-x
@@ -62,6 +63,7 @@ early: $(EARLY_DB)
 
 signoff:
 	signoff run $(SIGNOFF_CONFIG)
+	$(MAKE) --no-print-directory scan-shift targets reset-x
 
 ci-lock:
 	signoff run $(SIGNOFF_CONFIG) --only lock --out build/signoff/anole_ren.lock

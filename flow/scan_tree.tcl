@@ -104,9 +104,9 @@ while { [llength $items] > $fanout } {
   set next {}
   set group 0
   foreach cluster [split_by_location $items $fanout] {
-    set name "scan_en_tree_${level}_$group"
-    set net [odb::dbNet_create $block $name]
-    set buffer [odb::dbInst_create $block $buffer_master $name]
+    # Nets and instances share one name space in Verilog
+    set net [odb::dbNet_create $block "scan_en_tree_${level}_$group"]
+    set buffer [odb::dbInst_create $block $buffer_master "scan_en_buf_${level}_$group"]
     set sum_x 0
     set sum_y 0
     foreach item $cluster {
