@@ -110,11 +110,6 @@ set_false_path -hold -from [get_clocks apb_clk]  -to [get_clocks core_clk]
 set_max_delay 1071.8 -from [get_ports {rst_n presetn}]
 set_false_path -hold -from [get_ports {rst_n presetn}]
 
-# The resets also reach the APB response through the synchronizers' scan
-# bypass, which synthesis merges into the status and ready logic. Those
-# paths keep the APB output budget on top of the reset bound.
-set_max_delay 5071.8 -from [get_ports {rst_n presetn}] -to [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
-
 # Scan ports carry no data in this mode. Their wires are bounded so that the
 # chains stay short once they are stitched.
 set_max_delay 1071.8 -from [get_ports {scan_in[*]}]
