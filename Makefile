@@ -69,7 +69,7 @@ ci-lock:
 	signoff run $(SIGNOFF_CONFIG) --only lock --out build/signoff/anole_ren.lock
 
 ci-bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff/anole_ren.bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/anole_ren.bench
 
 # Four-state check that no control output is unknown after reset
 reset-x:

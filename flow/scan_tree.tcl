@@ -56,7 +56,7 @@ proc collect_sinks { net inversions } {
       set step [regexp {^(INV|CKINV)} [[$inst getMaster] getName]]
       set result [collect_sinks [[$inst findITerm Y] getNet] [expr { $inversions + $step }]]
       if { [lindex $result 0] } {
-        lappend repeaters $inst
+        lappend repeaters $inst {*}[lindex $result 2]
         lappend found {*}[lindex $result 1]
       } else {
         set pure 0
