@@ -23,10 +23,12 @@ Stage Register at its end        Work in the cycle
 DQ    ``ren_decode_queue``       Port register with a skid entry; ``dec_ready``
                                  is a flip-flop
 ID    ``ren_idiom`` output       Idiom detection, in-group dependencies, bundle
-                                 split, allocation ranks, alias margin check
-RN    ``ren_rename`` output      Map read, override, allocation, map
-                                 write-back, count requests, checkpoint
-                                 allocation, map snapshot capture
+                                 split, move candidates with the alias margin
+                                 check
+RN    ``ren_rename`` output      Alias choice, allocation ranks, map read,
+                                 override, allocation, map write-back, count
+                                 requests, checkpoint allocation, map snapshot
+                                 capture
 CS    ``ren_copy_sched`` output  Replica look-up, copy selection, copy output
                                  registers and wait register loaded
 CW    ``ren_dispatch`` wait reg  Micro-ops wait while their copies transfer
@@ -79,14 +81,13 @@ For each slot it computes, from the DQ register and the current map:
   ``zero_en``;
 * move candidates (class MOV with ``src0_v`` and ``dst_v``) when ``move_en``,
   whose source no slot of the group writes and the group in RN does not
-  write, and whose source mapping is zero or has ``low_count`` set; the first
-  four such moves in lane order are aliased, and each receives an alias port
-  index 0 to 3;
+  write;
+* whether the ``src0`` mapping is zero or has ``low_count`` set (the margin
+  check);
 * for each source and for the destination's old mapping, the latest earlier
   slot of the same bundle that writes the register, if any;
 * whether the slot is the last writer of its destination in its bundle;
-* the bundle number, and for each allocating slot its rank among the
-  allocating slots of its cluster in its bundle, 0 to 3.
+* the bundle number.
 
 The margin check reads ``low_count`` straight from the count flip-flops. At
 that point the counts hold every group up to three ahead, and miss at most
@@ -95,6 +96,15 @@ A count of 3 or less therefore stays at 15 or less.
 
 2.2 Map unit (``ren_map`` inside ``ren_rename``)
 -----------------------------------------------
+
+At the start of RN the first four move candidates of the group in lane order
+that pass the margin check are aliased, and each receives the alias port
+index of its order, 0 to 3. Every other slot with ``dst_v`` that is not a
+zeroing idiom allocates, and receives its rank among the allocating slots of
+its cluster in its bundle, 0 to 3. ID registers the candidates and the margin
+check apart, because the count look-up ends far from the rest of the
+detector. The choice and the ranks come from flip-flops and settle before the
+free-queue heads, so they stay off the map loop.
 
 The map holds 32 entries of a 9-bit register and a zero flag. In RN each
 source and destination reads the map, and the override from an earlier slot
@@ -117,16 +127,42 @@ On a restore the map is loaded with the snapshot, and the record's slots 0 to
 Each of 8 slices holds 64 registers, with a 4-bit acquire count A, a 4-bit
 release count R and a reserve bit each. In every cycle:
 
-* A of each register is raised by the number of allocation ports (8) and
+* A of each register is raised by the number of allocation ports (4) and
   alias ports (4) that name it, and its reserve bit is cleared by an
   allocation;
 * R is raised by the number of release ports (8) that name it;
 * a restore loads A from the snapshot and leaves R alone;
 * each slice picks its lowest free register (A = R, not reserved) when its
-  cluster's free queue has room and no restore is under way, sets its
+  cluster's free queue has room and no restore is in c2 or c3, sets its
   reserve bit and pushes it into the free queue.
 
 ``low_count[p]`` is ``(A - R) mod 16 <= 3``.
+
+Every slice has its own copy of the port registers, loaded at the edge
+before the update. Each port register holds a hit bit, set when the request
+is valid and names the slice, and the 6-bit offset of the register in the
+slice. The update cycle therefore only decodes, counts and adds within the
+slice. The registers are loaded as follows.
+
+============= ================================================================
+Ports         Loaded from
+============= ================================================================
+Allocation    Heads 0 to 3 of the cluster's free queue, enabled when the head
+              is popped by RN in that cycle, or the replay in c2
+Alias         The alias requests of RN in that cycle, or the replay in c2
+Release       ``cmt_valid`` and ``cmt_preg`` at the ports
+============= ================================================================
+
+RN takes the heads in order, so its allocations are exactly the popped
+heads. An allocation port only adds to bit 0 of the alias sum, because an
+allocated register has no mapping and no alias names it. A register named by
+an allocation is never named by another port in the same cycle.
+
+The pickers stop in c2 and c3 of the restore sequence. In c3 the counts hold
+the snapshot without the kept slots, and after a restart in c2 the next
+cycle holds one too. A register that is free in the flush cycle stays free
+after the restore, because every mapping that a squashed micro-op created
+is still live, so the pickers go on in that cycle.
 
 2.4 Free queues (``ren_free_queue``)
 -----------------------------------
@@ -134,6 +170,11 @@ release count R and a reserve bit each. In every cycle:
 One queue for each cluster holds up to 16 registers. It takes up to four
 picks a cycle, from its cluster's four slices, and gives its four oldest
 entries as heads. RN takes ``n`` heads in a cycle by popping ``n``.
+
+The heads are held in registers of their own, so that RN reads them without
+the read pointer multiplexer. The next heads are taken from the eight oldest
+positions after the cycle's pushes, shifted by the pop. Positions at or
+above the fill take the pushes in slice order.
 
 2.5 Replica tracker (``ren_replica``) and copy scheduler (``ren_copy_sched``)
 ----------------------------------------------------------------------------
@@ -146,6 +187,16 @@ the other bit. A restore sets each mask to the home bit and the snapshot's
 other bit ANDed with the current one. The replay of a restore sets the masks
 of the kept slots' new registers to the home bit alone.
 
+Picks and copy sets are registered at the array and applied to the
+flip-flops one cycle later. The snapshot and a restore see the flip-flops with
+those updates applied, and the look-up compares its index with the registered
+updates, so all three see the state of an array updated at once. The picks
+and copy sets settle late and far from the array, and this keeps them off its
+512 inputs. A replay home set is applied at once. A copy set registered in
+the same cycle then lands after it, where an array updated at once would
+clear the bit. That copy was loaded, and a flush that drops it restores a
+snapshot in which the bit is clear.
+
 CS looks up all 24 sources of its bundle. A source that an earlier slot of
 the bundle allocated is taken as home only. A source needs a copy when it is
 valid, not zero, its home is not the consumer's cluster, and the other bit
@@ -153,7 +204,10 @@ is clear. Needs are merged by register, and up to two a direction are loaded
 into the copy output registers each cycle, each with the age tag of its
 lowest-numbered consumer. The bundle moves to CW in the cycle that its last
 copies are loaded. A 24-bit register marks the local sources whose copies are
-already loaded, because a local source has no replica bit to record them. The look-up is repeated in every cycle that the bundle
+already loaded, because a local source has no replica bit to record them.
+These marks, and the slots masked at a flush, are cleared in the cycle after
+the bundle leaves by a registered copy of ``cs_ready``, so that the late
+handshake reaches one flip-flop. The look-up is repeated in every cycle that the bundle
 waits, and copies already scheduled are seen as present.
 
 2.6 Dispatch (``ren_dispatch``)
@@ -189,10 +243,16 @@ c1    ``flush`` with point and ``tail``; pipeline entries younger than the
       point are dropped at the end of c1; macros read at ``sq_ckpt``;
       ``tail`` set to ``i + 1``
 c2    A, replica masks and map loaded from the macros; record registered
-c3    Kept slots replayed into the alias and allocation ports and the
-      replica home set
+c3    Kept slots added to A from the port registers, loaded in c2 from the
+      macro word, and the replica home set
 c4    Pickers resume; ``dec_ready`` may be 1
 ===== ====================================================================
+
+In c2 each kept alias takes an alias port in slot order, because two of
+them can name one register. Each kept allocation takes an allocation port in
+slot order, and from the fifth allocation on an alias port from port 3
+down. The kept slots number eight at most, so the two never share a port.
+A squash accepted in c2 cancels these requests.
 
 A macro read takes priority over a snapshot write in the same cycle. A flush
 drops only entries younger than the point. Lanes of a second bundle that a
@@ -229,14 +289,12 @@ registers are packed, lane 0 in the low bits.
 ==================== ===== ======== =====================================================
 Signal               Dir   Width    Meaning
 ==================== ===== ======== =====================================================
-rel_valid, rel_preg  in    8, 72    Registered commit releases
+rel_valid, rel_preg  in    8, 72    Releases at the ports, registered in the slices
 ckfree               in    8        Registered ``cmt_ckfree``
 sq_valid, sq_ckpt,   in    1,6,4    Registered squash
 sq_keep
-alloc_valid,         in    8, 72    RN allocations, registered at the end of RN
-alloc_preg
-alias_valid,         in    4, 36    RN alias increments, registered at the end of RN
-alias_preg
+alias_valid,         in    4, 36    RN alias increments, registered in the slices at
+alias_preg                          the end of RN
 fq_pop0, fq_pop1     in    3, 3     Heads taken by RN this cycle
 ck_alloc             in    1        RN allocates entry ``ck_next`` this cycle
 rep_snap             in    1024     Replica flip-flops, for the snapshot
@@ -245,7 +303,7 @@ map_snap_id,
 map_snap_data
 low_count            out   512      Count of 3 or less
 fq_count0, fq_count1 out   5, 5     Registers in each free queue
-fq_head0, fq_head1   out   36, 36   Four oldest registers of each queue
+fq_head0, fq_head1   out   36, 36   Four oldest entries of each queue, held in registers
 pick_valid,          out   8, 72    Registers picked this cycle, one per slice
 pick_preg
 ck_avail             out   1        An entry is free
@@ -284,9 +342,9 @@ rn_src_local     in    24       Bit ``3s+n``: source ``n`` of slot ``s`` was all
 cs_ready         out   1        CS takes the bundle at this edge
 ================ ===== ======== ===================================================
 
-The allocation and alias requests for the count array are separate one-cycle
-registers, loaded only at the edge at which RN renames a bundle, so that a
-bundle held in the RN output register is counted once.
+The alias requests and pops for the count array are valid only in the cycle
+in which RN renames a bundle, so that a bundle held in the RN output
+register is counted once.
 
 3.2 Support modules
 -------------------

@@ -93,7 +93,6 @@ module anole_ren
   // ==========================================================================
   // Commit and squash port registers
   // ==========================================================================
-  logic [LANES-1:0]        cmt_valid_q;
   logic [LANES-1:0]        cmt_ckfree_q;
   logic                    sq_valid_q;
   logic [LANES-1:0]        rel_valid;
@@ -106,15 +105,11 @@ module anole_ren
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      cmt_valid_q  <= '0;
-      rel_preg     <= '0;
       cmt_ckfree_q <= '0;
       sq_valid_q   <= 1'b0;
       squash_ckpt  <= '0;
       squash_keep  <= '0;
     end else begin
-      cmt_valid_q  <= cmt_valid;
-      rel_preg     <= cmt_preg;
       cmt_ckfree_q <= cmt_ckfree;
       sq_valid_q   <= sq_valid;
       squash_ckpt  <= sq_ckpt;
@@ -122,7 +117,10 @@ module anole_ren
     end
   end
 
-  assign rel_valid    = cmt_valid_q & {LANES{open_q}};
+  // Each count slice registers its own copy of the releases, so the gate
+  // comes before those registers and uses the stage ahead of open_q.
+  assign rel_valid    = cmt_valid & {LANES{warm_q}};
+  assign rel_preg     = cmt_preg;
   assign ckfree       = cmt_ckfree_q & {LANES{open_q}};
   assign squash_valid = sq_valid_q && open_q;
 
@@ -150,18 +148,14 @@ module anole_ren
   logic                              id_split;
   logic                              id_branch;
   logic [LANES-1:0]                  id_zero;
-  logic [LANES-1:0]                  id_alias;
-  logic [LANES-1:0]                  id_alloc;
-  logic [LANES*2-1:0]                id_alias_port;
-  logic [LANES*4-1:0]                id_rank;
+  logic [LANES-1:0]                  id_move;
+  logic [LANES-1:0]                  id_margin;
   logic [4*28-1:0]                   id_override;
   logic                              id_done;
   logic                              id_keep;
   logic [AREGS*10-1:0]               map_flat;
 
   // rename and state unit
-  logic [LANES-1:0]                  alloc_valid;
-  logic [LANES*PREG_W-1:0]           alloc_preg;
   logic [MOVES_PER_GROUP-1:0]        alias_valid;
   logic [MOVES_PER_GROUP*PREG_W-1:0] alias_preg;
   logic [2:0]                        fq_pop0;
@@ -258,10 +252,8 @@ module anole_ren
     .id_split      (id_split),
     .id_branch     (id_branch),
     .id_zero       (id_zero),
-    .id_alias      (id_alias),
-    .id_alloc      (id_alloc),
-    .id_alias_port (id_alias_port),
-    .id_rank       (id_rank),
+    .id_move       (id_move),
+    .id_margin     (id_margin),
     .id_override   (id_override),
     .id_done       (id_done),
     .id_keep       (id_keep)
@@ -278,10 +270,8 @@ module anole_ren
     .id_split         (id_split),
     .id_branch        (id_branch),
     .id_zero          (id_zero),
-    .id_alias         (id_alias),
-    .id_alloc         (id_alloc),
-    .id_alias_port    (id_alias_port),
-    .id_rank          (id_rank),
+    .id_move          (id_move),
+    .id_margin        (id_margin),
     .id_override      (id_override),
     .id_done          (id_done),
     .id_keep          (id_keep),
@@ -296,8 +286,6 @@ module anole_ren
     .ck_next          (ck_next),
     .ck_latest        (ck_latest),
     .ck_alloc         (ck_alloc),
-    .alloc_valid      (alloc_valid),
-    .alloc_preg       (alloc_preg),
     .alias_valid      (alias_valid),
     .alias_preg       (alias_preg),
     .map_snap_we      (map_snap_we),
@@ -339,8 +327,6 @@ module anole_ren
     .sq_valid         (squash_valid),
     .sq_ckpt          (squash_ckpt),
     .sq_keep          (squash_keep),
-    .alloc_valid      (alloc_valid),
-    .alloc_preg       (alloc_preg),
     .alias_valid      (alias_valid),
     .alias_preg       (alias_preg),
     .fq_pop0          (fq_pop0),

@@ -40,11 +40,12 @@ module ren_checkpoint
   output logic                                  map_we,
   output logic [CKPT_W-1:0]                     map_addr,
 
-  // replay of the kept slots
+  // replay of the kept slots, formed in c2 for the count registers
   input  logic [LANES*RECORD_W-1:0]             record_data,
   output logic                                  replay,
-  output logic [LANES-1:0]                      replay_alloc_valid,
-  output logic [LANES*PREG_W-1:0]               replay_alloc_preg,
+  output logic                                  replay_next,
+  output logic [LINK_LANES-1:0]                 replay_alloc_valid,
+  output logic [LINK_LANES*PREG_W-1:0]          replay_alloc_preg,
   output logic [MOVES_PER_GROUP-1:0]            replay_alias_valid,
   output logic [MOVES_PER_GROUP*PREG_W-1:0]     replay_alias_preg,
   output logic [LANES-1:0]                      rep_home_valid,
@@ -166,7 +167,8 @@ module ren_checkpoint
   assign map_addr  = flush ? sq_ckpt : map_snap_id;
 
   // ---------------------------------------------------------------- record
-  // Only the fields that the replay needs are kept from the macro word.
+  // Only the fields that the replica home set needs are kept from the macro
+  // word.
   localparam int SLOT_W = PREG_W + 3;
 
   logic [LANES-1:0][SLOT_W-1:0] record;
@@ -192,43 +194,81 @@ module ren_checkpoint
     end
   end
 
-  // ---------------------------------------------------------------- replay
-  // A kept allocation goes to the allocation port of its slot. Kept aliases
-  // go to the alias ports in slot order, as rename numbered them, because two
-  // of them can name one register.
-  logic [LANES-1:0] kept;
-  logic [LANES-1:0] kept_alias;
-  logic [2:0]       alias_rank;
+  // ---------------------------------------------------------------- replay requests
+  // The kept slots are read from the macro word in c2 and registered by the
+  // slices for c3. Aliases take the counted ports in slot order, because two
+  // of them can name one register. Allocations take the ports that are only
+  // ORed, in slot order, and from the fifth on the counted ports from the top
+  // down. A group holds at most eight slots, so these never meet the aliases.
+  logic [LANES-1:0]           load_kept;
+  logic [LANES-1:0]           load_alloc;
+  logic [LANES-1:0]           load_alias;
+  logic [2:0]                 alias_rank;
+  logic [3:0]                 alloc_rank;
+  logic [MOVES_PER_GROUP-1:0] counted_taken;
 
   always_comb begin
     for (int s = 0; s < LANES; s++) begin
-      kept[s]       = restore_replay && 4'(s) < restore_keep_q && record[s][SLOT_W-1] && !record[s][SLOT_W-2];
-      kept_alias[s] = kept[s] && record[s][SLOT_W-3];
-      replay_alloc_valid[s]               = kept[s] && !record[s][SLOT_W-3];
-      replay_alloc_preg[s*PREG_W +: PREG_W] = record[s][PREG_W-1:0];
+      load_kept[s]  = 4'(s) < restore_keep_q
+                      && record_data[s*RECORD_W+RECORD_VALID]
+                      && !record_data[s*RECORD_W+RECORD_ZERO];
+      load_alias[s] = load_kept[s] && record_data[s*RECORD_W+RECORD_ALIAS];
+      load_alloc[s] = load_kept[s] && !record_data[s*RECORD_W+RECORD_ALIAS];
     end
 
+    replay_alloc_valid = '0;
+    replay_alloc_preg  = '0;
     replay_alias_valid = '0;
     replay_alias_preg  = '0;
     alias_rank         = '0;
+    alloc_rank         = '0;
+    counted_taken      = '0;
     // Each port compares the rank and writes at a fixed position. A write at
     // a variable base can be netlisted as a part select with a negative base,
     // which some simulators read as zero.
     for (int s = 0; s < LANES; s++) begin
-      if (kept_alias[s]) begin
+      if (load_alias[s]) begin
         for (int port = 0; port < MOVES_PER_GROUP; port++) begin
           if (alias_rank == 3'(port)) begin
             replay_alias_valid[port]                 = 1'b1;
-            replay_alias_preg[port*PREG_W +: PREG_W] = record[s][PREG_W-1:0];
+            replay_alias_preg[port*PREG_W +: PREG_W] = record_data[s*RECORD_W+RECORD_PREG +: PREG_W];
+            counted_taken[port]                      = 1'b1;
           end
         end
         alias_rank = alias_rank + 3'd1;
       end
     end
+    for (int s = 0; s < LANES; s++) begin
+      if (load_alloc[s]) begin
+        for (int port = 0; port < LINK_LANES; port++) begin
+          if (alloc_rank == 4'(port)) begin
+            replay_alloc_valid[port]                 = 1'b1;
+            replay_alloc_preg[port*PREG_W +: PREG_W] = record_data[s*RECORD_W+RECORD_PREG +: PREG_W];
+          end
+        end
+        for (int port = 0; port < MOVES_PER_GROUP; port++) begin
+          if (alloc_rank == 4'(2*LINK_LANES-1-port)) begin
+            replay_alias_valid[port]                 = 1'b1;
+            replay_alias_preg[port*PREG_W +: PREG_W] = record_data[s*RECORD_W+RECORD_PREG +: PREG_W];
+          end
+        end
+        alloc_rank = alloc_rank + 4'd1;
+      end
+    end
   end
 
-  assign rep_home_valid = replay_alloc_valid;
-  assign rep_home_preg  = replay_alloc_preg;
+  assign replay_next = restore_load && !flush;
+
+  // ---------------------------------------------------------------- replica home set
+  logic [LANES-1:0] kept;
+
+  always_comb begin
+    for (int s = 0; s < LANES; s++) begin
+      kept[s]                            = restore_replay && 4'(s) < restore_keep_q && record[s][SLOT_W-1] && !record[s][SLOT_W-2];
+      rep_home_valid[s]                  = kept[s] && !record[s][SLOT_W-3];
+      rep_home_preg[s*PREG_W +: PREG_W]  = record[s][PREG_W-1:0];
+    end
+  end
 
   // ---------------------------------------------------------------- assertions
   always_ff @(posedge clk) begin
@@ -237,7 +277,12 @@ module ren_checkpoint
       assert ((CKPT_W+1)'(free_count) <= allocated);
       assert (!ck_alloc || ck_avail);
       assert (!(ck_alloc && restoring));
-      assert (alias_rank <= 3'(MOVES_PER_GROUP));
+      if (restore_load) begin
+        assert (alias_rank <= 3'(MOVES_PER_GROUP));
+        for (int port = 0; port < MOVES_PER_GROUP; port++) begin
+          assert (!(counted_taken[port] && alloc_rank > 4'(2*LINK_LANES-1-port)));
+        end
+      end
     end
   end
 

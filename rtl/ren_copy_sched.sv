@@ -70,6 +70,7 @@ module ren_copy_sched
   endfunction
 
   logic [LANES-1:0]                  kill_q;
+  logic [LANES-1:0]                  kill_before;
   logic [LANES-1:0]                  slot_live;
   logic [LANES-1:0]                  slot_younger;
   logic [AGE_W-1:0]                  age [LANES];
@@ -78,7 +79,9 @@ module ren_copy_sched
   logic [SOURCES-1:0]                same_reg [SOURCES];
   logic [SOURCES-1:0]                first_remote;
   logic [SOURCES-1:0]                local_sent_q;
+  logic [SOURCES-1:0]                local_sent_before;
   logic [SOURCES-1:0]                local_sent;
+  logic                              taken_q;
   logic [SOURCES-1:0]                copy_loaded;
   logic [SOURCES-1:0]                missing;
   logic [SOURCES-1:0]                need [CLUSTERS];
@@ -95,6 +98,7 @@ module ren_copy_sched
   logic [COPIES_PER_LINK*COPY_OP_W-1:0] copy_op_q [CLUSTERS];
   logic [CLUSTERS-1:0]               link_open;
   logic [CLUSTERS-1:0]               copy_load;
+  logic [CLUSTERS-1:0]               copies_idle;
   logic [CLUSTERS-1:0]               copies_done;
 
   logic [CLUSTERS-1:0]               has_link;
@@ -105,7 +109,7 @@ module ren_copy_sched
 
   // bundle fields
   assign lookup_cluster = rn_slot_cluster;
-  assign slot_live = {LANES{rn_valid}} & rn_slot_valid & ~kill_q;
+  assign slot_live = {LANES{rn_valid}} & rn_slot_valid & ~kill_before;
 
   always_comb begin
     for (int slot = 0; slot < LANES; slot++) begin
@@ -138,7 +142,7 @@ module ren_copy_sched
   end
 
   // needs by direction
-  assign missing = (rn_src_local & ~local_sent_q) | (~rn_src_local & ~lookup_present);
+  assign missing = (rn_src_local & ~local_sent_before) | (~rn_src_local & ~lookup_present);
 
   always_comb begin
     for (int home = 0; home < CLUSTERS; home++) begin
@@ -191,11 +195,14 @@ module ren_copy_sched
   // copy link state
   assign copy_ready = {copy1_ready, copy0_ready};
 
+  // The ready inputs arrive late from the pins, so each meets only the last
+  // gate of its term.
   always_comb begin
     for (int home = 0; home < CLUSTERS; home++) begin
       link_open[home]   = !(|copy_valid_q[home]) || copy_ready[home];
       copy_load[home]   = !flush && need_one[home] && link_open[home];
-      copies_done[home] = !need_one[home] || (!need_more[home] && link_open[home]);
+      copies_idle[home] = !need_one[home] || (!need_more[home] && !(|copy_valid_q[home]));
+      copies_done[home] = copies_idle[home] || (!need_more[home] && copy_ready[home]);
     end
   end
 
@@ -227,13 +234,33 @@ module ren_copy_sched
     end
   end
 
+  // The marks are dropped in the cycle after the bundle leaves, by a
+  // registered copy of cs_ready, so that the late handshake reaches one
+  // flip-flop instead of all of them.
+  assign local_sent_before = local_sent_q & ~{SOURCES{taken_q}};
+
   always_ff @(posedge clk) begin
     if (reset) begin
       local_sent_q <= '0;
-    end else if (cs_ready) begin
-      local_sent_q <= '0;
+      taken_q      <= 1'b0;
     end else begin
-      local_sent_q <= local_sent_q | (local_sent & rn_src_local);
+      local_sent_q <= local_sent_before | (local_sent & rn_src_local);
+      taken_q      <= cs_ready;
+    end
+  end
+
+  // Slots found younger at a flush stay masked until the bundle leaves, in case
+  // the rename output register still holds them. They are cleared like the
+  // local marks above.
+  assign kill_before = kill_q & ~{LANES{taken_q}};
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      kill_q <= '0;
+    end else if (flush) begin
+      kill_q <= kill_before | (slot_younger & rn_slot_valid & {LANES{rn_valid}});
+    end else begin
+      kill_q <= kill_before;
     end
   end
 
@@ -280,18 +307,6 @@ module ren_copy_sched
           rank = rank << 1;
         end
       end
-    end
-  end
-
-  // Slots found younger at a flush stay masked until the bundle leaves, in case
-  // the rename output register still holds them.
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      kill_q <= '0;
-    end else if (flush) begin
-      kill_q <= kill_q | (slot_younger & rn_slot_valid & {LANES{rn_valid}});
-    end else if (cs_ready) begin
-      kill_q <= '0;
     end
   end
 

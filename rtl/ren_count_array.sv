@@ -10,17 +10,18 @@ module ren_count_array
   input  logic                                  reset,
   input  logic                                  scan_en,
 
-  // count ports
-  input  logic [LANES-1:0]                      alloc_valid,
-  input  logic [LANES*PREG_W-1:0]               alloc_preg,
+  // requests for the next cycle, allocations for each cluster
+  input  logic [CLUSTERS*LINK_LANES-1:0]        alloc_valid,
+  input  logic [CLUSTERS*LINK_LANES*PREG_W-1:0] alloc_preg,
+  input  logic [CLUSTERS*LINK_LANES-1:0]        alloc_enable,
   input  logic [MOVES_PER_GROUP-1:0]            alias_valid,
   input  logic [MOVES_PER_GROUP*PREG_W-1:0]     alias_preg,
   input  logic [LANES-1:0]                      release_valid,
   input  logic [LANES*PREG_W-1:0]               release_preg,
-  input  logic                                  replay,
+  input  logic                                  restore_next,
+  input  logic                                  replay_next,
 
-  // restore
-  input  logic                                  restore,
+  // snapshot counts, read in the restore cycle
   input  logic [PREGS*COUNT_W-1:0]              restore_acquire,
 
   // pickers, one enable for each cluster
@@ -35,22 +36,25 @@ module ren_count_array
   localparam int SLICES_PER_CLUSTER = SLICES / CLUSTERS;
 
   for (genvar s = 0; s < SLICES; s++) begin : g_slice
+    localparam int C = s / SLICES_PER_CLUSTER;
+
     ren_count_slice #(
       .SLICE (s)
     ) u_slice (
       .clk             (clk),
       .reset           (reset),
       .scan_en         (scan_en),
-      .alloc_valid     (alloc_valid),
-      .alloc_preg      (alloc_preg),
+      .alloc_valid     (alloc_valid[C*LINK_LANES +: LINK_LANES]),
+      .alloc_preg      (alloc_preg[C*LINK_LANES*PREG_W +: LINK_LANES*PREG_W]),
+      .alloc_enable    (alloc_enable[C*LINK_LANES +: LINK_LANES]),
       .alias_valid     (alias_valid),
       .alias_preg      (alias_preg),
       .release_valid   (release_valid),
       .release_preg    (release_preg),
-      .replay          (replay),
-      .restore         (restore),
+      .restore_next    (restore_next),
+      .replay_next     (replay_next),
       .restore_acquire (restore_acquire[s*SLICE_REGS*COUNT_W +: SLICE_REGS*COUNT_W]),
-      .pick_enable     (pick_enable[s / SLICES_PER_CLUSTER]),
+      .pick_enable     (pick_enable[C]),
       .pick_valid      (pick_valid[s]),
       .pick_preg       (pick_preg[s*PREG_W +: PREG_W]),
       .acquire         (acquire[s*SLICE_REGS*COUNT_W +: SLICE_REGS*COUNT_W]),

@@ -12,17 +12,18 @@ module ren_count_slice
   input  logic                                  reset,
   input  logic                                  scan_en,
 
-  // count ports
-  input  logic [LANES-1:0]                      alloc_valid,
-  input  logic [LANES*PREG_W-1:0]               alloc_preg,
+  // requests for the next cycle
+  input  logic [LINK_LANES-1:0]                 alloc_valid,
+  input  logic [LINK_LANES*PREG_W-1:0]          alloc_preg,
+  input  logic [LINK_LANES-1:0]                 alloc_enable,
   input  logic [MOVES_PER_GROUP-1:0]            alias_valid,
   input  logic [MOVES_PER_GROUP*PREG_W-1:0]     alias_preg,
   input  logic [LANES-1:0]                      release_valid,
   input  logic [LANES*PREG_W-1:0]               release_preg,
-  input  logic                                  replay,
+  input  logic                                  restore_next,
+  input  logic                                  replay_next,
 
-  // restore
-  input  logic                                  restore,
+  // snapshot counts, read in the restore cycle
   input  logic [SLICE_REGS*COUNT_W-1:0]         restore_acquire,
 
   // picker
@@ -37,7 +38,9 @@ module ren_count_slice
   localparam int INDEX_W = $clog2(SLICE_REGS);
   localparam int GROUPS  = SLICE_REGS / 8;
 
-  localparam logic [PREG_W-INDEX_W-1:0] SLICE_ID = (PREG_W-INDEX_W)'(SLICE);
+  localparam int UPPER_W = PREG_W - INDEX_W;
+
+  localparam logic [UPPER_W-1:0] SLICE_ID = UPPER_W'(SLICE);
 
   logic [SLICE_REGS-1:0][COUNT_W-1:0] acquire_count;
   logic [SLICE_REGS-1:0][COUNT_W-1:0] release_count;
@@ -45,24 +48,64 @@ module ren_count_slice
 
   assign acquire = acquire_count;
 
-  // ---------------------------------------------------------------- port decode
-  // Each port is decoded once here and the one-hot lines are shared by all 64
-  // registers.
-  function automatic logic [SLICE_REGS-1:0] decode(input logic valid, input logic [PREG_W-1:0] preg);
-    decode = SLICE_REGS'(valid && preg[PREG_W-1:INDEX_W] == SLICE_ID) << preg[INDEX_W-1:0];
-  endfunction
+  // ---------------------------------------------------------------- request registers
+  // Each slice keeps its own copy of every request, reduced to a hit bit and
+  // the offset in the slice, so that the update cycle starts from flip-flops
+  // next to the counts.
+  logic [LINK_LANES-1:0]                      alloc_hit_q;
+  logic [LINK_LANES-1:0][INDEX_W-1:0]         alloc_offset_q;
+  logic [LINK_LANES-1:0]                      alloc_enable_q;
+  logic [MOVES_PER_GROUP-1:0]                 alias_hit_q;
+  logic [MOVES_PER_GROUP-1:0][INDEX_W-1:0]    alias_offset_q;
+  logic [LANES-1:0]                           release_hit_q;
+  logic [LANES-1:0][INDEX_W-1:0]              release_offset_q;
+  logic                                       restore_q;
+  logic                                       replay_q;
 
-  logic [LANES-1:0][SLICE_REGS-1:0]           alloc_hit;
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      alloc_hit_q      <= '0;
+      alloc_offset_q   <= '0;
+      alloc_enable_q   <= '0;
+      alias_hit_q      <= '0;
+      alias_offset_q   <= '0;
+      release_hit_q    <= '0;
+      release_offset_q <= '0;
+      restore_q        <= 1'b0;
+      replay_q         <= 1'b0;
+    end else begin
+      for (int port = 0; port < LINK_LANES; port++) begin
+        alloc_hit_q[port]    <= alloc_valid[port] && alloc_preg[port*PREG_W+INDEX_W +: UPPER_W] == SLICE_ID;
+        alloc_offset_q[port] <= alloc_preg[port*PREG_W +: INDEX_W];
+      end
+      alloc_enable_q <= alloc_enable;
+      for (int port = 0; port < MOVES_PER_GROUP; port++) begin
+        alias_hit_q[port]    <= alias_valid[port] && alias_preg[port*PREG_W+INDEX_W +: UPPER_W] == SLICE_ID;
+        alias_offset_q[port] <= alias_preg[port*PREG_W +: INDEX_W];
+      end
+      for (int port = 0; port < LANES; port++) begin
+        release_hit_q[port]    <= release_valid[port] && release_preg[port*PREG_W+INDEX_W +: UPPER_W] == SLICE_ID;
+        release_offset_q[port] <= release_preg[port*PREG_W +: INDEX_W];
+      end
+      restore_q <= restore_next;
+      replay_q  <= replay_next;
+    end
+  end
+
+  // ---------------------------------------------------------------- port decode
+  logic [LINK_LANES-1:0][SLICE_REGS-1:0]      alloc_hit;
   logic [MOVES_PER_GROUP-1:0][SLICE_REGS-1:0] alias_hit;
   logic [LANES-1:0][SLICE_REGS-1:0]           release_hit;
 
   always_comb begin
-    for (int port = 0; port < LANES; port++) begin
-      alloc_hit[port]   = decode(alloc_valid[port], alloc_preg[port*PREG_W +: PREG_W]);
-      release_hit[port] = decode(release_valid[port], release_preg[port*PREG_W +: PREG_W]);
+    for (int port = 0; port < LINK_LANES; port++) begin
+      alloc_hit[port] = SLICE_REGS'(alloc_hit_q[port] && alloc_enable_q[port]) << alloc_offset_q[port];
     end
     for (int port = 0; port < MOVES_PER_GROUP; port++) begin
-      alias_hit[port] = decode(alias_valid[port], alias_preg[port*PREG_W +: PREG_W]);
+      alias_hit[port] = SLICE_REGS'(alias_hit_q[port]) << alias_offset_q[port];
+    end
+    for (int port = 0; port < LANES; port++) begin
+      release_hit[port] = SLICE_REGS'(release_hit_q[port]) << release_offset_q[port];
     end
   end
 
@@ -70,17 +113,8 @@ module ren_count_slice
   logic acquire_enable;
   logic release_enable;
 
-  always_comb begin
-    acquire_enable = reset || restore;
-    release_enable = reset;
-    for (int port = 0; port < LANES; port++) begin
-      acquire_enable = acquire_enable || (alloc_valid[port] && alloc_preg[port*PREG_W+INDEX_W +: PREG_W-INDEX_W] == SLICE_ID);
-      release_enable = release_enable || (release_valid[port] && release_preg[port*PREG_W+INDEX_W +: PREG_W-INDEX_W] == SLICE_ID);
-    end
-    for (int port = 0; port < MOVES_PER_GROUP; port++) begin
-      acquire_enable = acquire_enable || (alias_valid[port] && alias_preg[port*PREG_W+INDEX_W +: PREG_W-INDEX_W] == SLICE_ID);
-    end
-  end
+  assign acquire_enable = reset || restore_q || |(alloc_hit_q & alloc_enable_q) || |alias_hit_q;
+  assign release_enable = reset || |release_hit_q;
 
   // ---------------------------------------------------------------- count update
   // An allocated register has no mapping yet, so no alias names it in the same
@@ -96,7 +130,7 @@ module ren_count_slice
   always_comb begin
     for (int r = 0; r < SLICE_REGS; r++) begin
       allocated[r] = 1'b0;
-      for (int port = 0; port < LANES; port++) begin
+      for (int port = 0; port < LINK_LANES; port++) begin
         allocated[r] = allocated[r] | alloc_hit[port][r];
       end
 
@@ -108,7 +142,7 @@ module ren_count_slice
                      + ((COUNT_W'(release_hit[4][r]) + COUNT_W'(release_hit[5][r]))
                      +  (COUNT_W'(release_hit[6][r]) + COUNT_W'(release_hit[7][r])));
 
-      if (restore) begin
+      if (restore_q) begin
         acquire_next[r] = restore_acquire[r*COUNT_W +: COUNT_W];
       end else begin
         acquire_next[r] = acquire_count[r] + COUNT_W'(acquire_add[r]);
@@ -165,7 +199,7 @@ module ren_count_slice
 
   always_comb begin
     for (int r = 0; r < SLICE_REGS; r++) begin
-      reserved_next[r] = (reserved[r] || pick_hot[r]) && !(allocated[r] && !replay);
+      reserved_next[r] = (reserved[r] || pick_hot[r]) && !(allocated[r] && !replay_q);
     end
   end
 
@@ -219,9 +253,8 @@ module ren_count_slice
       assert (!pick_valid || free[pick_index]);
       for (int r = 0; r < SLICE_REGS; r++) begin
         assert (!(allocated[r] && alias_add[r] != '0));
-        assert (5'(alloc_hit[0][r]) + 5'(alloc_hit[1][r]) + 5'(alloc_hit[2][r]) + 5'(alloc_hit[3][r])
-              + 5'(alloc_hit[4][r]) + 5'(alloc_hit[5][r]) + 5'(alloc_hit[6][r]) + 5'(alloc_hit[7][r]) <= 5'd1);
-        if (!restore && !replay) begin
+        assert (5'(alloc_hit[0][r]) + 5'(alloc_hit[1][r]) + 5'(alloc_hit[2][r]) + 5'(alloc_hit[3][r]) <= 5'd1);
+        if (!restore_q && !replay_q) begin
           assert (5'(live[r]) + 5'(acquire_add[r]) <= 5'd15 + 5'(release_add[r]));
           assert (5'(live[r]) + 5'(acquire_add[r]) >= 5'(release_add[r]));
         end

@@ -35,10 +35,8 @@ module ren_idiom
   output logic                        id_split,
   output logic                        id_branch,
   output logic [LANES-1:0]            id_zero,
-  output logic [LANES-1:0]            id_alias,
-  output logic [LANES-1:0]            id_alloc,
-  output logic [LANES*2-1:0]          id_alias_port,
-  output logic [LANES*4-1:0]          id_rank,
+  output logic [LANES-1:0]            id_move,
+  output logic [LANES-1:0]            id_margin,
   output logic [4*28-1:0]             id_override,
   input  logic                        id_done,
   input  logic                        id_keep
@@ -111,8 +109,7 @@ module ren_idiom
   // ---------------------------------------------------------------- moves
   logic [AREGS-1:0] group_writes;
   logic [LANES-1:0] move_ok;
-  logic [LANES-1:0] aliased;
-  logic [1:0]       alias_port [LANES];
+  logic [LANES-1:0] margin_ok;
 
   always_comb begin
     group_writes = '0;
@@ -126,25 +123,16 @@ module ren_idiom
   // The map read here still lacks the writes of the group now in RN, so a
   // source that group writes is not aliased. The margin comes straight from
   // the count flip-flops, which miss at most three groups of four aliases.
+  // The margin and the other conditions are registered apart, because the
+  // count look-up ends far from the rest, and RN combines them. The choice of
+  // the first four and the ranks are left to RN as well.
   always_comb begin
     logic [9:0] mapping;
     for (int lane = 0; lane < LANES; lane++) begin
-      mapping = map_flat[src[lane][0]*10 +: 10];
-      move_ok[lane] = move_en && writes[lane] && op_class[lane] == CLASS_MOV && srcv[lane][0]
-                      && !group_writes[src[lane][0]] && !rn_writes[src[lane][0]]
-                      && (mapping[9] || low_count[mapping[8:0]]);
-    end
-  end
-
-  always_comb begin
-    int taken;
-    taken = 0;
-    for (int lane = 0; lane < LANES; lane++) begin
-      aliased[lane]    = move_ok[lane] && taken < MOVES_PER_GROUP;
-      alias_port[lane] = move_ok[lane] ? 2'(taken) : 2'd0;
-      if (move_ok[lane]) begin
-        taken = taken + 1;
-      end
+      mapping         = map_flat[src[lane][0]*10 +: 10];
+      margin_ok[lane] = mapping[9] || low_count[mapping[8:0]];
+      move_ok[lane]   = move_en && writes[lane] && op_class[lane] == CLASS_MOV && srcv[lane][0]
+                        && !group_writes[src[lane][0]] && !rn_writes[src[lane][0]];
     end
   end
 
@@ -165,25 +153,6 @@ module ren_idiom
         split_seen = 1'b1;
       end
       bundle[lane] = split_seen;
-    end
-  end
-
-  // ---------------------------------------------------------------- allocation ranks
-  logic [LANES-1:0] alloc;
-  logic [3:0]       rank [LANES];
-
-  assign alloc = writes & ~zero & ~aliased;
-
-  always_comb begin
-    int earlier_count;
-    for (int lane = 0; lane < LANES; lane++) begin
-      earlier_count = 0;
-      for (int earlier = 0; earlier < lane; earlier++) begin
-        if (alloc[earlier] && cluster[earlier] == cluster[lane] && bundle[earlier] == bundle[lane]) begin
-          earlier_count = earlier_count + 1;
-        end
-      end
-      rank[lane] = alloc[lane] ? 4'(1 << earlier_count) : 4'b0000;
     end
   end
 
@@ -241,10 +210,8 @@ module ren_idiom
       id_split      <= 1'b0;
       id_branch     <= 1'b0;
       id_zero       <= '0;
-      id_alias      <= '0;
-      id_alloc      <= '0;
-      id_alias_port <= '0;
-      id_rank       <= '0;
+      id_move       <= '0;
+      id_margin     <= '0;
       id_override   <= '0;
     end else begin
       id_lane_valid <= valid;
@@ -253,12 +220,8 @@ module ren_idiom
       id_split      <= |(bundle & valid);
       id_branch     <= |(branch & valid);
       id_zero       <= zero;
-      id_alias      <= aliased;
-      id_alloc      <= alloc;
-      for (int lane = 0; lane < LANES; lane++) begin
-        id_alias_port[lane*2 +: 2] <= alias_port[lane];
-        id_rank[lane*4 +: 4]       <= rank[lane];
-      end
+      id_move       <= move_ok;
+      id_margin     <= margin_ok;
       id_override   <= override;
     end
   end

@@ -18,10 +18,8 @@ module ren_rename
   input  logic                              id_split,
   input  logic                              id_branch,
   input  logic [LANES-1:0]                  id_zero,
-  input  logic [LANES-1:0]                  id_alias,
-  input  logic [LANES-1:0]                  id_alloc,
-  input  logic [LANES*2-1:0]                id_alias_port,
-  input  logic [LANES*4-1:0]                id_rank,
+  input  logic [LANES-1:0]                  id_move,
+  input  logic [LANES-1:0]                  id_margin,
   input  logic [4*28-1:0]                   id_override,
   output logic                              id_done,
   output logic                              id_keep,
@@ -41,9 +39,7 @@ module ren_rename
   input  logic [CKPT_W-1:0]                 ck_latest,
   output logic                              ck_alloc,
 
-  // count requests
-  output logic [LANES-1:0]                  alloc_valid,
-  output logic [LANES*PREG_W-1:0]           alloc_preg,
+  // alias requests, registered by the state unit
   output logic [MOVES_PER_GROUP-1:0]        alias_valid,
   output logic [MOVES_PER_GROUP*PREG_W-1:0] alias_preg,
 
@@ -102,6 +98,70 @@ module ren_rename
     younger    = (ckpt == point && (!ingrp || slot >= int'(keep))) || ckpt_after < tail_after;
   endfunction
 
+  // ---------------------------------------------------------------- aliases and ranks
+  // The first four move candidates of the group in lane order that pass the
+  // margin check are aliased, and each takes the alias port of its order.
+  // Every other writer that is not a zeroing idiom allocates. Its rank counts
+  // the allocating slots of its cluster before it in its bundle, one-hot.
+  // Both counts are formed as flat thresholds, not as a chain of adders,
+  // because they lead the map loop through the head select.
+  function automatic logic [MOVES_PER_GROUP:1] at_least(input logic [LANES-1:0] bits);
+    at_least = '0;
+    for (int first = 0; first < LANES; first++) begin
+      at_least[1] = at_least[1] | bits[first];
+      for (int second = first + 1; second < LANES; second++) begin
+        at_least[2] = at_least[2] | (bits[first] & bits[second]);
+        for (int third = second + 1; third < LANES; third++) begin
+          at_least[3] = at_least[3] | (bits[first] & bits[second] & bits[third]);
+          for (int fourth = third + 1; fourth < LANES; fourth++) begin
+            at_least[4] = at_least[4] | (bits[first] & bits[second] & bits[third] & bits[fourth]);
+          end
+        end
+      end
+    end
+  endfunction
+
+  logic [LANES-1:0] candidate;
+  logic [LANES-1:0] aliased;
+  logic [LANES-1:0] allocates;
+  logic [1:0]       alias_port [LANES];
+  logic [3:0]       slot_rank [LANES];
+
+  assign candidate = id_move & id_margin;
+
+  always_comb begin
+    logic [MOVES_PER_GROUP:1] earlier;
+    for (int lane = 0; lane < LANES; lane++) begin
+      earlier          = at_least(candidate & LANES'((1 << lane) - 1));
+      aliased[lane]    = candidate[lane] && !earlier[4];
+      alias_port[lane] = {earlier[2], (earlier[1] && !earlier[2]) || (earlier[3] && !earlier[4])};
+    end
+  end
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      allocates[lane] = id_lane_valid[lane] && id_uop[lane*D_RSVD+D_DST_V] && !id_zero[lane] && !aliased[lane];
+    end
+  end
+
+  always_comb begin
+    logic [LANES-1:0]         peers;
+    logic [MOVES_PER_GROUP:1] earlier;
+    for (int lane = 0; lane < LANES; lane++) begin
+      peers = '0;
+      for (int other = 0; other < lane; other++) begin
+        peers[other] = allocates[other]
+                       && id_uop[other*D_RSVD+D_CLUSTER] == id_uop[lane*D_RSVD+D_CLUSTER]
+                       && id_bundle[other] == id_bundle[lane];
+      end
+      earlier         = at_least(peers);
+      slot_rank[lane] = {earlier[3] && !earlier[4], earlier[2] && !earlier[3], earlier[1] && !earlier[2], !earlier[1]};
+      if (!allocates[lane]) begin
+        slot_rank[lane] = 4'b0000;
+      end
+    end
+  end
+
   // ---------------------------------------------------------------- bundle control
   logic              second_q;
   logic [LANES-1:0]  kept_q;
@@ -126,9 +186,9 @@ module ren_rename
     need1 = '0;
     for (int lane = 0; lane < LANES; lane++) begin
       if (in_bundle[lane] && id_uop[lane*D_RSVD+D_CLUSTER]) begin
-        need1 = need1 | id_rank[lane*4 +: 4];
+        need1 = need1 | slot_rank[lane];
       end else if (in_bundle[lane]) begin
-        need0 = need0 | id_rank[lane*4 +: 4];
+        need0 = need0 | slot_rank[lane];
       end
     end
   end
@@ -205,7 +265,7 @@ module ren_rename
       heads = id_uop[lane*D_RSVD+D_CLUSTER] ? fq_head1 : fq_head0;
       pick  = '0;
       for (int rank = 0; rank < LINK_LANES; rank++) begin
-        if (id_rank[lane*4+rank]) begin
+        if (slot_rank[lane][rank]) begin
           pick = pick | heads[rank*PREG_W +: PREG_W];
         end
       end
@@ -242,7 +302,7 @@ module ren_rename
     .slot_uop      (id_uop),
     .slot_override (id_override),
     .slot_zero     (id_zero),
-    .slot_alias    (id_alias),
+    .slot_alias    (aliased),
     .slot_head     (head),
     .slot_last     (last_writer),
     .write         (fire),
@@ -287,7 +347,7 @@ module ren_rename
       if (dst_valid) begin
         uop[R_PDST +: PREG_W] = new_mapping[lane*10 +: PREG_W];
         uop[R_DST_Z]          = new_mapping[lane*10+9];
-        uop[R_DST_A]          = id_alias[lane];
+        uop[R_DST_A]          = aliased[lane];
         uop[R_OLD +: PREG_W]  = old_mapping[lane*10 +: PREG_W];
         uop[R_OLD_Z]          = old_mapping[lane*10+9];
       end
@@ -309,7 +369,7 @@ module ren_rename
       for (int n = 0; n < SRCS; n++) begin
         allocated = 1'b0;
         for (int earlier = 0; earlier < lane; earlier++) begin
-          if (id_override[n*PAIRS + pair(lane, earlier)] && id_alloc[earlier]) begin
+          if (id_override[n*PAIRS + pair(lane, earlier)] && allocates[earlier]) begin
             allocated = 1'b1;
           end
         end
@@ -469,9 +529,9 @@ module ren_rename
   assign rn_slot_cluster = out_q[0 +: LANES];
   assign rn_src_local    = out_q[LANES+LANES*BODY_W +: LANES*SRCS];
 
-  // ---------------------------------------------------------------- count requests
-  // The registers take their data in every cycle, and only the valid bits
-  // follow the rename strobe.
+  // ---------------------------------------------------------------- alias requests
+  // The count slices register these at the rename edge. Allocations need no
+  // request, because the state unit takes them from the heads that RN pops.
   logic [MOVES_PER_GROUP-1:0]        alias_hit;
   logic [MOVES_PER_GROUP*PREG_W-1:0] alias_reg;
 
@@ -480,7 +540,7 @@ module ren_rename
     alias_reg = '0;
     for (int port = 0; port < MOVES_PER_GROUP; port++) begin
       for (int lane = 0; lane < LANES; lane++) begin
-        if (in_bundle[lane] && id_alias[lane] && int'(id_alias_port[lane*2 +: 2]) == port
+        if (in_bundle[lane] && aliased[lane] && int'(alias_port[lane]) == port
             && !new_mapping[lane*10+9]) begin
           alias_hit[port]                  = 1'b1;
           alias_reg[port*PREG_W +: PREG_W] = alias_reg[port*PREG_W +: PREG_W]
@@ -490,19 +550,8 @@ module ren_rename
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      alloc_valid <= '0;
-      alloc_preg  <= '0;
-      alias_valid <= '0;
-      alias_preg  <= '0;
-    end else begin
-      alloc_valid <= {LANES{fire}} & in_bundle & id_alloc;
-      alloc_preg  <= head;
-      alias_valid <= {MOVES_PER_GROUP{fire}} & alias_hit;
-      alias_preg  <= alias_reg;
-    end
-  end
+  assign alias_valid = {MOVES_PER_GROUP{fire}} & alias_hit;
+  assign alias_preg  = alias_reg;
 
   // ---------------------------------------------------------------- map snapshot
   // Each bundle of a group with a checkpoint writes the entry in its own rename
@@ -536,7 +585,7 @@ module ren_rename
           id_uop[lane*D_RSVD+D_DST_V],
           id_uop[lane*D_RSVD+D_DST +: AREG_W],
           new_mapping[lane*10+9],
-          id_alias[lane],
+          aliased[lane],
           new_mapping[lane*10 +: PREG_W]
         };
       end else if (second_q) begin
@@ -609,7 +658,7 @@ module ren_rename
     bundle_zeros = '0;
     for (int lane = 0; lane < LANES; lane++) begin
       bundle_uops  = bundle_uops + 4'(in_bundle[lane]);
-      bundle_moves = bundle_moves + 3'(in_bundle[lane] && id_alias[lane]);
+      bundle_moves = bundle_moves + 3'(in_bundle[lane] && aliased[lane]);
       bundle_zeros = bundle_zeros + 4'(in_bundle[lane] && id_zero[lane]);
     end
   end

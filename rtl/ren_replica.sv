@@ -37,23 +37,72 @@ module ren_replica
 
   // The home bit of every mask is set in every state, so only the bit of the
   // other cluster is stored. Bit p of other_q is register p's other-cluster bit.
+  //
+  // Picks and copy sets are registered where they arrive and applied to the
+  // masks one cycle later. Both settle late and far from the array, and the
+  // register keeps them off its 512 inputs. The snapshot and a restore read
+  // the masks with the registered updates applied, and the look-up forwards
+  // them for its own index alone, which is shorter than the full decode.
   logic [PREGS-1:0] other_q;
   logic [PREGS-1:0] other_next;
+  logic [PREGS-1:0] current;
   logic [PREGS-1:0] snap_other;
   logic [PREGS-1:0] copy_hit;
   logic [PREGS-1:0] pick_hit;
   logic [PREGS-1:0] home_hit;
+
+  logic [2*COPIES_PER_LINK-1:0]        copy_valid_q;
+  logic [2*COPIES_PER_LINK*HALF_W-1:0] copy_preg_q;
+  logic [SLICES-1:0]                   pick_valid_q;
+  logic [SLICES*SLICE_W-1:0]           pick_index_q;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      copy_valid_q <= '0;
+      copy_preg_q  <= '0;
+      pick_valid_q <= '0;
+      pick_index_q <= '0;
+    end else begin
+      copy_valid_q <= copy_set_valid;
+      copy_preg_q  <= copy_set_preg;
+      pick_valid_q <= pick_valid;
+      for (int slice = 0; slice < SLICES; slice++) begin
+        pick_index_q[slice*SLICE_W +: SLICE_W] <= pick_preg[slice*PREG_W +: SLICE_W];
+      end
+    end
+  end
 
   // Only registers homed in the other cluster can need a copy, so each slot
   // first selects that half by its cluster and its three sources share it.
   always_comb begin
     for (int slot = 0; slot < LANES; slot++) begin
       logic [PREGS_PER_CLUSTER-1:0] visible;
+      logic [HALF_W-1:0]            index;
+      logic                         copied;
+      logic                         picked;
+      int                           home;
 
+      home    = lookup_cluster[slot] ? 0 : 1;
       visible = lookup_cluster[slot] ? other_q[0 +: PREGS_PER_CLUSTER]
                                      : other_q[PREGS_PER_CLUSTER +: PREGS_PER_CLUSTER];
       for (int n = 0; n < SRCS; n++) begin
-        lookup_present[slot*SRCS+n] = visible[lookup_index[(slot*SRCS+n)*HALF_W +: HALF_W]];
+        index  = lookup_index[(slot*SRCS+n)*HALF_W +: HALF_W];
+        copied = 1'b0;
+        picked = 1'b0;
+        for (int lane = 0; lane < COPIES_PER_LINK; lane++) begin
+          if (copy_valid_q[home*COPIES_PER_LINK+lane]
+              && copy_preg_q[(home*COPIES_PER_LINK+lane)*HALF_W +: HALF_W] == index) begin
+            copied = 1'b1;
+          end
+        end
+        for (int slice = 0; slice < SLICES / CLUSTERS; slice++) begin
+          if (pick_valid_q[home*SLICES/CLUSTERS+slice]
+              && index[HALF_W-1:SLICE_W] == (HALF_W-SLICE_W)'(slice)
+              && pick_index_q[(home*SLICES/CLUSTERS+slice)*SLICE_W +: SLICE_W] == index[SLICE_W-1:0]) begin
+            picked = 1'b1;
+          end
+        end
+        lookup_present[slot*SRCS+n] = (visible[index] || copied) && !picked;
       end
     end
   end
@@ -68,22 +117,22 @@ module ren_replica
 
     // snapshot word
     assign rep_snap[2*p+HOME]   = 1'b1;
-    assign rep_snap[2*p+1-HOME] = other_q[p];
+    assign rep_snap[2*p+1-HOME] = current[p];
     assign snap_other[p]        = rep_restore_data[2*p+1-HOME];
 
     // copy sets
     for (genvar lane = 0; lane < COPIES_PER_LINK; lane++) begin : g_copy
       localparam int SET_LANE = HOME * COPIES_PER_LINK + lane;
 
-      assign copy_match[lane] = copy_set_valid[SET_LANE]
-                                && copy_set_preg[SET_LANE*HALF_W +: HALF_W] == HALF_W'(p);
+      assign copy_match[lane] = copy_valid_q[SET_LANE]
+                                && copy_preg_q[SET_LANE*HALF_W +: HALF_W] == HALF_W'(p);
     end
     assign copy_hit[p] = |copy_match;
 
     // Pick lane j always names a register of slice j, so only the low six
-    // bits are compared. An assertion below guards this.
-    assign pick_hit[p] = pick_valid[SLICE]
-                         && pick_preg[SLICE*PREG_W +: SLICE_W] == SLICE_W'(p);
+    // bits are kept. An assertion below guards this.
+    assign pick_hit[p] = pick_valid_q[SLICE]
+                         && pick_index_q[SLICE*SLICE_W +: SLICE_W] == SLICE_W'(p);
 
     // replay home set
     for (genvar lane = 0; lane < LANES; lane++) begin : g_home
@@ -95,12 +144,17 @@ module ren_replica
 
   // A clear wins over a copy set in the same cycle. At worst this sends one
   // copy that is not needed, where the other order could omit a needed one.
+  // A replay home set is applied at once, so a copy set of the same cycle,
+  // still registered, lands after it. That copy was loaded, and a flush that
+  // drops it restores a snapshot in which the bit is clear.
+  assign current = (other_q | copy_hit) & ~pick_hit;
+
   always_comb begin
-    other_next = other_q;
+    other_next = current;
     if (rep_restore) begin
-      other_next = other_q & snap_other;
+      other_next = current & snap_other;
     end
-    other_next = (other_next | copy_hit) & ~(pick_hit | home_hit);
+    other_next = other_next & ~home_hit;
   end
 
   always_ff @(posedge clk) begin

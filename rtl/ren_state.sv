@@ -10,7 +10,7 @@ module ren_state
   input  logic                                  reset,
   input  logic                                  scan_en,
 
-  // commit and squash
+  // commit and squash, releases registered here
   input  logic [LANES-1:0]                      rel_valid,
   input  logic [LANES*PREG_W-1:0]               rel_preg,
   input  logic [LANES-1:0]                      ckfree,
@@ -18,9 +18,7 @@ module ren_state
   input  logic [CKPT_W-1:0]                     sq_ckpt,
   input  logic [3:0]                            sq_keep,
 
-  // rename requests
-  input  logic [LANES-1:0]                      alloc_valid,
-  input  logic [LANES*PREG_W-1:0]               alloc_preg,
+  // rename requests, registered here
   input  logic [MOVES_PER_GROUP-1:0]            alias_valid,
   input  logic [MOVES_PER_GROUP*PREG_W-1:0]     alias_preg,
   input  logic [2:0]                            fq_pop0,
@@ -80,8 +78,9 @@ module ren_state
   /* verilator lint_off UNUSEDSIGNAL */
   logic [2*WORD_W-1:0]                  map_word;
   /* verilator lint_on UNUSEDSIGNAL */
-  logic [LANES-1:0]                     replay_alloc_valid;
-  logic [LANES*PREG_W-1:0]              replay_alloc_preg;
+  logic                                 replay_next;
+  logic [LINK_LANES-1:0]                replay_alloc_valid;
+  logic [LINK_LANES*PREG_W-1:0]         replay_alloc_preg;
   logic [MOVES_PER_GROUP-1:0]           replay_alias_valid;
   logic [MOVES_PER_GROUP*PREG_W-1:0]    replay_alias_preg;
 
@@ -115,6 +114,7 @@ module ren_state
     .map_addr           (map_addr),
     .record_data        (map_word[AREGS*(PREG_W+1) +: LANES*RECORD_W]),
     .replay             (replay),
+    .replay_next        (replay_next),
     .replay_alloc_valid (replay_alloc_valid),
     .replay_alloc_preg  (replay_alloc_preg),
     .replay_alias_valid (replay_alias_valid),
@@ -127,47 +127,70 @@ module ren_state
   assign map_restore      = restore;
   assign map_restore_data = map_word[MAP_SNAP_W-1:0];
 
-  // ---------------------------------------------------------------- count ports
-  // Rename is idle during the replay cycle, so the replay takes the ports.
-  logic [LANES-1:0]                     port_alloc_valid;
-  logic [LANES*PREG_W-1:0]              port_alloc_preg;
-  logic [MOVES_PER_GROUP-1:0]           port_alias_valid;
-  logic [MOVES_PER_GROUP*PREG_W-1:0]    port_alias_preg;
+  // ---------------------------------------------------------------- count requests
+  // The slices register the requests of the next cycle. Rename takes the heads
+  // in order, so its allocations are the first heads of each queue, enabled by
+  // the pops. Rename is idle in c2, when the replay requests are loaded from
+  // the macro word, and a squash in c2 cancels them.
+  logic [CLUSTERS*LINK_LANES-1:0]         request_alloc_valid;
+  logic [CLUSTERS*LINK_LANES*PREG_W-1:0]  request_alloc_preg;
+  logic [CLUSTERS*LINK_LANES-1:0]         request_alloc_enable;
+  logic [MOVES_PER_GROUP-1:0]             request_alias_valid;
+  logic [MOVES_PER_GROUP*PREG_W-1:0]      request_alias_preg;
+  logic [CLUSTERS*3-1:0]                  pops;
+
+  assign pops = {fq_pop1, fq_pop0};
 
   always_comb begin
-    if (replay) begin
-      port_alloc_valid = replay_alloc_valid;
-      port_alloc_preg  = replay_alloc_preg;
-      port_alias_valid = replay_alias_valid;
-      port_alias_preg  = replay_alias_preg;
+    for (int c = 0; c < CLUSTERS; c++) begin
+      for (int k = 0; k < LINK_LANES; k++) begin
+        if (restore) begin
+          request_alloc_valid[c*LINK_LANES+k]  = replay_alloc_valid[k];
+          request_alloc_preg[(c*LINK_LANES+k)*PREG_W +: PREG_W] = replay_alloc_preg[k*PREG_W +: PREG_W];
+          request_alloc_enable[c*LINK_LANES+k] = !flush;
+        end else begin
+          request_alloc_valid[c*LINK_LANES+k]  = 1'b1;
+          request_alloc_preg[(c*LINK_LANES+k)*PREG_W +: PREG_W] = c == 0 ? fq_head0[k*PREG_W +: PREG_W]
+                                                                         : fq_head1[k*PREG_W +: PREG_W];
+          request_alloc_enable[c*LINK_LANES+k] = pops[c*3 +: 3] > 3'(k);
+        end
+      end
+    end
+    if (restore) begin
+      request_alias_valid = replay_alias_valid & {MOVES_PER_GROUP{!flush}};
+      request_alias_preg  = replay_alias_preg;
     end else begin
-      port_alloc_valid = alloc_valid;
-      port_alloc_preg  = alloc_preg;
-      port_alias_valid = alias_valid;
-      port_alias_preg  = alias_preg;
+      request_alias_valid = alias_valid;
+      request_alias_preg  = alias_preg;
     end
   end
 
   // ---------------------------------------------------------------- count array
+  // Pickers stop in c2 and c3. The counts hold a snapshot without its replay
+  // in c3, and in c2 after a restart. Picks in the flush cycle itself are
+  // safe, because a register that is free then stays free after the restore.
   logic [CLUSTERS-1:0]          pick_enable;
   logic [PREGS*COUNT_W-1:0]     acquire;
   logic [PREGS*COUNT_W-1:0]     restore_acquire;
+  logic                         pick_hold;
 
-  assign pick_enable[0] = fq_count0 <= 5'(ROOM_LIMIT) && !busy;
-  assign pick_enable[1] = fq_count1 <= 5'(ROOM_LIMIT) && !busy;
+  assign pick_hold      = restore || replay;
+  assign pick_enable[0] = fq_count0 <= 5'(ROOM_LIMIT) && !pick_hold;
+  assign pick_enable[1] = fq_count1 <= 5'(ROOM_LIMIT) && !pick_hold;
 
   ren_count_array u_counts (
     .clk             (clk),
     .reset           (reset),
     .scan_en         (scan_en),
-    .alloc_valid     (port_alloc_valid),
-    .alloc_preg      (port_alloc_preg),
-    .alias_valid     (port_alias_valid),
-    .alias_preg      (port_alias_preg),
+    .alloc_valid     (request_alloc_valid),
+    .alloc_preg      (request_alloc_preg),
+    .alloc_enable    (request_alloc_enable),
+    .alias_valid     (request_alias_valid),
+    .alias_preg      (request_alias_preg),
     .release_valid   (rel_valid),
     .release_preg    (rel_preg),
-    .replay          (replay),
-    .restore         (restore),
+    .restore_next    (flush),
+    .replay_next     (replay_next),
     .restore_acquire (restore_acquire),
     .pick_enable     (pick_enable),
     .pick_valid      (pick_valid),
@@ -240,7 +263,7 @@ module ren_state
   // ---------------------------------------------------------------- assertions
   always_ff @(posedge clk) begin
     if (!reset) begin
-      assert (!replay || (alloc_valid == '0 && alias_valid == '0));
+      assert (!restore || (fq_pop0 == '0 && fq_pop1 == '0 && alias_valid == '0));
       assert (5'(fq_pop0) <= fq_count0);
       assert (5'(fq_pop1) <= fq_count1);
     end

@@ -14,14 +14,13 @@ module tb_ren_state;
   // ==========================================================================
   logic                               clk = 1'b0;
   logic                               reset;
+  logic                               scan_en = 1'b0;
   logic [LANES-1:0]                   rel_valid;
   logic [LANES*PREG_W-1:0]            rel_preg;
   logic [LANES-1:0]                   ckfree;
   logic                               sq_valid;
   logic [CKPT_W-1:0]                  sq_ckpt;
   logic [3:0]                         sq_keep;
-  logic [LANES-1:0]                   alloc_valid;
-  logic [LANES*PREG_W-1:0]            alloc_preg;
   logic [MOVES_PER_GROUP-1:0]         alias_valid;
   logic [MOVES_PER_GROUP*PREG_W-1:0]  alias_preg;
   logic [2:0]                         fq_pop0;
@@ -133,9 +132,10 @@ module tb_ren_state;
   // ==========================================================================
   // Stimulus state
   // ==========================================================================
-  // Registers popped and aliases chosen by the bundle renamed last cycle
+  // Registers popped, aliases chosen and releases sent last cycle
   int                       next_alloc [$];
   int                       next_alias [$];
+  int                       next_release [$];
   bit                       next_map_we;
   int                       next_map_id;
   logic [MAP_SNAP_W-1:0]    next_map_data;
@@ -150,8 +150,6 @@ module tb_ren_state;
     sq_valid      = 1'b0;
     sq_ckpt       = '0;
     sq_keep       = '0;
-    alloc_valid   = '0;
-    alloc_preg    = '0;
     alias_valid   = '0;
     alias_preg    = '0;
     fq_pop0       = '0;
@@ -258,18 +256,8 @@ module tb_ren_state;
     model_busy = model_flush || restoring;
     rn_idle    = model_busy;
 
-    // ------------------------------------------------------------ last bundle's requests
-    // The ports are in lane order but the lanes used are scattered.
+    // ------------------------------------------------------------ last bundle's snapshot
     slot_order = {0, 1, 2, 3, 4, 5, 6, 7};
-    slot_order.shuffle();
-    foreach (next_alloc[k]) begin
-      alloc_valid[slot_order[k]]                     = 1'b1;
-      alloc_preg[slot_order[k]*PREG_W +: PREG_W]     = PREG_W'(next_alloc[k]);
-    end
-    foreach (next_alias[k]) begin
-      alias_valid[k]                                 = 1'b1;
-      alias_preg[k*PREG_W +: PREG_W]                 = PREG_W'(next_alias[k]);
-    end
     map_snap_we   = next_map_we;
     map_snap_id   = CKPT_W'(next_map_id);
     map_snap_data = next_map_data;
@@ -296,8 +284,10 @@ module tb_ren_state;
         if ($urandom_range(0, 1) == 1) begin
           int p;
           int pending;
-          p       = $urandom_range(0, PREGS-1);
-          pending = 0;
+          int released;
+          p        = $urandom_range(0, PREGS-1);
+          pending  = 0;
+          released = 0;
           foreach (aliases[m]) begin
             pending += int'(aliases[m] == p);
           end
@@ -307,7 +297,10 @@ module tb_ren_state;
           foreach (next_alias[m]) begin
             pending += int'(next_alias[m] == p);
           end
-          if (live(p) >= 1 && live(p) + pending <= 11) begin
+          foreach (next_release[m]) begin
+            released += int'(next_release[m] == p);
+          end
+          if (live(p) - released >= 1 && live(p) + pending <= 11) begin
             aliases.push_back(p);
             if ($urandom_range(0, 3) == 0) begin
               aliases.push_back(p);
@@ -321,6 +314,10 @@ module tb_ren_state;
     end
     fq_pop0 = 3'(pops[0]);
     fq_pop1 = 3'(pops[1]);
+    foreach (aliases[k]) begin
+      alias_valid[k]                 = 1'b1;
+      alias_preg[k*PREG_W +: PREG_W] = PREG_W'(aliases[k]);
+    end
 
     // checkpoint for this bundle, with its record
     next_map_we = 1'b0;
@@ -357,6 +354,7 @@ module tb_ren_state;
         for (int attempt = 0; attempt < 8; attempt++) begin
           int p;
           int already;
+          int same;
           if (releases.size() > 0 && $urandom_range(0, 4) == 0) begin
             p = releases[0];
           end else begin
@@ -366,6 +364,10 @@ module tb_ren_state;
           foreach (releases[m]) begin
             already += int'(releases[m] == p);
           end
+          same = already;
+          foreach (next_release[m]) begin
+            already += int'(next_release[m] == p);
+          end
           // the source mapping of a pending alias stays live
           foreach (aliases[m]) begin
             already += int'(aliases[m] == p) * 16;
@@ -374,7 +376,7 @@ module tb_ren_state;
             already += int'(next_alias[m] == p) * 16;
           end
           if (release_legal(p, already)) begin
-            if (already > 0) begin
+            if (same > 0) begin
               n_same_release++;
             end
             releases.push_back(p);
@@ -394,7 +396,7 @@ module tb_ren_state;
       c           = s / 4;
       pick_on[s]  = 1'b0;
       pick_reg[s] = 0;
-      if (model_queue[c].size() <= 12 && !model_busy) begin
+      if (model_queue[c].size() <= 12 && !model_load && !model_replay) begin
         for (int r = 0; r < SLICE_REGS; r++) begin
           int p;
           p = s * SLICE_REGS + r;
@@ -511,10 +513,10 @@ module tb_ren_state;
     end
     n_alloc += next_alloc.size();
     n_alias += next_alias.size();
-    foreach (releases[k]) begin
-      model_release[releases[k]]++;
+    foreach (next_release[k]) begin
+      model_release[next_release[k]]++;
     end
-    n_release += releases.size();
+    n_release += next_release.size();
 
     // queues
     for (int c = 0; c < 2; c++) begin
@@ -556,9 +558,10 @@ module tb_ren_state;
     model_replay = model_load && !model_flush;
     model_load   = model_flush;
 
-    // the bundle's requests reach the ports next cycle
-    next_alloc = popped;
-    next_alias = aliases;
+    // the requests are registered and counted next cycle
+    next_alloc   = popped;
+    next_alias   = aliases;
+    next_release = releases;
     @(negedge clk);
   endtask
 
