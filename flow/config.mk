@@ -69,6 +69,8 @@ export NOTCH_WEST_PIN_LAYER  = M4
 export NOTCH_NORTH_PIN_LAYER = M5
 export NOTCH_PIN_DEPTH       = 0.3
 export PIN_MACRO_CLEARANCE   = 3
+export DECODE_PIN_SPAN_WEST  = 0.25
+export DECODE_PIN_SPAN_EAST  = 1.0
 
 # ============================================================================
 # Power grid
@@ -115,7 +117,9 @@ export SCAN_EN_BUFFER  = BUFx4_ASAP7_75t_R
 export SCAN_EXCLUDE = *_sync.stage* *_sync.q* *_reset.stage*
 
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(LAYOUT_SCRIPTS_DIR)/scan_stitch.tcl
-export POST_GLOBAL_PLACE_TCL         = $(LAYOUT_SCRIPTS_DIR)/scan_tree.tcl
+# The scan enable tree is built once repair has finished with the nets, so
+# that no later buffering adds levels or loads under it
+export POST_RESIZE_TCL               = $(LAYOUT_SCRIPTS_DIR)/scan_tree.tcl
 
 # ============================================================================
 # Placement

@@ -28,7 +28,11 @@ set cluster0 [port_names {disp0_* copy0_*}]
 set cluster1 [port_names {disp1_* copy1_*}]
 set south [port_names {apb_* scan_* clk pclk rst_n presetn}]
 
-set_io_pin_constraint -pin_names $decode -region top:*
+# Decode enters over the middle of the north edge, above the map, rename and
+# the count flags that the idiom detector reads, rather than at a corner
+set decode_west [expr { $die_lx + $::env(DECODE_PIN_SPAN_WEST) * ($notch_lx - $die_lx) }]
+set decode_east [expr { $die_lx + $::env(DECODE_PIN_SPAN_EAST) * ($notch_lx - $die_lx) }]
+set_io_pin_constraint -pin_names $decode -region top:$decode_west-$decode_east
 set_io_pin_constraint -pin_names $cluster0 -region left:*
 set_io_pin_constraint -pin_names $cluster1 -region right:$notch_uy-$die_uy
 set_io_pin_constraint -pin_names $south -region bottom:$die_lx-$notch_lx

@@ -499,7 +499,9 @@ def main():
     while frontier:
         following = []
         for net in frontier:
-            loads = [(inst, pin) for inst, pin in layout.nets.get(net, []) if inst != "PIN"]
+            # The driving repeater's output is on the net too
+            loads = [(inst, pin) for inst, pin in layout.nets.get(net, [])
+                     if inst != "PIN" and pin not in ("Y", "QN", "GCLK")]
             if len(loads) > fanout:
                 miss(f"scan enable net {net} drives {len(loads)} pins, over {fanout}")
             for inst, pin in loads:
