@@ -21,6 +21,9 @@ synth-02   bd1d07e   synthesis    -0.196    -37.6     --       --        --    1
 synth-03   7575fba   synthesis    -0.229    -141.7    --       --        --    14,259      synth-01.rst
 place-01   (b)       placement    -0.421    -380.9    -0.009   25,270    --    19,700      place-01.rst
 place-02   7575fba   placement    -0.322    -335.1    -0.010   --        --    20,115      place-01.rst
+place-03   d974f5a   placement    -0.385    -58.4     --       --        --    20,057      place-03.rst
+place-04   046e354   placement    -0.329    -60.1     --       --        --    --          place-03.rst
+place-05   (d)       placement    -0.636    -103.3    --       --        --    --          place-03.rst
 ========== ========= ============ ========= ========= ======== ========= ===== =========== ===============
 
 (a) RTL before the first commit of the front pipeline, medium effort.
@@ -28,6 +31,8 @@ place-02   7575fba   placement    -0.322    -335.1    -0.010   --        --    2
     before their commit.
 (c) Not recorded as a slack. The tool's layout estimate missed the core clock
     by about 0.110 ns, which led to high effort from synth-02 on.
+(d) Commit ``046e354`` with placement regions for the link registers and the
+    map, not committed.
 
 Synthesis slack is the synthesis tool's own figure with ideal clocks and
 wires estimated by fanout, before any repair. Overflow is from a global route
