@@ -525,6 +525,25 @@ package anole_ren_model;
         void'(release_cycles[preg].pop_front());
     endfunction
 
+    // Registers of a cluster that no live mapping names
+    function int free_registers(bit cluster);
+      int free;
+      free = 0;
+      for (int r = 0; r < PREGS_PER_CLUSTER; r++)
+        if (count_of({cluster, 8'(r)}) == 0)
+          free++;
+      return free;
+    endfunction
+
+    function int fewest_acquisitions();
+      int fewest;
+      fewest = acquired[0];
+      foreach (acquired[p])
+        if (acquired[p] < fewest)
+          fewest = acquired[p];
+      return fewest;
+    endfunction
+
     // Upper bound of the count that the alias look-up can see
     function int count_seen_bound(bit [8:0] preg, int decode_cycle);
       int late;

@@ -189,6 +189,16 @@ module anole_ren_tb;
   int            dec_ready_low_until;
   int            last_progress;
 
+  // wait for free registers
+  localparam int FREE_WAIT_BOUND = 24 + 6;
+
+  bit            free_watch;
+  ren_uop        wait_uop;
+  int            wait_cycles;
+  int            wait_max;
+  int            burst_max;
+  bit   [7:0]    burst_ports;
+
   // counter bookkeeping
   bit            count_link;
   int            stall_any;
@@ -417,8 +427,11 @@ module anole_ren_tb;
   task automatic check_quiet();
     if (cyc <= reset_start)
       return;
-    if (dec_ready !== 1'b0)
+    // In test mode dec_ready rises while the two quiet cycles still run
+    if (dec_ready !== 1'b0 && (in_reset || scan_mode !== 1'b1))
       fail("dec_ready is not 0 during a core reset");
+    if (scan_mode === 1'b1 && !in_reset && cyc == reset_end + 2 && dec_ready !== 1'b1)
+      fail("dec_ready has not risen two cycles after a test-mode reset");
     if (disp0_valid !== 0 || disp1_valid !== 0 || copy0_valid !== 0 || copy1_valid !== 0)
       fail("a dispatch or copy valid is driven during a core reset");
   endtask
@@ -429,6 +442,59 @@ module anole_ren_tb;
       prev_disp_moved[c] = 1;
       prev_copy_valid[c] = 0;
       prev_copy_moved[c] = 1;
+    end
+  endfunction
+
+  // The oldest micro-op not yet dispatched may wait for registers only while
+  // its cluster lacks free ones. Moves are counted as if they allocate, so the
+  // check errs towards silence. The bound adds the dispatch latency to the
+  // wait of the Anole-REN Interface, Section 3.4.
+  function automatic void watch_free_wait();
+    ren_uop   oldest;
+    ren_group group;
+    int       need [2];
+    if (model.pending.size() == 0) begin
+      wait_uop    = null;
+      wait_cycles = 0;
+      return;
+    end
+    oldest = model.pending[0];
+    if (oldest != wait_uop) begin
+      wait_uop    = oldest;
+      wait_cycles = 0;
+    end
+    if (!model.groups.exists(oldest.gid))
+      return;
+    group   = model.groups[oldest.gid];
+    need[0] = 0;
+    need[1] = 0;
+    foreach (group.uops[l])
+      if (!group.uops[l].transferred && group.uops[l].dst_v && !group.uops[l].is_zero_idiom())
+        need[group.uops[l].cluster]++;
+    if ((need[0] == 0 && need[1] == 0) || need[0] > model.free_registers(0) || need[1] > model.free_registers(1)) begin
+      wait_cycles = 0;
+      return;
+    end
+    wait_cycles++;
+    if (wait_cycles > wait_max)
+      wait_max = wait_cycles;
+    if (wait_cycles == FREE_WAIT_BOUND + 1)
+      fail($sformatf("seq %0d has waited %0d cycles with %0d and %0d free registers for %0d and %0d needed", oldest.seq,
+                     wait_cycles, model.free_registers(0), model.free_registers(1), need[0], need[1]));
+  endfunction
+
+  // Largest number of releases of one register in a cycle, and the ports they used
+  function automatic void note_bursts(bit [7:0] valid, bit [71:0] pregs);
+    int same;
+    for (int j = 0; j < 8; j++) begin
+      same = 0;
+      for (int k = 0; k < 8; k++)
+        if (valid[j] && valid[k] && pregs[9 * j +: 9] == pregs[9 * k +: 9])
+          same++;
+      if (same > burst_max)
+        burst_max = same;
+      if (same > 1)
+        burst_ports[j] = 1;
     end
   endfunction
 
@@ -514,6 +580,7 @@ module anole_ren_tb;
     end else if (commit_on) begin
       if (rng.chance(commit_pct)) begin
         model.commit(commit_max, valid, pregs, cyc + 1);
+        note_bursts(valid, pregs);
         if (ckfree_on)
           frees = model.free_checkpoints(8, cyc + 1);
       end
@@ -663,6 +730,8 @@ module anole_ren_tb;
       observe_copy(0, copy0_valid, copy0_op, copy0_ready);
       observe_copy(1, copy1_valid, copy1_op, copy1_ready);
       model.process();
+      if (free_watch)
+        watch_free_wait();
       if (model.pending.size() == 0)
         last_progress = cyc;
       if (cyc - last_progress > 3000)
@@ -1387,11 +1456,238 @@ module anole_ren_tb;
       cycles(12);
     end
 
+    // every register through many lives
+    register_sweep();
+
     stim.random_mix();
     squash_pct = 3;
     traffic_on = 1;
     set_readies(80, 80);
     cycles(500);
+  endtask
+
+  // ==========================================================================
+  // Register sweep
+  // ==========================================================================
+
+  localparam int SWEEP_LIVES  = 16;
+  localparam int SWEEP_ROUNDS = 24;
+  localparam int SWEEP_PATIENCE = 300;
+
+  function automatic bit allocates(logic [71:0] uop);
+    bit [3:0] op_class;
+    op_class = uop[D_CLASS +: 4];
+    if (!uop[D_DST_V] || op_class == CLASS_MOVZ)
+      return 0;
+    if (op_class == CLASS_XOR || op_class == CLASS_SUB)
+      return !(uop[D_SRC0_V] && uop[D_SRC1_V] && uop[D_SRC0 +: 5] == uop[D_SRC1 +: 5]);
+    return 1;
+  endfunction
+
+  // Free registers less those that groups not yet renamed may take
+  function automatic int available(bit cluster);
+    int need;
+    need = 0;
+    foreach (model.pending[n])
+      if (model.pending[n].cluster == cluster && model.pending[n].dst_v && !model.pending[n].is_zero_idiom())
+        need++;
+    if (shown != null)
+      foreach (shown.lanes[l])
+        if (shown.lanes[l][D_CLUSTER] == cluster && allocates(shown.lanes[l]))
+          need++;
+    foreach (dec_fifo[g])
+      foreach (dec_fifo[g].lanes[l])
+        if (dec_fifo[g].lanes[l][D_CLUSTER] == cluster && allocates(dec_fifo[g].lanes[l]))
+          need++;
+    return model.free_registers(cluster) - need;
+  endfunction
+
+  function automatic ren_stim_group rotated(logic [71:0] ops [8], int rotation);
+    ren_stim_group group;
+    group = new();
+    for (int l = 0; l < 8; l++)
+      group.add(ops[(l + rotation) % 8]);
+    return group;
+  endfunction
+
+  // Plant number n writes bank n % 4 (architectural registers 8b to 8b+7):
+  // four values on its cluster, then four moves on the other cluster. Most
+  // rounds move each value of plant n - 2 once. Every fourth round piles seven
+  // moves onto the first value of the pair before, so that its count reaches
+  // 8 and the later overwrites release it on several ports in one cycle.
+  function automatic ren_stim_group plant_group(int plant, int round, bit cluster);
+    logic [71:0] ops [8];
+    bit   [4:0]  bank;
+    bit   [4:0]  source;
+    bank = 5'(8 * (plant % 4));
+    for (int i = 0; i < 4; i++)
+      ops[i] = make_uop(CLASS_ALU, cluster, 0, 1, bank + 5'(i), 0, 0, 0, 0, 0, 0);
+    for (int i = 0; i < 4; i++) begin
+      if (round % 4 != 1)
+        source = 5'(8 * ((plant + 2) % 4) + i);
+      else if (plant % 2 == 0 || i < 3)
+        source = 5'(8 * ((plant + 6 - plant % 2) % 4));
+      else
+        source = 5'(8 * ((plant + 2) % 4));
+      ops[4 + i] = make_uop(CLASS_MOV, !cluster, 0, 1, bank + 5'(4 + i), 1, source, 0, 0, 0, 0);
+    end
+    return rotated(ops, plant + 3 * round);
+  endfunction
+
+  // Eight stores on the other cluster read the values of a pair of plants in
+  // two bundles. The first bundle needs four copies and takes two cycles, so
+  // the second bundle finds the first copies in the replica masks and must
+  // not send them again.
+  function automatic ren_stim_group consume_group(int plant, int round, bit cluster);
+    ren_stim_group group;
+    bit   [4:0]    first;
+    bit   [4:0]    second;
+    first  = 5'(8 * (plant % 4));
+    second = 5'(8 * ((plant + 1) % 4));
+    group  = new();
+    for (int l = 0; l < 4; l++)
+      group.add(make_uop(CLASS_STORE, cluster, 0, 0, 0, 1, first + 5'((l + round) % 4), 1, first + 5'((l + round + 1) % 4), 0, 0));
+    for (int l = 0; l < 4; l++)
+      group.add(make_uop(CLASS_STORE, cluster, 0, 0, 0, 1, first + 5'((l + round) % 4), 1, second + 5'(l), 0, 0));
+    return group;
+  endfunction
+
+  // Values only, as many as each cluster still has
+  function automatic ren_stim_group top_off_group(int free0, int free1, ref int next_dst, ref bit [31:0] last);
+    ren_stim_group group;
+    group = new();
+    for (int c = 0; c < 2; c++)
+      for (int n = 0; n < (c == 0 ? free0 : free1) && n < 4; n++) begin
+        group.add(make_uop(CLASS_ALU, c[0], 0, 1, 5'(8 * (next_dst % 4) + 4 + next_dst / 4 % 4), 0, 0, 0, 0, 0, 0));
+        last[8 * (next_dst % 4) + 4 + next_dst / 4 % 4] = 1;
+        next_dst++;
+      end
+    return group;
+  endfunction
+
+  // The values of the last two plants and of the top-off would otherwise never
+  // be moved, and the pickers hand them out in the same order every round.
+  // They are moved twice once every register is live. The moves need no
+  // register, because each source has a count of 1 or 2.
+  task automatic alias_last(bit [31:0] last);
+    ren_stim_group group;
+    bit   [4:0]    sources [$];
+    bit   [4:0]    spare [$];
+    int            moved;
+    int            written;
+    written = 0;
+    for (int r = 0; r < 32; r++)
+      if (last[r])
+        sources.push_back(5'(r));
+      else
+        spare.push_back(5'(r));
+    for (int pass = 0; pass < 2; pass++) begin
+      moved = 0;
+      while (moved < sources.size() && spare.size() != 0) begin
+        group = new();
+        for (int n = 0; n < 4 && moved < sources.size(); n++) begin
+          group.add(make_uop(CLASS_MOV, model.map_preg[sources[moved]][8], 0, 1, spare[written % spare.size()], 1, sources[moved], 0, 0, 0, 0));
+          moved++;
+          written++;
+        end
+        push_group(group);
+        wait_fifo();
+      end
+    end
+  endtask
+
+  // Without commits, takes every register of both clusters
+  task automatic sweep_fill(int round);
+    bit  [31:0] last;
+    int  plant;
+    int  pair;
+    int  next_dst;
+    int  idle;
+    bit  topping;
+    int  free0;
+    int  free1;
+    plant    = 0;
+    pair     = 0;
+    next_dst = 0;
+    idle     = 0;
+    topping  = 0;
+    last     = 0;
+    commit_on = 0;
+    forever begin
+      cycles(1);
+      if (dec_fifo.size() != 0)
+        continue;
+      free0 = available(0);
+      free1 = available(1);
+      if (!topping && (free0 < 8 || free1 < 8)) begin
+        topping = 1;
+        for (int i = 0; i < 4; i++) begin
+          last[8 * ((plant + 3) % 4) + i] = plant >= 1;
+          last[8 * ((plant + 2) % 4) + i] = plant >= 2;
+        end
+      end
+      if (!topping) begin
+        push_group(plant_group(plant, round, pair % 2 == 1));
+        push_group(plant_group(plant + 1, round, pair % 2 == 1));
+        push_group(consume_group(plant, round, pair % 2 == 0));
+        plant += 2;
+        pair++;
+        idle = 0;
+      end else if (free0 > 0 || free1 > 0) begin
+        push_group(top_off_group(free0 > 0 ? free0 : 0, free1 > 0 ? free1 : 0, next_dst, last));
+        idle = 0;
+      end else if (shown == null && model.pending.size() == 0 && model.free_registers(0) == 0 && model.free_registers(1) == 0) begin
+        alias_last(last);
+        break;
+      end else if (++idle > SWEEP_PATIENCE) begin
+        fail($sformatf("sweep round %0d stopped with %0d and %0d registers free", round, model.free_registers(0), model.free_registers(1)));
+        break;
+      end
+    end
+  endtask
+
+  task automatic register_sweep();
+    ren_stim_group probe;
+    int            start;
+    int            round;
+    drain();
+    all_ready();
+    squash_pct = 0;
+    free_watch = 1;
+    burst_max   = 0;
+    burst_ports = 0;
+    start       = cyc;
+    for (round = 0; round < SWEEP_ROUNDS && (round < 2 || model.fewest_acquisitions() < SWEEP_LIVES); round++) begin
+      sweep_fill(round);
+
+      // one more register of each cluster must wait for a commit
+      probe = new();
+      probe.add(make_uop(CLASS_ALU, 0, 0, 1, 5'(round), 0, 0, 0, 0, 0, 0));
+      probe.add(make_uop(CLASS_ALU, 1, 0, 1, 5'(round + 1), 0, 0, 0, 0, 0, 0));
+      push_group(probe);
+      cycles(40);
+      foreach (probe.seqs[l])
+        if (model.by_seq.exists(probe.seqs[l]) && model.by_seq[probe.seqs[l]].present_cycle >= 0)
+          fail($sformatf("seq %0d renamed while every register of its cluster was live", probe.seqs[l]));
+
+      // every register free for the next round
+      for (int g = 0; g < 4; g++) begin
+        probe = new();
+        for (int l = 0; l < 8; l++)
+          probe.add(make_uop(CLASS_MOVZ, l[0], 0, 1, 5'(8 * g + l), 0, 0, 0, 0, 0, 0));
+        push_group(probe);
+      end
+      drain();
+      $display("sweep round %0d: cycle %0d, fewest acquisitions %0d, largest count %0d", round, cyc,
+               model.fewest_acquisitions(), model.max_count);
+    end
+    free_watch = 0;
+    if (model.fewest_acquisitions() < SWEEP_LIVES)
+      fail($sformatf("a register was acquired only %0d times in the sweep", model.fewest_acquisitions()));
+    $display("FIGURE sweep_rounds %0d", round);
+    $display("FIGURE sweep_cycles %0d", cyc - start);
+    $display("FIGURE longest_free_wait %0d", wait_max);
+    $display("FIGURE release_burst %0d ports %b", burst_max, burst_ports);
   endtask
 
   // ==========================================================================
@@ -1452,6 +1748,19 @@ module anole_ren_tb;
     expect_read(ADDR_CTRL, 7, 0);
     junk_on = 0;
     cycles(100);
+
+    // test mode bypasses the reset synchronizer
+    drain();
+    @(negedge clk);
+    scan_mode = 1;
+    cycles(4);
+    core_reset(3);
+    cycles(12);
+    scan_mode = 0;
+    cycles(4);
+    stim.random_mix();
+    traffic_on = 1;
+    cycles(200);
   endtask
 
   // ==========================================================================
@@ -1763,6 +2072,12 @@ module anole_ren_tb;
     sq_lat_count   = 0;
     dec_ready_low_from  = 0;
     dec_ready_low_until = 0;
+    free_watch     = 0;
+    wait_uop       = null;
+    wait_cycles    = 0;
+    wait_max       = 0;
+    burst_max      = 0;
+    burst_ports    = 0;
     count_link     = 0;
     stall_any      = 0;
     stall_sum      = 0;
