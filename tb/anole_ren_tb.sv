@@ -1687,7 +1687,8 @@ module anole_ren_tb;
     $display("FIGURE sweep_rounds %0d", round);
     $display("FIGURE sweep_cycles %0d", cyc - start);
     $display("FIGURE longest_free_wait %0d", wait_max);
-    $display("FIGURE release_burst %0d ports %b", burst_max, burst_ports);
+    $display("FIGURE release_burst %0d", burst_max);
+    $display("sweep release ports used %b", burst_ports);
   endtask
 
   // ==========================================================================
