@@ -13,13 +13,13 @@ bench-01: Bench, Coverage, Mutants
 The sign-off command's design, bench, coverage and mutant checks were run
 three times on the committed RTL and bench. The table gives each result.
 
-=========== ========= ======= ======== ================================= ==============
+=========== ============================================== ====================================================
 Run         Commit    Bench   Coverage Mutants (all, control)            Verdict
-=========== ========= ======= ======== ================================= ==============
+======== ============================================== ====================================================
 bench-01a   075ee51   pass    pass     error: clean run failed           FAIL
 bench-01b   cc6ecd8   pass    pass     20 of 30, control passed          FAIL
 bench-01c   d24bd9e   pass    pass     26 of 30 or better, both passed   PARTIAL (--only)
-=========== ========= ======= ======== ================================= ==============
+======== ============================================== ====================================================
 
 The bench figures of bench-01c are 8.000 micro-ops per cycle, a dispatch
 latency of 5 cycles, a squash latency of 4, 15 sweep rounds over 8,676 cycles
@@ -53,16 +53,16 @@ through sixteen lives with counts up to eight.
 
 The survivors of bench-01c, all listed with their reason:
 
-======== ============================================== ===================================================
-Mutant   Place                                          Reason it survives
-======== ============================================== ===================================================
+======== ============================================== =============================================
+Mutant   Place                                          Likely reason, from reading the RTL (not run)
+======== ============================================== =============================================
 4        replica look-up, pending pick compare          a wrong match only adds a copy, which is allowed
 21       replica replay home-only compare, register 412 seen only when that register's copy is dropped by
                                                         a squash and kept slots reuse it
 28       copy scheduler, local-copy marks               a lost mark repeats a local copy in a later cycle
 29       replica pick compare, one slice                a wrong match only adds a copy
 107      free queue write, slice 0 pick valid           not analysed yet
-======== ============================================== ===================================================
+======== ============================================== =============================================
 
 The bench cannot see a redundant copy, because the interface allows one
 after a squash. Mutant 107 is a control mutant and still within the bar.
