@@ -94,6 +94,7 @@ export PDN_MESH_PITCH    = 8.64
 export PDN_MESH_OFFSET   = 4.32
 export PDN_M8_PITCH      = 10.8
 export PDN_M8_OFFSET     = 4.32
+export PDN_STACK_ROWS    = 2
 
 # Bump sites for the drop analysis, alternating VDD and VSS
 export BUMP_PITCH = 40
@@ -135,3 +136,66 @@ export MIN_ROUTING_LAYER       = M2
 export MAX_ROUTING_LAYER       = M7
 export PRE_DETAIL_PLACE_TCL    = $(LAYOUT_SCRIPTS_DIR)/channels.tcl
 export POST_DETAIL_PLACE_TCL   = $(LAYOUT_SCRIPTS_DIR)/place_report.tcl
+
+# ============================================================================
+# Clock tree
+# ============================================================================
+
+export PRE_CTS_TCL            = $(LAYOUT_SCRIPTS_DIR)/cts_detach.tcl
+export POST_CTS_TCL           = $(LAYOUT_SCRIPTS_DIR)/cts_repair.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+
+# LVT buffers only. Leaves aim at 50 ps at the slow corner and buffers stand
+# at most 50 um apart, which keeps every tree pin under the 75 ps clock limit
+# after extraction. Skew is bounded so that the port registers stay near the
+# mean arrival. Non-default rules are left off, because repair after the
+# tree stops on them.
+export CTS_ARGS = -apply_ndr none -max_slew 50 -max_skew 40 -distance_between_buffers 50 \
+    -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+
+# SRAM clock pins leave the tree while it is built and are then fed from a
+# trunk net through two buffers, early by one SRAM hold time (ps). The last
+# buffer stands this far (um) from the macro's pin edge, beyond its halo, and
+# the first at most the reach (um) away, with an estimated slew (ps) between
+# them that leaves room for extraction.
+export SRAM_MASTER       = fakeram7_64x256
+export SRAM_CLOCK_PIN    = clk
+export SRAM_CLOCK_EARLY  = 50
+export SRAM_TAP_BUFFER   = BUFx12f_ASAP7_75t_L
+export SRAM_CLOCK_BUFFER = BUFx12f_ASAP7_75t_L
+export SRAM_BUFFER_GAP   = 3.5
+export SRAM_BRANCH_REACH = 90
+export SRAM_BRANCH_SLEW  = 45
+export CTS_TIMING_SCENE  = slow
+
+# ============================================================================
+# Repair
+# ============================================================================
+
+# Hold is repaired against 10 ps of uncertainty, 5 ps over the SDC's, and
+# signal slew to 75 ps of the 100 ps limit, as the ECO reserve asks
+export HOLD_SLACK_MARGIN = 5
+export SLEW_MARGIN       = 25
+
+# ============================================================================
+# Routing
+# ============================================================================
+
+export PRE_GLOBAL_ROUTE_TCL  = $(LAYOUT_SCRIPTS_DIR)/route_layers.tcl
+export POST_GLOBAL_ROUTE_TCL = $(LAYOUT_SCRIPTS_DIR)/route_report.tcl
+export ROUTE_M6_ADJUSTMENT   = 0.10
+
+# Gap between the notch obstruction and the pins on its edges, in um. The
+# obstruction counts as wide metal, which M4 and M5 keep 0.072 um from, and
+# no wire fits into the gap with that spacing.
+export NOTCH_ROUTE_CLEARANCE = 0.08
+
+# Spacing of a pin from a supply strap of its layer, in um
+export PIN_STRAP_SPACING = 0.072
+
+# ============================================================================
+# Final report
+# ============================================================================
+
+export PRE_FINAL_REPORT_TCL  = $(LAYOUT_SCRIPTS_DIR)/final_rc.tcl
+export POST_FINAL_REPORT_TCL = $(LAYOUT_SCRIPTS_DIR)/final_report.tcl

@@ -1,6 +1,6 @@
 # ============================================================================
 # layout.mk
-# Floorplan and placement targets of the layout
+# Layout targets from the floorplan to the final database
 # ============================================================================
 
 # The stages run the OpenROAD flow scripts with flow/config.mk and take
@@ -20,6 +20,11 @@ LAYOUT_LOGS       := $(LAYOUT_WORK)/logs/asap7/anole_ren/base
 FLOORPLAN_DEF     := $(LAYOUT_DIR)/floorplan.def
 PLACED_DEF        := $(LAYOUT_DIR)/place.def
 PLACED_NETLIST    := $(LAYOUT_DIR)/place.v
+CTS_DEF           := $(LAYOUT_DIR)/cts.def
+ROUTED_DEF        := $(LAYOUT_DIR)/route.def
+FINAL_DEF         := $(LAYOUT_DIR)/final.def
+FINAL_GDS         := $(LAYOUT_DIR)/final.gds
+FINAL_NETLIST     := $(LAYOUT_DIR)/final.v
 
 # The netlist is copied in as the flow's synthesis result, and make is told
 # that it is up to date, so that no stage before the floorplan runs again.
@@ -37,7 +42,7 @@ LAYOUT_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 # Read a stage's database and write its DEF
 WRITE_DEF = $(OPENROAD_EXE) -exit -no_init -threads $(LAYOUT_THREADS) flow/write_def.tcl
 
-.PHONY: floorplan place
+.PHONY: floorplan place cts route final clock-slew
 
 $(LAYOUT_RESULTS)/1_2_yosys.v: $(LAYOUT_NETLIST_IN) $(LAYOUT_SDC) flow/config.mk $(wildcard flow/*.tcl)
 	mkdir -p $(LAYOUT_RESULTS) $(LAYOUT_REPORTS) $(LAYOUT_LOGS)
@@ -59,3 +64,29 @@ place: floorplan
 	$(PYTHON) scripts/check_floorplan.py --def $(PLACED_DEF) --config flow/config.mk \
 	    --outline $(LAYOUT_REPORTS)/outline.rpt
 	$(LAYOUT_FLOW) elapsed
+
+cts: place
+	$(LAYOUT_FLOW) cts
+	LAYOUT_ODB=$(LAYOUT_RESULTS)/4_cts.odb LAYOUT_DEF_OUT=$(CTS_DEF) $(WRITE_DEF)
+	cp $(LAYOUT_REPORTS)/cts_summary.rpt $(LAYOUT_DIR)/
+
+route: cts
+	$(LAYOUT_FLOW) route
+	LAYOUT_ODB=$(LAYOUT_RESULTS)/5_route.odb LAYOUT_DEF_OUT=$(ROUTED_DEF) $(WRITE_DEF)
+	cp $(LAYOUT_REPORTS)/global_route_summary.rpt $(LAYOUT_DIR)/
+
+# The final DEF, GDS and netlist are those that sign-off reads
+final: route
+	$(LAYOUT_FLOW) finish
+	cp $(LAYOUT_RESULTS)/6_final.def $(FINAL_DEF)
+	cp $(LAYOUT_RESULTS)/6_final.gds $(FINAL_GDS)
+	cp $(LAYOUT_RESULTS)/6_final.v $(FINAL_NETLIST)
+	cp $(LAYOUT_REPORTS)/final_summary.rpt $(LAYOUT_REPORTS)/final_setup.rpt \
+	    $(LAYOUT_REPORTS)/final_hold.rpt $(LAYOUT_DIR)/
+	$(MAKE) --no-print-directory clock-slew LAYOUT_DIR=$(LAYOUT_DIR)
+	$(LAYOUT_FLOW) elapsed
+
+# Slew at every pin of the clock trees, at each corner and mode
+clock-slew:
+	$(PYTHON) scripts/clock_slew.py --def $(FINAL_DEF) --spef $(LAYOUT_RESULTS)/6_final.spef \
+	    --out $(LAYOUT_DIR)/clock_slew.txt

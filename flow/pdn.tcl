@@ -31,10 +31,13 @@ add_pdn_stripe -grid core -layer M9 -width $::env(PDN_MESH_WIDTH) \
   -spacing $::env(PDN_MESH_SPACING) -pitch $::env(PDN_MESH_PITCH) \
   -offset $::env(PDN_MESH_OFFSET)
 
-# Cut pitches keep the V6, V7 and V8 arrays to the deck's via spacing
+# Cut pitches keep the V6, V7 and V8 arrays to the deck's via spacing. The
+# stacks from M5 to M8 are held to two rows of cuts. Spread over the whole
+# M8 strap they block 24 M6 tracks each, and over the macros, where M6 is
+# the only horizontal layer, they took 30% of its tracks.
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows $::env(PDN_STACK_ROWS)
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # ----------------------------------------------------------------------------
@@ -51,4 +54,4 @@ add_pdn_stripe -grid sram -layer M5 -width $::env(PDN_MACRO_WIDTH) \
   -offset $::env(PDN_MACRO_OFFSET)
 
 add_pdn_connect -grid sram -layers {M4 M5}
-add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid sram -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows $::env(PDN_STACK_ROWS)

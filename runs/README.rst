@@ -24,6 +24,10 @@ place-02   7575fba   placement    -0.322    -335.1    -0.010   --        --    2
 place-03   d974f5a   placement    -0.385    -58.4     --       --        --    20,057      place-03.rst
 place-04   046e354   placement    -0.329    -60.1     --       --        --    --          place-03.rst
 place-05   (d)       placement    -0.636    -103.3    --       --        --    --          place-03.rst
+route-01   (e)       final        -0.091    -3.9      0.007    55        14    21,129      route-01.rst
+route-02   (f)       final        -0.212    -38.6     0.005    2,620     14    21,322      route-01.rst
+route-03   (f)       detail route -0.294    -74.9     0.001    163       25    21,197      route-01.rst
+route-04   (g)       final        -0.083    -1.9      0.004    160       14    21,163      route-01.rst
 ========== ========= ============ ========= ========= ======== ========= ===== =========== ===============
 
 (a) RTL before the first commit of the front pipeline, medium effort.
@@ -33,7 +37,15 @@ place-05   (d)       placement    -0.636    -103.3    --       --        --    -
     by about 0.110 ns, which led to high effort from synth-02 on.
 (d) Commit ``046e354`` with placement regions for the link registers and the
     map, not committed.
+(e) The netlist in the build folder (110,542 cells) on commit ``cc6ecd8``,
+    with the clock tree, routing and final scripts before their commit.
+(f) The same netlist on commit ``046e354``, with those scripts. route-03 took
+    a lower routing reserve, and its WNS and TNS are from global routing.
+(g) As (f), with the decode pins over the map column, not committed.
 
 Synthesis slack is the synthesis tool's own figure with ideal clocks and
 wires estimated by fanout, before any repair. Overflow is from a global route
-of the placed design, which the placement stage does not run itself.
+of the placed design, which the placement stage does not run itself. For the
+routed runs it is the flow's own global route after the clock tree and
+repair, hold is at the fast corner (FF, 0.77 V, 25 C), slack is after
+extraction, and DRC counts the detailed router's violations.
