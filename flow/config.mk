@@ -53,6 +53,9 @@ export REPLICA_CHANNEL     = 60
 export MACRO_PLACE_HALO    = 3 2
 export MACRO_ROWS_HALO_X   = 3
 export MACRO_ROWS_HALO_Y   = 2
+# Two M4 pitches between stacked macros, so that the upper macro's lowest pin
+# clears the lower one's obstruction by the spacing rule
+export MACRO_STACK_GAP     = 0.096
 
 # Partial blockages in front of each column's pins leave the placer this
 # percent of the rows there
@@ -69,8 +72,8 @@ export NOTCH_WEST_PIN_LAYER  = M4
 export NOTCH_NORTH_PIN_LAYER = M5
 export NOTCH_PIN_DEPTH       = 0.3
 export PIN_MACRO_CLEARANCE   = 3
-export DECODE_PIN_SPAN_WEST  = 0.25
-export DECODE_PIN_SPAN_EAST  = 1.0
+export DECODE_PIN_SPAN_WEST  = 0.33
+export DECODE_PIN_SPAN_EAST  = 0.84
 
 # ============================================================================
 # Power grid

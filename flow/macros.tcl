@@ -58,12 +58,12 @@ proc place_column { names x y orient } {
   foreach name $names {
     place_macro -macro_name $name -location [list $x $y] -orientation $orient
     lappend placed [list $name $x $y $orient]
-    set y [expr { $y + $height }]
+    set y [expr { $y + $height + $::env(MACRO_STACK_GAP) }]
   }
 }
 
 # Count band of three columns from the west edge, pins east into their channels
-set band_top [expr { $core_ly + 2 * $height }]
+set band_top [expr { $core_ly + 2 * $height + $::env(MACRO_STACK_GAP) }]
 for { set column 0 } { $column < 3 } { incr column } {
   set x [expr { $core_lx + $column * ($width + $channel) }]
   place_column [lrange $counts [expr { 2 * $column }] [expr { 2 * $column + 1 }]] $x $core_ly MY
@@ -74,7 +74,7 @@ if { $band_east > $notch_lx } {
 }
 
 # North band, flush with the north edge and centred on the replica array
-set north_y [expr { $core_uy - 2 * $height }]
+set north_y [expr { $core_uy - 2 * $height - $::env(MACRO_STACK_GAP) }]
 set centre [expr { ($core_lx + $core_ux) / 2.0 }]
 set replica_west [expr { $centre - $replica_channel / 2.0 - $width }]
 set replica_east [expr { $centre + $replica_channel / 2.0 }]

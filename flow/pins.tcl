@@ -28,10 +28,11 @@ set cluster0 [port_names {disp0_* copy0_*}]
 set cluster1 [port_names {disp1_* copy1_*}]
 set south [port_names {apb_* scan_* clk pclk rst_n presetn}]
 
-# Decode enters over the middle of the north edge, above the map, rename and
-# the count flags that the idiom detector reads, rather than at a corner
-set decode_west [expr { $die_lx + $::env(DECODE_PIN_SPAN_WEST) * ($notch_lx - $die_lx) }]
-set decode_east [expr { $die_lx + $::env(DECODE_PIN_SPAN_EAST) * ($notch_lx - $die_lx) }]
+# Decode enters over the map column and the replica macros, so that the map's
+# wide read and snapshot buses stay east of the map and out of the channel
+# that the cluster 1 traffic crosses
+set decode_west [expr { $die_lx + $::env(DECODE_PIN_SPAN_WEST) * ($die_ux - $die_lx) }]
+set decode_east [expr { $die_lx + $::env(DECODE_PIN_SPAN_EAST) * ($die_ux - $die_lx) }]
 set_io_pin_constraint -pin_names $decode -region top:$decode_west-$decode_east
 set_io_pin_constraint -pin_names $cluster0 -region left:*
 set_io_pin_constraint -pin_names $cluster1 -region right:$notch_uy-$die_uy
