@@ -61,9 +61,13 @@ EARLY_DB ?= $(if $(wildcard $(PLACED_DEF)),$(PLACED_DEF),$(NETLIST))
 early: $(EARLY_DB)
 	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_DB) --out build/signoff/anole_ren.early
 
-signoff:
-	signoff run $(SIGNOFF_CONFIG)
-	$(MAKE) --no-print-directory scan-shift targets reset-x
+# The whole flow to GDS, the sign-off command, then the project's own checks
+# on the routed layout
+signoff: final
+	signoff run $(SIGNOFF_CONFIG) -j 4
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(FINAL_NETLIST)
+	$(MAKE) --no-print-directory targets TARGETS_DEF=$(FINAL_DEF)
+	$(MAKE) --no-print-directory clock-slew reset-x
 
 ci-lock:
 	signoff run $(SIGNOFF_CONFIG) --only lock --out build/signoff/anole_ren.lock

@@ -3,7 +3,7 @@
 # Sign-off configuration of the implementation
 # ============================================================================
 
-include = "signoff/anole_ren.limits.toml"
+include = ["signoff/anole_ren.limits.toml", "signoff/anole_ren.power.toml"]
 design  = "design.json"
 
 [files]
