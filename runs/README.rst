@@ -28,6 +28,7 @@ route-01   (e)       final        -0.091    -3.9      0.007    55        14    2
 route-02   (f)       final        -0.212    -38.6     0.005    2,620     14    21,322      route-01.rst
 route-03   (f)       detail route -0.294    -74.9     0.001    163       25    21,197      route-01.rst
 route-04   (g)       final        -0.083    -1.9      0.004    160       14    21,163      route-01.rst
+route-05   0b4de5d   final        -0.120    -6.8      0.004    176       0     20,570      route-05.rst
 ========== ========= ============ ========= ========= ======== ========= ===== =========== ===============
 
 (a) RTL before the first commit of the front pipeline, medium effort.
