@@ -42,9 +42,16 @@ layout      placement, grid, macros, power, routing and drop pass; antenna
 decks       DRC and LVS pass
 timing      corners, parasitics, SDC, constrained and exceptions pass;
             slack, clocks and electrical fail
-logic       started after this record was written; see runs/README.rst
-gatesim     started after this record was written; see runs/README.rst
+logic       size, structure, equiv, rtl and crossings pass; frozen not
+            applicable (no [frozen] table)
+gatesim     passes, 24 of 24 items: every run on the synthesized and the
+            final netlist
 =========== ================================================================
+
+The function group's bench, coverage and mutant checks passed on commit
+``d24bd9e`` (runs/bench-01.rst), with the same RTL. The groups were run
+separately, so no single run gives one verdict and ``--record`` was not
+used; runs/signoff.csv does not exist yet.
 
 Lines from the timing group::
 

@@ -68,8 +68,9 @@ Open (each in signoff/pending with its figure, and in runs/):
   inputs (runs/route-05.rst)
 - the cell count, 2.2 times the planned 50,000 at 256 registers per cluster
   (runs/synth-01.rst)
-- the equivalence and gate-level checks on the routed netlist, the hold ECO
-  and the hand-off views
+- one whole sign-off run with `--record` (route-05 ran the groups one at a
+  time; all but timing pass there, equivalence and gate simulation included),
+  the hold ECO and the hand-off views
 - RTL freeze, which waits for the timing fixes above
 
 ## Building
