@@ -47,6 +47,15 @@ The RN output register has a skid entry behind it, so that renaming never
 waits on ``cs_ready``. That signal depends on the copy ready inputs and
 settles late in the cycle.
 
+A clock gate sees its clock one subtree ahead of the registers it feeds
+(about 0.2 ns in route-05), so no ready input or ``cs_ready`` may reach a
+gate's enable. The RN output register, the CW and DO registers and the copy
+output registers therefore open their gates on the early part of their load
+condition and take the late part at a hold mux in front of each flip-flop.
+CS forms ``cs_ready`` for each of the 16 values of the copy and dispatch
+ready inputs from the early state alone, and the four inputs select among
+them last.
+
 1.1 Bundles
 -----------
 
@@ -136,7 +145,9 @@ release count R and a reserve bit each. In every cycle:
   cluster's free queue has room and no restore is in c2 or c3, sets its
   reserve bit and pushes it into the free queue.
 
-``low_count[p]`` is ``(A - R) mod 16 <= 3``.
+``low_count[p]`` is ``(A - R) mod 16 <= 3``. It is a flip-flop loaded from
+the next A and R, so that it changes at the same edge as the counts and the
+idiom detector's look-up starts from a register.
 
 Every slice has its own copy of the port registers, loaded at the edge
 before the update. Each port register holds a hit bit, set when the request

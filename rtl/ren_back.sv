@@ -63,7 +63,8 @@ module ren_back
   logic [LANES*SRCS-1:0]                    lookup_present;
   logic [2*COPIES_PER_LINK-1:0]             copy_set_valid;
   logic [2*COPIES_PER_LINK*(PREG_W-1)-1:0] copy_set_preg;
-  logic [CLUSTERS-1:0]                      cw_free;
+  logic [CLUSTERS*4-1:0]                    cw_free_if;
+  logic [CLUSTERS-1:0]                      cw_offer;
   logic [CLUSTERS-1:0]                      cw_load;
   logic [CLUSTERS*LINK_LANES-1:0]           cw_lane_valid;
   logic [CLUSTERS*LINK_LANES*REN_UOP_W-1:0] cw_uop;
@@ -104,7 +105,8 @@ module ren_back
     .lookup_present  (lookup_present),
     .copy_set_valid  (copy_set_valid),
     .copy_set_preg   (copy_set_preg),
-    .cw_free         (cw_free),
+    .cw_free_if      (cw_free_if),
+    .cw_offer        (cw_offer),
     .cw_load         (cw_load),
     .cw_lane_valid   (cw_lane_valid),
     .cw_uop          (cw_uop),
@@ -113,7 +115,9 @@ module ren_back
     .copy0_ready     (copy0_ready),
     .copy1_valid     (copy1_valid),
     .copy1_op        (copy1_op),
-    .copy1_ready     (copy1_ready)
+    .copy1_ready     (copy1_ready),
+    .disp0_ready     (disp0_ready),
+    .disp1_ready     (disp1_ready)
   );
 
   // Link 0 waits on copy1, which carries values into cluster 0.
@@ -121,10 +125,11 @@ module ren_back
     .clk           (clk),
     .reset         (reset),
     .scan_en       (scan_en),
+    .cw_offer      (cw_offer[0]),
     .cw_load       (cw_load[0]),
     .cw_lane_valid (cw_lane_valid[0 +: LINK_LANES]),
     .cw_uop        (cw_uop[0 +: LINK_LANES*REN_UOP_W]),
-    .cw_free       (cw_free[0]),
+    .cw_free_if    (cw_free_if[0 +: 4]),
     .copy_valid    (copy1_valid),
     .copy_ready    (copy1_ready),
     .flush         (flush),
@@ -140,10 +145,11 @@ module ren_back
     .clk           (clk),
     .reset         (reset),
     .scan_en       (scan_en),
+    .cw_offer      (cw_offer[1]),
     .cw_load       (cw_load[1]),
     .cw_lane_valid (cw_lane_valid[LINK_LANES +: LINK_LANES]),
     .cw_uop        (cw_uop[LINK_LANES*REN_UOP_W +: LINK_LANES*REN_UOP_W]),
-    .cw_free       (cw_free[1]),
+    .cw_free_if    (cw_free_if[4 +: 4]),
     .copy_valid    (copy0_valid),
     .copy_ready    (copy0_ready),
     .flush         (flush),

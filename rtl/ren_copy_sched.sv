@@ -31,8 +31,10 @@ module ren_copy_sched
   output logic [2*COPIES_PER_LINK-1:0]             copy_set_valid,
   output logic [2*COPIES_PER_LINK*(PREG_W-1)-1:0]  copy_set_preg,
 
-  // wait registers, index is the cluster
-  input  logic [CLUSTERS-1:0]                      cw_free,
+  // wait registers, index is the cluster; free state for each value of
+  // {disp_ready, copy_ready} of the link
+  input  logic [CLUSTERS*4-1:0]                    cw_free_if,
+  output logic [CLUSTERS-1:0]                      cw_offer,
   output logic [CLUSTERS-1:0]                      cw_load,
   output logic [CLUSTERS*LINK_LANES-1:0]           cw_lane_valid,
   output logic [CLUSTERS*LINK_LANES*REN_UOP_W-1:0] cw_uop,
@@ -43,7 +45,11 @@ module ren_copy_sched
   input  logic                                     copy0_ready,
   output logic [COPIES_PER_LINK-1:0]               copy1_valid,
   output logic [COPIES_PER_LINK*COPY_OP_W-1:0]     copy1_op,
-  input  logic                                     copy1_ready
+  input  logic                                     copy1_ready,
+
+  // dispatch readies, for the wait registers' free state
+  input  logic                                     disp0_ready,
+  input  logic                                     disp1_ready
 );
 
   localparam int SOURCES    = LANES * SRCS;
@@ -82,7 +88,8 @@ module ren_copy_sched
   logic [SOURCES-1:0]                local_sent_before;
   logic [SOURCES-1:0]                local_sent;
   logic                              taken_q;
-  logic [SOURCES-1:0]                copy_loaded;
+  logic [SOURCES-1:0]                copy_picked [CLUSTERS];
+  logic [SOURCES-1:0]                sent_by [CLUSTERS];
   logic [SOURCES-1:0]                missing;
   logic [SOURCES-1:0]                need [CLUSTERS];
   logic [SOURCES-1:0]                pick_first [CLUSTERS];
@@ -97,12 +104,12 @@ module ren_copy_sched
   logic [COPIES_PER_LINK-1:0]        copy_valid_q [CLUSTERS];
   logic [COPIES_PER_LINK*COPY_OP_W-1:0] copy_op_q [CLUSTERS];
   logic [CLUSTERS-1:0]               link_open;
+  logic [CLUSTERS-1:0]               copy_offer;
   logic [CLUSTERS-1:0]               copy_load;
   logic [CLUSTERS-1:0]               copies_idle;
-  logic [CLUSTERS-1:0]               copies_done;
 
   logic [CLUSTERS-1:0]               has_link;
-  logic [CLUSTERS-1:0]               link_ok;
+  logic [15:0]                       done_if;
   logic [CLUSTERS-1:0]               lane_overflow;
   logic                              bundle_done;
   logic                              cs_move;
@@ -200,9 +207,9 @@ module ren_copy_sched
   always_comb begin
     for (int home = 0; home < CLUSTERS; home++) begin
       link_open[home]   = !(|copy_valid_q[home]) || copy_ready[home];
-      copy_load[home]   = !flush && need_one[home] && link_open[home];
+      copy_offer[home]  = !flush && need_one[home];
+      copy_load[home]   = copy_offer[home] && link_open[home];
       copies_idle[home] = !need_one[home] || (!need_more[home] && !(|copy_valid_q[home]));
-      copies_done[home] = copies_idle[home] || (!need_more[home] && copy_ready[home]);
     end
   end
 
@@ -220,17 +227,23 @@ module ren_copy_sched
   // set by its own copy cannot mark it present. Copies loaded for such sources
   // while the bundle waits are remembered here, or they would be sent again in
   // every cycle.
+  // The sources that each link's copies would cover are formed first, and the
+  // late link state only selects among them.
   always_comb begin
-    for (int source = 0; source < SOURCES; source++) begin
-      copy_loaded[source] = 1'b0;
-      for (int home = 0; home < CLUSTERS; home++) begin
-        if (copy_load[home] && (pick_first[home][source] || pick_second[home][source])) begin
-          copy_loaded[source] = 1'b1;
-        end
+    for (int home = 0; home < CLUSTERS; home++) begin
+      copy_picked[home] = pick_first[home] | pick_second[home];
+    end
+    for (int home = 0; home < CLUSTERS; home++) begin
+      for (int source = 0; source < SOURCES; source++) begin
+        sent_by[home][source] = copy_offer[home]
+                                && (copy_picked[home][source] || |(same_reg[source] & copy_picked[home]));
       end
     end
     for (int source = 0; source < SOURCES; source++) begin
-      local_sent[source] = copy_loaded[source] || |(same_reg[source] & copy_loaded);
+      local_sent[source] = 1'b0;
+      for (int home = 0; home < CLUSTERS; home++) begin
+        local_sent[source] = local_sent[source] || (link_open[home] && sent_by[home][source]);
+      end
     end
   end
 
@@ -273,13 +286,35 @@ module ren_copy_sched
           has_link[cluster] = 1'b1;
         end
       end
-      link_ok[cluster] = !has_link[cluster] || cw_free[cluster];
     end
   end
 
-  assign bundle_done = &copies_done && &link_ok;
+  // The bundle's progress is formed for every value of the four ready inputs,
+  // which settle late, and they select at the end. Bits 1:0 of the value are
+  // copy1 and copy0 ready, bits 3:2 disp1 and disp0 ready. Dispatch link c
+  // waits on copy link 1-c.
+  always_comb begin
+    for (int value = 0; value < 16; value++) begin
+      logic [CLUSTERS-1:0] copy_if;
+      logic [CLUSTERS-1:0] disp_if;
+      copy_if        = CLUSTERS'(value);
+      disp_if        = CLUSTERS'(value >> 2);
+      done_if[value] = 1'b1;
+      for (int link = 0; link < CLUSTERS; link++) begin
+        if (!copies_idle[link] && !(!need_more[link] && copy_if[link])) begin
+          done_if[value] = 1'b0;
+        end
+        if (has_link[link] && !cw_free_if[link*4 + 2*int'(disp_if[link]) + int'(copy_if[1-link])]) begin
+          done_if[value] = 1'b0;
+        end
+      end
+    end
+  end
+
+  assign bundle_done = done_if[{disp1_ready, disp0_ready, copy1_ready, copy0_ready}];
   assign cs_move     = rn_valid && !flush && bundle_done;
   assign cs_ready    = !flush && (!rn_valid || bundle_done);
+  assign cw_offer    = {CLUSTERS{rn_valid && !flush}} & has_link;
   assign cw_load     = {CLUSTERS{cs_move}} & has_link;
 
   // Each link takes its cluster's slots in slot order. The rank is kept one-hot.
@@ -344,9 +379,11 @@ module ren_copy_sched
       end
     end
 
+    // The gate opens on the early part of the load, and the ready input acts
+    // at the hold mux, because the gate sees its clock one subtree early.
     ren_clock_gate u_op_gate (
       .clk         (clk),
-      .enable      (copy_load[home] || reset),
+      .enable      (copy_offer[home] || reset),
       .test_enable (scan_en),
       .gated_clk   (op_clk)
     );
@@ -354,7 +391,7 @@ module ren_copy_sched
     always_ff @(posedge op_clk) begin
       if (reset) begin
         op_q <= '0;
-      end else begin
+      end else if (copy_load[home]) begin
         op_q <= {op_second[home], op_first[home]};
       end
     end

@@ -152,16 +152,28 @@ module ren_count_slice
   end
 
   // ---------------------------------------------------------------- count flags
+  // The low-count flags are registered from the next counts, so they change
+  // in the same edge as the counts, and the idiom detector's look-up across
+  // the die starts from flip-flops.
   logic [SLICE_REGS-1:0][COUNT_W-1:0] live;
+  logic [SLICE_REGS-1:0][COUNT_W-1:0] live_next;
+  logic [SLICE_REGS-1:0]              low_next;
   logic [SLICE_REGS-1:0]              free;
 
   always_comb begin
     for (int r = 0; r < SLICE_REGS; r++) begin
       live[r]      = acquire_count[r] - release_count[r];
-      low_count[r] = live[r] <= COUNT_W'(3);
+      live_next[r] = acquire_next[r] - release_next[r];
+      low_next[r]  = live_next[r] <= COUNT_W'(3);
       free[r]      = live[r] == '0 && !reserved[r];
     end
   end
+
+  function automatic logic [SLICE_REGS-1:0] low_flags(input logic [SLICE_REGS-1:0][COUNT_W-1:0] counts);
+    for (int r = 0; r < SLICE_REGS; r++) begin
+      low_flags[r] = counts[r] <= COUNT_W'(3);
+    end
+  endfunction
 
   // ---------------------------------------------------------------- picker
   function automatic logic [2:0] lowest(input logic [7:0] bits);
@@ -206,6 +218,7 @@ module ren_count_slice
   // ---------------------------------------------------------------- registers
   logic acquire_clk;
   logic release_clk;
+  logic low_clk;
 
   ren_clock_gate u_acquire_gate (
     .clk         (clk),
@@ -219,6 +232,13 @@ module ren_count_slice
     .enable      (release_enable),
     .test_enable (scan_en),
     .gated_clk   (release_clk)
+  );
+
+  ren_clock_gate u_low_gate (
+    .clk         (clk),
+    .enable      (acquire_enable || release_enable),
+    .test_enable (scan_en),
+    .gated_clk   (low_clk)
   );
 
   always_ff @(posedge acquire_clk) begin
@@ -237,6 +257,14 @@ module ren_count_slice
     end
   end
 
+  always_ff @(posedge low_clk) begin
+    if (reset) begin
+      low_count <= '1;
+    end else begin
+      low_count <= low_next;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
       reserved <= '0;
@@ -251,6 +279,7 @@ module ren_count_slice
   always_ff @(posedge clk) begin
     if (!reset) begin
       assert (!pick_valid || free[pick_index]);
+      assert (low_count == SLICE_REGS'(low_flags(live)));
       for (int r = 0; r < SLICE_REGS; r++) begin
         assert (!(allocated[r] && alias_add[r] != '0));
         assert (5'(alloc_hit[0][r]) + 5'(alloc_hit[1][r]) + 5'(alloc_hit[2][r]) + 5'(alloc_hit[3][r]) <= 5'd1);

@@ -11,10 +11,11 @@ module ren_dispatch
   input  logic                              scan_en,
 
   // from the copy scheduler
+  input  logic                              cw_offer,
   input  logic                              cw_load,
   input  logic [LINK_LANES-1:0]             cw_lane_valid,
   input  logic [LINK_LANES*REN_UOP_W-1:0]   cw_uop,
-  output logic                              cw_free,
+  output logic [3:0]                        cw_free_if,
 
   // copy link toward this cluster
   input  logic [COPIES_PER_LINK-1:0]        copy_valid,
@@ -70,9 +71,11 @@ module ren_dispatch
   logic [LINK_LANES-1:0]           out_younger;
   logic [LINK_LANES-1:0]           wait_valid_next;
   logic [LINK_LANES-1:0]           out_valid_next;
+  logic                            cw_free;
   logic                            copies_clear;
   logic                            out_free;
   logic                            wait_move;
+  logic                            wait_held;
   logic                            wait_clk;
   logic                            out_clk;
 
@@ -82,6 +85,18 @@ module ren_dispatch
   assign out_free     = !(|out_valid_q) || disp_ready;
   assign wait_move    = !flush && |wait_valid_q && copies_clear && out_free;
   assign cw_free      = !(|wait_valid_q) || wait_move;
+  assign wait_held    = !flush && |wait_valid_q;
+
+  // The copy scheduler takes the free state for every value of the two ready
+  // inputs, indexed {disp_ready, copy_ready}, and selects with the pins late.
+  always_comb begin
+    for (int value = 0; value < 4; value++) begin
+      cw_free_if[value] = !(|wait_valid_q)
+                          || (wait_held
+                              && (!(|copy_valid) || value[0])
+                              && (!(|out_valid_q) || value[1]));
+    end
+  end
 
   // flush marks
   always_comb begin
@@ -127,16 +142,19 @@ module ren_dispatch
     end
   end
 
+  // Both gates open on the early part of their load condition. The ready
+  // inputs arrive too late for a gate, which sees its clock one subtree
+  // early, so they act at the registers' hold muxes.
   ren_clock_gate u_wait_gate (
     .clk         (clk),
-    .enable      (cw_load || reset),
+    .enable      (cw_offer || reset),
     .test_enable (scan_en),
     .gated_clk   (wait_clk)
   );
 
   ren_clock_gate u_out_gate (
     .clk         (clk),
-    .enable      (wait_move || reset),
+    .enable      (wait_held || reset),
     .test_enable (scan_en),
     .gated_clk   (out_clk)
   );
@@ -144,7 +162,7 @@ module ren_dispatch
   always_ff @(posedge wait_clk) begin
     if (reset) begin
       wait_uop_q <= '0;
-    end else begin
+    end else if (cw_load) begin
       wait_uop_q <= cw_uop;
     end
   end
@@ -152,7 +170,7 @@ module ren_dispatch
   always_ff @(posedge out_clk) begin
     if (reset) begin
       out_uop_q <= '0;
-    end else begin
+    end else if (wait_move) begin
       out_uop_q <= wait_uop_q;
     end
   end
@@ -185,6 +203,11 @@ module ren_dispatch
   no_load_over_waiting : assert property (
     @(posedge clk) disable iff (reset)
     !cw_load || cw_free
+  );
+
+  load_within_offer : assert property (
+    @(posedge clk) disable iff (reset)
+    !cw_load || cw_offer
   );
 
 endmodule

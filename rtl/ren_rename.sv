@@ -392,6 +392,7 @@ module ren_rename
   logic [LANES-1:0] skid_slots_q;
   logic [LANES-1:0] out_survive;
   logic [LANES-1:0] skid_survive;
+  logic             out_open;
   logic             out_load;
   logic             skid_load;
   logic             out_clk;
@@ -455,6 +456,7 @@ module ren_rename
     end
   end
 
+  assign out_open        = load_if[1];
   assign out_load        = cs_ready ? load_if[1] : load_if[0];
   assign rn_valid_next   = cs_ready ? valid_if[1] : valid_if[0];
   assign skid_valid_next = cs_ready ? skid_valid_if[1] : skid_valid_if[0];
@@ -478,9 +480,12 @@ module ren_rename
     end
   end
 
+  // The gate opens for either value of cs_ready, and the register takes
+  // cs_ready at its hold mux. The gate sees its clock one subtree early, too
+  // early for the handshake.
   ren_clock_gate u_out_gate (
     .clk         (clk),
-    .enable      (out_load || reset),
+    .enable      (out_open || reset),
     .test_enable (scan_en),
     .gated_clk   (out_clk)
   );
@@ -495,10 +500,8 @@ module ren_rename
   always_ff @(posedge out_clk) begin
     if (reset) begin
       out_q <= '0;
-    end else if (skid_valid_q) begin
-      out_q <= skid_q;
-    end else begin
-      out_q <= renamed_bundle;
+    end else if (out_load) begin
+      out_q <= skid_valid_q ? skid_q : renamed_bundle;
     end
   end
 
