@@ -111,7 +111,9 @@ set_max_delay 1071.8 -from [get_ports {rst_n presetn}]
 set_false_path -hold -from [get_ports {rst_n presetn}]
 
 # Scan ports carry no data in this mode. Their wires are bounded so that the
-# chains stay short once they are stitched.
+# chains stay short once they are stitched. The layout's repair drops this
+# block, from the line above on, for its own scan port budgets, so it stays
+# last.
 set_max_delay 1071.8 -from [get_ports {scan_in[*]}]
 set_max_delay 1071.8 -to   [get_ports {scan_out[*]}]
 set_false_path -hold -from [get_ports {scan_in[*]}]

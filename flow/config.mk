@@ -122,8 +122,10 @@ export SCAN_EXCLUDE = *_sync.stage* *_sync.q* *_reset.stage*
 
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(LAYOUT_SCRIPTS_DIR)/scan_stitch.tcl
 # The scan enable tree is built once repair has finished with the nets, so
-# that no later buffering adds levels or loads under it
-export POST_RESIZE_TCL               = $(LAYOUT_SCRIPTS_DIR)/scan_tree.tcl
+# that no later buffering adds levels or loads under it. Setup repair on the
+# placement and the port buffers come in the same hook.
+export POST_RESIZE_TCL               = $(LAYOUT_SCRIPTS_DIR)/post_resize.tcl
+export PORT_BUFFER                   = BUFx4_ASAP7_75t_R
 
 # ============================================================================
 # Placement
@@ -148,12 +150,14 @@ export PRE_CTS_TCL            = $(LAYOUT_SCRIPTS_DIR)/cts_detach.tcl
 export POST_CTS_TCL           = $(LAYOUT_SCRIPTS_DIR)/cts_repair.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 
-# LVT buffers only. Leaves aim at 50 ps at the slow corner and buffers stand
-# at most 50 um apart, which keeps every tree pin under the 75 ps clock limit
-# after extraction. Skew is bounded so that the port registers stay near the
+# LVT buffers only. Leaves aim at 40 ps at the slow corner, span at most
+# 40 um, and buffers stand at most 50 um apart. Leaves that aimed at 50 ps
+# with no bound on their span reached 71 ps at the slow corner and 62 ps at
+# the typical one once extracted (route-05), over the 60 ps that sign-off
+# allows at the typical corner. Skew is bounded so that the port registers stay near the
 # mean arrival. Non-default rules are left off, because repair after the
 # tree stops on them.
-export CTS_ARGS = -apply_ndr none -max_slew 50 -max_skew 40 -distance_between_buffers 50 \
+export CTS_ARGS = -apply_ndr none -max_slew 40 -max_skew 40 -sink_clustering_max_diameter 40 -distance_between_buffers 50 \
     -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 
 # SRAM clock pins leave the tree while it is built and are then fed from a

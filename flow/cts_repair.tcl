@@ -7,9 +7,10 @@ source $::env(LAYOUT_SCRIPTS_DIR)/cts_attach.tcl
 source $::env(LAYOUT_SCRIPTS_DIR)/cts_report.tcl
 
 # Port budgets follow the tree once it is built. The flow has no SDC path
-# left at this stage, so the functional one comes from the Makefile.
+# left at this stage, so the repair view (functional, with the scan ports
+# timed as while shifting) comes from the layout make include.
 set ::clock_tree_built 1
-read_sdc $::env(FUNC_SDC)
+read_sdc $::env(REPAIR_SDC)
 set_propagated_clock [all_clocks]
 
 # Scan enable is left free here so that the shift paths between flip-flops

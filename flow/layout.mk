@@ -26,6 +26,14 @@ FINAL_DEF         := $(LAYOUT_DIR)/final.def
 FINAL_GDS         := $(LAYOUT_DIR)/final.gds
 FINAL_NETLIST     := $(LAYOUT_DIR)/final.v
 
+# Repair view after the tree: the functional SDC up to its scan port block,
+# then the scan ports timed as while shifting
+export REPAIR_SDC := $(LAYOUT_WORK)/repair.sdc
+REPAIR_SDC_CUT    := ^\# Scan ports carry no data
+
+# Hooks and settings of the stages; the ECO's scripts start no stage again
+LAYOUT_HOOKS := $(filter-out flow/eco%.tcl,$(wildcard flow/*.tcl))
+
 # The netlist is copied in as the flow's synthesis result, and make is told
 # that it is up to date, so that no stage before the floorplan runs again.
 # A new netlist or a changed setting or hook starts the stages afresh.
@@ -36,6 +44,7 @@ LAYOUT_FLOW = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
     OPENROAD_EXE=$(OPENROAD_EXE) \
     SYNTH_NETLIST_FILES=$(abspath $(LAYOUT_NETLIST_IN)) \
     SDC_FILE=$(abspath $(LAYOUT_SDC)) \
+    REPAIR_SDC=$(REPAIR_SDC) \
     -o $(LAYOUT_RESULTS)/1_2_yosys.v \
     -o $(LAYOUT_RESULTS)/1_2_yosys.sdc
 
@@ -44,11 +53,18 @@ WRITE_DEF = $(OPENROAD_EXE) -exit -no_init -threads $(LAYOUT_THREADS) flow/write
 
 .PHONY: floorplan place cts route final clock-slew
 
-$(LAYOUT_RESULTS)/1_2_yosys.v: $(LAYOUT_NETLIST_IN) $(LAYOUT_SDC) flow/config.mk $(wildcard flow/*.tcl)
+$(LAYOUT_RESULTS)/1_2_yosys.v: $(LAYOUT_NETLIST_IN) $(LAYOUT_SDC) flow/config.mk $(LAYOUT_HOOKS) \
+    $(REPAIR_SDC)
 	mkdir -p $(LAYOUT_RESULTS) $(LAYOUT_REPORTS) $(LAYOUT_LOGS)
 	rm -f $(LAYOUT_RESULTS)/[1-6]_*
 	cp $(LAYOUT_NETLIST_IN) $(LAYOUT_RESULTS)/1_2_yosys.v
 	cp $(LAYOUT_SDC) $(LAYOUT_RESULTS)/1_2_yosys.sdc
+
+$(REPAIR_SDC): $(FUNC_SDC) flow/layout_scan_ports.sdc
+	mkdir -p $(dir $@)
+	grep -q '$(REPAIR_SDC_CUT)' $(FUNC_SDC)
+	sed '/$(REPAIR_SDC_CUT)/,$$d' $(FUNC_SDC) > $@
+	cat flow/layout_scan_ports.sdc >> $@
 
 floorplan: $(LAYOUT_RESULTS)/1_2_yosys.v
 	$(LAYOUT_FLOW) floorplan
