@@ -27,6 +27,7 @@ SIGNOFF_CONFIG := signoff/anole_ren.toml
 .DEFAULT_GOAL := all
 
 include flow/layout.mk
+include flow/eco.mk
 include flow/checks.mk
 include tools/tools.mk
 
@@ -61,13 +62,16 @@ EARLY_DB ?= $(if $(wildcard $(PLACED_DEF)),$(PLACED_DEF),$(NETLIST))
 early: $(EARLY_DB)
 	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_DB) --out build/signoff/anole_ren.early
 
-# The whole flow to GDS, the sign-off command, then the project's own checks
-# on the routed layout
+# The whole flow to GDS and the ECO, the sign-off command, then the
+# project's own checks on the layout after the ECO
 signoff: final
-	signoff run $(SIGNOFF_CONFIG) -j 4
-	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(FINAL_NETLIST)
-	$(MAKE) --no-print-directory targets TARGETS_DEF=$(FINAL_DEF)
-	$(MAKE) --no-print-directory clock-slew reset-x
+	$(MAKE) --no-print-directory eco
+	signoff run $(SIGNOFF_CONFIG) -j 4 --record
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(ECO_NETLIST)
+	$(MAKE) --no-print-directory targets TARGETS_DEF=$(ECO_DEF)
+	$(MAKE) --no-print-directory clock-slew CLOCK_SLEW_DEF=$(ECO_DEF) \
+	    CLOCK_SLEW_SPEF=$(ECO_RESULTS)/6_final.spef CLOCK_SLEW_OUT=$(LAYOUT_DIR)/eco_clock_slew.txt
+	$(MAKE) --no-print-directory reset-x
 
 ci-lock:
 	signoff run $(SIGNOFF_CONFIG) --only lock --out build/signoff/anole_ren.lock

@@ -103,6 +103,10 @@ final: route
 	$(LAYOUT_FLOW) elapsed
 
 # Slew at every pin of the clock trees, at each corner and mode
+CLOCK_SLEW_DEF  ?= $(FINAL_DEF)
+CLOCK_SLEW_SPEF ?= $(LAYOUT_RESULTS)/6_final.spef
+CLOCK_SLEW_OUT  ?= $(LAYOUT_DIR)/clock_slew.txt
+
 clock-slew:
-	$(PYTHON) scripts/clock_slew.py --def $(FINAL_DEF) --spef $(LAYOUT_RESULTS)/6_final.spef \
-	    --out $(LAYOUT_DIR)/clock_slew.txt
+	$(PYTHON) scripts/clock_slew.py --def $(CLOCK_SLEW_DEF) --spef $(CLOCK_SLEW_SPEF) \
+	    --out $(CLOCK_SLEW_OUT)

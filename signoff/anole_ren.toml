@@ -6,10 +6,11 @@
 include = ["signoff/anole_ren.limits.toml", "signoff/anole_ren.power.toml"]
 design  = "design.json"
 
+# The layout after the ECO stage, which repairs the routed database
 [files]
 synth = "build/synth/anole_ren.v"
-def   = "build/layout/final.def"
-gds   = "build/layout/final.gds"
+def   = "build/layout/eco.def"
+gds   = "build/layout/eco.gds"
 
 # ============================================================================
 # Modes
