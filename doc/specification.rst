@@ -531,3 +531,13 @@ signal transition to 75 ps. The ECO is a script with these rules:
 
 Both routed databases are handed over, and the work is done when both sign
 off against these limits.
+
+12 RTL Freeze
+=============
+
+The RTL is frozen at commit ``b0f8558``. Its last changes took the late
+ready inputs off the clock-gate enables and registered the low-count flags,
+each for a path in the sign-off report of route-05. A later RTL change needs
+its reason from a timing or sign-off report, a review finding or a failing
+test, named in its commit, and the ECO of Section 11 is proved equivalent to
+this RTL.
