@@ -153,6 +153,7 @@ module anole_ren_tb;
   bit            commit_on;
   int            commit_pct;
   int            commit_max;
+  int            commit_until;
   bit            ckfree_on;
   int            squash_pct;
   int            squash_gap;
@@ -509,6 +510,18 @@ module anole_ren_tb;
     return 8;
   endfunction
 
+  // Micro-ops that may commit in the next cycle. A test can hold commits at
+  // a sequence number to choose exactly which registers are released.
+  function automatic int commit_limit();
+    int allowed;
+    if (commit_until < 0)
+      return commit_max;
+    allowed = 0;
+    while (allowed < model.rob.size() && allowed < commit_max && model.rob[allowed].seq <= commit_until)
+      allowed++;
+    return allowed;
+  endfunction
+
   // Squash point at a dispatched branch, keep chosen among uncommitted lanes
   function automatic bit branch_point(int kind, int seq_wanted, int keep_wanted, output bit [5:0] entry, output int keep);
     ren_uop   candidates [$];
@@ -579,7 +592,7 @@ module anole_ren_tb;
       end
     end else if (commit_on) begin
       if (rng.chance(commit_pct)) begin
-        model.commit(commit_max, valid, pregs, cyc + 1);
+        model.commit(commit_limit(), valid, pregs, cyc + 1);
         note_bursts(valid, pregs);
         if (ckfree_on)
           frees = model.free_checkpoints(8, cyc + 1);
@@ -1211,6 +1224,150 @@ module anole_ren_tb;
     push_group(group);
   endtask
 
+  // One micro-op on a cluster with no register and no source
+  function automatic logic [71:0] idle_uop(bit cluster);
+    return make_uop(CLASS_ALU, cluster, 0, 0, 0, 0, 0, 0, 0, 0, 0);
+  endfunction
+
+  function automatic ren_stim_group single(logic [71:0] uop);
+    ren_stim_group group;
+    group = new();
+    group.add(uop);
+    return group;
+  endfunction
+
+  // Two micro-ops that fill the dispatch output and wait registers of a
+  // link whose ready is held low, so that the next bundle for that link
+  // stays in copy scheduling
+  task automatic block_link(bit cluster);
+    disp_ready_pct[cluster] = 0;
+    push_group(single(idle_uop(cluster)));
+    push_group(single(idle_uop(cluster)));
+  endtask
+
+  // Lane 0 writes r24 on the home cluster, and the slot reads it on the other
+  // cluster at one source only. Lanes between them are idle, at most four on
+  // a cluster, so that the group is one bundle.
+  function automatic ren_stim_group local_group(int slot, int source, bit home);
+    ren_stim_group group;
+    int            on_home;
+    bit            read [3];
+    group   = new();
+    on_home = 1;
+    group.add(make_uop(CLASS_ALU, home, 0, 1, 24, 0, 0, 0, 0, 0, 0));
+    for (int lane = 1; lane < slot; lane++) begin
+      group.add(idle_uop(on_home < 4 ? home : !home));
+      on_home++;
+    end
+    for (int n = 0; n < 3; n++)
+      read[n] = n == source;
+    group.add(make_uop(CLASS_ALU, !home, 0, 1, 25, read[0], 24, read[1], 24, read[2], 24));
+    return group;
+  endfunction
+
+  // Every source position reads a register allocated earlier in its bundle,
+  // first while the bundle waits for its dispatch link, then in two groups
+  // back to back
+  task automatic local_copies();
+    bit home;
+    drain();
+    for (int slot = 1; slot < LANES; slot++) begin
+      for (int source = 0; source < 3; source++) begin
+        home = (slot + source) % 2;
+        block_link(!home);
+        push_group(local_group(slot, source, home));
+        wait_fifo();
+        cycles(8);
+        disp_ready_pct[!home] = 100;
+        push_group(local_group(slot, source, home));
+        push_group(local_group(slot, source, home));
+        wait_fifo();
+        cycles(4);
+      end
+    end
+    drain();
+  endtask
+
+  // After a core reset each slice picks its registers from the lowest up, so
+  // r0 to r3 receive offset 0 of the home cluster's four slices and r4 to r7
+  // offset 1. Offset 0 is then released while the free queues are full. A
+  // bundle reads the offset 1 values on the other cluster and waits for its
+  // dispatch link, and a later allocation lets each slice pick its offset 0
+  // register, the neighbour of a value whose copy is already loaded. The
+  // rounds cover each of the 24 source positions with a value of each slice.
+  task automatic copy_picks();
+    ren_stim_group group;
+    ren_stim_group values [2];
+    bit            home;
+    int            first;
+    int            rotation;
+    int            on_home;
+    int            last_slot;
+    int            position;
+    bit            read [3];
+    bit   [4:0]    source [3];
+    bit            consumer;
+    for (int round = 0; round < 24; round++) begin
+      first    = 4 * (round % 6);
+      rotation = round / 6;
+      home     = rotation % 2;
+      drain();
+      core_reset(2);
+      wait_ready();
+      commit_on  = 1;
+      commit_pct = 100;
+
+      // offset 0 in r0 to r3, offset 1 in r4 to r7, then offset 0 released
+      for (int g = 0; g < 2; g++) begin
+        values[g] = new();
+        for (int i = 0; i < 4; i++)
+          values[g].add(make_uop(CLASS_ALU, home, 0, 1, 5'(4 * g + i), 0, 0, 0, 0, 0, 0));
+        push_group(values[g]);
+      end
+      group = new();
+      for (int i = 0; i < 4; i++)
+        group.add(make_uop(CLASS_MOVZ, home, 0, 1, 5'(i), 0, 0, 0, 0, 0, 0));
+      push_group(group);
+      wait_fifo();
+      cycles(12);
+
+      // positions first to first + 3 read offset 1 of slices rotation onwards
+      block_link(!home);
+      group     = new();
+      on_home   = 0;
+      last_slot = (first + 3) / 3;
+      for (int slot = 0; slot <= last_slot; slot++) begin
+        consumer = 0;
+        for (int n = 0; n < 3; n++) begin
+          position  = 3 * slot + n;
+          read[n]   = position >= first && position <= first + 3;
+          source[n] = 5'(4 + (position - first + rotation) % 4);
+          consumer  = consumer || read[n];
+        end
+        if (consumer) begin
+          group.add(make_uop(CLASS_STORE, !home, 0, 0, 0, read[0], source[0], read[1], source[1], read[2], source[2]));
+        end else begin
+          group.add(idle_uop(on_home < 4 ? home : !home));
+          on_home++;
+        end
+      end
+      push_group(group);
+      wait_fifo();
+      cycles(10);
+
+      // allocations on the home cluster while the bundle waits
+      group = new();
+      for (int i = 0; i < 4; i++)
+        group.add(make_uop(CLASS_ALU, home, 0, 1, 5'(8 + i), 0, 0, 0, 0, 0, 0));
+      push_group(group);
+      wait_fifo();
+      cycles(6);
+      disp_ready_pct[!home] = 100;
+      cycles(12);
+    end
+    drain();
+  endtask
+
   task automatic test_copies();
     stim.random_mix();
     stim.cross_pct = 90;
@@ -1231,6 +1388,8 @@ module anole_ren_tb;
         cycles(rng.range(20, 50));
       end
     end
+    local_copies();
+    copy_picks();
   endtask
 
   // ==========================================================================
@@ -1278,6 +1437,89 @@ module anole_ren_tb;
         drain();
       end
     end
+    margin_sweep();
+  endtask
+
+  // Zeroing idioms on every architectural register, then a drain, which
+  // leaves no register live
+  task automatic clear_map();
+    ren_stim_group group;
+    for (int g = 0; g < 4; g++) begin
+      group = new();
+      for (int l = 0; l < 8; l++)
+        group.add(make_uop(CLASS_MOVZ, l[0], 0, 1, 5'(8 * g + l), 0, 0, 0, 0, 0, 0));
+      push_group(group);
+    end
+    drain();
+  endtask
+
+  task automatic wait_renamed();
+    int waited;
+    waited = 0;
+    while ((dec_fifo.size() != 0 || shown != null || model.pending.size() != 0) && waited < 1000) begin
+      cycles(1);
+      waited++;
+    end
+  endtask
+
+  // Four moves on a cluster, r(base) to r(base + 3) from r(source) onwards
+  function automatic ren_stim_group move_group(bit cluster, bit [4:0] base, bit [4:0] source);
+    ren_stim_group group;
+    group = new();
+    for (int i = 0; i < 4; i++)
+      group.add(make_uop(CLASS_MOV, cluster, 0, 1, base + 5'(i), 1, source + 5'(i), 0, 0, 0, 0));
+    return group;
+  endfunction
+
+  // Without commits, each batch takes four registers of each cluster and
+  // gives each two aliases after its allocation. Once those counts are in,
+  // a move from each register finds a count of 3 and must be aliased. The
+  // registers stay live, so the batches go through every register.
+  task automatic margin_pass();
+    ren_stim_group group;
+    int            batches;
+    commit_on = 0;
+    batches   = 0;
+    while (model.free_registers(0) >= 4 && model.free_registers(1) >= 4) begin
+      group = new();
+      for (int i = 0; i < 8; i++)
+        group.add(make_uop(CLASS_ALU, i >= 4, 0, 1, 5'(i), 0, 0, 0, 0, 0, 0));
+      push_group(group);
+      wait_fifo();
+      cycles(3);
+      for (int step = 1; step <= 2; step++)
+        for (int half = 0; half < 2; half++)
+          push_group(move_group(half[0], 5'(8 * step + 4 * half), 5'(4 * half)));
+      wait_fifo();
+      cycles(5);
+      for (int half = 0; half < 2; half++)
+        push_group(move_group(half[0], 5'(24 + 4 * half), 5'(4 * half)));
+      wait_fifo();
+      if (model.free_registers(0) < 16 || model.free_registers(1) < 16)
+        wait_renamed();
+      batches++;
+    end
+    $display("margin pass: %0d batches, %0d and %0d registers left free", batches,
+             model.free_registers(0), model.free_registers(1));
+    clear_map();
+  endtask
+
+  // Two passes one acquisition apart for every register, so that each
+  // register meets the margin with either parity of its acquisitions
+  task automatic margin_sweep();
+    ren_stim_group group;
+    clear_map();
+    margin_pass();
+    commit_on = 0;
+    for (int g = 0; g < 64; g++) begin
+      group = new();
+      for (int i = 0; i < 8; i++)
+        group.add(make_uop(CLASS_ALU, i >= 4, 0, 1, 5'(i), 0, 0, 0, 0, 0, 0));
+      push_group(group);
+    end
+    wait_fifo();
+    clear_map();
+    margin_pass();
   endtask
 
   // ==========================================================================
@@ -1293,6 +1535,149 @@ module anole_ren_tb;
       waited++;
     end
     seq = group.seqs.size() ? group.seqs[0] : -1;
+  endtask
+
+  task automatic wait_presented(ren_stim_group group, int first_lane, int last_lane);
+    int waited;
+    bit done;
+    waited = 0;
+    done   = 0;
+    while (!done && waited < 200) begin
+      done = group.seqs.size() > last_lane;
+      for (int l = first_lane; l <= last_lane && done; l++)
+        done = model.by_seq.exists(group.seqs[l]) && model.by_seq[group.seqs[l]].present_cycle >= 0;
+      if (!done) begin
+        cycles(1);
+        waited++;
+      end
+    end
+    if (!done)
+      fail($sformatf("lanes %0d to %0d of a group were never presented", first_lane, last_lane));
+  endtask
+
+  // First architectural register of the bank that fill group g writes.
+  // Every group writes bank 0 in the plain order. In the paired order, even
+  // blocks of four groups write banks 0 to 3 and odd blocks banks 2, 3, 0
+  // and 1. Each block is then released in the order 2, 3, 0, 1, and every
+  // register is released before its neighbour one lower in its slice.
+  function automatic bit [4:0] fill_bank(int g, bit paired);
+    if (!paired)
+      return 0;
+    return 5'(4 * ((g % 4 + 2 * ((g / 4) % 2)) % 4));
+  endfunction
+
+  // Two values on cluster 0 and two on cluster 1 in the bank. Cluster 1
+  // reads this group's cluster 0 values, and cluster 0 the cluster 1 values
+  // of the group before, so that every value is copied once.
+  function automatic ren_stim_group sweep_fill_group(int g, bit paired);
+    ren_stim_group group;
+    bit   [4:0]    bank;
+    bit   [4:0]    earlier;
+    bank    = fill_bank(g, paired);
+    earlier = fill_bank(g > 0 ? g - 1 : 0, paired);
+    group   = new();
+    for (int i = 0; i < 2; i++)
+      group.add(make_uop(CLASS_ALU, 0, 0, 1, bank + 5'(i), g > 0, earlier + 5'(2 + i), 0, 0, 0, 0));
+    for (int i = 0; i < 2; i++)
+      group.add(make_uop(CLASS_ALU, 1, 0, 1, bank + 5'(2 + i), 1, bank + 5'(i), 0, 0, 0, 0));
+    return group;
+  endfunction
+
+  // Stores on the cluster that lacks the values of r20 to r23
+  function automatic ren_stim_group sweep_readers();
+    ren_stim_group group;
+    group = new();
+    for (int i = 0; i < 4; i++)
+      group.add(make_uop(CLASS_STORE, i < 2, 0, 0, 0, 1, 5'(20 + i), 0, 0, 0, 0));
+    return group;
+  endfunction
+
+  // With every register live, a group's second bundle waits for registers
+  // after its checkpoint is taken. Each step releases two registers of each
+  // cluster whose earlier values were copied, and the second bundle takes
+  // them. A younger group loads copies of them that the squash drops on the
+  // stalled copy links, and the squash keeps the whole group. The readers
+  // after the restore need those copies again. Round r takes steps 64r to
+  // 64r + 63, one checkpoint each, after the registers of the earlier steps
+  // are released and allocated again.
+  task automatic replay_round(int round, bit paired);
+    ren_stim_group fill [$];
+    ren_stim_group releasers [$];
+    ren_stim_group group;
+    ren_stim_group point;
+    int            waited;
+    drain();
+    core_reset(2);
+    wait_ready();
+    all_ready();
+    commit_on    = 1;
+    commit_pct   = 100;
+    commit_until = 0;
+
+    // every register of both clusters, each copied
+    for (int g = 0; g < 128; g++) begin
+      fill.push_back(sweep_fill_group(g, paired));
+      push_group(fill[g]);
+      if (g >= (paired ? 4 : 1))
+        releasers.push_back(fill[g]);
+    end
+    group = new();
+    for (int i = 0; i < 2; i++)
+      group.add(make_uop(CLASS_STORE, 0, 0, 0, 0, 1, fill_bank(127, paired) + 5'(2 + i), 0, 0, 0, 0));
+    push_group(group);
+    for (int bank = 0; bank < (paired ? 4 : 1); bank++) begin
+      group = new();
+      for (int i = 0; i < 4; i++)
+        group.add(make_uop(CLASS_MOVZ, i[0], 0, 1, 5'(4 * bank + i), 0, 0, 0, 0, 0, 0));
+      push_group(group);
+      releasers.push_back(group);
+    end
+    wait_fifo();
+
+    // registers of the earlier steps released and taken again
+    if (round > 0) begin
+      commit_until = releasers[64 * round - 1].seqs[3];
+      for (int g = 0; g < 64 * round; g++) begin
+        group = new();
+        for (int i = 0; i < 4; i++)
+          group.add(make_uop(CLASS_ALU, i >= 2, 0, 1, 5'(24 + i), 0, 0, 0, 0, 0, 0));
+        push_group(group);
+      end
+      wait_fifo();
+    end
+    wait_renamed();
+
+    for (int step = 64 * round; step < 64 * round + 64; step++) begin
+      // branch and three idle micro-ops, then two values on each cluster
+      point = new();
+      point.add(make_uop(CLASS_BRANCH, 0, 1, 0, 0, 0, 0, 0, 0, 0, 0));
+      for (int i = 1; i < 4; i++)
+        point.add(idle_uop(0));
+      for (int i = 0; i < 4; i++)
+        point.add(make_uop(CLASS_ALU, i >= 2, 0, 1, 5'(20 + i), 0, 0, 0, 0, 0, 0));
+      push_group(point);
+      wait_presented(point, 0, 0);
+      group        = releasers[step];
+      commit_until = group.seqs[group.seqs.size() - 1];
+      wait_presented(point, 4, 7);
+
+      // copies loaded and held, then dropped by the squash
+      copy_ready_pct[0] = 0;
+      copy_ready_pct[1] = 0;
+      push_group(sweep_readers());
+      waited = 0;
+      while ((copy0_valid !== 2'b11 || copy1_valid !== 2'b11) && waited < 40) begin
+        cycles(1);
+        waited++;
+      end
+      sq_req_seq = point.seqs[0];
+      request_squash(SQ_SEQ, 8);
+      cycles(2);
+      all_ready();
+      push_group(sweep_readers());
+    end
+    wait_renamed();
+    commit_until = -1;
   endtask
 
   task automatic test_replica();
@@ -1358,6 +1743,11 @@ module anole_ren_tb;
       cycles(10);
     end
     all_ready();
+
+    // every register through a replay after a stale snapshot
+    for (int order = 0; order < 2; order++)
+      for (int round = 0; round < 2; round++)
+        replay_round(round, order[0]);
   endtask
 
   // ==========================================================================
@@ -2097,6 +2487,7 @@ module anole_ren_tb;
     sq_last_cycle = -100;
     squash_gap    = 8;
     commit_max    = 64;
+    commit_until  = -1;
     ctrl_shadow   = 3'b111;
     forget_links();
     all_ready();
