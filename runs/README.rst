@@ -29,6 +29,12 @@ route-02   (f)       final        -0.212    -38.6     0.005    2,620     14    2
 route-03   (f)       detail route -0.294    -74.9     0.001    163       25    21,197      route-01.rst
 route-04   (g)       final        -0.083    -1.9      0.004    160       14    21,163      route-01.rst
 route-05   0b4de5d   final        -0.120    -6.8      0.004    176       0     20,570      route-05.rst
+synth-04   b0f8558   synthesis    -0.097    --        --       --        --    14,992      place-06.rst
+place-06   7edef91   placement    -0.007    -0.007    -0.009   --        --    21,585      place-06.rst
+route-06   (h)       final        -0.195    -86.1     0.007    --        --    22,865      route-07.rst
+route-07   7edef91   final        -0.077    -64.7     0.002    124       0     22,768      route-07.rst
+route-08   (i)       final        -0.077    -64.7     0.002    124       0     22,768      route-07.rst
+eco-01     265ffd8   ECO          -0.068    -55.7     0.011    --        0     22,922      eco-01.rst
 ========== ========= ============ ========= ========= ======== ========= ===== =========== ===============
 
 (a) RTL before the first commit of the front pipeline, medium effort.
@@ -43,6 +49,18 @@ route-05   0b4de5d   final        -0.120    -6.8      0.004    176       0     2
 (f) The same netlist on commit ``046e354``, with those scripts. route-03 took
     a lower routing reserve, and its WNS and TNS are from global routing.
 (g) As (f), with the decode pins over the map column, not committed.
+(h) The netlist of ``b0f8558`` with the flow of ``7edef91`` before its scan
+    output budget was corrected, so its WNS is on the scan outputs.
+(i) As route-07, with the clock trunks limited to M4 to M7 in the floorplan
+    and routing hooks, not committed. Every report equals route-07's.
+
+The sign-off command's whole run on eco-01's layout, and its drop analysis
+repeated with the renewed feed points, are recorded in signoff-01.rst
+(signoff-01 and signoff-01b), with the figures in signoff.csv.
+
+From synth-04 on, placement includes setup repair with ideal clocks, and
+place-06's unrepaired WNS was -0.315 ns. The ECO row gives the ECO's own
+extraction of its result, with hold at the fast corner.
 
 Synthesis slack is the synthesis tool's own figure with ideal clocks and
 wires estimated by fanout, before any repair. Overflow is from a global route
