@@ -13,41 +13,45 @@ cluster lacks a value, and checkpoints its state in 14 `fakeram7_64x256`
 macros for squash recovery. It is built flat in ASAP7 at 933 MHz
 (1.0718 ns), with one level and one top module, both named `anole_ren`.
 
-![Routed layout, run route-05](doc/images/layout-final.png)
+![Routed layout after the ECO, run eco-01](doc/images/layout-eco.png)
 
-The picture shows the routed design of run route-05: the count band of six
-macros in the south-west, the north band of replica, count and map macros,
-and the empty notch for the reorder buffer in the south-east.
+The picture shows the routed design after the ECO stage (run eco-01), drawn
+by `scripts/layout_image.py` from `build/layout/eco.def` and reduced to
+700 pixels: the count band of six macros in the south-west, the north band
+of replica, count and map macros, and the empty notch for the reorder buffer
+in the south-east.
 
 ## Targets and Results
 
 The table compares the specification's targets with measured results. Timing
 targets apply at SS, 0.63 V and 100 C with 5% OCV. Each figure names the run
-that made it (runs/README.rst) or the bench run.
+that made it (runs/README.rst) or the bench run. Sign-off figures are from
+the whole sign-off run on the ECO's layout (signoff-01, runs/signoff-01.rst).
 
 | Target                      | Specification                                  | Measured                                   | Run            |
 |-----------------------------|------------------------------------------------|--------------------------------------------|----------------|
-| Setup slack                 | At least 0 at 1.0718 ns, 32 ps uncertainty     | -0.120 ns at SS, +0.025 TT, +0.107 FF      | route-05       |
-| Hold slack, func            | At least 0, 5 ps uncertainty (10 ps after ECO) | +0.009 SS, +0.007 TT, +0.003 ns FF         | route-05       |
-| Hold slack, shift           | At least 0                                     | -0.066 ns at SS (two scan inputs)          | route-05       |
+| Setup slack                 | At least 0 at 1.0718 ns, 32 ps uncertainty     | -0.068 ns at SS (1,822 endpoints), +0.056 TT, +0.119 FF | signoff-01 |
+| Hold slack, func            | At least 0, 5 ps uncertainty (10 ps after ECO) | +0.031 SS, +0.018 TT, +0.011 ns FF | signoff-01 |
+| Hold slack, shift           | At least 0                                     | +0.031 SS, +0.018 TT, +0.011 ns FF | signoff-01 |
 | Sustained throughput        | At least 8 micro-ops per cycle                 | 8.000                                      | test=workload  |
 | Dispatch latency            | At most 6 cycles                               | 5                                          | test=workload  |
 | Squash latency              | At most 7 cycles                               | 4                                          | test=squash    |
-| Max transition, signal nets | 100 ps (75 ps after ECO)                       | passes sign-off's electrical limits        | route-05       |
-| Max transition, clock nets  | 75 ps                                          | 59.6 ps at SS (own check); 61.0 ps at TT against sign-off's 60 | route-05 |
-| SLVT cells                  | At most 25% of cells                           | 10.6%                                      | route-05       |
-| Hold buffers                | Under 10% of cell area                         | 2.7%                                       | route-05       |
-| Static IR drop              | At most 2% per rail                            | 1.89% (11.9 mV), macros at 1.8 mW estimated | route-05      |
-| Cells                       | About 50,000                                   | 111,473 after synthesis                    | route-05       |
-| SRAM macros                 | 14                                             | 14                                         | route-05       |
-| Starting utilization        | 52%                                            | 51.8% as synthesized                       | route-05       |
-| DRC and LVS                 | No class of error beyond a stock block's       | pass                                       | route-05       |
-| ECO instances touched       | At most 3%                                     | no ECO yet                                 | --             |
-| Sign-off verdict            | SIGNOFF PASS at every level                    | not signed off: slack, clocks, electrical fail | route-05   |
+| Max transition, signal nets | 100 ps (75 ps after ECO)                       | 170 pins over 100 ps at SS (worst 392 ps) | signoff-01 |
+| Max transition, clock nets  | 75 ps                                          | 72.4 ps at SS (own check, every tree pin) | eco-01, signoff-01 |
+| SLVT cells                  | At most 25% of cells                           | 14.4%                                      | eco-01         |
+| Hold buffers                | Under 10% of cell area                         | 2.9%                                       | eco-01         |
+| Static IR drop              | At most 2% per rail                            | 1.82% (11.5 mV) VSS, 1.44% VDD, macros at 1.8 mW estimated | signoff-01b |
+| Cells                       | About 50,000                                   | 120,960 after synthesis                    | synth-04       |
+| SRAM macros                 | 14                                             | 14                                         | signoff-01     |
+| Starting utilization        | 52%                                            | 51.3% as synthesized                       | place-06       |
+| DRC and LVS                 | No class of error beyond a stock block's       | DRC and LVS pass | signoff-01 |
+| ECO instances touched       | At most 3%                                     | 2.0% (4,146 of 204,534)                    | eco-01         |
+| Sign-off verdict            | SIGNOFF PASS at every level                    | FAIL: ir (stale feed points, passes in signoff-01b), clocks, sdc, constrained and exceptions (audit time-out); slack and electrical open | signoff-01 |
 
 ## Status
 
-The design is not signed off.
+The design is not signed off. The RTL is frozen at commit `b0f8558` (the
+Anole-REN Specification, Section 12).
 
 Closed:
 
@@ -55,30 +59,37 @@ Closed:
   review table in doc/
 - the full-size RTL and the self-checking testbench with its twelve runs,
   which pass the sign-off command's design, bench, coverage and mutant checks
-- synthesis, floorplan, power grid, pins, scan, placement, clock tree,
-  routing and GDS by one `make final`; the placed netlist proved equal to
-  the RTL; DRC, LVS, routing, grid, power and static drop pass on route-05
-- the scan shift simulation through all 40 chains, the target checks and the
-  clock-slew check on the routed layout
+- synthesis, floorplan, power grid, pins, scan, placement with setup repair
+  (-0.007 ns, place-06), clock tree, routing and GDS by one `make final`,
+  and the scripted ECO stage on the routed database by `make eco`
+- one whole sign-off run with `--record` on the ECO's layout (runs/signoff.csv), with the results listed above
+- the scan shift simulation through all 40 chains, the target checks, the
+  clock-slew check and the four-state reset check
 
 Open (each in signoff/pending with its figure, and in runs/):
 
-- setup slack -0.120 ns at SS, output setup -0.018 ns, shift hold -0.066 ns,
-  clock slew 61 ps at TT against sign-off's 60 ps, and two unbuffered scan
-  inputs (runs/route-05.rst)
-- the cell count, 2.2 times the planned 50,000 at 256 registers per cluster
-  (runs/synth-01.rst)
-- one whole sign-off run with `--record` (route-05 ran the groups one at a
-  time; all but timing pass there, equivalence and gate simulation included),
-  the hold ECO and the hand-off views
-- RTL freeze, which waits for the timing fixes above
+- setup: -0.068 ns at SS on 1,822 endpoints, from `copy1_ready` through
+  `cs_ready` to the hold muxes of the rename output and wait registers; the
+  logic before the fanout alone misses by about 35 ps (runs/route-07.rst)
+- output setup: -0.013 ns at SS on six `disp0_uop` bits
+- signal slew: 170 pins over 100 ps at SS, on long detoured nets in the
+  crowded area over the map (runs/eco-01.rst)
+- the second stepping's own sign-off at 10 ps of hold uncertainty and a
+  75 ps transition (the Anole-REN Specification, Section 11)
+- the cell count, 2.4 times the planned 50,000 at 256 registers per cluster
+  (runs/place-06.rst)
+- one mutant survivor, the replay home set of record slot 2 (runs/bench-02.rst)
+- the sdc, exceptions, clocks and constrained checks, which gave no verdict
+  on the ECO's layout because their audit ran past the command's 60 minutes
+  (runs/signoff-01.rst)
 
 ## Building
 
 `make synth`, `make place`, `make equiv-place`, `make early` and `make bench`
-run the steps through placement. `make final` builds to GDS, and `make signoff`
-builds to GDS, runs the sign-off command and then the project's own checks
-(scan shift, targets, clock slew, four-state reset). `.ci/run` is what every landing runs.
+run the steps through placement. `make final` builds to GDS, `make eco` runs
+the ECO stage on the routed database, and `make signoff` builds to GDS, runs
+the ECO, the sign-off command with `--record` and then the project's own
+checks (scan shift, targets, clock slew, four-state reset). `.ci/run` is what every landing runs.
 
 ## Documents
 
