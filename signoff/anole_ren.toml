@@ -6,6 +6,10 @@
 include = ["signoff/anole_ren.limits.toml", "signoff/anole_ren.power.toml"]
 design  = "design.json"
 
+# The timing audit of one mode takes about an hour on this design, so
+# every time-out is tripled
+patience = 3
+
 # The layout after the ECO stage, which repairs the routed database
 [files]
 synth = "build/synth/anole_ren.v"
