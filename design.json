@@ -5,6 +5,8 @@
     "rtl/ren_sync.sv",
     "rtl/ren_reset_sync.sv",
     "rtl/ren_clock_gate.sv",
+    "rtl/ren_late_or.sv",
+    "rtl/ren_ready_select.sv",
     "rtl/ren_sram_64x256.sv",
     "rtl/ren_count_slice.sv",
     "rtl/ren_count_array.sv",

@@ -7,6 +7,8 @@ rtl/anole_ren_pkg.sv
 rtl/ren_sync.sv
 rtl/ren_reset_sync.sv
 rtl/ren_clock_gate.sv
+rtl/ren_late_or.sv
+rtl/ren_ready_select.sv
 rtl/ren_sram_64x256.sv
 rtl/ren_count_slice.sv
 rtl/ren_count_array.sv
@@ -27,3 +29,4 @@ rtl/anole_ren.sv
 rtl/sim/fakeram7_64x256.sv
 sim/cells/ICGx1_ASAP7_75t_L.sv
 sim/cells/AO22x1_ASAP7_75t_R.sv
+sim/cells/AO21x2_ASAP7_75t_L.sv

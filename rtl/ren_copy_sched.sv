@@ -106,13 +106,14 @@ module ren_copy_sched
   logic [CLUSTERS-1:0]               link_open;
   logic [CLUSTERS-1:0]               copy_offer;
   logic [CLUSTERS-1:0]               copy_load;
+  logic [CLUSTERS-1:0]               load_empty;
   logic [CLUSTERS-1:0]               copies_idle;
 
   logic [CLUSTERS-1:0]               has_link;
   logic [15:0]                       done_if;
   logic [CLUSTERS-1:0]               lane_overflow;
-  logic                              bundle_done;
-  logic                              cs_move;
+  logic [15:0]                       ready_if;
+  logic [15:0]                       load_if [CLUSTERS];
 
   // bundle fields
   assign lookup_cluster = rn_slot_cluster;
@@ -208,9 +209,18 @@ module ren_copy_sched
     for (int home = 0; home < CLUSTERS; home++) begin
       link_open[home]   = !(|copy_valid_q[home]) || copy_ready[home];
       copy_offer[home]  = !flush && need_one[home];
-      copy_load[home]   = copy_offer[home] && link_open[home];
+      load_empty[home]  = copy_offer[home] && !(|copy_valid_q[home]);
       copies_idle[home] = !need_one[home] || (!need_more[home] && !(|copy_valid_q[home]));
     end
+  end
+
+  for (genvar home = 0; home < CLUSTERS; home++) begin : g_copy_load
+    ren_late_or u_load (
+      .late      (copy_ready[home]),
+      .when_late (copy_offer[home]),
+      .early     (load_empty[home]),
+      .result    (copy_load[home])
+    );
   end
 
   // replica set at the load edge
@@ -311,11 +321,42 @@ module ren_copy_sched
     end
   end
 
-  assign bundle_done = done_if[{disp1_ready, disp0_ready, copy1_ready, copy0_ready}];
-  assign cs_move     = rn_valid && !flush && bundle_done;
-  assign cs_ready    = !flush && (!rn_valid || bundle_done);
-  assign cw_offer    = {CLUSTERS{rn_valid && !flush}} & has_link;
-  assign cw_load     = {CLUSTERS{cs_move}} & has_link;
+  // The handshake and both wait-register loads are each formed for every
+  // value of the readies, which then select through one cell a level.
+  always_comb begin
+    for (int value = 0; value < 16; value++) begin
+      ready_if[value] = !flush && (!rn_valid || done_if[value]);
+      for (int link = 0; link < CLUSTERS; link++) begin
+        load_if[link][value] = rn_valid && !flush && has_link[link] && done_if[value];
+      end
+    end
+  end
+
+  ren_ready_select u_ready_select (
+    .clk         (clk),
+    .reset       (reset),
+    .value_if    (ready_if),
+    .copy0_ready (copy0_ready),
+    .copy1_ready (copy1_ready),
+    .disp0_ready (disp0_ready),
+    .disp1_ready (disp1_ready),
+    .value       (cs_ready)
+  );
+
+  for (genvar link = 0; link < CLUSTERS; link++) begin : g_load_select
+    ren_ready_select u_select (
+      .clk         (clk),
+      .reset       (reset),
+      .value_if    (load_if[link]),
+      .copy0_ready (copy0_ready),
+      .copy1_ready (copy1_ready),
+      .disp0_ready (disp0_ready),
+      .disp1_ready (disp1_ready),
+      .value       (cw_load[link])
+    );
+  end
+
+  assign cw_offer = {CLUSTERS{rn_valid && !flush}} & has_link;
 
   // Each link takes its cluster's slots in slot order. The rank is kept one-hot.
   always_comb begin

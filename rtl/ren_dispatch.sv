@@ -72,29 +72,49 @@ module ren_dispatch
   logic [LINK_LANES-1:0]           wait_valid_next;
   logic [LINK_LANES-1:0]           out_valid_next;
   logic                            cw_free;
-  logic                            copies_clear;
-  logic                            out_free;
   logic                            wait_move;
+  logic [3:0]                      move_if;
+  logic [1:0]                      move_by_disp;
   logic                            wait_held;
   logic                            wait_clk;
   logic                            out_clk;
 
-  // Copies loaded at this edge belong to a later bundle, so only the copies
-  // held now are waited for.
-  assign copies_clear = !(|copy_valid) || copy_ready;
-  assign out_free     = !(|out_valid_q) || disp_ready;
-  assign wait_move    = !flush && |wait_valid_q && copies_clear && out_free;
-  assign cw_free      = !(|wait_valid_q) || wait_move;
-  assign wait_held    = !flush && |wait_valid_q;
+  assign cw_free   = !(|wait_valid_q) || wait_move;
+  assign wait_held = !flush && |wait_valid_q;
+
+  // The move is formed for each value of the two readies, which then select
+  // through one cell each. The copy ready comes from the far edge, so it
+  // joins last. Copies loaded at this edge belong to a later bundle, so only
+  // the copies held now are waited for.
+  always_comb begin
+    for (int value = 0; value < 4; value++) begin
+      move_if[value] = wait_held
+                       && (!(|copy_valid) || value[0])
+                       && (!(|out_valid_q) || value[1]);
+    end
+  end
+
+  for (genvar copy = 0; copy < 2; copy++) begin : g_move_disp
+    ren_late_or u_select (
+      .late      (disp_ready),
+      .when_late (move_if[2 | copy]),
+      .early     (move_if[copy]),
+      .result    (move_by_disp[copy])
+    );
+  end
+
+  ren_late_or u_move (
+    .late      (copy_ready),
+    .when_late (move_by_disp[1]),
+    .early     (move_by_disp[0]),
+    .result    (wait_move)
+  );
 
   // The copy scheduler takes the free state for every value of the two ready
   // inputs, indexed {disp_ready, copy_ready}, and selects with the pins late.
   always_comb begin
     for (int value = 0; value < 4; value++) begin
-      cw_free_if[value] = !(|wait_valid_q)
-                          || (wait_held
-                              && (!(|copy_valid) || value[0])
-                              && (!(|out_valid_q) || value[1]));
+      cw_free_if[value] = !(|wait_valid_q) || move_if[value];
     end
   end
 
