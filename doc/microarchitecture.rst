@@ -52,9 +52,17 @@ A clock gate sees its clock one subtree ahead of the registers it feeds
 gate's enable. The RN output register, the CW and DO registers and the copy
 output registers therefore open their gates on the early part of their load
 condition and take the late part at a hold mux in front of each flip-flop.
-CS forms ``cs_ready`` for each of the 16 values of the copy and dispatch
-ready inputs from the early state alone, and the four inputs select among
-them last.
+CS forms ``cs_ready`` and both CW loads for each of the 16 values of the
+copy and dispatch ready inputs from the early state alone, and the four
+inputs select among them last. Each of these terms can only rise when a link
+becomes ready, so a selection level is one AND-OR cell (early term, or ready
+and late term), instantiated through ``ren_late_or`` so that synthesis keeps
+the ready input one cell from the result. The dispatch readies select first
+and the copy readies last, because the copy budget is the shortest and
+``copy1_ready`` enters at the far edge from CW of link 0. An assertion in
+``ren_ready_select`` checks that every term rises with each ready input. The
+copy-link loads, the RN output load and the CW-to-DO moves are built the
+same way.
 
 1.1 Bundles
 -----------

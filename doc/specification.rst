@@ -541,3 +541,9 @@ each for a path in the sign-off report of route-05. A later RTL change needs
 its reason from a timing or sign-off report, a review finding or a failing
 test, named in its commit, and the ECO of Section 11 is proved equivalent to
 this RTL.
+
+One change followed the freeze. The sign-off report of eco-01 put
+``copy1_ready`` eight gates ahead of ``cs_ready`` on the worst setup paths,
+so the selections by the ready inputs were rebuilt from kit AND-OR cells at
+commit ``fbb29c4``. The change keeps the logic, and the synthesized netlist
+of ``b0f8558`` was proved equivalent to the new RTL.
