@@ -35,6 +35,9 @@ route-06   (h)       final        -0.195    -86.1     0.007    --        --    2
 route-07   7edef91   final        -0.077    -64.7     0.002    124       0     22,768      route-07.rst
 route-08   (i)       final        -0.077    -64.7     0.002    124       0     22,768      route-07.rst
 eco-01     265ffd8   ECO          -0.068    -55.7     0.011    --        0     22,922      eco-01.rst
+synth-05   fbb29c4   synthesis    -0.107    --        --       --        --    15,277      route-09.rst
+route-09   fbb29c4   final        -0.038    -1.2      0.007    411       0     22,770      route-09.rst
+eco-02     fbb29c4   ECO          -0.027    -1.5      0.012    --        0     22,943      route-09.rst
 ========== ========= ============ ========= ========= ======== ========= ===== =========== ===============
 
 (a) RTL before the first commit of the front pipeline, medium effort.
@@ -56,7 +59,8 @@ eco-01     265ffd8   ECO          -0.068    -55.7     0.011    --        0     2
 
 The sign-off command's whole run on eco-01's layout, and its drop analysis
 repeated with the renewed feed points, are recorded in signoff-01.rst
-(signoff-01 and signoff-01b), with the figures in signoff.csv.
+(signoff-01 and signoff-01b), with the figures in signoff.csv. Its timing
+group, repeated with a longer time-out, is signoff-02 (signoff-02.rst).
 
 From synth-04 on, placement includes setup repair with ideal clocks, and
 place-06's unrepaired WNS was -0.315 ns. The ECO row gives the ECO's own
