@@ -25,33 +25,36 @@ in the south-east.
 
 The table compares the specification's targets with measured results. Timing
 targets apply at SS, 0.63 V and 100 C with 5% OCV. Each figure names the run
-that made it (runs/README.rst) or the bench run. Sign-off figures are from
-the whole sign-off run on the ECO's layout (signoff-01, runs/signoff-01.rst).
+that made it (runs/README.rst) or the bench run. Timing and slew figures are
+from the sign-off command's slack and electrical groups on the newest ECO
+layout (eco-02, runs/route-09.rst). The other sign-off figures are from the
+whole sign-off run on the earlier ECO layout (signoff-01 and signoff-02).
 
 | Target                      | Specification                                  | Measured                                   | Run            |
 |-----------------------------|------------------------------------------------|--------------------------------------------|----------------|
-| Setup slack                 | At least 0 at 1.0718 ns, 32 ps uncertainty     | -0.068 ns at SS (1,822 endpoints), +0.056 TT, +0.119 FF | signoff-01 |
-| Hold slack, func            | At least 0, 5 ps uncertainty (10 ps after ECO) | +0.031 SS, +0.018 TT, +0.011 ns FF | signoff-01 |
-| Hold slack, shift           | At least 0                                     | +0.031 SS, +0.018 TT, +0.011 ns FF | signoff-01 |
+| Setup slack                 | At least 0 at 1.0718 ns, 32 ps uncertainty     | -0.026 ns at SS (269 endpoints), +0.084 TT, +0.140 FF | eco-02 |
+| Hold slack, func            | At least 0, 5 ps uncertainty (10 ps after ECO) | +0.026 SS, +0.018 TT, +0.011 ns FF | eco-02 |
+| Hold slack, shift           | At least 0                                     | +0.026 SS, +0.018 TT, +0.011 ns FF | eco-02 |
 | Sustained throughput        | At least 8 micro-ops per cycle                 | 8.000                                      | test=workload  |
 | Dispatch latency            | At most 6 cycles                               | 5                                          | test=workload  |
 | Squash latency              | At most 7 cycles                               | 4                                          | test=squash    |
-| Max transition, signal nets | 100 ps (75 ps after ECO)                       | 170 pins over 100 ps at SS (worst 392 ps) | signoff-01 |
-| Max transition, clock nets  | 75 ps                                          | 72.4 ps at SS (own check, every tree pin) | eco-01, signoff-01 |
-| SLVT cells                  | At most 25% of cells                           | 14.4%                                      | eco-01         |
-| Hold buffers                | Under 10% of cell area                         | 2.9%                                       | eco-01         |
+| Max transition, signal nets | 100 ps (75 ps after ECO)                       | 96 pins over 100 ps at SS (worst 229 ps) | eco-02 |
+| Max transition, clock nets  | 75 ps                                          | 64.9 ps at SS (own check, every tree pin) | eco-02 |
+| SLVT cells                  | At most 25% of cells                           | 18.5%                                      | eco-02         |
+| Hold buffers                | Under 10% of cell area                         | 3.4%                                       | eco-02         |
 | Static IR drop              | At most 2% per rail                            | 1.82% (11.5 mV) VSS, 1.44% VDD, macros at 1.8 mW estimated | signoff-01b |
-| Cells                       | About 50,000                                   | 120,960 after synthesis                    | synth-04       |
+| Cells                       | About 50,000                                   | 123,027 after synthesis                    | synth-05       |
 | SRAM macros                 | 14                                             | 14                                         | signoff-01     |
 | Starting utilization        | 52%                                            | 51.3% as synthesized                       | place-06       |
 | DRC and LVS                 | No class of error beyond a stock block's       | DRC and LVS pass | signoff-01 |
-| ECO instances touched       | At most 3%                                     | 2.0% (4,146 of 204,534)                    | eco-01         |
-| Sign-off verdict            | SIGNOFF PASS at every level                    | FAIL: ir (stale feed points, passes in signoff-01b), clocks, sdc, constrained and exceptions (audit time-out); slack and electrical open | signoff-01 |
+| ECO instances touched       | At most 3%                                     | 2.2% (4,527 of 205,742)                    | eco-02         |
+| Sign-off verdict            | SIGNOFF PASS at every level                    | Not signed off. eco-01: FAIL in signoff-01 (drop analysis passed in signoff-01b, timing audit passed in signoff-02); eco-02: slack and electrical open, whole run not made | signoff-01, signoff-02, eco-02 |
 
 ## Status
 
-The design is not signed off. The RTL is frozen at commit `b0f8558` (the
-Anole-REN Specification, Section 12).
+The design is not signed off. The RTL is frozen at commit `b0f8558`, with
+one later change at `fbb29c4` that keeps the logic (the Anole-REN
+Specification, Section 12).
 
 Closed:
 
@@ -59,29 +62,32 @@ Closed:
   review table in doc/
 - the full-size RTL and the self-checking testbench with its twelve runs,
   which pass the sign-off command's design, bench, coverage and mutant checks
-- synthesis, floorplan, power grid, pins, scan, placement with setup repair
-  (-0.007 ns, place-06), clock tree, routing and GDS by one `make final`,
-  and the scripted ECO stage on the routed database by `make eco`
-- one whole sign-off run with `--record` on the ECO's layout (runs/signoff.csv), with the results listed above
+- synthesis, floorplan, power grid, pins, scan, placement with setup repair,
+  clock tree, routing and GDS by one `make final`, and the scripted ECO stage
+  on the routed database by `make eco`
+- one whole sign-off run with `--record` on eco-01's layout
+  (runs/signoff.csv), and its timing group again with a longer time-out, in
+  which the sdc, exceptions, clocks and constrained checks pass (signoff-02)
+- output setup, met on eco-02
 - the scan shift simulation through all 40 chains, the target checks, the
-  clock-slew check and the four-state reset check
+  clock-slew check and the four-state reset check, on eco-02's layout
 
 Open (each in signoff/pending with its figure, and in runs/):
 
-- setup: -0.068 ns at SS on 1,822 endpoints, from `copy1_ready` through
-  `cs_ready` to the hold muxes of the rename output and wait registers; the
-  logic before the fanout alone misses by about 35 ps (runs/route-07.rst)
-- output setup: -0.013 ns at SS on six `disp0_uop` bits
-- signal slew: 170 pins over 100 ps at SS, on long detoured nets in the
-  crowded area over the map (runs/eco-01.rst)
+- setup: -0.026 ns at SS on 269 endpoints of eco-02, from `disp0_ready`,
+  which enters the ready selection at its first level, to the rename output
+  and wait registers (runs/route-09.rst)
+- signal slew: 96 pins over 100 ps at SS on eco-02, on long detoured nets in
+  the crowded area over the map
+- the whole sign-off run on eco-02, whose other groups were last run on
+  eco-01
 - the second stepping's own sign-off at 10 ps of hold uncertainty and a
   75 ps transition (the Anole-REN Specification, Section 11)
-- the cell count, 2.4 times the planned 50,000 at 256 registers per cluster
-  (runs/place-06.rst)
+- the cell count, 2.5 times the planned 50,000 at 256 registers per cluster
+  (runs/route-09.rst)
 - one mutant survivor, the replay home set of record slot 2 (runs/bench-02.rst)
-- the sdc, exceptions, clocks and constrained checks, which gave no verdict
-  on the ECO's layout because their audit ran past the command's 60 minutes
-  (runs/signoff-01.rst)
+
+The layout picture above is still eco-01's.
 
 ## Building
 
