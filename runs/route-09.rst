@@ -43,6 +43,13 @@ to the new RTL::
 The bench passed its 16 items with the same figures as before (2,168
 cycles, 8 micro-ops a cycle, dispatch latency 5).
 
+The assertion that each selected term rises with every ready input was seen
+to fail on a term that falls when ``copy0_ready`` rises, and to pass on one
+that rises, with ``tests/cases/ready_select_tb.sv`` run in the simulator on
+``ren_ready_select`` alone (with and without ``+falling``). The unit
+testbench of ``ren_back`` (tests/unit/back) passed with seed 1 once the two
+new files were added to its source list.
+
 3 Synthesis
 ===========
 

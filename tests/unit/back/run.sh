@@ -18,6 +18,8 @@ build=${BUILD_DIR:-$(mktemp -d)}
 
 sources=(
   "$root/rtl/anole_ren_pkg.sv"
+  "$root/rtl/ren_late_or.sv"
+  "$root/rtl/ren_ready_select.sv"
   "$root/rtl/ren_replica.sv"
   "$root/rtl/ren_copy_sched.sv"
   "$root/rtl/ren_dispatch.sv"
