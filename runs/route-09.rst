@@ -136,7 +136,28 @@ The project's own checks on eco-02's layout pass: scan shift through all 40
 chains (13,112 flops), the targets (SLVT 18.5% of cells, hold buffers 3.42%
 of cell area, utilization 61.5%) and the clock slew (64.9 ps worst at SS).
 
-6 Not Run
+6 Mutants
+=========
+
+The mutant set follows the RTL, so it changed with the two new modules. In
+the landing checks on commit ``712c00e`` (``--only lock,design,bench,
+coverage,mutants``) the mutants check passed, with four survivors that get
+no better test yet:
+
+* 14: the test enable of a count slice's clock gate held at 1 at the copy
+  link 0 gate. The copy registers keep their hold muxes, so an always-open
+  gate does not change what they hold. This is reasoned, not proved.
+* 23: bit 0 of the constant compared with a replica entry's home register
+  inverted (``rtl/ren_replica.sv``, line 140), in entry 412.
+* 92: the acquire enable of count slice 1 held at 1
+  (``rtl/ren_count_slice.sv``, line 116).
+* 107: the pick-valid condition of free queue 0's entry update held at 1
+  (``rtl/ren_free_queue.sv``, line 73).
+
+The earlier survivor 22 and the reasoned-equivalent mutants 91 and 106 of
+bench-02 are numbers of the earlier set.
+
+7 Not Run
 =========
 
 The whole sign-off has not run on eco-02. Its other groups, among them the

@@ -85,7 +85,8 @@ Open (each in signoff/pending with its figure, and in runs/):
   75 ps transition (the Anole-REN Specification, Section 11)
 - the cell count, 2.5 times the planned 50,000 at 256 registers per cluster
   (runs/route-09.rst)
-- one mutant survivor, the replay home set of record slot 2 (runs/bench-02.rst)
+- four mutant survivors of the current RTL's set, which the mutants check
+  still passes with (runs/route-09.rst)
 
 The layout picture above is still eco-01's.
 
