@@ -144,9 +144,10 @@ the landing checks on commit ``712c00e`` (``--only lock,design,bench,
 coverage,mutants``) the mutants check passed, with four survivors that get
 no better test yet:
 
-* 14: the test enable of a count slice's clock gate held at 1 at the copy
-  link 0 gate. The copy registers keep their hold muxes, so an always-open
-  gate does not change what they hold. This is reasoned, not proved.
+* 14: the test enable held at 1 at the clock gate of copy link 0's
+  registers (``rtl/ren_clock_gate.sv``, line 13). The registers keep their
+  hold muxes, so an always-open gate does not change what they hold. This
+  is reasoned, not proved.
 * 23: bit 0 of the constant compared with a replica entry's home register
   inverted (``rtl/ren_replica.sv``, line 140), in entry 412.
 * 92: the acquire enable of count slice 1 held at 1
