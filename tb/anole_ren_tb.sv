@@ -1680,6 +1680,68 @@ module anole_ren_tb;
     commit_until = -1;
   endtask
 
+  // Stores on the other cluster that read the values in r0 to r7
+  function automatic ren_stim_group neighbour_readers();
+    ren_stim_group group;
+    group = new();
+    for (int i = 0; i < 8; i++)
+      group.add(make_uop(CLASS_STORE, i < 4, 0, 0, 0, 1, 5'(i), 0, 0, 0, 0));
+    return group;
+  endfunction
+
+  // Cluster 1 takes the four slots from the rotation up, wrapping at slot 7
+  function automatic bit point_cluster(int slot, int rotation);
+    return (slot - rotation % 8 + 8) % 8 < 4;
+  endfunction
+
+  // After a core reset each slice picks its registers from the lowest up, so
+  // without commits step k gives its values offset 2k of every slice and its
+  // point group offset 2k + 1, the neighbours one higher. The values are
+  // copied before the point's checkpoint, and the squash keeps the whole
+  // point, whose replay may clear the masks of its own registers only. The
+  // readers after the restore therefore need no copy, although the interface
+  // would allow one. Each pass moves the point's clusters on by one slot.
+  task automatic neighbour_pass(int pass);
+    ren_stim_group values;
+    ren_stim_group point;
+    int            seq;
+    int            sent;
+    drain();
+    core_reset(2);
+    wait_ready();
+    all_ready();
+    commit_on = 0;
+    for (int step = 0; step < PREGS / 16; step++) begin
+      // values, copied to the other cluster
+      values = new();
+      for (int i = 0; i < 8; i++)
+        values.add(make_uop(CLASS_ALU, i >= 4, 0, 1, 5'(i), 0, 0, 0, 0, 0, 0));
+      push_group(values);
+      push_group(neighbour_readers());
+      wait_renamed();
+
+      // branch and seven values, all kept
+      point = new();
+      for (int slot = 0; slot < 8; slot++)
+        point.add(make_uop(slot == 0 ? CLASS_BRANCH : CLASS_ALU, point_cluster(slot, step + pass), slot == 0, 1,
+                           5'(8 + slot), 0, 0, 0, 0, 0, 0));
+      push_group(point);
+      shown_seq(point, seq);
+      sq_req_seq = seq;
+      request_squash(SQ_SEQ, 8);
+      cycles(4);
+
+      // the same values read again
+      sent = model.copies_sent;
+      push_group(neighbour_readers());
+      wait_renamed();
+      if (model.copies_sent != sent)
+        fail($sformatf("pass %0d step %0d: %0d copies of values copied before the checkpoint", pass, step,
+                       model.copies_sent - sent));
+    end
+    drain();
+  endtask
+
   task automatic test_replica();
     ren_stim_group first;
     ren_stim_group second;
@@ -1748,6 +1810,10 @@ module anole_ren_tb;
     for (int order = 0; order < 2; order++)
       for (int round = 0; round < 2; round++)
         replay_round(round, order[0]);
+
+    // a replay next to values whose copies are loaded
+    for (int pass = 0; pass < 8; pass++)
+      neighbour_pass(pass);
   endtask
 
   // ==========================================================================
