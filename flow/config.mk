@@ -114,6 +114,7 @@ export PDN_MACRO_OFFSET  = 0.72
 # ============================================================================
 
 export SCAN_CHAINS     = 40
+export SCAN_FLOP_VT    = L
 export SCAN_EN_FANOUT  = 24
 export SCAN_EN_BUFFER  = BUFx4_ASAP7_75t_R
 

@@ -87,7 +87,10 @@ foreach inst $flops {
     lappend unscannable "[$inst getName] ($master)"
     continue
   }
-  set twin [$db findMaster SDF${edge}x[expr { min($drive, 4) }]_ASAP7_75t_$vt]
+  # The twin is LVT, as synthesis maps every flop. The floorplan's repair
+  # may have swapped a flop to a slower Vt, and the twin, which repair then
+  # leaves alone, would keep it for good.
+  set twin [$db findMaster SDF${edge}x[expr { min($drive, 4) }]_ASAP7_75t_$::env(SCAN_FLOP_VT)]
   if { $twin eq "NULL" } {
     lappend unscannable "[$inst getName] ($master)"
     continue
