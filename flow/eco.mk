@@ -43,6 +43,13 @@ export ECO_SLEW_MARGIN = 10
 # iterations and 22 minutes (route-07). The later rounds mend hold alone.
 export ECO_LATE_SLEW_REPAIR = 0
 
+# Gated branches of the registers that capture the ready inputs, and the
+# buffers that each gets after its gate
+export ECO_LATE_GATES ?= u_rename.u_out_gate.u_cell \
+    u_back.u_dispatch0.u_wait_gate.u_cell u_back.u_dispatch1.u_wait_gate.u_cell
+export ECO_LATE_GATE_BUFFERS ?= 1
+export ECO_LATE_GATE_CELL    ?= BUFx4_ASAP7_75t_L
+
 # Same cell as the SDC's port driver
 export ECO_PORT_BUFFER = BUFx4_ASAP7_75t_R
 

@@ -250,6 +250,33 @@ foreach entry [eco_unbuffered_ports] {
 }
 
 # ============================================================================
+# Late-input register groups
+# ============================================================================
+
+# The rename output and wait registers capture the ready inputs, whose
+# budgets count from the mean clock arrival, but their gated branches reach
+# them about 55 ps before that mean (route-09). Buffers after each of these
+# gates move the branch toward the mean. The moves between the groups
+# cancel, and the other paths they start get setup repair below.
+set clock_delays 0
+foreach gate $::env(ECO_LATE_GATES) {
+  set inst [$block findInst $gate]
+  if { $inst eq "NULL" } {
+    error "ECO_LATE_GATES names $gate, which the design lacks"
+  }
+  set net_name [[[$inst findITerm GCLK] getNet] getName]
+  set box [$inst getBBox]
+  set location [list [anole_um [$box xMin]] [anole_um [$box yMin]]]
+  for { set count 0 } { $count < $::env(ECO_LATE_GATE_BUFFERS) } { incr count } {
+    insert_buffer -buffer_cell $::env(ECO_LATE_GATE_CELL) -net [get_nets $net_name] \
+      -location $location -buffer_name eco_clock_delay -net_name eco_clock_delay_net
+    incr clock_delays
+  }
+  eco_note "Clock delay after $gate: $::env(ECO_LATE_GATE_BUFFERS) x $::env(ECO_LATE_GATE_CELL)"
+}
+eco_slack_notes delayed
+
+# ============================================================================
 # Clock pin slew
 # ============================================================================
 
@@ -382,6 +409,7 @@ eco_note "Changes"
 eco_note [format "  %-34s %8d" "rounds" $rounds]
 eco_note [format "  %-34s %8d" "port buffers" $port_buffers]
 eco_note [format "  %-34s %8d" "clock drivers resized" $clock_resized]
+eco_note [format "  %-34s %8d" "clock delay buffers" $clock_delays]
 eco_note [format "  %-34s %8d" "cells added" $added]
 eco_note [format "  %-34s %8d" "cells resized" $resized]
 eco_note [format "  %-34s %8d" "cells removed" $removed]
