@@ -85,8 +85,9 @@ Open (each in signoff/pending with its figure, and in runs/):
   75 ps transition (the Anole-REN Specification, Section 11)
 - the cell count, 2.5 times the planned 50,000 at 256 registers per cluster
   (runs/route-09.rst)
-- four mutant survivors of the current RTL's set, which the mutants check
-  still passes with (runs/route-09.rst)
+- three mutant survivors of the current RTL's set, which the mutants check
+  passes with: 14 is reasoned harmless, and 92 and 107 were shown equal to
+  the design by miters run outside the repository (runs/bench-03.rst)
 
 The layout picture above is still eco-01's.
 
