@@ -355,7 +355,10 @@ that mean. These are DQ in the north, DO0 and cp0 in the west, DO1 and cp1
 in the east beyond the notch, and the commit and squash registers at the
 notch. The SRAM clock pins are taken from the trunk about one SRAM hold time
 (55 ps with derate) early, so that their 3,696 input pins need no hold
-buffers. The APB clock has a small separate tree at the south end.
+buffers. The gated branches of the RN output register and of both CW
+registers, which capture the ready inputs, reach them about 50 ps before
+the mean. The ECO therefore puts one buffer after each of these three gates
+(eco-03). The APB clock has a small separate tree at the south end.
 
 9 Test
 ======
