@@ -38,6 +38,13 @@ eco-01     265ffd8   ECO          -0.068    -55.7     0.011    --        0     2
 synth-05   fbb29c4   synthesis    -0.107    --        --       --        --    15,277      route-09.rst
 route-09   fbb29c4   final        -0.038    -1.2      0.007    411       0     22,770      route-09.rst
 eco-02     fbb29c4   ECO          -0.027    -1.5      0.012    --        0     22,943      route-09.rst
+synth-06   (j)       synthesis    -0.096    --        --       --        --    --          eco-03.rst
+route-10   (j)       final        -0.087    -77.7     0.004    --        --    23,381      eco-03.rst
+synth-07   (k)       synthesis    -0.105    --        --       --        --    --          eco-03.rst
+route-11   (k)       final        -0.064    -24.0     0.007    351       --    22,871      eco-03.rst
+route-12   (l)       global route -0.082    -46.0     --       --        --    --          eco-03.rst
+route-13   f7db5a2   final        -0.038    -1.2      0.007    411       0     22,770      eco-03.rst
+eco-03     386e9d4   ECO          +0.001    0.0       0.012    --        0     23,040      eco-03.rst
 ========== ========= ============ ========= ========= ======== ========= ===== =========== ===============
 
 (a) RTL before the first commit of the front pipeline, medium effort.
@@ -56,11 +63,18 @@ eco-02     fbb29c4   ECO          -0.027    -1.5      0.012    --        0     2
     output budget was corrected, so its WNS is on the scan outputs.
 (i) As route-07, with the clock trunks limited to M4 to M7 in the floorplan
     and routing hooks, not committed. Every report equals route-07's.
+(j) A withdrawn RTL change on ``fbb29c4`` that moved reset into the last
+    ready-selection cell, through copies of the selection, not committed.
+(k) As (j), with one kit AND-OR cell of two early terms in place of the
+    copies, and the flow of ``f7db5a2``, not committed.
+(l) As (k), with a clock tree that may spend skew on data paths, stopped
+    after global routing.
 
 The sign-off command's whole run on eco-01's layout, and its drop analysis
 repeated with the renewed feed points, are recorded in signoff-01.rst
 (signoff-01 and signoff-01b), with the figures in signoff.csv. Its timing
 group, repeated with a longer time-out, is signoff-02 (signoff-02.rst).
+The whole run on eco-03's layout is signoff-03 (signoff-03.rst).
 
 From synth-04 on, placement includes setup repair with ideal clocks, and
 place-06's unrepaired WNS was -0.315 ns. The ECO row gives the ECO's own
