@@ -74,7 +74,8 @@ The sign-off command's whole run on eco-01's layout, and its drop analysis
 repeated with the renewed feed points, are recorded in signoff-01.rst
 (signoff-01 and signoff-01b), with the figures in signoff.csv. Its timing
 group, repeated with a longer time-out, is signoff-02 (signoff-02.rst).
-The whole run on eco-03's layout is signoff-03 (signoff-03.rst).
+The whole run on eco-03's layout is signoff-03 (signoff-03.rst), which
+rewrote signoff.csv.
 
 From synth-04 on, placement includes setup repair with ideal clocks, and
 place-06's unrepaired WNS was -0.315 ns. The ECO row gives the ECO's own

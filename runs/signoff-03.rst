@@ -17,11 +17,9 @@ and FF with extracted parasitics, on eco-03's layout (``eco.def`` and
 
    signoff run signoff/anole_ren.toml -j 3 --record
 
-When this record was written the run had gone on for 3 hours 47 minutes.
-The timing audit of the functional mode had ended after 88 minutes, and
-that of the shift mode was still running, so the sdc, clocks, constrained
-and exceptions checks had given no result and the run had not yet written
-its figures to runs/signoff.csv, which still holds signoff-01's. An earlier start on
+It took 247 minutes, of which the timing audits of the two modes took
+about 90 minutes each, one after the other. It wrote 21 figures to
+runs/signoff.csv. An earlier start on
 eco-02's layout was stopped after 75 minutes, once eco-03 was ready; it had
 passed every group that it had finished, and its slack and electrical
 results equal those of route-09.rst.
@@ -29,9 +27,11 @@ results equal those of route-09.rst.
 2 Verdict
 =========
 
-The command had not given its verdict when this record was written. Every
-group that had finished passed, except slack, which fails, and electrical,
-which is open under its pending row.
+The command's verdict was::
+
+   SIGNOFF FAIL anole_ren (not signed off): 26 passed; failed: slack;
+   open: electrical; not applicable: frozen, antenna, rebuilt, levels,
+   faults, record
 
 The table gives each group's result.
 
@@ -47,7 +47,7 @@ layout      placement, grid, macros, power, ir and routing pass; antenna
 decks       DRC (3 of 3) and LVS (7 of 7) pass
 timing      corners and parasitics pass; slack fails by 2 ps at SS;
             electrical is open under its pending row; sdc, clocks,
-            constrained and exceptions had not finished
+            constrained and exceptions pass
 =========== ================================================================
 
 3 Misses
@@ -87,6 +87,9 @@ shift  FF       +1.7551  +0.0114  sta.tsv
 
 The drop analysis at the feed points of signoff/anole_ren.power.toml gave
 1.39% (8.8 mV) on VDD and 1.83% (11.5 mV) on VSS, within the 2% limit.
+The recorded figures include 107.1 mW of power, a mean clock latency of
+0.435 ns, a port-register skew of 48.6 ps against the mean, which the
+clocks check passes, 2.08 m of wire and 22,790 um2 of cells.
 
 5 Own Checks and Not Run
 ========================

@@ -47,7 +47,7 @@ runs/signoff-03.rst).
 | Starting utilization        | 52%                                            | 51.3% as synthesized                       | place-06       |
 | DRC and LVS                 | No class of error beyond a stock block's       | DRC and LVS pass | signoff-03 |
 | ECO instances touched       | At most 3% (second stepping)                   | Second stepping not run; the base's own ECO touched 3.3% (6,736 of 205,742) | eco-03 |
-| Sign-off verdict            | SIGNOFF PASS at every level                    | Not signed off: setup fails by 2 ps at SS and slew is open; the timing audit (sdc, clocks, constrained, exceptions) had not finished | signoff-03 |
+| Sign-off verdict            | SIGNOFF PASS at every level                    | Not signed off: SIGNOFF FAIL with 26 groups passed, setup failed by 2 ps at SS and slew open | signoff-03 |
 
 ## Status
 
@@ -64,8 +64,10 @@ Closed:
 - synthesis, floorplan, power grid, pins, scan, placement with setup repair,
   clock tree, routing and GDS by one `make final`, and the scripted ECO stage
   on the routed database by `make eco`
-- the whole sign-off run on eco-03's layout (runs/signoff-03.rst), in
-  which every finished group but slack and electrical passes
+- the whole sign-off run with `--record` on eco-03's layout
+  (runs/signoff-03.rst, runs/signoff.csv), in which every group but slack
+  and electrical passes, the timing audit (sdc, clocks, constrained and
+  exceptions) included
 - output setup and hold in both modes at every corner, the drop analysis,
   DRC and LVS on eco-03
 - the scan shift simulation through all 40 chains, the target checks, the
@@ -73,9 +75,6 @@ Closed:
 
 Open (each in signoff/pending with its figure, and in runs/):
 
-- the timing audit of signoff-03 (sdc, clocks, constrained and exceptions)
-  and its record in runs/signoff.csv, which had not finished when this was
-  written; signoff.csv still holds signoff-01's figures on eco-01
 
 - setup: -0.002 ns at SS on 3 endpoints of eco-03, from `copy0_ready` to
   the rename output register, after the ECO delayed the capture clocks of
