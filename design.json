@@ -27,7 +27,7 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.0718, "target_ns": 1.0718},
+    {"port": "clk", "period_ns": 1.0714, "target_ns": 1.0714},
     {"port": "pclk", "period_ns": 10.0, "target_ns": 10.0}
   ],
   "reset": {"port": "rst_n", "active": "low", "sync": false},

@@ -66,7 +66,7 @@ F5   A group's copies and micro-ops enter their output  Serious  Copies are load
      the consumer transfers before its copy. Gating the          taken from flip-flops and the copy ready alone.
      dispatch valid with the copy ready in the same
      cycle is impossible, because 590 ps and 540 ps add
-     up to more than 1071.8 ps.
+     up to more than 1071.4 ps.
 
 F6   The count slices need about 14,850 to 18,950 cells Serious  SLVT is used only on the rename loop and the worst runs/ placement record
      of port matches, popcounts and adders, which is             port paths. The slices close in LVT and RVT by     (Vt-mix script), on every

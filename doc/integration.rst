@@ -45,18 +45,15 @@ power mesh, so the chip routes no signal over it.
 2 Clocks
 ========
 
-``clk`` is the core clock, timed at 1.0718 ns (933.0 MHz), and ``pclk`` the
+``clk`` is the core clock, timed at 1.0714 ns (933.3 MHz), and ``pclk`` the
 APB clock at 10 ns. The two are asynchronous, and the block synchronizes
 the crossings between them internally.
 
-``clk`` is ratio-locked to the LPDDR4X-3733 memory controller clock, so that
-the core's crossings into the fabric stay synchronous. The block has no path
-to the controller clock and needs only a ``clk`` period of at least
-1.0718 ns, with jitter inside the 32 ps setup uncertainty. Note that a
-controller clock at half the LPDDR4X-3733 memory clock runs at 933.3 MHz
-(1.0714 ns), 0.4 ps shorter than the sign-off period. A 1:1 lock to such a
-clock takes those 0.4 ps from the setup uncertainty, which the chip's clock
-plan must confirm.
+``clk`` is ratio-locked at 1:1 to the LPDDR4X-3733 memory controller clock,
+which runs at half the memory clock, so that the core's crossings into the
+fabric stay synchronous. The block has no path to the controller clock and
+needs only a ``clk`` period of at least 1.0714 ns, with jitter inside the
+32 ps setup uncertainty.
 
 In the shift mode both clocks run at 100 MHz from the tester.
 

@@ -24,7 +24,7 @@ synchronous to ``pclk``, and the two resets. The table lists every port.
 ============== ===== ========= ============================================
 Port           Dir   Width     Function
 ============== ===== ========= ============================================
-clk            in    1         Core clock, 1.0718 ns
+clk            in    1         Core clock, 1.0714 ns
 rst_n          in    1         Core reset, active low, asynchronous assert
 pclk           in    1         APB clock, 10 ns, asynchronous to ``clk``
 presetn        in    1         APB reset, active low, asynchronous assert

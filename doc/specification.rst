@@ -15,7 +15,7 @@ registers. When a consumer's cluster lacks a value, the block sends a copy
 across. It checkpoints its state at each group that holds a branch and
 restores it on a squash. Renamed micro-ops leave for two four-wide clusters.
 
-The block is built in ASAP7 at 933 MHz (1.0718 ns) from about 50,000 cells
+The block is built in ASAP7 at 933.3 MHz (1.0714 ns) from about 50,000 cells
 and 14 ``fakeram7_64x256`` SRAM macros. It is flat, with one level and one
 top module, both named ``anole_ren``. Each of the eight cores of the chip
 holds one. The ports and everything seen at them are defined in the
@@ -33,7 +33,7 @@ the targets.
 =============================== ========================= =====================
 Target                          Base                      After the ECO
 =============================== ========================= =====================
-Core clock ``core_clk``         1.0718 ns (933 MHz)       Same
+Core clock ``core_clk``         1.0714 ns (933.3 MHz)     Same
 APB clock ``apb_clk``           10 ns, asynchronous       Same
 Scan shift, both clocks         10 ns (100 MHz)           Same
 Setup uncertainty               32 ps                     32 ps
@@ -64,7 +64,7 @@ limits and must be kept.
 ============ ====== ================================== ==============
 SDC clock    Port   Functional mode (``func``)         Shift mode
 ============ ====== ================================== ==============
-core_clk     clk    1.0718 ns, ratio-locked to the     10 ns
+core_clk     clk    1.0714 ns, ratio-locked to the     10 ns
                     memory controller clock
 apb_clk      pclk   10 ns, asynchronous to core_clk    10 ns
 ============ ====== ================================== ==============
@@ -397,10 +397,10 @@ at SS for a 40 ps clock slew and a light load.
 ================================= =========== ==================
 Item                              Value       Left
 ================================= =========== ==================
-Period                            1071.8 ps   1071.8 ps
-Setup uncertainty                 32 ps       1039.8 ps
-Setup of the capturing flip-flop  About 25 ps 1014.8 ps
-Late derate of 5% on the path     1 / 1.05    966.5 ps
+Period                            1071.4 ps   1071.4 ps
+Setup uncertainty                 32 ps       1039.4 ps
+Setup of the capturing flip-flop  About 25 ps 1014.4 ps
+Late derate of 5% on the path     1 / 1.05    966.1 ps
 Clock-to-Q                        About 85 ps About 880 ps
 ================================= =========== ==================
 

@@ -7,7 +7,7 @@
 # Clocks
 # ============================================================================
 
-create_clock -name core_clk -period 1071.8 [get_ports clk]
+create_clock -name core_clk -period 1071.4 [get_ports clk]
 create_clock -name apb_clk  -period 10000  [get_ports pclk]
 
 set_clock_uncertainty -setup 32 [all_clocks]
@@ -96,8 +96,8 @@ set_output_delay {*}$apb_arrival -min 0    [get_ports {apb_prdata[*] apb_pready 
 # Every path between the domains ends at a two-flop synchronizer or at a
 # register that a synchronized handshake qualifies. Its delay is bounded by
 # one core period, and hold is not checked across.
-set_max_delay 1071.8 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks apb_clk]
-set_max_delay 1071.8 -ignore_clock_latency -from [get_clocks apb_clk]  -to [get_clocks core_clk]
+set_max_delay 1071.4 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks apb_clk]
+set_max_delay 1071.4 -ignore_clock_latency -from [get_clocks apb_clk]  -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks apb_clk]
 set_false_path -hold -from [get_clocks apb_clk]  -to [get_clocks core_clk]
 
@@ -107,14 +107,14 @@ set_false_path -hold -from [get_clocks apb_clk]  -to [get_clocks core_clk]
 
 # Both resets assert asynchronously and are released through two-flop reset
 # synchronizers, so only their wire delay is bounded.
-set_max_delay 1071.8 -from [get_ports {rst_n presetn}]
+set_max_delay 1071.4 -from [get_ports {rst_n presetn}]
 set_false_path -hold -from [get_ports {rst_n presetn}]
 
 # Scan ports carry no data in this mode. Their wires are bounded so that the
 # chains stay short once they are stitched. The layout's repair drops this
 # block, from the line above on, for its own scan port budgets, so it stays
 # last.
-set_max_delay 1071.8 -from [get_ports {scan_in[*]}]
-set_max_delay 1071.8 -to   [get_ports {scan_out[*]}]
+set_max_delay 1071.4 -from [get_ports {scan_in[*]}]
+set_max_delay 1071.4 -to   [get_ports {scan_out[*]}]
 set_false_path -hold -from [get_ports {scan_in[*]}]
 set_false_path -hold -to   [get_ports {scan_out[*]}]

@@ -100,7 +100,7 @@ module anole_ren_tb;
   // ==========================================================================
 
   initial begin
-    period_ns = 1.0718;
+    period_ns = 1.0714;
     void'($value$plusargs("period_ns=%f", period_ns));
     clk = 0;
     forever #(period_ns / 2.0) clk = ~clk;

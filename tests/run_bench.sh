@@ -7,7 +7,7 @@ set -uo pipefail
 
 root="$(cd "$(dirname "$0")/.." && pwd)"
 build="${BUILD_DIR:-$(mktemp -d)}"
-period_ns="${PERIOD_NS:-1.0718}"
+period_ns="${PERIOD_NS:-1.0714}"
 mkdir -p "$build"
 cd "$root"
 

@@ -14,7 +14,7 @@ module tb_ren_apb;
   // Clocks and resets
   // ==========================================================================
 
-  localparam realtime CLK_PERIOD  = 1.0718;
+  localparam realtime CLK_PERIOD  = 1.0714;
   localparam realtime PCLK_PERIOD = 10.0;
   localparam realtime PCLK_PHASE  = 3.3;
 

@@ -11,7 +11,7 @@ zeroing idioms and register moves by aliasing, keeps a reference count for
 each of 512 physical registers, sends cross-cluster copies when a consumer's
 cluster lacks a value, and checkpoints its state in 14 `fakeram7_64x256`
 macros for squash recovery. It is built flat in ASAP7 at 933 MHz
-(1.0718 ns), with one level and one top module, both named `anole_ren`.
+(1.0714 ns), with one level and one top module, both named `anole_ren`.
 
 ![Routed layout after the ECO, run eco-03](doc/images/layout-eco.png)
 
