@@ -9,7 +9,7 @@ Anole-REN Interface
 
 Anole-REN renames up to eight decoded micro-ops per cycle for a core with two
 four-wide clusters. It removes zeroing idioms and register moves by aliasing,
-keeps a reference count for each of 512 physical registers, sends a copy of a
+keeps a reference count for each of 480 physical registers, sends a copy of a
 value to the other cluster when a consumer there lacks it, and checkpoints its
 state at every group that holds a branch. This document gives everything that
 can be observed at the ports and registers. A testbench can be written from it
@@ -38,10 +38,10 @@ disp1_valid    out   4         Cluster 1 dispatch lane valid
 disp1_uop      out   384       Four renamed micro-ops of 96 bits
 disp1_ready    in    1         Cluster 1 accepts all valid lanes
 copy0_valid    out   2         Copy lane valid, value held in cluster 0
-copy0_op       out   38        Two copy operations of 19 bits
+copy0_op       out   40        Two copy operations of 20 bits
 copy0_ready    in    1         Cluster 0 accepts all valid copy lanes
 copy1_valid    out   2         Copy lane valid, value held in cluster 1
-copy1_op       out   38        Two copy operations of 19 bits
+copy1_op       out   40        Two copy operations of 20 bits
 copy1_ready    in    1         Cluster 1 accepts all valid copy lanes
 cmt_valid      in    8         Commit slot releases ``cmt_preg`` of its slot
 cmt_preg       in    72        Eight physical register numbers of 9 bits
@@ -127,12 +127,16 @@ A micro-op with ``dst_z`` or ``dst_a`` set needs no execution for its
 destination. The cluster still reads its sources if it has other work.
 
 Physical register ``p`` belongs to cluster ``p[8]``. Registers 0 to 255 are
-the home registers of cluster 0 and 256 to 511 those of cluster 1.
+the home registers of cluster 0 and 256 to 511 those of cluster 1. Each
+cluster has 240 registers in use. The 16 numbers of each cluster whose low six
+bits lie from 60 to 63 (60 to 63, 124 to 127, 188 to 191 and 252 to 255, and
+the same plus 256) are unused: the block never allocates, aliases, copies or
+presents one.
 
 2.3 Copy operation
 ------------------
 
-Each copy operation is 19 bits. A copy on ``copyC`` reads register ``preg``
+Each copy operation is 20 bits. A copy on ``copyC`` reads register ``preg``
 in cluster C, its home, and writes it into the other cluster's copy of the
 register file.
 
@@ -143,6 +147,9 @@ Bits    Name   Meaning
 14:9    ckpt   Age tag of the oldest consumer that needs the copy
 15      ingrp  As in the renamed micro-op
 18:16   slot   As in the renamed micro-op
+19      prod   The micro-op that produces the value of ``preg`` has
+               not transferred on the home dispatch link before the
+               cycle in which this copy transfers
 ======= ====== ===================================================
 
 2.4 Operation classes
@@ -184,7 +191,7 @@ contention arises (Section 4).
 
 The block keeps a map of 32 architectural registers. Each entry holds a
 physical register or the zero mapping. After reset every entry holds the
-zero mapping, and all 512 registers are free.
+zero mapping, and all 480 registers in use are free.
 
 Each micro-op is renamed in program order against the map as updated by
 every older micro-op, including older lanes of its own group.
@@ -233,12 +240,14 @@ A commit slot with ``cmt_valid[j]`` releases one mapping of
 ``old_z`` is 0 and ``dst_v`` is 1, a release of ``old``. Several slots may
 release the same register in one cycle, and each counts. A release of a
 register whose count is 0 is a protocol error, and the result is undefined.
+A release that names an unused register number (Section 2.2) is ignored and
+changes no count.
 
 A register whose count has returned to 0 becomes available again. A group
 that waits for free registers of a cluster waits at most 24 cycles while that
 cluster has at least as many registers of count 0 as the group needs, not
 counting a restore under way. With no commits, a cluster can therefore have
-all 256 of its registers live at once.
+all 240 of its registers in use live at once.
 
 3.5 Copies
 ----------
@@ -254,6 +263,28 @@ by one group are merged by register. At most two copies leave on each copy
 link in a cycle. The block may send a copy that is not needed, for example
 after a squash, but never omits a needed one. A copy carries the age tag of
 the oldest micro-op that needs it.
+
+A copy may transfer before the micro-op that produces its value has left on
+the home dispatch link, for example when the producer is an older lane of the
+same group, or when the home dispatch link is stalled. The copy then has
+``prod`` set. ``prod`` is exact at the transfer: it is 1 if and only if the
+producer of the register's current value, which is the micro-op that was
+allocated ``preg`` (``dst_v`` = 1, ``dst_z`` = 0, ``dst_a`` = 0), has not
+transferred on the home link in an earlier cycle. The home cluster must
+follow these rules.
+
+* It accepts every copy without waiting for dispatch. The block never
+  makes ``copyC_ready`` depend on ``dispC_valid``, and the cluster must not
+  either, or two links that each wait for the other deadlock.
+* In one cycle it takes the dispatch lanes before the copy lanes.
+* It holds a copy with ``prod`` = 1 until a micro-op with ``pdst`` =
+  ``preg`` that allocates the register arrives on its dispatch link, in the
+  same cycle as the copy or later, and sends the value that micro-op
+  writes.
+* It sends a copy with ``prod`` = 0 once the current value of ``preg`` is
+  written, which can be at once.
+* A squash discards held copies younger than the squash point, as it does
+  micro-ops (Section 5).
 
 3.6 Dispatch
 ------------
@@ -414,7 +445,10 @@ presetn   2 ``pclk``     One edge clears every APB flip-flop
 
 A core reset alone clears the map, counts, checkpoints, pipeline, output
 registers and counters, holds ``dec_ready`` low, and leaves the APB
-registers as they are. While it is asserted and for two ``clk`` cycles after
+registers as they are. ``dec_ready`` and every dispatch and copy valid are
+gated at the pins by the core reset as it asserts, without waiting for a
+``clk`` edge, so they fall within the reset's propagation delay of ``rst_n``
+falling (integration notes) and no transfer completes at a later edge. While it is asserted and for two ``clk`` cycles after
 it ends, ``dec_valid``, ``cmt_*`` and ``sq_*`` are ignored and no dispatch or
 copy valid is driven. ``dec_ready`` rises within four ``clk`` cycles of the
 end of the reset. ``STATUS[0]`` is 1 while the core is in reset and until two
