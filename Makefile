@@ -31,7 +31,7 @@ include flow/eco.mk
 include flow/checks.mk
 include tools/tools.mk
 
-.PHONY: all synth bench early signoff ci-lock ci-bench reset-x
+.PHONY: all synth bench early signoff ci-lock ci-bench reset-x link-cones
 
 all: synth
 
@@ -82,3 +82,7 @@ ci-bench:
 # Four-state check that no control output is unknown after reset
 reset-x:
 	BUILD_DIR=build/reset_x bash tests/sim_reset_x.sh
+
+# Registers that each link ready input reaches, on the elaborated RTL
+link-cones:
+	python3 scripts/check_link_cones.py --work build/link_cones

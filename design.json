@@ -5,8 +5,7 @@
     "rtl/ren_sync.sv",
     "rtl/ren_reset_sync.sv",
     "rtl/ren_clock_gate.sv",
-    "rtl/ren_late_or.sv",
-    "rtl/ren_ready_select.sv",
+    "rtl/ren_port_gate.sv",
     "rtl/ren_sram_64x256.sv",
     "rtl/ren_count_slice.sv",
     "rtl/ren_count_array.sv",
@@ -20,6 +19,8 @@
     "rtl/ren_replica.sv",
     "rtl/ren_copy_sched.sv",
     "rtl/ren_dispatch.sv",
+    "rtl/ren_disp_link.sv",
+    "rtl/ren_copy_link.sv",
     "rtl/ren_back.sv",
     "rtl/ren_apb_counters.sv",
     "rtl/ren_apb.sv",

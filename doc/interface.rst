@@ -293,7 +293,10 @@ Each cluster's micro-ops leave on its dispatch link in program order, at most
 four in a cycle. All lanes with ``dispN_valid`` set transfer when
 ``dispN_ready`` is 1. The valid lanes of a link are contiguous from lane 0.
 Valid and data stay stable until they transfer, except after a squash
-(Section 5). The same rule applies to copy links.
+(Section 5). The same rule applies to copy links, with one exception: the
+``prod`` bit of a waiting copy falls from 1 to 0 in the cycle after its
+producer transfers on the home dispatch link, so that it is exact when the
+copy transfers. It never rises while a copy waits.
 
 3.7 Checkpoints and age tags
 ----------------------------

@@ -13,27 +13,30 @@ module names, boundaries and timing given here are binding for the RTL.
 1 Pipeline
 ==========
 
-A group moves through six registered stages. A decode transfer in cycle 0
-loads DQ, and the micro-op is presented on its dispatch link in cycle 5. Its
-copies are presented in cycle 4.
+A group moves through six registered stages, as the table gives. A decode
+transfer in cycle 0 loads DQ. A micro-op is presented on its dispatch link in
+cycle 5, or in cycle 6 when its bundle needs a copy toward its cluster, and
+the copies are presented in cycle 4.
 
-===== ========================== ==============================================
-Stage Register at its end        Work in the cycle
-===== ========================== ==============================================
-DQ    ``ren_decode_queue``       Port register with a skid entry; ``dec_ready``
-                                 is a flip-flop
-ID    ``ren_idiom`` output       Idiom detection, in-group dependencies, bundle
-                                 split, move candidates with the alias margin
-                                 check
-RN    ``ren_rename`` output      Alias choice, allocation ranks, map read,
-                                 override, allocation, map write-back, count
-                                 requests, checkpoint allocation, map snapshot
-                                 capture
-CS    ``ren_copy_sched`` output  Replica look-up, copy selection, copy output
-                                 registers and wait register loaded
-CW    ``ren_dispatch`` wait reg  Micro-ops wait while their copies transfer
-DO    ``ren_dispatch`` output    Dispatch output registers drive the pins
-===== ========================== ==============================================
+===== ============================== ==========================================
+Stage Register at its end            Work in the cycle
+===== ============================== ==========================================
+DQ    ``ren_decode_queue``           Port register with a skid entry;
+                                     ``dec_ready`` is a flip-flop
+ID    ``ren_idiom`` output           Idiom detection, in-group dependencies,
+                                     bundle split, move candidates with the
+                                     alias margin check
+RN    ``ren_rename`` output          Alias choice, allocation ranks, map read,
+                                     override, allocation, map write-back,
+                                     count requests, checkpoint allocation, map
+                                     snapshot capture
+CS    ``ren_copy_link`` and          Replica look-up, copy selection, copy link
+      ``ren_dispatch`` entries       and wait entry loaded
+CW    ``ren_dispatch`` entries       Micro-ops wait until every copy that names
+                                     their entry has transferred
+DO    ``ren_disp_link``              Dispatch output register drives the pins,
+                                     with a skid register behind it
+===== ============================== ==========================================
 
 The cycle after RN is also the update cycle (U) of the count array, in which
 the group's allocation and alias requests, registered at the end of RN, are
@@ -44,25 +47,19 @@ far, because a squash read in the next cycle would otherwise win over the
 write and restore a record that lacks the second bundle.
 
 The RN output register has a skid entry behind it, so that renaming never
-waits on ``cs_ready``. That signal depends on the copy ready inputs and
+waits on ``cs_ready``. That signal depends on the replica look-up and
 settles late in the cycle.
 
-A clock gate sees its clock one subtree ahead of the registers it feeds
-(about 0.2 ns in route-05), so no ready input or ``cs_ready`` may reach a
-gate's enable. The RN output register, the CW and DO registers and the copy
-output registers therefore open their gates on the early part of their load
-condition and take the late part at a hold mux in front of each flip-flop.
-CS forms ``cs_ready`` and both CW loads for each of the 16 values of the
-copy and dispatch ready inputs from the early state alone, and the four
-inputs select among them last. Each of these terms can only rise when a link
-becomes ready, so a selection level is one AND-OR cell (early term, or ready
-and late term), instantiated through ``ren_late_or`` so that synthesis keeps
-the ready input one cell from the result. The dispatch readies select first
-and the copy readies last, because the copy budget is the shortest and
-``copy1_ready`` enters at the far edge from CW of link 0. An assertion in
-``ren_ready_select`` checks that every term rises with each ready input. The
-copy-link loads, the RN output load and the CW-to-DO moves are built the
-same way.
+Each ready input of a dispatch or copy link reaches only registers at its
+own edge: the link's output and skid registers, its transfer and stall
+records and, for ``dispC_ready``, the producer marks of copy link C
+(Section 2.9). CS, CW and RN advance on the registered state of the links
+alone, so the port budgets do not depend on the distance from a pin to the
+rest of the block. A clock gate sees its clock one subtree ahead of the
+registers that it feeds (about 0.2 ns in route-05), and no ready input
+reaches a gate's enable. ``scripts/check_link_cones.py`` elaborates the RTL
+and fails when a ready input reaches any other register, a clock gate, a
+macro or an output port.
 
 1.1 Bundles
 -----------
@@ -78,13 +75,15 @@ first bundle has written.
 ----------
 
 Each stage holds its content while the next cannot take it. RN is held
-while a restore is under way and in the cycle of a registered squash. RN stalls on a
-bundle whose allocations exceed the registers in its cluster's free queue,
-and on the first bundle of a group with a branch while no checkpoint entry is
-free. CS holds a bundle until all its copies are loaded into the copy output
-registers. CW holds a link's micro-ops until no copy is waiting in the copy
-output registers of the other cluster's link, and until DO is free or
-transferring.
+while a restore is under way and in the cycle of a registered squash. RN
+stalls on a bundle whose allocations exceed the registers in its cluster's
+free queue, and on the first bundle of a group with a branch while no
+checkpoint entry is free. CS holds a bundle until each wait entry that it
+takes is free or leaving, each copy link that it uses has an empty skid
+register, and all its copies are loaded. A wait entry holds its micro-ops
+until no copy that names it is held in the other cluster's copy link and the
+dispatch skid register is empty. A link whose ready input is low keeps its
+output register and takes one more entry into its skid register.
 
 2 Units
 =======
@@ -139,10 +138,11 @@ On a restore the map is loaded with the snapshot, and the record's slots 0 to
 ``k - 1`` are applied in lane order.
 
 2.3 Reference-count array (``ren_count_array``, ``ren_count_slice``)
--------------------------------------------------------------------
+--------------------------------------------------------------------
 
-Each of 8 slices holds 64 registers, with a 4-bit acquire count A, a 4-bit
-release count R and a reserve bit each. In every cycle:
+Each of 8 slices covers 64 register numbers, of which offsets 0 to 59 are
+in use. A register in use has a 4-bit acquire count A, a 4-bit release count
+R and a reserve bit. In every cycle:
 
 * A of each register is raised by the number of allocation ports (4) and
   alias ports (4) that name it, and its reserve bit is cleared by an
@@ -157,11 +157,20 @@ release count R and a reserve bit each. In every cycle:
 the next A and R, so that it changes at the same edge as the counts and the
 idiom detector's look-up starts from a register.
 
+Offsets 60 to 63 have no flip-flops. Their ``low_count`` bits and snapshot
+fields are constant 0, their restore fields are not connected, and they
+enter the picker as constant zeros, so a slice never offers one. The slice
+is written for its 60 registers, and ``ren_count_array`` places its fields
+in the 64-field words.
+
 Every slice has its own copy of the port registers, loaded at the edge
 before the update. Each port register holds a hit bit, set when the request
 is valid and names the slice, and the 6-bit offset of the register in the
 slice. The update cycle therefore only decodes, counts and adds within the
-slice. The registers are loaded as follows.
+slice. A release of an unused number loads its hit bit as 0, so it changes
+no count and leaves the clock gate of R closed. Allocations and aliases
+never name an unused number, and assertions in the slice check this. The
+registers are loaded as follows.
 
 ============= ================================================================
 Ports         Loaded from
@@ -184,7 +193,7 @@ after the restore, because every mapping that a squashed micro-op created
 is still live, so the pickers go on in that cycle.
 
 2.4 Free queues (``ren_free_queue``)
------------------------------------
+------------------------------------
 
 One queue for each cluster holds up to 16 registers. It takes up to four
 picks a cycle, from its cluster's four slices, and gives its four oldest
@@ -196,11 +205,14 @@ positions after the cycle's pushes, shifted by the pop. Positions at or
 above the fill take the pushes in slice order.
 
 2.5 Replica tracker (``ren_replica``) and copy scheduler (``ren_copy_sched``)
-----------------------------------------------------------------------------
+-----------------------------------------------------------------------------
 
 The replica array holds two bits for each register, one for each cluster.
-The home bit is 1 in every reachable state, so only the 512 other-cluster bits
-are flip-flops, and the snapshot carries the home bits as constants.
+The home bit is 1 in every reachable state, so only the other-cluster bits of
+the 480 registers in use are flip-flops, and the snapshot carries the home
+bits as constants. An unused number has no flip-flop. Its snapshot field is
+written as 0, its restore field is ignored, and the look-up sees its other
+bit as a constant 1, so CS never asks for a copy of one.
 A pick sets the register's mask to its home bit alone. A scheduled copy sets
 the other bit. A restore sets each mask to the home bit and the snapshot's
 other bit ANDed with the current one. The replay of a restore sets the masks
@@ -211,7 +223,7 @@ flip-flops one cycle later. The snapshot and a restore see the flip-flops with
 those updates applied, and the look-up compares its index with the registered
 updates, so all three see the state of an array updated at once. The picks
 and copy sets settle late and far from the array, and this keeps them off its
-512 inputs. A replay home set is applied at once. A copy set registered in
+480 inputs. A replay home set is applied at once. A copy set registered in
 the same cycle then lands after it, where an array updated at once would
 clear the bit. That copy was loaded, and a flush that drops it restores a
 snapshot in which the bit is clear.
@@ -220,28 +232,49 @@ CS looks up all 24 sources of its bundle. A source that an earlier slot of
 the bundle allocated is taken as home only. A source needs a copy when it is
 valid, not zero, its home is not the consumer's cluster, and the other bit
 is clear. Needs are merged by register, and up to two a direction are loaded
-into the copy output registers each cycle, each with the age tag of its
-lowest-numbered consumer. The bundle moves to CW in the cycle that its last
-copies are loaded. A 24-bit register marks the local sources whose copies are
-already loaded, because a local source has no replica bit to record them.
-These marks, and the slots masked at a flush, are cleared in the cycle after
-the bundle leaves by a registered copy of ``cs_ready``, so that the late
-handshake reaches one flip-flop. The look-up is repeated in every cycle that the bundle
-waits, and copies already scheduled are seen as present.
+into the copy link each cycle, each with the age tag of its lowest-numbered
+consumer and the number of the wait entry that the consumers take. CS loads
+copies, and moves a bundle, only when each wait entry that the bundle takes
+is free or leaving and each copy link that it uses has an empty skid
+register. The bundle moves to CW in the cycle that its last copies are
+loaded. Copies loaded in earlier cycles name the same entry, which stays
+free for the bundle because only CS fills the entries, in order. A 24-bit
+register marks the local sources whose copies are already loaded, because a
+local source has no replica bit to record them. These marks, and the slots
+masked at a flush, are cleared in the cycle after the bundle leaves by a
+registered copy of ``cs_ready``, so that the late handshake reaches one
+flip-flop. The look-up is repeated in every cycle that the bundle waits, and
+copies already scheduled are seen as present.
 
 2.6 Dispatch (``ren_dispatch``)
-------------------------------
+-------------------------------
 
-One instance for each link holds the CW register and the DO register of four
-renamed micro-ops. Copies for cluster 1 leave on ``copy0`` and copies for
-cluster 0 on ``copy1``. CW of link 1 moves to DO when every copy now held in
-the ``copy0`` output registers transfers at this edge, or none is held, and DO
-is empty or transferring. Link 0 waits on ``copy1`` alike. Copies loaded at
-the same edge belong to the next bundle. The condition comes from the copy
-valid flip-flops and the copy ready input, never from a dispatch ready.
+One instance for each link holds two wait entries of four renamed
+micro-ops, used in order from a head pointer. CS loads the next free entry,
+which is the head itself when both are full and the head leaves in the same
+cycle. Copies for cluster 1 leave on ``copy0`` and copies for cluster 0 on
+``copy1``. The head of link 1 moves to its dispatch link when no copy that
+names it is held in the output or skid register of ``copy0``, and the
+dispatch skid register is empty. Link 0 waits on ``copy1`` alike. The
+condition comes from flip-flops only, so a bundle that needs a copy stays
+two cycles in CW, and the second entry takes the next bundle meanwhile.
+
+The table follows bundles that each need one copy on ``copy0``, with every
+link ready. Bundle Bk is taken by CS in cycle k + 3 and presented on
+``disp1`` in cycle k + 6.
+
+===== ========= ============ ============== ============== =========
+Cycle CS takes  ``copy0``    CW1 entry 0    CW1 entry 1    ``disp1``
+===== ========= ============ ============== ============== =========
+3     B0
+4     B1        copy for B0  B0 waits
+5     B2        copy for B1  B0 moves       B1 waits
+6     B3        copy for B2  B2 waits       B1 moves       B0
+7     B4        copy for B3  B2 moves       B3 waits       B1
+===== ========= ============ ============== ============== =========
 
 2.7 State unit (``ren_state``: counts, free queues, checkpoints)
----------------------------------------------------------------
+----------------------------------------------------------------
 
 ``ren_state`` contains the count array, both free queues, the checkpoint
 controller ``ren_checkpoint`` and the 14 macros behind ``ren_sram_64x256``.
@@ -285,19 +318,83 @@ replays nothing that was discarded.
 2.8 Memory words
 ----------------
 
+The words of the three macro groups are laid out as follows.
+
 =========== ================================================================
 Macro       Word at entry ``i``
 =========== ================================================================
-Count ``j`` A of register ``64j + r`` at bits ``4r+3 : 4r``
+Count ``j`` A of register ``64j + r`` at bits ``4r+3 : 4r`` for ``r`` from
+            0 to 59, and bits 255:240 written as 0
 Replica     Mask of register ``128j + r`` at bits ``2r+1 : 2r``, bit 0 for
-``j``       cluster 0 and bit 1 for cluster 1
+``j``       cluster 0 and bit 1 for cluster 1, and 00 for an unused number
 Map         Entries at bits ``10e+9 : 10e`` (register, then zero flag at bit
             9), and record slot ``s`` at bits ``320+17s+16 : 320+17s``
             (valid, destination, zero, alias, register from bit 0 up)
 =========== ================================================================
 
 The two map macros hold one word of 512 bits: macro 0 bits 255:0 and macro 1
-bits 511:256. Bits 511:456 are written as 0.
+bits 511:256. Bits 511:456 are written as 0. Every field written as 0 is
+ignored when the word is read back.
+
+2.9 Link registers (``ren_disp_link``, ``ren_copy_link``)
+---------------------------------------------------------
+
+Each dispatch and copy link has an output register that drives its pins and
+a skid register of the same width behind it. An entry transfers from the
+output register when the ready input is high. An entry pushed while the
+output register is full and the ready input is low goes into the skid
+register, which moves up at the next transfer. A link takes a push only when
+its skid register is empty, and that flip-flop state is all that CS and CW
+see of it. The skid data register loads whenever the skid is empty, so the
+ready input reaches only its valid bits. The registers of one link are
+listed below.
+
+================ ================================ =============================
+Link             Registers                        Reached by the ready input
+================ ================================ =============================
+Dispatch C       Output valid (4) and micro-ops   ``dispC_ready``
+                 (384), skid valid (4), stall
+                 record (1)
+Dispatch C       Skid micro-ops (384)             None
+Copy C           Output valid (2), operations     ``copyC_ready``; the marks
+                 (38), marks (2) and entry (1),   also ``dispC_ready``
+                 skid valid (2), sent record (2)
+Copy C           Skid marks (2)                   ``dispC_ready``
+Copy C           Skid operations (38) and entry   None
+                 (1)
+================ ================================ =============================
+
+Each copy lane carries ``prod`` (Anole-REN Interface, Section 2.3). At the
+load it is set when the producer of ``preg``, the micro-op that allocated
+it, is an earlier slot of the same bundle (``rn_src_local``), is held in a
+wait entry or the skid register of the home link, or is in the home output
+register and does not transfer at this edge. At each later edge it is
+cleared when a lane of the home output register that allocated ``preg``
+transfers. A register is allocated again only after its count returns to 0,
+which needs commits of later micro-ops, so at most one producer is in flight
+and the mark is exact when the copy transfers. The mark can fall while a
+copy is held, and it is the only field of a held copy that changes.
+
+A flush drops the lanes younger than the point from every wait entry,
+output and skid register, by their age tags, and no entry is pushed in that
+cycle. Older lanes stay and transfer. The flush cycle is the cycle after
+``sq_valid``, so younger lanes can transfer in the two cycles that the
+interface allows, and none is presented later.
+
+The stall record is set after a cycle in which a dispatch output register
+held data and its ready input was low, and the sent record counts the copies
+that transferred. ``STALLLINK`` and ``COPIES`` count from these flip-flops,
+one cycle late.
+
+2.10 Port reset gate (``ren_port_gate``)
+----------------------------------------
+
+``dec_ready`` and the eight dispatch and four copy valid pins each pass one
+AND gate with the inverted core reset from ``ren_reset_sync``. That reset
+asserts asynchronously with ``rst_n``, so the pins fall within its
+propagation delay and no transfer completes at the next edge. The release
+stays synchronous. The gates sit in one module of their own, so that the
+netlist keeps them as a group that can be found by name.
 
 3 Internal Interfaces
 =====================

@@ -10,7 +10,7 @@ Anole-REN Specification
 Anole-REN is the rename stage of a clustered eight-wide application core. It
 takes up to eight decoded micro-ops per cycle, renames their registers
 through a 32-entry map, removes zeroing idioms and up to four register moves
-per group by aliasing, and keeps a reference count for each of 512 physical
+per group by aliasing, and keeps a reference count for each of 480 physical
 registers. When a consumer's cluster lacks a value, the block sends a copy
 across. It checkpoints its state at each group that holds a branch and
 restores it on a squash. Renamed micro-ops leave for two four-wide clusters.
@@ -143,26 +143,61 @@ Scan                 ``scan_``  South                        none
 4 Sizing
 ========
 
-The sizing parameter ``PREGS_PER_CLUSTER`` sets the physical registers of
-each cluster. It is planned at 256 and may be set from 240 to 288 once trial
-synthesis gives the area. The table gives what follows from each end of the
-range.
+The sizing parameter ``PREGS_PER_CLUSTER`` sets the physical registers in use
+in each cluster. Its accepted range is 240 to 288, and the block is built at
+240. Register numbers keep 256 numbers a cluster, with the cluster in bit 8,
+so that every port field and macro word keeps its width. Each cluster has
+four count slices of 64 numbers, and the first 60 numbers of each slice are
+in use. The unused numbers and what the block does with them are given in
+the Anole-REN Interface, Sections 2.2 and 3.4. They have no flip-flops, and
+their fields in the macro words are written as 0 and ignored on a restore.
 
-================================= ====== ============== ======
-Item                              240    256 (planned)  288
-================================= ====== ============== ======
-Physical registers                480    512            576
-Register number bits              9      9              10
-Count macros                      8      8              9
-Replica macros                    4      4              5
-Map macros                        2      2              2
-Macros in all                     14     14             16
-================================= ====== ============== ======
+The sizes that follow from the parameter are listed below.
 
-The RTL package and the Anole-REN Interface are written for 256. Any other
-value changes the register fields and the cluster bit of the Interface,
-Section 2, so it is taken only with a revision of that document and a new
-review of the plan. Until trial synthesis gives the area, the value is 256.
+========================================== ======= ====================
+Item                                       Value   Package parameter
+========================================== ======= ====================
+Registers in use per cluster               240     ``PREGS_PER_CLUSTER``
+Registers in use                           480     ``PREGS_USED``
+Register numbers per cluster               256     ``CLUSTER_NUMBERS``
+Register numbers (9 bits)                  512     ``PREGS``
+Count slices (four per cluster)            8       ``SLICES``
+Numbers per slice                          64      ``SLICE_REGS``
+Registers in use per slice                 60      ``SLICE_USED``
+Count flip-flops (A, R, reserve, low flag) 4,800
+Replica flip-flops (other-cluster bit)     480
+Count / replica / map macros               8/4/2
+========================================== ======= ====================
+
+4.1 Allocation rate
+-------------------
+
+Each slice picks at most one free register a cycle into its cluster's free
+queue, and a released register returns to the slice that holds its number.
+A cluster renames at most four micro-ops a cycle, so it needs at most four
+new registers a cycle, which is one from each of its slices.
+
+In normal operation the four slices stay balanced. While each slice of a
+cluster has a free register, each gives one a cycle, so the slices are drawn
+on equally, and commits return the registers in about the order in which
+they were taken. With ``n`` registers of a cluster in use, each slice then
+holds about ``n/4`` of them and has ``60 - n/4`` free. Every slice keeps a
+free register up to about 236 in use, so the cluster is supplied at four
+registers a cycle until fewer than four of its 240 registers are free. At
+200 in use, for example, each slice still has about 10 free.
+
+A slice that runs dry offers nothing until one of its own registers is
+released, and the other three supply three a cycle. The free queue holds up
+to 16 registers and takes picks while it holds 12 or fewer, so at the full
+demand of four a cycle it covers the shortfall of one a cycle for about nine
+cycles before rename waits. The dry slice gains registers while the others
+lose theirs, so the imbalance corrects itself. In the worst case the values
+that stay live all come from three slices, for example when three of every
+four results live long. The fourth slice then supplies the cluster alone at
+one register a cycle, with up to 60 free. The rate at high occupancy is
+therefore measured by a sustained run at high register occupancy that
+reports the cycles in which rename waits for free registers (STALLFREE,
+Anole-REN Interface, Section 7).
 
 5 Pipeline and Units
 ====================
@@ -193,7 +228,7 @@ Module                         Function                             Section
                                margin check, bundles and ranks
 ``ren_rename``, ``ren_map``    32-entry map, override, allocation   2.2
 ``ren_count_array``,           Acquire and release counts in eight  2.3
-``ren_count_slice``            slices of 64 registers
+``ren_count_slice``            slices of 60 registers
 ``ren_free_queue``             One queue of 16 free registers for   2.4
                                each cluster
 ``ren_replica``,               Replica masks, copy selection        2.5
@@ -246,8 +281,10 @@ word layouts are in the Anole-REN Microarchitecture, Section 2.8.
 ========== ====== ===========================================================
 Group      Macros Content of the word at entry i
 ========== ====== ===========================================================
-Counts     8      Acquire count A of the 64 registers of one slice
-Replicas   4      Masks of 128 registers, 2 bits each
+Counts     8      Acquire count A of the 60 registers of one slice, in
+                  64 fields with the last four written as 0
+Replicas   4      Masks of 128 register numbers, 2 bits each, with the
+                  fields of unused numbers written as 0
 Map        2      Map at the start of the group (32 x 10 bits) and the
                   group's record (8 x 17 bits), 456 of 512 bits
 ========== ====== ===========================================================
@@ -290,8 +327,8 @@ band between the south edge, the notch and the north band. Six count macros
 stand there in three columns of two. They are mirrored so that their pins
 face east into a 30 um channel, and each channel holds the two slices that
 its macros snapshot and restore, so the restore wires stay inside a channel.
-A channel of 128 registers takes about 1,075 um2 of cells in 30 by 93.6 um,
-which is about 38% local density before buffers, hold cells and ECO room.
+A channel of 120 registers takes about 1,010 um2 of cells in 30 by 93.6 um,
+which is about 36% local density before buffers, hold cells and ECO room.
 The easternmost channel lies along the notch edge that brings the commits,
 and the commit registers sit in it.
 
@@ -434,7 +471,7 @@ an option without a new review.
 
 The margin check reads ``low_count`` straight from the count flip-flops in
 ID. Its path runs from the count flip-flops through the subtraction and
-compare, the 512 wires to ID, the select by the move's source register and
+compare, the 480 wires to ID, the select by the move's source register and
 the first-four priority, and it must fit the same 880 ps.
 
 10.4 Port stages

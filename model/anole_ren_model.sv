@@ -1,11 +1,25 @@
 // ============================================================================
 // anole_ren_model.sv
-// Reference model of the architectural rename state
+// Reference model of the rename state and the clusters
 // ============================================================================
 
 package anole_ren_model;
 
   import anole_ren_pkg::*;
+
+  // ==========================================================================
+  // Sizes of the interface
+  // ==========================================================================
+
+  localparam int REG_NUMBERS      = 512;
+  localparam int USED_PER_CLUSTER = 240;
+  localparam int COPY_BITS        = 20;
+  localparam int COPY_PROD        = 19;
+
+  // Offsets 60 to 63 of every 64 numbers are never in use
+  function automatic bit unused_number(bit [8:0] preg);
+    return preg[5:2] == 4'b1111;
+  endfunction
 
   // ==========================================================================
   // Records
@@ -93,6 +107,16 @@ package anole_ren_model;
     bit          committed;
     logic [95:0] renamed;
 
+    // cluster model
+    int          exec_due;
+    bit          done;
+    bit          tokens_known;
+    int          expect_token [SRCS];
+    bit          reads [SRCS];
+    bit   [8:0]  read_preg [SRCS];
+    bit          writes;
+    bit   [8:0]  write_preg;
+
     // undo
     bit          prev_zero;
     bit   [8:0]  prev_preg;
@@ -131,6 +155,16 @@ package anole_ren_model;
       acquired       = -1;
       expected_old_z = 0;
       expected_old   = 0;
+      exec_due       = 0;
+      done           = 0;
+      tokens_known   = 0;
+      writes         = 0;
+      write_preg     = 0;
+      for (int n = 0; n < SRCS; n++) begin
+        expect_token[n] = 0;
+        reads[n]        = 0;
+        read_preg[n]    = 0;
+      end
     endfunction
 
     // Order of squash classes: in-group lanes by slot, then the rest
@@ -192,11 +226,13 @@ package anole_ren_model;
     // architectural map and counts
     bit          map_zero [AREGS];
     bit   [8:0]  map_preg [AREGS];
-    int          acquired [PREGS];
-    int          released [PREGS];
-    int          release_cycles [PREGS][$];
-    int          life_decode [PREGS];
-    copy_rec_t   copies [PREGS][$];
+    int          acquired [REG_NUMBERS];
+    int          released [REG_NUMBERS];
+    int          release_cycles [REG_NUMBERS][$];
+    int          life_decode [REG_NUMBERS];
+    int          life_token [REG_NUMBERS];
+    int          life_end [REG_NUMBERS];
+    copy_rec_t   copies [REG_NUMBERS][$];
 
     // checkpoints
     int          epoch_count;
@@ -257,11 +293,13 @@ package anole_ren_model;
         map_zero[r] = 1;
         map_preg[r] = 0;
       end
-      for (int p = 0; p < PREGS; p++) begin
+      for (int p = 0; p < REG_NUMBERS; p++) begin
         acquired[p] = 0;
         released[p] = 0;
         release_cycles[p].delete();
         life_decode[p] = 0;
+        life_token[p]  = 0;
+        life_end[p]    = -1000;
         copies[p].delete();
       end
       epoch_count = 0;
@@ -440,7 +478,7 @@ package anole_ren_model;
     endfunction
 
     // ------------------------------------------------------------------ copy link
-    function bit copy_younger(squash_rec_t squash, logic [18:0] copy);
+    function bit copy_younger(squash_rec_t squash, logic [COPY_BITS-1:0] copy);
       bit [5:0] entry;
       entry = copy[C_AGE +: 6];
       if (entry == squash.entry)
@@ -448,13 +486,14 @@ package anole_ren_model;
       return squash.after[entry];
     endfunction
 
-    function void copy_presented(int link, logic [18:0] copy);
+    function void copy_presented(int link, logic [COPY_BITS-1:0] copy);
       foreach (squashes[s])
         if (cycle >= squashes[s].cycle + 2 && cycle <= squashes[s].open_until && copy_younger(squashes[s], copy))
           fail($sformatf("link copy%0d presents a copy of p%0d younger than the squash of cycle %0d", link, copy[8:0], squashes[s].cycle));
     endfunction
 
-    function void copy_transfer(int link, logic [18:0] copy);
+    // Returns 1 when the home cluster keeps the copy
+    function bit copy_transfer(int link, logic [COPY_BITS-1:0] copy);
       copy_rec_t rec;
       int        epoch;
       bit [8:0]  preg;
@@ -463,16 +502,17 @@ package anole_ren_model;
         fail($sformatf("copy of p%0d leaves on copy%0d, not its home link", preg, link));
       foreach (squashes[s])
         if (cycle <= squashes[s].cycle + 1 && copy_younger(squashes[s], copy))
-          return;
+          return 0;
       epoch = epoch_of_entry(copy[C_AGE +: 6]);
       if (epoch < 0) begin
         fail($sformatf("copy of p%0d names checkpoint entry %0d, never allocated", preg, copy[C_AGE +: 6]));
-        return;
+        return 0;
       end
       rec.cycle = cycle;
       rec.key   = epoch * 32 + (copy[C_AGE + 6] ? int'(copy[C_AGE + 7 +: 3]) : 16);
       copies[preg].push_back(rec);
       copies_sent++;
+      return 1;
     endfunction
 
     // A copy of this life transferred earlier, not younger than the consumer,
@@ -520,6 +560,8 @@ package anole_ren_model;
       released[preg]++;
       if (released[preg] > acquired[preg])
         fail($sformatf("release of p%0d with no live mapping", preg));
+      if (count_of(preg) == 0)
+        life_end[preg] = when;
       release_cycles[preg].push_back(when);
       if (release_cycles[preg].size() > 32)
         void'(release_cycles[preg].pop_front());
@@ -529,8 +571,8 @@ package anole_ren_model;
     function int free_registers(bit cluster);
       int free;
       free = 0;
-      for (int r = 0; r < PREGS_PER_CLUSTER; r++)
-        if (count_of({cluster, 8'(r)}) == 0)
+      for (int r = 0; r < 256; r++)
+        if (!unused_number({cluster, 8'(r)}) && count_of({cluster, 8'(r)}) == 0)
           free++;
       return free;
     endfunction
@@ -539,7 +581,7 @@ package anole_ren_model;
       int fewest;
       fewest = acquired[0];
       foreach (acquired[p])
-        if (acquired[p] < fewest)
+        if (!unused_number(9'(p)) && acquired[p] < fewest)
           fewest = acquired[p];
       return fewest;
     endfunction
@@ -604,7 +646,9 @@ package anole_ren_model;
                          exp_preg, exp_zero, uop.src_v[n]));
         if (uop.src_v[n] && !exp_zero && exp_preg[8] != uop.cluster)
           check_present(uop, exp_preg, group);
+        uop.expect_token[n] = (uop.src_v[n] && !exp_zero) ? life_token[exp_preg] : 0;
       end
+      uop.tokens_known = 1;
 
       // unchanged fields and tag
       if (got[R_BRANCH] !== uop.branch || got[R_CLASS +: 4] !== uop.op_class || got[R_OP +: OP_W] !== uop.payload)
@@ -679,6 +723,7 @@ package anole_ren_model;
         acquire(pdst);
         uop.acquired = pdst;
         life_decode[pdst] = group.decode_cycle;
+        life_token[pdst]  = uop.seq;
         while (copies[pdst].size() && copies[pdst][0].cycle < group.decode_cycle)
           void'(copies[pdst].pop_front());
       end
@@ -716,7 +761,7 @@ package anole_ren_model;
       for (int n = 0; n < max_uops && rob.size(); n++) begin
         uop   = rob[0];
         needs = uop.dst_v && !uop.expected_old_z;
-        if (uop.transfer_cycle >= cycle || (needs && slots == LANES))
+        if (uop.transfer_cycle >= cycle || !uop.done || (needs && slots == LANES))
           break;
         void'(rob.pop_front());
         uop.committed = 1;
@@ -796,8 +841,11 @@ package anole_ren_model;
           map_zero[uop.dst] = uop.prev_zero;
           map_preg[uop.dst] = uop.prev_preg;
         end
-        if (uop.acquired >= 0)
+        if (uop.acquired >= 0) begin
           acquired[uop.acquired]--;
+          if (count_of(9'(uop.acquired)) == 0)
+            life_end[uop.acquired] = when;
+        end
         uop.squashed     = 1;
         uop.squash_cycle = when;
         if (groups.exists(uop.gid))
@@ -838,6 +886,271 @@ package anole_ren_model;
 
     function bit younger(ren_uop uop, int gid, int keep);
       return uop.gid > gid || (uop.gid == gid && uop.lane >= keep);
+    endfunction
+  endclass
+
+  // ==========================================================================
+  // Clusters
+  // ==========================================================================
+
+  class ren_copy_job;
+    int                   home;
+    int                   arrived;
+    bit   [8:0]           preg;
+    bit                   prod;
+    logic [COPY_BITS-1:0] op;
+    ren_uop               producer;
+    bit                   reported;
+  endclass
+
+  typedef struct {
+    int       due;
+    int       cluster;
+    bit [8:0] preg;
+    int       value;
+  } delivery_t;
+
+  // Register files of the two clusters as the Anole-REN Interface, Section
+  // 3.5 has them behave. A value is the sequence number of the micro-op that
+  // allocated the register, so every life of a register has its own value.
+  class ren_clusters;
+    ren_model    model;
+    ren_random   rng;
+    int          delay_max;
+    int          hold_limit;
+
+    // register files, and copies on their way into each
+    int          value [2][REG_NUMBERS];
+    bit          ready [2][REG_NUMBERS];
+    int          incoming [2][REG_NUMBERS];
+
+    // work in the clusters
+    ren_uop      producer [REG_NUMBERS];
+    ren_uop      running [2][$];
+    ren_copy_job held [2][$];
+    delivery_t   deliveries [$];
+
+    // statistics
+    int          reads_checked;
+    int          copies_ahead;
+    int          stale_exposed;
+    int          longest_lead;
+
+    function new(ren_model model, int seed);
+      this.model    = model;
+      rng           = new(seed);
+      delay_max     = 5;
+      hold_limit    = 400;
+      reads_checked = 0;
+      reset();
+      clear_statistics();
+    endfunction
+
+    function void reset();
+      for (int c = 0; c < 2; c++) begin
+        for (int p = 0; p < REG_NUMBERS; p++) begin
+          value[c][p]    = 0;
+          ready[c][p]    = 0;
+          incoming[c][p] = 0;
+        end
+        running[c].delete();
+        held[c].delete();
+      end
+      for (int p = 0; p < REG_NUMBERS; p++)
+        producer[p] = null;
+      deliveries.delete();
+    endfunction
+
+    function void clear_statistics();
+      copies_ahead  = 0;
+      stale_exposed = 0;
+      longest_lead  = 0;
+    endfunction
+
+    // ------------------------------------------------------------------ dispatch
+    function void dispatched(int cluster, ren_uop uop, logic [95:0] renamed);
+      bit [8:0] preg;
+      uop.exec_due = model.cycle + rng.range(1, delay_max);
+      for (int n = 0; n < SRCS; n++) begin
+        uop.reads[n]     = renamed[R_SRC0_V + 11 * n] && !renamed[R_SRC0_Z + 11 * n];
+        uop.read_preg[n] = renamed[R_PSRC0 + 11 * n +: 9];
+      end
+      if (renamed[R_DST_V] && !renamed[R_DST_Z] && !renamed[R_DST_A]) begin
+        preg           = renamed[R_PDST +: 9];
+        uop.writes     = 1;
+        uop.write_preg = preg;
+        ready[cluster][preg] = 0;
+        producer[preg] = uop;
+        for (int j = 0; j < held[cluster].size(); j++) begin
+          if (held[cluster][j].prod && held[cluster][j].producer == null && held[cluster][j].preg == preg) begin
+            held[cluster][j].producer = uop;
+            if (model.cycle - held[cluster][j].arrived > longest_lead)
+              longest_lead = model.cycle - held[cluster][j].arrived;
+          end
+        end
+      end
+      running[cluster].push_back(uop);
+    endfunction
+
+    // ------------------------------------------------------------------ copy
+    // Producer of the current life of a register that has left on the home
+    // link, in this cycle or earlier
+    function ren_uop current_producer(bit [8:0] preg);
+      ren_uop maker;
+      maker = producer[preg];
+      if (maker != null) begin
+        if (maker.squashed || maker.transfer_cycle <= model.life_end[preg])
+          maker = null;
+      end
+      return maker;
+    endfunction
+
+    // prod must be 1 exactly when that producer has not left in an earlier
+    // cycle, in every cycle that the copy is presented
+    function void check_prod(int link, logic [COPY_BITS-1:0] op);
+      bit [8:0] preg;
+      ren_uop   maker;
+      bit       made;
+      preg  = op[C_PREG +: 9];
+      maker = current_producer(preg);
+      made  = 0;
+      if (maker != null)
+        made = maker.transfer_cycle < model.cycle;
+      if (op[COPY_PROD] == made) begin
+        if (made)
+          model.fail($sformatf("copy of p%0d on copy%0d has prod 1, but its producer seq %0d left in cycle %0d", preg, link,
+                               maker.seq, maker.transfer_cycle));
+        else
+          model.fail($sformatf("copy of p%0d on copy%0d has prod 0, but its producer has not left on the home link", preg, link));
+      end
+    endfunction
+
+    function void copy_arrived(int link, logic [COPY_BITS-1:0] op);
+      ren_copy_job job;
+      bit   [8:0]  preg;
+      ren_uop      maker;
+      preg         = op[C_PREG +: 9];
+      maker        = current_producer(preg);
+      job          = new();
+      job.home     = link;
+      job.arrived  = model.cycle;
+      job.preg     = preg;
+      job.prod     = op[COPY_PROD];
+      job.op       = op;
+      job.producer = null;
+      job.reported = 0;
+      if (job.prod) begin
+        copies_ahead++;
+        if (ready[link][preg])
+          stale_exposed++;
+        if (maker != null) begin
+          if (maker.transfer_cycle == model.cycle)
+            job.producer = maker;
+        end
+      end
+      incoming[!link][preg]++;
+      held[link].push_back(job);
+    endfunction
+
+    // A squash discards held copies younger than its point
+    function void discard(squash_rec_t squash);
+      ren_copy_job kept [$];
+      for (int c = 0; c < 2; c++) begin
+        kept.delete();
+        for (int j = 0; j < held[c].size(); j++) begin
+          if (model.copy_younger(squash, held[c][j].op))
+            incoming[!c][held[c][j].preg]--;
+          else
+            kept.push_back(held[c][j]);
+        end
+        held[c] = kept;
+      end
+    endfunction
+
+    // ------------------------------------------------------------------ cycle
+    function void step();
+      delivery_t   later [$];
+      ren_uop      waiting [$];
+      ren_copy_job holding [$];
+      ren_uop      uop;
+      ren_copy_job job;
+      bit          can_read;
+      int          sent;
+      int          cycle;
+      cycle = model.cycle;
+
+      // copied values arrive
+      foreach (deliveries[d]) begin
+        if (deliveries[d].due <= cycle) begin
+          value[deliveries[d].cluster][deliveries[d].preg] = deliveries[d].value;
+          ready[deliveries[d].cluster][deliveries[d].preg] = 1;
+          incoming[deliveries[d].cluster][deliveries[d].preg]--;
+        end else begin
+          later.push_back(deliveries[d]);
+        end
+      end
+      deliveries = later;
+
+      // micro-ops read their sources, then write
+      for (int c = 0; c < 2; c++) begin
+        waiting.delete();
+        for (int u = 0; u < running[c].size(); u++) begin
+          uop = running[c][u];
+          if (uop.squashed)
+            continue;
+          can_read = cycle >= uop.exec_due && uop.tokens_known;
+          for (int n = 0; n < SRCS; n++)
+            if (uop.reads[n] && (!ready[c][uop.read_preg[n]] || incoming[c][uop.read_preg[n]] != 0))
+              can_read = 0;
+          if (!can_read) begin
+            if (cycle - uop.exec_due == hold_limit)
+              model.fail($sformatf("seq %0d on cluster %0d has waited %0d cycles for its sources", uop.seq, c, hold_limit));
+            waiting.push_back(uop);
+            continue;
+          end
+          for (int n = 0; n < SRCS; n++) begin
+            if (uop.reads[n]) begin
+              reads_checked++;
+              if (value[c][uop.read_preg[n]] != uop.expect_token[n])
+                model.fail($sformatf("seq %0d on cluster %0d reads p%0d at source %0d and finds the value of seq %0d, expected seq %0d",
+                                     uop.seq, c, uop.read_preg[n], n, value[c][uop.read_preg[n]], uop.expect_token[n]));
+            end
+          end
+          if (uop.writes) begin
+            value[c][uop.write_preg] = uop.seq;
+            ready[c][uop.write_preg] = 1;
+          end
+          uop.done = 1;
+        end
+        running[c] = waiting;
+      end
+
+      // the home cluster sends held copies once their value is written
+      for (int c = 0; c < 2; c++) begin
+        holding.delete();
+        for (int j = 0; j < held[c].size(); j++) begin
+          job  = held[c][j];
+          sent = -1;
+          if (!job.prod) begin
+            if (ready[c][job.preg])
+              sent = value[c][job.preg];
+          end else if (job.producer != null) begin
+            if (job.producer.done)
+              sent = job.producer.seq;
+          end
+          if (sent >= 0) begin
+            deliveries.push_back('{due: cycle + rng.range(1, 3), cluster: !c, preg: job.preg, value: sent});
+          end else begin
+            if (!job.reported && cycle - job.arrived >= hold_limit) begin
+              job.reported = 1;
+              model.fail($sformatf("copy of p%0d with prod %0d has been held %0d cycles on cluster %0d", job.preg, job.prod,
+                                   cycle - job.arrived, c));
+            end
+            holding.push_back(job);
+          end
+        end
+        held[c] = holding;
+      end
     endfunction
   endclass
 

@@ -7,8 +7,7 @@ rtl/anole_ren_pkg.sv
 rtl/ren_sync.sv
 rtl/ren_reset_sync.sv
 rtl/ren_clock_gate.sv
-rtl/ren_late_or.sv
-rtl/ren_ready_select.sv
+rtl/ren_port_gate.sv
 rtl/ren_sram_64x256.sv
 rtl/ren_count_slice.sv
 rtl/ren_count_array.sv
@@ -22,6 +21,8 @@ rtl/ren_rename.sv
 rtl/ren_replica.sv
 rtl/ren_copy_sched.sv
 rtl/ren_dispatch.sv
+rtl/ren_disp_link.sv
+rtl/ren_copy_link.sv
 rtl/ren_back.sv
 rtl/ren_apb_counters.sv
 rtl/ren_apb.sv
@@ -29,4 +30,3 @@ rtl/anole_ren.sv
 rtl/sim/fakeram7_64x256.sv
 sim/cells/ICGx1_ASAP7_75t_L.sv
 sim/cells/AO22x1_ASAP7_75t_R.sv
-sim/cells/AO21x2_ASAP7_75t_L.sv

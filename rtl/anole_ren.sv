@@ -193,6 +193,13 @@ module anole_ren
   logic                              busy;
   logic                              busy_last;
 
+  // handshake outputs ahead of the port reset gate
+  logic                              dec_ready_ungated;
+  logic [LINK_LANES-1:0]             disp0_valid_ungated;
+  logic [LINK_LANES-1:0]             disp1_valid_ungated;
+  logic [COPIES_PER_LINK-1:0]        copy0_valid_ungated;
+  logic [COPIES_PER_LINK-1:0]        copy1_valid_ungated;
+
   // rename to back end
   logic                              rn_valid;
   logic [LANES-1:0]                  rn_slot_valid;
@@ -221,7 +228,7 @@ module anole_ren
     .scan_en       (scan_en),
     .dec_valid     (dec_valid),
     .dec_uop       (dec_uop),
-    .dec_ready     (dec_ready),
+    .dec_ready     (dec_ready_ungated),
     .squash_port   (squash_port),
     .flush         (flush),
     .busy          (busy),
@@ -385,20 +392,75 @@ module anole_ren
     .flush_keep       (flush_keep),
     .flush_tail       (flush_tail),
     .rep_snap         (rep_snap),
-    .disp0_valid      (disp0_valid),
+    .disp0_valid      (disp0_valid_ungated),
     .disp0_uop        (disp0_uop),
     .disp0_ready      (disp0_ready),
-    .disp1_valid      (disp1_valid),
+    .disp1_valid      (disp1_valid_ungated),
     .disp1_uop        (disp1_uop),
     .disp1_ready      (disp1_ready),
-    .copy0_valid      (copy0_valid),
+    .copy0_valid      (copy0_valid_ungated),
     .copy0_op         (copy0_op),
     .copy0_ready      (copy0_ready),
-    .copy1_valid      (copy1_valid),
+    .copy1_valid      (copy1_valid_ungated),
     .copy1_op         (copy1_op),
     .copy1_ready      (copy1_ready),
     .copies_sent      (copies_sent),
     .link_stall       (link_stall)
+  );
+
+  // ==========================================================================
+  // Port reset gate
+  // ==========================================================================
+  // Each edge has a reset synchronizer of its own beside its pins. The core
+  // reset fans out to every flip-flop of the block, and its release would
+  // otherwise reach the output pins through that whole buffer tree.
+  logic port_reset_north;
+  logic port_reset_west;
+  logic port_reset_east;
+
+  ren_reset_sync u_north_reset_sync (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .scan_mode (scan_mode),
+    .reset     (port_reset_north)
+  );
+
+  ren_reset_sync u_west_reset_sync (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .scan_mode (scan_mode),
+    .reset     (port_reset_west)
+  );
+
+  ren_reset_sync u_east_reset_sync (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .scan_mode (scan_mode),
+    .reset     (port_reset_east)
+  );
+
+  ren_port_gate #(
+    .WIDTH (1)
+  ) u_port_gate_north (
+    .reset (port_reset_north),
+    .d     (dec_ready_ungated),
+    .q     (dec_ready)
+  );
+
+  ren_port_gate #(
+    .WIDTH (LINK_LANES + COPIES_PER_LINK)
+  ) u_port_gate_west (
+    .reset (port_reset_west),
+    .d     ({disp0_valid_ungated, copy0_valid_ungated}),
+    .q     ({disp0_valid, copy0_valid})
+  );
+
+  ren_port_gate #(
+    .WIDTH (LINK_LANES + COPIES_PER_LINK)
+  ) u_port_gate_east (
+    .reset (port_reset_east),
+    .d     ({disp1_valid_ungated, copy1_valid_ungated}),
+    .q     ({disp1_valid, copy1_valid})
   );
 
   // ==========================================================================
@@ -407,33 +469,31 @@ module anole_ren
   logic [3:0] uops_q;
   logic [2:0] moves_q;
   logic [3:0] zeros_q;
-  logic [2:0] copies_q;
-  logic [3:0] single_q;
+  logic [2:0] single_q;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       uops_q   <= '0;
       moves_q  <= '0;
       zeros_q  <= '0;
-      copies_q <= '0;
       single_q <= '0;
     end else begin
       uops_q   <= renamed ? bundle_uops : 4'd0;
       moves_q  <= renamed ? bundle_moves : 3'd0;
       zeros_q  <= renamed ? bundle_zeros : 4'd0;
-      copies_q <= copies_sent;
-      single_q <= {link_stall, stall_ckpt, stall_free, flush};
+      single_q <= {stall_ckpt, stall_free, flush};
     end
   end
 
+  // The copy and link stall events come from record flip-flops at the links
   assign events[EV_UOPS*4 +: 4]       = uops_q;
   assign events[EV_MOVES*4 +: 4]      = {1'b0, moves_q};
   assign events[EV_ZEROS*4 +: 4]      = zeros_q;
-  assign events[EV_COPIES*4 +: 4]     = {1'b0, copies_q};
+  assign events[EV_COPIES*4 +: 4]     = {1'b0, copies_sent};
   assign events[EV_SQUASHES*4 +: 4]   = {3'b000, single_q[0]};
   assign events[EV_STALL_FREE*4 +: 4] = {3'b000, single_q[1]};
   assign events[EV_STALL_CKPT*4 +: 4] = {3'b000, single_q[2]};
-  assign events[EV_STALL_LINK*4 +: 4] = {3'b000, single_q[3]};
+  assign events[EV_STALL_LINK*4 +: 4] = {3'b000, link_stall};
 
   ren_apb u_apb (
     .pclk        (pclk),

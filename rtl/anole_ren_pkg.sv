@@ -6,10 +6,15 @@
 package anole_ren_pkg;
 
   // ---------------------------------------------------------------- sizes
-  localparam int PREGS_PER_CLUSTER = 256;
+  // Register numbers keep 256 a cluster, so PREGS is the numbering space and
+  // sets the bus widths. Only offsets below SLICE_USED in every slice are in
+  // use, and the numbers from SLICE_USED up have no counters or replica bits.
+  localparam int PREGS_PER_CLUSTER = 240;
   localparam int CLUSTERS          = 2;
-  localparam int PREGS             = PREGS_PER_CLUSTER * CLUSTERS;
   localparam int PREG_W            = 9;
+  localparam int CLUSTER_NUMBERS   = 2 ** (PREG_W - 1);
+  localparam int PREGS             = CLUSTER_NUMBERS * CLUSTERS;
+  localparam int PREGS_USED        = PREGS_PER_CLUSTER * CLUSTERS;
   localparam int AREGS             = 32;
   localparam int AREG_W            = 5;
   localparam int LANES             = 8;
@@ -19,6 +24,7 @@ package anole_ren_pkg;
   localparam int COPIES_PER_LINK   = 2;
   localparam int SLICE_REGS        = 64;
   localparam int SLICES            = PREGS / SLICE_REGS;
+  localparam int SLICE_USED        = PREGS_USED / SLICES;
   localparam int CKPTS             = 64;
   localparam int CKPT_W            = 6;
   localparam int COUNT_W           = 4;
@@ -28,7 +34,7 @@ package anole_ren_pkg;
   // ---------------------------------------------------------------- widths
   localparam int DEC_UOP_W  = 72;
   localparam int REN_UOP_W  = 96;
-  localparam int COPY_OP_W  = 19;
+  localparam int COPY_OP_W  = 20;
   localparam int AGE_W      = 10;
   localparam int OP_W       = 26;
   localparam int MAP_W      = PREG_W + 1;
@@ -76,6 +82,7 @@ package anole_ren_pkg;
   // ---------------------------------------------------------------- copy op
   localparam int C_PREG     = 0;
   localparam int C_AGE      = 9;
+  localparam int C_PROD     = 19;
 
   // ---------------------------------------------------------------- operation classes
   localparam logic [3:0] CLASS_ALU    = 4'd0;

@@ -57,17 +57,24 @@ module ren_back
 
   localparam int SRC_STRIDE = R_PSRC1 - R_PSRC0;
   localparam int AGE_SLOT   = R_AGE_SLOT - R_AGE_CK;
+  localparam int HELD       = 3 * LINK_LANES;
 
   logic [LANES-1:0]                         lookup_cluster;
   logic [LANES*SRCS*(PREG_W-1)-1:0]         lookup_index;
   logic [LANES*SRCS-1:0]                    lookup_present;
   logic [2*COPIES_PER_LINK-1:0]             copy_set_valid;
   logic [2*COPIES_PER_LINK*(PREG_W-1)-1:0] copy_set_preg;
-  logic [CLUSTERS*4-1:0]                    cw_free_if;
-  logic [CLUSTERS-1:0]                      cw_offer;
+  logic [CLUSTERS-1:0]                      cw_open;
+  logic [CLUSTERS-1:0]                      cw_entry;
   logic [CLUSTERS-1:0]                      cw_load;
-  logic [CLUSTERS*LINK_LANES-1:0]           cw_lane_valid;
+  logic [CLUSTERS*LINK_LANES-1:0]           cw_lanes;
   logic [CLUSTERS*LINK_LANES*REN_UOP_W-1:0] cw_uop;
+  logic [CLUSTERS-1:0]                      copy_open;
+  logic [CLUSTERS-1:0]                      copy_load;
+  logic [CLUSTERS*COPIES_PER_LINK-1:0]      copy_lanes;
+  logic [CLUSTERS*COPIES_PER_LINK*C_PROD-1:0] copy_op;
+  logic [CLUSTERS*COPIES_PER_LINK-1:0]      copy_local;
+  logic [CLUSTERS-1:0]                      copy_entry;
 
   ren_replica u_replica (
     .clk              (clk),
@@ -89,7 +96,6 @@ module ren_back
   ren_copy_sched u_copy_sched (
     .clk             (clk),
     .reset           (reset),
-    .scan_en         (scan_en),
     .rn_valid        (rn_valid),
     .rn_slot_valid   (rn_slot_valid),
     .rn_slot_cluster (rn_slot_cluster),
@@ -105,72 +111,158 @@ module ren_back
     .lookup_present  (lookup_present),
     .copy_set_valid  (copy_set_valid),
     .copy_set_preg   (copy_set_preg),
-    .cw_free_if      (cw_free_if),
-    .cw_offer        (cw_offer),
+    .cw_open         (cw_open),
+    .cw_entry        (cw_entry),
     .cw_load         (cw_load),
-    .cw_lane_valid   (cw_lane_valid),
+    .cw_lanes        (cw_lanes),
     .cw_uop          (cw_uop),
-    .copy0_valid     (copy0_valid),
-    .copy0_op        (copy0_op),
-    .copy0_ready     (copy0_ready),
-    .copy1_valid     (copy1_valid),
-    .copy1_op        (copy1_op),
-    .copy1_ready     (copy1_ready),
-    .disp0_ready     (disp0_ready),
-    .disp1_ready     (disp1_ready)
+    .copy_open       (copy_open),
+    .copy_load       (copy_load),
+    .copy_lanes      (copy_lanes),
+    .copy_op         (copy_op),
+    .copy_local      (copy_local),
+    .copy_entry      (copy_entry)
   );
 
-  // Link 0 waits on copy1, which carries values into cluster 0.
-  ren_dispatch u_dispatch0 (
-    .clk           (clk),
-    .reset         (reset),
-    .scan_en       (scan_en),
-    .cw_offer      (cw_offer[0]),
-    .cw_load       (cw_load[0]),
-    .cw_lane_valid (cw_lane_valid[0 +: LINK_LANES]),
-    .cw_uop        (cw_uop[0 +: LINK_LANES*REN_UOP_W]),
-    .cw_free_if    (cw_free_if[0 +: 4]),
-    .copy_valid    (copy1_valid),
-    .copy_ready    (copy1_ready),
-    .flush         (flush),
-    .flush_ckpt    (flush_ckpt),
-    .flush_keep    (flush_keep),
-    .flush_tail    (flush_tail),
-    .disp_valid    (disp0_valid),
-    .disp_uop      (disp0_uop),
-    .disp_ready    (disp0_ready)
-  );
+  // ==========================================================================
+  // Links
+  // ==========================================================================
+  // Index c is the cluster. Dispatch link c waits on copy link 1-c, which
+  // carries values into cluster c, and the producer marks of copy link c
+  // follow dispatch link c at the same edge.
+  logic [LINK_LANES-1:0]             disp_valid [CLUSTERS];
+  logic [LINK_LANES*REN_UOP_W-1:0]   disp_uop [CLUSTERS];
+  logic [CLUSTERS-1:0]               disp_ready;
+  logic [COPIES_PER_LINK-1:0]        copy_valid [CLUSTERS];
+  logic [COPIES_PER_LINK*COPY_OP_W-1:0] copy_op_out [CLUSTERS];
+  logic [CLUSTERS-1:0]               copy_ready;
+  logic [1:0]                        copy_waiting [CLUSTERS];
+  logic [1:0]                        copy_sent [CLUSTERS];
+  logic [CLUSTERS-1:0]               disp_stall;
 
-  ren_dispatch u_dispatch1 (
-    .clk           (clk),
-    .reset         (reset),
-    .scan_en       (scan_en),
-    .cw_offer      (cw_offer[1]),
-    .cw_load       (cw_load[1]),
-    .cw_lane_valid (cw_lane_valid[LINK_LANES +: LINK_LANES]),
-    .cw_uop        (cw_uop[LINK_LANES*REN_UOP_W +: LINK_LANES*REN_UOP_W]),
-    .cw_free_if    (cw_free_if[4 +: 4]),
-    .copy_valid    (copy0_valid),
-    .copy_ready    (copy0_ready),
-    .flush         (flush),
-    .flush_ckpt    (flush_ckpt),
-    .flush_keep    (flush_keep),
-    .flush_tail    (flush_tail),
-    .disp_valid    (disp1_valid),
-    .disp_uop      (disp1_uop),
-    .disp_ready    (disp1_ready)
-  );
+  assign disp_ready = {disp1_ready, disp0_ready};
+  assign copy_ready = {copy1_ready, copy0_ready};
 
-  // events
-  always_comb begin
-    copies_sent = '0;
-    for (int lane = 0; lane < COPIES_PER_LINK; lane++) begin
-      copies_sent = copies_sent + {2'b00, copy0_valid[lane] && copy0_ready};
-      copies_sent = copies_sent + {2'b00, copy1_valid[lane] && copy1_ready};
+  for (genvar cluster = 0; cluster < CLUSTERS; cluster++) begin : g_link
+    logic                              link_open;
+    logic                              push;
+    logic [LINK_LANES-1:0]             push_lanes;
+    logic [LINK_LANES*REN_UOP_W-1:0]   push_uop;
+    logic [2*LINK_LANES-1:0]           wait_lanes;
+    logic [2*LINK_LANES*REN_UOP_W-1:0] wait_uop;
+    logic [LINK_LANES-1:0]             out_lanes;
+    logic [LINK_LANES*REN_UOP_W-1:0]   out_uop;
+    logic [LINK_LANES-1:0]             skid_lanes;
+    logic [LINK_LANES*REN_UOP_W-1:0]   skid_uop;
+    logic [HELD-1:0]                   held_alloc;
+    logic [HELD*PREG_W-1:0]            held_pdst;
+    logic [LINK_LANES-1:0]             out_alloc;
+    logic [LINK_LANES*PREG_W-1:0]      out_pdst;
+
+    ren_dispatch u_dispatch (
+      .clk          (clk),
+      .reset        (reset),
+      .scan_en      (scan_en),
+      .cw_load      (cw_load[cluster]),
+      .cw_lanes     (cw_lanes[cluster*LINK_LANES +: LINK_LANES]),
+      .cw_uop       (cw_uop[cluster*LINK_LANES*REN_UOP_W +: LINK_LANES*REN_UOP_W]),
+      .cw_open      (cw_open[cluster]),
+      .cw_entry     (cw_entry[cluster]),
+      .copy_waiting (copy_waiting[1-cluster]),
+      .flush        (flush),
+      .flush_ckpt   (flush_ckpt),
+      .flush_keep   (flush_keep),
+      .flush_tail   (flush_tail),
+      .wait_lanes   (wait_lanes),
+      .wait_uop     (wait_uop),
+      .link_open    (link_open),
+      .push         (push),
+      .push_lanes   (push_lanes),
+      .push_uop     (push_uop)
+    );
+
+    ren_disp_link u_disp_link (
+      .clk        (clk),
+      .reset      (reset),
+      .scan_en    (scan_en),
+      .push       (push),
+      .push_lanes (push_lanes),
+      .push_uop   (push_uop),
+      .open       (link_open),
+      .flush      (flush),
+      .flush_ckpt (flush_ckpt),
+      .flush_keep (flush_keep),
+      .flush_tail (flush_tail),
+      .out_lanes  (out_lanes),
+      .out_uop    (out_uop),
+      .skid_lanes (skid_lanes),
+      .skid_uop   (skid_uop),
+      .disp_valid (disp_valid[cluster]),
+      .disp_uop   (disp_uop[cluster]),
+      .disp_ready (disp_ready[cluster]),
+      .stall      (disp_stall[cluster])
+    );
+
+    // producers held on this link
+    always_comb begin
+      logic [REN_UOP_W-1:0] uop;
+
+      for (int lane = 0; lane < 2*LINK_LANES; lane++) begin
+        uop                                  = wait_uop[lane*REN_UOP_W +: REN_UOP_W];
+        held_alloc[lane]                     = wait_lanes[lane] && uop[R_DST_V] && !uop[R_DST_Z] && !uop[R_DST_A];
+        held_pdst[lane*PREG_W +: PREG_W]     = uop[R_PDST +: PREG_W];
+      end
+      for (int lane = 0; lane < LINK_LANES; lane++) begin
+        uop                                              = skid_uop[lane*REN_UOP_W +: REN_UOP_W];
+        held_alloc[2*LINK_LANES+lane]                    = skid_lanes[lane] && uop[R_DST_V] && !uop[R_DST_Z] && !uop[R_DST_A];
+        held_pdst[(2*LINK_LANES+lane)*PREG_W +: PREG_W]  = uop[R_PDST +: PREG_W];
+        uop                                              = out_uop[lane*REN_UOP_W +: REN_UOP_W];
+        out_alloc[lane]                                  = out_lanes[lane] && uop[R_DST_V] && !uop[R_DST_Z] && !uop[R_DST_A];
+        out_pdst[lane*PREG_W +: PREG_W]                  = uop[R_PDST +: PREG_W];
+      end
     end
+
+    ren_copy_link #(
+      .HELD (HELD)
+    ) u_copy_link (
+      .clk        (clk),
+      .reset      (reset),
+      .scan_en    (scan_en),
+      .push       (copy_load[cluster]),
+      .push_lanes (copy_lanes[cluster*COPIES_PER_LINK +: COPIES_PER_LINK]),
+      .push_op    (copy_op[cluster*COPIES_PER_LINK*C_PROD +: COPIES_PER_LINK*C_PROD]),
+      .push_local (copy_local[cluster*COPIES_PER_LINK +: COPIES_PER_LINK]),
+      .push_entry (copy_entry[cluster]),
+      .open       (copy_open[cluster]),
+      .held_alloc (held_alloc),
+      .held_pdst  (held_pdst),
+      .out_alloc  (out_alloc),
+      .out_pdst   (out_pdst),
+      .disp_ready (disp_ready[cluster]),
+      .waiting    (copy_waiting[cluster]),
+      .flush      (flush),
+      .flush_ckpt (flush_ckpt),
+      .flush_keep (flush_keep),
+      .flush_tail (flush_tail),
+      .copy_valid (copy_valid[cluster]),
+      .copy_op    (copy_op_out[cluster]),
+      .copy_ready (copy_ready[cluster]),
+      .sent       (copy_sent[cluster])
+    );
   end
 
-  assign link_stall = (|disp0_valid && !disp0_ready) || (|disp1_valid && !disp1_ready);
+  assign disp0_valid = disp_valid[0];
+  assign disp0_uop   = disp_uop[0];
+  assign disp1_valid = disp_valid[1];
+  assign disp1_uop   = disp_uop[1];
+  assign copy0_valid = copy_valid[0];
+  assign copy0_op    = copy_op_out[0];
+  assign copy1_valid = copy_valid[1];
+  assign copy1_op    = copy_op_out[1];
+
+  // events, from the records at the links
+  assign copies_sent = {1'b0, copy_sent[0]} + {1'b0, copy_sent[1]};
+  assign link_stall  = |disp_stall;
 
   // checks
 
@@ -195,10 +287,10 @@ module ren_back
         for (int n = 0; n < SRCS; n++) begin
           for (int copy = 0; copy < COPIES_PER_LINK; copy++) begin
             logic [REN_UOP_W-1:0] uop;
-            logic [COPY_OP_W-1:0] op;
+            logic [C_PROD-1:0]    op;
 
             uop = uops[lane*REN_UOP_W +: REN_UOP_W];
-            op  = ops[copy*COPY_OP_W +: COPY_OP_W];
+            op  = ops[copy*COPY_OP_W +: C_PROD];
             if (lanes[lane]
                 && copies[copy]
                 && uop[R_SRC0_V+n*SRC_STRIDE]

@@ -1,6 +1,6 @@
 // ============================================================================
 // ren_copy_sched.sv
-// Copy selection and copy output registers
+// Copy selection and loads of the links
 // ============================================================================
 
 module ren_copy_sched
@@ -8,7 +8,6 @@ module ren_copy_sched
 (
   input  logic                                     clk,
   input  logic                                     reset,
-  input  logic                                     scan_en,
 
   // bundle in the rename output register
   input  logic                                     rn_valid,
@@ -31,25 +30,20 @@ module ren_copy_sched
   output logic [2*COPIES_PER_LINK-1:0]             copy_set_valid,
   output logic [2*COPIES_PER_LINK*(PREG_W-1)-1:0]  copy_set_preg,
 
-  // wait registers, index is the cluster; free state for each value of
-  // {disp_ready, copy_ready} of the link
-  input  logic [CLUSTERS*4-1:0]                    cw_free_if,
-  output logic [CLUSTERS-1:0]                      cw_offer,
+  // wait entries, index is the cluster
+  input  logic [CLUSTERS-1:0]                      cw_open,
+  input  logic [CLUSTERS-1:0]                      cw_entry,
   output logic [CLUSTERS-1:0]                      cw_load,
-  output logic [CLUSTERS*LINK_LANES-1:0]           cw_lane_valid,
+  output logic [CLUSTERS*LINK_LANES-1:0]           cw_lanes,
   output logic [CLUSTERS*LINK_LANES*REN_UOP_W-1:0] cw_uop,
 
-  // copy links
-  output logic [COPIES_PER_LINK-1:0]               copy0_valid,
-  output logic [COPIES_PER_LINK*COPY_OP_W-1:0]     copy0_op,
-  input  logic                                     copy0_ready,
-  output logic [COPIES_PER_LINK-1:0]               copy1_valid,
-  output logic [COPIES_PER_LINK*COPY_OP_W-1:0]     copy1_op,
-  input  logic                                     copy1_ready,
-
-  // dispatch readies, for the wait registers' free state
-  input  logic                                     disp0_ready,
-  input  logic                                     disp1_ready
+  // copy links, index is the home cluster
+  input  logic [CLUSTERS-1:0]                      copy_open,
+  output logic [CLUSTERS-1:0]                      copy_load,
+  output logic [CLUSTERS*COPIES_PER_LINK-1:0]      copy_lanes,
+  output logic [CLUSTERS*COPIES_PER_LINK*C_PROD-1:0] copy_op,
+  output logic [CLUSTERS*COPIES_PER_LINK-1:0]      copy_local,
+  output logic [CLUSTERS-1:0]                      copy_entry
 );
 
   localparam int SOURCES    = LANES * SRCS;
@@ -89,7 +83,6 @@ module ren_copy_sched
   logic [SOURCES-1:0]                local_sent;
   logic                              taken_q;
   logic [SOURCES-1:0]                copy_picked [CLUSTERS];
-  logic [SOURCES-1:0]                sent_by [CLUSTERS];
   logic [SOURCES-1:0]                missing;
   logic [SOURCES-1:0]                need [CLUSTERS];
   logic [SOURCES-1:0]                pick_first [CLUSTERS];
@@ -97,23 +90,14 @@ module ren_copy_sched
   logic [CLUSTERS-1:0]               need_one;
   logic [CLUSTERS-1:0]               need_two;
   logic [CLUSTERS-1:0]               need_more;
-  logic [COPY_OP_W-1:0]              op_first [CLUSTERS];
-  logic [COPY_OP_W-1:0]              op_second [CLUSTERS];
-
-  logic [CLUSTERS-1:0]               copy_ready;
-  logic [COPIES_PER_LINK-1:0]        copy_valid_q [CLUSTERS];
-  logic [COPIES_PER_LINK*COPY_OP_W-1:0] copy_op_q [CLUSTERS];
-  logic [CLUSTERS-1:0]               link_open;
-  logic [CLUSTERS-1:0]               copy_offer;
-  logic [CLUSTERS-1:0]               copy_load;
-  logic [CLUSTERS-1:0]               load_empty;
-  logic [CLUSTERS-1:0]               copies_idle;
-
+  logic [C_PROD-1:0]                 op_first [CLUSTERS];
+  logic [C_PROD-1:0]                 op_second [CLUSTERS];
+  logic [CLUSTERS-1:0]               local_first;
+  logic [CLUSTERS-1:0]               local_second;
   logic [CLUSTERS-1:0]               has_link;
-  logic [15:0]                       done_if;
   logic [CLUSTERS-1:0]               lane_overflow;
-  logic [15:0]                       ready_if;
-  logic [15:0]                       load_if [CLUSTERS];
+  logic                              go;
+  logic                              done;
 
   // bundle fields
   assign lookup_cluster = rn_slot_cluster;
@@ -200,27 +184,54 @@ module ren_copy_sched
     end
   end
 
-  // copy link state
-  assign copy_ready = {copy1_ready, copy0_ready};
-
-  // The ready inputs arrive late from the pins, so each meets only the last
-  // gate of its term.
   always_comb begin
     for (int home = 0; home < CLUSTERS; home++) begin
-      link_open[home]   = !(|copy_valid_q[home]) || copy_ready[home];
-      copy_offer[home]  = !flush && need_one[home];
-      load_empty[home]  = copy_offer[home] && !(|copy_valid_q[home]);
-      copies_idle[home] = !need_one[home] || (!need_more[home] && !(|copy_valid_q[home]));
+      local_first[home]  = |(pick_first[home] & rn_src_local);
+      local_second[home] = |(pick_second[home] & rn_src_local);
     end
   end
 
-  for (genvar home = 0; home < CLUSTERS; home++) begin : g_copy_load
-    ren_late_or u_load (
-      .late      (copy_ready[home]),
-      .when_late (copy_offer[home]),
-      .early     (load_empty[home]),
-      .result    (copy_load[home])
-    );
+  // ---------------------------------------------------------------- progress
+  always_comb begin
+    for (int cluster = 0; cluster < CLUSTERS; cluster++) begin
+      has_link[cluster] = 1'b0;
+      for (int slot = 0; slot < LANES; slot++) begin
+        if (slot_live[slot] && rn_slot_cluster[slot] == cluster[0]) begin
+          has_link[cluster] = 1'b1;
+        end
+      end
+    end
+  end
+
+  // The bundle and its copies go only when every wait entry that it needs is
+  // free or leaving and every copy link that it uses has an empty skid
+  // register. Both come from registered state, so no ready input reaches CS.
+  always_comb begin
+    go = rn_valid && !flush;
+    for (int cluster = 0; cluster < CLUSTERS; cluster++) begin
+      if (has_link[cluster] && !cw_open[cluster]) begin
+        go = 1'b0;
+      end
+    end
+    for (int home = 0; home < CLUSTERS; home++) begin
+      if (need_one[home] && !copy_open[home]) begin
+        go = 1'b0;
+      end
+    end
+  end
+
+  assign done     = !(|need_more);
+  assign cs_ready = !flush && (!rn_valid || (go && done));
+
+  // copy loads
+  always_comb begin
+    for (int home = 0; home < CLUSTERS; home++) begin
+      copy_load[home]                                            = go && need_one[home];
+      copy_lanes[home*COPIES_PER_LINK +: COPIES_PER_LINK]        = {need_two[home], 1'b1};
+      copy_op[home*COPIES_PER_LINK*C_PROD +: COPIES_PER_LINK*C_PROD] = {op_second[home], op_first[home]};
+      copy_local[home*COPIES_PER_LINK +: COPIES_PER_LINK]        = {local_second[home], local_first[home]};
+      copy_entry[home]                                           = cw_entry[1-home];
+    end
   end
 
   // replica set at the load edge
@@ -237,126 +248,48 @@ module ren_copy_sched
   // set by its own copy cannot mark it present. Copies loaded for such sources
   // while the bundle waits are remembered here, or they would be sent again in
   // every cycle.
-  // The sources that each link's copies would cover are formed first, and the
-  // late link state only selects among them.
   always_comb begin
     for (int home = 0; home < CLUSTERS; home++) begin
       copy_picked[home] = pick_first[home] | pick_second[home];
     end
-    for (int home = 0; home < CLUSTERS; home++) begin
-      for (int source = 0; source < SOURCES; source++) begin
-        sent_by[home][source] = copy_offer[home]
-                                && (copy_picked[home][source] || |(same_reg[source] & copy_picked[home]));
-      end
-    end
     for (int source = 0; source < SOURCES; source++) begin
       local_sent[source] = 1'b0;
       for (int home = 0; home < CLUSTERS; home++) begin
-        local_sent[source] = local_sent[source] || (link_open[home] && sent_by[home][source]);
+        if (copy_load[home] && (copy_picked[home][source] || |(same_reg[source] & copy_picked[home]))) begin
+          local_sent[source] = 1'b1;
+        end
       end
     end
   end
 
-  // The marks are dropped in the cycle after the bundle leaves, by a
-  // registered copy of cs_ready, so that the late handshake reaches one
-  // flip-flop instead of all of them.
+  // The marks and the flush mask are dropped in the cycle after the bundle
+  // leaves, by a registered copy of cs_ready, which keeps the late handshake
+  // off their inputs.
   assign local_sent_before = local_sent_q & ~{SOURCES{taken_q}};
+  assign kill_before       = kill_q & ~{LANES{taken_q}};
 
   always_ff @(posedge clk) begin
     if (reset) begin
       local_sent_q <= '0;
       taken_q      <= 1'b0;
+      kill_q       <= '0;
     end else begin
       local_sent_q <= local_sent_before | (local_sent & rn_src_local);
       taken_q      <= cs_ready;
+      if (flush) begin
+        kill_q <= kill_before | (slot_younger & rn_slot_valid & {LANES{rn_valid}});
+      end else begin
+        kill_q <= kill_before;
+      end
     end
   end
 
-  // Slots found younger at a flush stay masked until the bundle leaves, in case
-  // the rename output register still holds them. They are cleared like the
-  // local marks above.
-  assign kill_before = kill_q & ~{LANES{taken_q}};
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      kill_q <= '0;
-    end else if (flush) begin
-      kill_q <= kill_before | (slot_younger & rn_slot_valid & {LANES{rn_valid}});
-    end else begin
-      kill_q <= kill_before;
-    end
-  end
-
-  // move to the wait registers
+  // ---------------------------------------------------------------- wait entry loads
   always_comb begin
     for (int cluster = 0; cluster < CLUSTERS; cluster++) begin
-      has_link[cluster] = 1'b0;
-      for (int slot = 0; slot < LANES; slot++) begin
-        if (slot_live[slot] && rn_slot_cluster[slot] == cluster[0]) begin
-          has_link[cluster] = 1'b1;
-        end
-      end
+      cw_load[cluster] = go && done && has_link[cluster];
     end
   end
-
-  // The bundle's progress is formed for every value of the four ready inputs,
-  // which settle late, and they select at the end. Bits 1:0 of the value are
-  // copy1 and copy0 ready, bits 3:2 disp1 and disp0 ready. Dispatch link c
-  // waits on copy link 1-c.
-  always_comb begin
-    for (int value = 0; value < 16; value++) begin
-      logic [CLUSTERS-1:0] copy_if;
-      logic [CLUSTERS-1:0] disp_if;
-      copy_if        = CLUSTERS'(value);
-      disp_if        = CLUSTERS'(value >> 2);
-      done_if[value] = 1'b1;
-      for (int link = 0; link < CLUSTERS; link++) begin
-        if (!copies_idle[link] && !(!need_more[link] && copy_if[link])) begin
-          done_if[value] = 1'b0;
-        end
-        if (has_link[link] && !cw_free_if[link*4 + 2*int'(disp_if[link]) + int'(copy_if[1-link])]) begin
-          done_if[value] = 1'b0;
-        end
-      end
-    end
-  end
-
-  // The handshake and both wait-register loads are each formed for every
-  // value of the readies, which then select through one cell a level.
-  always_comb begin
-    for (int value = 0; value < 16; value++) begin
-      ready_if[value] = !flush && (!rn_valid || done_if[value]);
-      for (int link = 0; link < CLUSTERS; link++) begin
-        load_if[link][value] = rn_valid && !flush && has_link[link] && done_if[value];
-      end
-    end
-  end
-
-  ren_ready_select u_ready_select (
-    .clk         (clk),
-    .reset       (reset),
-    .value_if    (ready_if),
-    .copy0_ready (copy0_ready),
-    .copy1_ready (copy1_ready),
-    .disp0_ready (disp0_ready),
-    .disp1_ready (disp1_ready),
-    .value       (cs_ready)
-  );
-
-  for (genvar link = 0; link < CLUSTERS; link++) begin : g_load_select
-    ren_ready_select u_select (
-      .clk         (clk),
-      .reset       (reset),
-      .value_if    (load_if[link]),
-      .copy0_ready (copy0_ready),
-      .copy1_ready (copy1_ready),
-      .disp0_ready (disp0_ready),
-      .disp1_ready (disp1_ready),
-      .value       (cw_load[link])
-    );
-  end
-
-  assign cw_offer = {CLUSTERS{rn_valid && !flush}} & has_link;
 
   // Each link takes its cluster's slots in slot order. The rank is kept one-hot.
   always_comb begin
@@ -366,14 +299,14 @@ module ren_copy_sched
       rank = {{LINK_LANES{1'b0}}, 1'b1};
       lane_overflow[cluster] = 1'b0;
       for (int lane = 0; lane < LINK_LANES; lane++) begin
-        cw_lane_valid[cluster*LINK_LANES+lane]                 = 1'b0;
+        cw_lanes[cluster*LINK_LANES+lane]                        = 1'b0;
         cw_uop[(cluster*LINK_LANES+lane)*REN_UOP_W +: REN_UOP_W] = '0;
       end
       for (int slot = 0; slot < LANES; slot++) begin
         if (slot_live[slot] && rn_slot_cluster[slot] == cluster[0]) begin
           for (int lane = 0; lane < LINK_LANES; lane++) begin
             if (rank[lane]) begin
-              cw_lane_valid[cluster*LINK_LANES+lane] = 1'b1;
+              cw_lanes[cluster*LINK_LANES+lane] = 1'b1;
               cw_uop[(cluster*LINK_LANES+lane)*REN_UOP_W +: REN_UOP_W] =
                 cw_uop[(cluster*LINK_LANES+lane)*REN_UOP_W +: REN_UOP_W]
                 | rn_uop[slot*REN_UOP_W +: REN_UOP_W];
@@ -385,76 +318,6 @@ module ren_copy_sched
       end
     end
   end
-
-  // copy output registers
-  for (genvar home = 0; home < CLUSTERS; home++) begin : g_copy
-    logic [COPIES_PER_LINK-1:0]           valid_q;
-    logic [COPIES_PER_LINK*COPY_OP_W-1:0] op_q;
-    logic [COPIES_PER_LINK-1:0]           lane_younger;
-    logic [COPIES_PER_LINK-1:0]           valid_next;
-    logic                                 op_clk;
-
-    always_comb begin
-      for (int lane = 0; lane < COPIES_PER_LINK; lane++) begin
-        lane_younger[lane] = younger(op_q[lane*COPY_OP_W+C_AGE +: AGE_W],
-                                     flush_ckpt, flush_keep, flush_tail);
-      end
-    end
-
-    always_comb begin
-      valid_next = valid_q;
-      if (flush) begin
-        valid_next = copy_ready[home] ? '0 : valid_q & ~lane_younger;
-      end else if (copy_load[home]) begin
-        valid_next = {need_two[home], 1'b1};
-      end else if (copy_ready[home]) begin
-        valid_next = '0;
-      end
-    end
-
-    always_ff @(posedge clk) begin
-      if (reset) begin
-        valid_q <= '0;
-      end else begin
-        valid_q <= valid_next;
-      end
-    end
-
-    // The gate opens on the early part of the load, and the ready input acts
-    // at the hold mux, because the gate sees its clock one subtree early.
-    ren_clock_gate u_op_gate (
-      .clk         (clk),
-      .enable      (copy_offer[home] || reset),
-      .test_enable (scan_en),
-      .gated_clk   (op_clk)
-    );
-
-    always_ff @(posedge op_clk) begin
-      if (reset) begin
-        op_q <= '0;
-      end else if (copy_load[home]) begin
-        op_q <= {op_second[home], op_first[home]};
-      end
-    end
-
-    assign copy_valid_q[home] = valid_q;
-    assign copy_op_q[home]    = op_q;
-
-    copy_lanes_contiguous : assert property (
-      @(posedge clk) disable iff (reset)
-      !valid_q[1] || valid_q[0]
-    );
-
-    flush_drops_upper_copies : assert property (
-      @(posedge clk) disable iff (reset)
-      !(flush && &valid_q) || !lane_younger[0] || lane_younger[1]
-    );
-  end
-
-  assign copy0_valid = copy_valid_q[0];
-  assign copy0_op    = copy_op_q[0];
-  assign copy1_valid = copy_valid_q[1];
-  assign copy1_op    = copy_op_q[1];
 
   // checks
   bundle_fits_links : assume property (

@@ -1,6 +1,6 @@
 // ============================================================================
 // ren_count_array.sv
-// Reference counts and pickers for 512 registers
+// Reference counts and pickers of all eight slices
 // ============================================================================
 
 module ren_count_array
@@ -21,8 +21,10 @@ module ren_count_array
   input  logic                                  restore_next,
   input  logic                                  replay_next,
 
-  // snapshot counts, read in the restore cycle
+  // snapshot counts, read in the restore cycle, unused fields ignored
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [PREGS*COUNT_W-1:0]              restore_acquire,
+  /* verilator lint_on UNUSEDSIGNAL */
 
   // pickers, one enable for each cluster
   input  logic [CLUSTERS-1:0]                   pick_enable,
@@ -34,9 +36,15 @@ module ren_count_array
 );
 
   localparam int SLICES_PER_CLUSTER = SLICES / CLUSTERS;
+  localparam int FIELDS_W           = SLICE_USED * COUNT_W;
+  localparam int SPARE              = SLICE_REGS - SLICE_USED;
 
   for (genvar s = 0; s < SLICES; s++) begin : g_slice
     localparam int C = s / SLICES_PER_CLUSTER;
+
+    // unused fields of the snapshot word and flags
+    assign acquire[s*SLICE_REGS*COUNT_W+FIELDS_W +: SPARE*COUNT_W] = '0;
+    assign low_count[s*SLICE_REGS+SLICE_USED +: SPARE]             = '0;
 
     ren_count_slice #(
       .SLICE (s)
@@ -53,12 +61,12 @@ module ren_count_array
       .release_preg    (release_preg),
       .restore_next    (restore_next),
       .replay_next     (replay_next),
-      .restore_acquire (restore_acquire[s*SLICE_REGS*COUNT_W +: SLICE_REGS*COUNT_W]),
+      .restore_acquire (restore_acquire[s*SLICE_REGS*COUNT_W +: FIELDS_W]),
       .pick_enable     (pick_enable[C]),
       .pick_valid      (pick_valid[s]),
       .pick_preg       (pick_preg[s*PREG_W +: PREG_W]),
-      .acquire         (acquire[s*SLICE_REGS*COUNT_W +: SLICE_REGS*COUNT_W]),
-      .low_count       (low_count[s*SLICE_REGS +: SLICE_REGS])
+      .acquire         (acquire[s*SLICE_REGS*COUNT_W +: FIELDS_W]),
+      .low_count       (low_count[s*SLICE_REGS +: SLICE_USED])
     );
   end
 

@@ -1,6 +1,6 @@
 // ============================================================================
 // ren_count_slice.sv
-// Acquire and release counts for 64 registers
+// Acquire and release counts for one slice
 // ============================================================================
 
 module ren_count_slice
@@ -24,15 +24,15 @@ module ren_count_slice
   input  logic                                  replay_next,
 
   // snapshot counts, read in the restore cycle
-  input  logic [SLICE_REGS*COUNT_W-1:0]         restore_acquire,
+  input  logic [SLICE_USED*COUNT_W-1:0]         restore_acquire,
 
   // picker
   input  logic                                  pick_enable,
   output logic                                  pick_valid,
   output logic [PREG_W-1:0]                     pick_preg,
 
-  output logic [SLICE_REGS*COUNT_W-1:0]         acquire,
-  output logic [SLICE_REGS-1:0]                 low_count
+  output logic [SLICE_USED*COUNT_W-1:0]         acquire,
+  output logic [SLICE_USED-1:0]                 low_count
 );
 
   localparam int INDEX_W = $clog2(SLICE_REGS);
@@ -42,16 +42,16 @@ module ren_count_slice
 
   localparam logic [UPPER_W-1:0] SLICE_ID = UPPER_W'(SLICE);
 
-  logic [SLICE_REGS-1:0][COUNT_W-1:0] acquire_count;
-  logic [SLICE_REGS-1:0][COUNT_W-1:0] release_count;
-  logic [SLICE_REGS-1:0]              reserved;
+  logic [SLICE_USED-1:0][COUNT_W-1:0] acquire_count;
+  logic [SLICE_USED-1:0][COUNT_W-1:0] release_count;
+  logic [SLICE_USED-1:0]              reserved;
 
   assign acquire = acquire_count;
 
   // ---------------------------------------------------------------- request registers
   // Each slice keeps its own copy of every request, reduced to a hit bit and
   // the offset in the slice, so that the update cycle starts from flip-flops
-  // next to the counts.
+  // next to the counts. A release of an unused number is dropped here.
   logic [LINK_LANES-1:0]                      alloc_hit_q;
   logic [LINK_LANES-1:0][INDEX_W-1:0]         alloc_offset_q;
   logic [LINK_LANES-1:0]                      alloc_enable_q;
@@ -84,7 +84,8 @@ module ren_count_slice
         alias_offset_q[port] <= alias_preg[port*PREG_W +: INDEX_W];
       end
       for (int port = 0; port < LANES; port++) begin
-        release_hit_q[port]    <= release_valid[port] && release_preg[port*PREG_W+INDEX_W +: UPPER_W] == SLICE_ID;
+        release_hit_q[port]    <= release_valid[port] && release_preg[port*PREG_W+INDEX_W +: UPPER_W] == SLICE_ID
+                                  && release_preg[port*PREG_W +: INDEX_W] < INDEX_W'(SLICE_USED);
         release_offset_q[port] <= release_preg[port*PREG_W +: INDEX_W];
       end
       restore_q <= restore_next;
@@ -93,19 +94,19 @@ module ren_count_slice
   end
 
   // ---------------------------------------------------------------- port decode
-  logic [LINK_LANES-1:0][SLICE_REGS-1:0]      alloc_hit;
-  logic [MOVES_PER_GROUP-1:0][SLICE_REGS-1:0] alias_hit;
-  logic [LANES-1:0][SLICE_REGS-1:0]           release_hit;
+  logic [LINK_LANES-1:0][SLICE_USED-1:0]      alloc_hit;
+  logic [MOVES_PER_GROUP-1:0][SLICE_USED-1:0] alias_hit;
+  logic [LANES-1:0][SLICE_USED-1:0]           release_hit;
 
   always_comb begin
     for (int port = 0; port < LINK_LANES; port++) begin
-      alloc_hit[port] = SLICE_REGS'(alloc_hit_q[port] && alloc_enable_q[port]) << alloc_offset_q[port];
+      alloc_hit[port] = SLICE_USED'(alloc_hit_q[port] && alloc_enable_q[port]) << alloc_offset_q[port];
     end
     for (int port = 0; port < MOVES_PER_GROUP; port++) begin
-      alias_hit[port] = SLICE_REGS'(alias_hit_q[port]) << alias_offset_q[port];
+      alias_hit[port] = SLICE_USED'(alias_hit_q[port]) << alias_offset_q[port];
     end
     for (int port = 0; port < LANES; port++) begin
-      release_hit[port] = SLICE_REGS'(release_hit_q[port]) << release_offset_q[port];
+      release_hit[port] = SLICE_USED'(release_hit_q[port]) << release_offset_q[port];
     end
   end
 
@@ -120,15 +121,15 @@ module ren_count_slice
   // An allocated register has no mapping yet, so no alias names it in the same
   // cycle. The allocation is therefore ORed into bit 0 of the alias sum rather
   // than added.
-  logic [SLICE_REGS-1:0]              allocated;
-  logic [SLICE_REGS-1:0][2:0]         alias_add;
-  logic [SLICE_REGS-1:0][2:0]         acquire_add;
-  logic [SLICE_REGS-1:0][COUNT_W-1:0] release_add;
-  logic [SLICE_REGS-1:0][COUNT_W-1:0] acquire_next;
-  logic [SLICE_REGS-1:0][COUNT_W-1:0] release_next;
+  logic [SLICE_USED-1:0]              allocated;
+  logic [SLICE_USED-1:0][2:0]         alias_add;
+  logic [SLICE_USED-1:0][2:0]         acquire_add;
+  logic [SLICE_USED-1:0][COUNT_W-1:0] release_add;
+  logic [SLICE_USED-1:0][COUNT_W-1:0] acquire_next;
+  logic [SLICE_USED-1:0][COUNT_W-1:0] release_next;
 
   always_comb begin
-    for (int r = 0; r < SLICE_REGS; r++) begin
+    for (int r = 0; r < SLICE_USED; r++) begin
       allocated[r] = 1'b0;
       for (int port = 0; port < LINK_LANES; port++) begin
         allocated[r] = allocated[r] | alloc_hit[port][r];
@@ -155,13 +156,13 @@ module ren_count_slice
   // The low-count flags are registered from the next counts, so they change
   // in the same edge as the counts, and the idiom detector's look-up across
   // the die starts from flip-flops.
-  logic [SLICE_REGS-1:0][COUNT_W-1:0] live;
-  logic [SLICE_REGS-1:0][COUNT_W-1:0] live_next;
-  logic [SLICE_REGS-1:0]              low_next;
-  logic [SLICE_REGS-1:0]              free;
+  logic [SLICE_USED-1:0][COUNT_W-1:0] live;
+  logic [SLICE_USED-1:0][COUNT_W-1:0] live_next;
+  logic [SLICE_USED-1:0]              low_next;
+  logic [SLICE_USED-1:0]              free;
 
   always_comb begin
-    for (int r = 0; r < SLICE_REGS; r++) begin
+    for (int r = 0; r < SLICE_USED; r++) begin
       live[r]      = acquire_count[r] - release_count[r];
       live_next[r] = acquire_next[r] - release_next[r];
       low_next[r]  = live_next[r] <= COUNT_W'(3);
@@ -169,8 +170,8 @@ module ren_count_slice
     end
   end
 
-  function automatic logic [SLICE_REGS-1:0] low_flags(input logic [SLICE_REGS-1:0][COUNT_W-1:0] counts);
-    for (int r = 0; r < SLICE_REGS; r++) begin
+  function automatic logic [SLICE_USED-1:0] low_flags(input logic [SLICE_USED-1:0][COUNT_W-1:0] counts);
+    for (int r = 0; r < SLICE_USED; r++) begin
       low_flags[r] = counts[r] <= COUNT_W'(3);
     end
   endfunction
@@ -185,32 +186,36 @@ module ren_count_slice
     end
   endfunction
 
+  // Offsets from SLICE_USED up enter the picker as constant zeros, so an
+  // unused number is never offered.
+  logic [SLICE_REGS-1:0]    candidate;
   logic [GROUPS-1:0]        group_any;
   logic [GROUPS-1:0][2:0]   group_lowest;
   logic [2:0]               pick_group;
   logic [INDEX_W-1:0]       pick_index;
-  logic [SLICE_REGS-1:0]    pick_hot;
+  logic [SLICE_USED-1:0]    pick_hot;
 
   always_comb begin
+    candidate = SLICE_REGS'(free);
     for (int g = 0; g < GROUPS; g++) begin
-      group_any[g]    = |free[g*8 +: 8];
-      group_lowest[g] = lowest(free[g*8 +: 8]);
+      group_any[g]    = |candidate[g*8 +: 8];
+      group_lowest[g] = lowest(candidate[g*8 +: 8]);
     end
     pick_group = lowest(group_any);
     pick_index = {pick_group, group_lowest[pick_group]};
     pick_valid = pick_enable && |group_any;
     pick_preg  = {SLICE_ID, pick_index};
-    pick_hot   = SLICE_REGS'(pick_valid) << pick_index;
+    pick_hot   = SLICE_USED'(pick_valid) << pick_index;
   end
 
   // ---------------------------------------------------------------- reserve bits
   // A replay leaves every reserve bit alone. A kept slot's register may have
   // been released and picked again before the restore, and clearing its bit
   // would let it be picked a second time.
-  logic [SLICE_REGS-1:0] reserved_next;
+  logic [SLICE_USED-1:0] reserved_next;
 
   always_comb begin
-    for (int r = 0; r < SLICE_REGS; r++) begin
+    for (int r = 0; r < SLICE_USED; r++) begin
       reserved_next[r] = (reserved[r] || pick_hot[r]) && !(allocated[r] && !replay_q);
     end
   end
@@ -278,9 +283,16 @@ module ren_count_slice
   // the range checks skip those two cycles.
   always_ff @(posedge clk) begin
     if (!reset) begin
-      assert (!pick_valid || free[pick_index]);
-      assert (low_count == SLICE_REGS'(low_flags(live)));
-      for (int r = 0; r < SLICE_REGS; r++) begin
+      assert (!pick_valid || candidate[pick_index]);
+      assert (!pick_valid || pick_index < INDEX_W'(SLICE_USED));
+      assert (low_count == SLICE_USED'(low_flags(live)));
+      for (int port = 0; port < LINK_LANES; port++) begin
+        assert (!(alloc_hit_q[port] && alloc_enable_q[port]) || alloc_offset_q[port] < INDEX_W'(SLICE_USED));
+      end
+      for (int port = 0; port < MOVES_PER_GROUP; port++) begin
+        assert (!alias_hit_q[port] || alias_offset_q[port] < INDEX_W'(SLICE_USED));
+      end
+      for (int r = 0; r < SLICE_USED; r++) begin
         assert (!(allocated[r] && alias_add[r] != '0));
         assert (5'(alloc_hit[0][r]) + 5'(alloc_hit[1][r]) + 5'(alloc_hit[2][r]) + 5'(alloc_hit[3][r]) <= 5'd1);
         if (!restore_q && !replay_q) begin

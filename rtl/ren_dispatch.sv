@@ -1,6 +1,6 @@
 // ============================================================================
 // ren_dispatch.sv
-// Wait and output registers of one dispatch link
+// Two wait entries of one dispatch link
 // ============================================================================
 
 module ren_dispatch
@@ -11,15 +11,14 @@ module ren_dispatch
   input  logic                              scan_en,
 
   // from the copy scheduler
-  input  logic                              cw_offer,
   input  logic                              cw_load,
-  input  logic [LINK_LANES-1:0]             cw_lane_valid,
+  input  logic [LINK_LANES-1:0]             cw_lanes,
   input  logic [LINK_LANES*REN_UOP_W-1:0]   cw_uop,
-  output logic [3:0]                        cw_free_if,
+  output logic                              cw_open,
+  output logic                              cw_entry,
 
-  // copy link toward this cluster
-  input  logic [COPIES_PER_LINK-1:0]        copy_valid,
-  input  logic                              copy_ready,
+  // copies toward this cluster that name each entry
+  input  logic [1:0]                        copy_waiting,
 
   // flush
   input  logic                              flush,
@@ -27,10 +26,15 @@ module ren_dispatch
   input  logic [3:0]                        flush_keep,
   input  logic [CKPT_W-1:0]                 flush_tail,
 
+  // registered lanes, for the producer marks
+  output logic [2*LINK_LANES-1:0]           wait_lanes,
+  output logic [2*LINK_LANES*REN_UOP_W-1:0] wait_uop,
+
   // dispatch link
-  output logic [LINK_LANES-1:0]             disp_valid,
-  output logic [LINK_LANES*REN_UOP_W-1:0]   disp_uop,
-  input  logic                              disp_ready
+  input  logic                              link_open,
+  output logic                              push,
+  output logic [LINK_LANES-1:0]             push_lanes,
+  output logic [LINK_LANES*REN_UOP_W-1:0]   push_uop
 );
 
   localparam int AGE_INGRP = R_AGE_IN - R_AGE_CK;
@@ -63,171 +67,114 @@ module ren_dispatch
     end
   endfunction
 
-  logic [LINK_LANES-1:0]           wait_valid_q;
-  logic [LINK_LANES*REN_UOP_W-1:0] wait_uop_q;
-  logic [LINK_LANES-1:0]           out_valid_q;
-  logic [LINK_LANES*REN_UOP_W-1:0] out_uop_q;
-  logic [LINK_LANES-1:0]           wait_younger;
-  logic [LINK_LANES-1:0]           out_younger;
-  logic [LINK_LANES-1:0]           wait_valid_next;
-  logic [LINK_LANES-1:0]           out_valid_next;
-  logic                            cw_free;
-  logic                            wait_move;
-  logic [3:0]                      move_if;
-  logic [1:0]                      move_by_disp;
-  logic                            wait_held;
-  logic                            wait_clk;
-  logic                            out_clk;
+  logic [LINK_LANES-1:0]           lanes_q [2];
+  logic [LINK_LANES*REN_UOP_W-1:0] uop_q [2];
+  logic                            head_q;
+  logic [1:0]                      full;
+  logic [LINK_LANES-1:0]           lanes_younger [2];
+  logic                            tail;
+  logic                            move;
+  logic [1:0]                      entry_clk;
 
-  assign cw_free   = !(|wait_valid_q) || wait_move;
-  assign wait_held = !flush && |wait_valid_q;
-
-  // The move is formed for each value of the two readies, which then select
-  // through one cell each. The copy ready comes from the far edge, so it
-  // joins last. Copies loaded at this edge belong to a later bundle, so only
-  // the copies held now are waited for.
   always_comb begin
-    for (int value = 0; value < 4; value++) begin
-      move_if[value] = wait_held
-                       && (!(|copy_valid) || value[0])
-                       && (!(|out_valid_q) || value[1]);
+    for (int entry = 0; entry < 2; entry++) begin
+      full[entry] = |lanes_q[entry];
     end
   end
 
-  for (genvar copy = 0; copy < 2; copy++) begin : g_move_disp
-    ren_late_or u_select (
-      .late      (disp_ready),
-      .when_late (move_if[2 | copy]),
-      .early     (move_if[copy]),
-      .result    (move_by_disp[copy])
-    );
-  end
+  // The entry that the next bundle takes. When both are full it is the head,
+  // which must be leaving.
+  assign tail = head_q ^ (full[head_q] && !full[!head_q]);
 
-  ren_late_or u_move (
-    .late      (copy_ready),
-    .when_late (move_by_disp[1]),
-    .early     (move_by_disp[0]),
-    .result    (wait_move)
-  );
-
-  // The copy scheduler takes the free state for every value of the two ready
-  // inputs, indexed {disp_ready, copy_ready}, and selects with the pins late.
-  always_comb begin
-    for (int value = 0; value < 4; value++) begin
-      cw_free_if[value] = !(|wait_valid_q) || move_if[value];
-    end
-  end
+  // The head moves once every copy that names it has left the copy link and
+  // the dispatch skid register is free, all from registered state.
+  assign move    = full[head_q] && !copy_waiting[head_q] && link_open && !flush;
+  assign cw_open = !full[tail] || move;
+  assign cw_entry = tail;
 
   // flush marks
   always_comb begin
-    for (int lane = 0; lane < LINK_LANES; lane++) begin
-      wait_younger[lane] = younger(wait_uop_q[lane*REN_UOP_W+R_AGE_CK +: AGE_W],
-                                   flush_ckpt, flush_keep, flush_tail);
-      out_younger[lane]  = younger(out_uop_q[lane*REN_UOP_W+R_AGE_CK +: AGE_W],
-                                   flush_ckpt, flush_keep, flush_tail);
+    for (int entry = 0; entry < 2; entry++) begin
+      for (int lane = 0; lane < LINK_LANES; lane++) begin
+        lanes_younger[entry][lane] = younger(uop_q[entry][lane*REN_UOP_W+R_AGE_CK +: AGE_W],
+                                             flush_ckpt, flush_keep, flush_tail);
+      end
     end
   end
 
-  // wait register
-  always_comb begin
-    wait_valid_next = wait_valid_q;
-    if (flush) begin
-      wait_valid_next = wait_valid_q & ~wait_younger;
-    end else if (cw_load) begin
-      wait_valid_next = cw_lane_valid;
-    end else if (wait_move) begin
-      wait_valid_next = '0;
-    end
-  end
+  // entries
+  for (genvar entry = 0; entry < 2; entry++) begin : g_entry
+    logic                            load_here;
+    logic [LINK_LANES*REN_UOP_W-1:0] entry_uop_q;
 
-  // output register
-  always_comb begin
-    out_valid_next = out_valid_q;
-    if (flush) begin
-      out_valid_next = disp_ready ? '0 : out_valid_q & ~out_younger;
-    end else if (wait_move) begin
-      out_valid_next = wait_valid_q;
-    end else if (disp_ready) begin
-      out_valid_next = '0;
+    assign load_here = cw_load && tail == entry[0];
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        lanes_q[entry] <= '0;
+      end else if (flush) begin
+        lanes_q[entry] <= lanes_q[entry] & ~lanes_younger[entry];
+      end else if (load_here) begin
+        lanes_q[entry] <= cw_lanes;
+      end else if (move && head_q == entry[0]) begin
+        lanes_q[entry] <= '0;
+      end
     end
+
+    ren_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (load_here || reset),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk[entry])
+    );
+
+    always_ff @(posedge entry_clk[entry]) begin
+      if (reset) begin
+        entry_uop_q <= '0;
+      end else begin
+        entry_uop_q <= cw_uop;
+      end
+    end
+
+    assign uop_q[entry] = entry_uop_q;
+
+    assign wait_lanes[entry*LINK_LANES +: LINK_LANES]                 = lanes_q[entry];
+    assign wait_uop[entry*LINK_LANES*REN_UOP_W +: LINK_LANES*REN_UOP_W] = uop_q[entry];
   end
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      wait_valid_q <= '0;
-      out_valid_q  <= '0;
-    end else begin
-      wait_valid_q <= wait_valid_next;
-      out_valid_q  <= out_valid_next;
+      head_q <= 1'b0;
+    end else if (move) begin
+      head_q <= !head_q;
     end
   end
 
-  // Both gates open on the early part of their load condition. The ready
-  // inputs arrive too late for a gate, which sees its clock one subtree
-  // early, so they act at the registers' hold muxes.
-  ren_clock_gate u_wait_gate (
-    .clk         (clk),
-    .enable      (cw_offer || reset),
-    .test_enable (scan_en),
-    .gated_clk   (wait_clk)
-  );
-
-  ren_clock_gate u_out_gate (
-    .clk         (clk),
-    .enable      (wait_held || reset),
-    .test_enable (scan_en),
-    .gated_clk   (out_clk)
-  );
-
-  always_ff @(posedge wait_clk) begin
-    if (reset) begin
-      wait_uop_q <= '0;
-    end else if (cw_load) begin
-      wait_uop_q <= cw_uop;
-    end
-  end
-
-  always_ff @(posedge out_clk) begin
-    if (reset) begin
-      out_uop_q <= '0;
-    end else if (wait_move) begin
-      out_uop_q <= wait_uop_q;
-    end
-  end
-
-  // pins
-  assign disp_valid = out_valid_q;
-  assign disp_uop   = out_uop_q;
+  assign push       = move;
+  assign push_lanes = lanes_q[head_q];
+  assign push_uop   = uop_q[head_q];
 
   // checks
-  wait_lanes_contiguous : assert property (
+  for (genvar entry = 0; entry < 2; entry++) begin : g_check
+    wait_lanes_contiguous : assert property (
+      @(posedge clk) disable iff (reset)
+      contiguous(lanes_q[entry])
+    );
+
+    flush_keeps_prefix : assert property (
+      @(posedge clk) disable iff (reset)
+      !flush || contiguous(lanes_q[entry] & ~lanes_younger[entry])
+    );
+  end
+
+  head_first : assert property (
     @(posedge clk) disable iff (reset)
-    contiguous(wait_valid_q)
+    full[head_q] || !full[!head_q]
   );
 
-  out_lanes_contiguous : assert property (
+  load_only_when_open : assert property (
     @(posedge clk) disable iff (reset)
-    contiguous(out_valid_q)
-  );
-
-  flush_keeps_wait_prefix : assert property (
-    @(posedge clk) disable iff (reset)
-    !flush || contiguous(wait_valid_q & ~wait_younger)
-  );
-
-  flush_keeps_out_prefix : assert property (
-    @(posedge clk) disable iff (reset)
-    !flush || contiguous(out_valid_q & ~out_younger)
-  );
-
-  no_load_over_waiting : assert property (
-    @(posedge clk) disable iff (reset)
-    !cw_load || cw_free
-  );
-
-  load_within_offer : assert property (
-    @(posedge clk) disable iff (reset)
-    !cw_load || cw_offer
+    !cw_load || (cw_open && !flush)
   );
 
 endmodule

@@ -458,13 +458,7 @@ module ren_rename
 
   assign out_open = load_if[1];
 
-  // A taken bundle can only add a load, so cs_ready joins in the last cell
-  ren_late_or u_out_load (
-    .late      (cs_ready),
-    .when_late (load_if[1]),
-    .early     (load_if[0]),
-    .result    (out_load)
-  );
+  assign out_load = cs_ready ? load_if[1] : load_if[0];
 
   assign rn_valid_next   = cs_ready ? valid_if[1] : valid_if[0];
   assign skid_valid_next = cs_ready ? skid_valid_if[1] : skid_valid_if[0];

@@ -1,6 +1,6 @@
 // ============================================================================
 // ren_replica.sv
-// Replica masks of 512 registers and source look-up
+// Replica masks and source look-up
 // ============================================================================
 
 module ren_replica
@@ -36,20 +36,16 @@ module ren_replica
   localparam int HALF_W  = PREG_W - 1;
 
   // The home bit of every mask is set in every state, so only the bit of the
-  // other cluster is stored. Bit p of other_q is register p's other-cluster bit.
+  // other cluster is stored. Bit p of other_q is register p's other-cluster
+  // bit, a flip-flop for a number in use and a constant 1 for an unused one,
+  // so that a look-up never asks for a copy of an unused number.
   //
   // Picks and copy sets are registered where they arrive and applied to the
   // masks one cycle later. Both settle late and far from the array, and the
-  // register keeps them off its 512 inputs. The snapshot and a restore read
+  // register keeps them off its 480 inputs. The snapshot and a restore read
   // the masks with the registered updates applied, and the look-up forwards
   // them for its own index alone, which is shorter than the full decode.
   logic [PREGS-1:0] other_q;
-  logic [PREGS-1:0] other_next;
-  logic [PREGS-1:0] current;
-  logic [PREGS-1:0] snap_other;
-  logic [PREGS-1:0] copy_hit;
-  logic [PREGS-1:0] pick_hit;
-  logic [PREGS-1:0] home_hit;
 
   logic [2*COPIES_PER_LINK-1:0]        copy_valid_q;
   logic [2*COPIES_PER_LINK*HALF_W-1:0] copy_preg_q;
@@ -76,15 +72,15 @@ module ren_replica
   // first selects that half by its cluster and its three sources share it.
   always_comb begin
     for (int slot = 0; slot < LANES; slot++) begin
-      logic [PREGS_PER_CLUSTER-1:0] visible;
+      logic [CLUSTER_NUMBERS-1:0]   visible;
       logic [HALF_W-1:0]            index;
       logic                         copied;
       logic                         picked;
       int                           home;
 
       home    = lookup_cluster[slot] ? 0 : 1;
-      visible = lookup_cluster[slot] ? other_q[0 +: PREGS_PER_CLUSTER]
-                                     : other_q[PREGS_PER_CLUSTER +: PREGS_PER_CLUSTER];
+      visible = lookup_cluster[slot] ? other_q[0 +: CLUSTER_NUMBERS]
+                                     : other_q[CLUSTER_NUMBERS +: CLUSTER_NUMBERS];
       for (int n = 0; n < SRCS; n++) begin
         index  = lookup_index[(slot*SRCS+n)*HALF_W +: HALF_W];
         copied = 1'b0;
@@ -109,59 +105,73 @@ module ren_replica
 
   // per register
   for (genvar p = 0; p < PREGS; p++) begin : g_reg
-    localparam int HOME  = p / PREGS_PER_CLUSTER;
+    localparam int HOME  = p / CLUSTER_NUMBERS;
     localparam int SLICE = p / SLICE_REGS;
 
-    logic [COPIES_PER_LINK-1:0] copy_match;
-    logic [LANES-1:0]           home_match;
+    if (p % SLICE_REGS < SLICE_USED) begin : g_used
+      logic                       other;
+      logic                       other_next;
+      logic                       current;
+      logic                       copy_hit;
+      logic                       pick_hit;
+      logic                       home_hit;
+      logic [COPIES_PER_LINK-1:0] copy_match;
+      logic [LANES-1:0]           home_match;
 
-    // snapshot word
-    assign rep_snap[2*p+HOME]   = 1'b1;
-    assign rep_snap[2*p+1-HOME] = current[p];
-    assign snap_other[p]        = rep_restore_data[2*p+1-HOME];
+      // copy sets
+      for (genvar lane = 0; lane < COPIES_PER_LINK; lane++) begin : g_copy
+        localparam int SET_LANE = HOME * COPIES_PER_LINK + lane;
 
-    // copy sets
-    for (genvar lane = 0; lane < COPIES_PER_LINK; lane++) begin : g_copy
-      localparam int SET_LANE = HOME * COPIES_PER_LINK + lane;
+        assign copy_match[lane] = copy_valid_q[SET_LANE]
+                                  && copy_preg_q[SET_LANE*HALF_W +: HALF_W] == HALF_W'(p);
+      end
+      assign copy_hit = |copy_match;
 
-      assign copy_match[lane] = copy_valid_q[SET_LANE]
-                                && copy_preg_q[SET_LANE*HALF_W +: HALF_W] == HALF_W'(p);
-    end
-    assign copy_hit[p] = |copy_match;
+      // Pick lane j always names a register of slice j, so only the low six
+      // bits are kept. An assertion below guards this.
+      assign pick_hit = pick_valid_q[SLICE]
+                        && pick_index_q[SLICE*SLICE_W +: SLICE_W] == SLICE_W'(p);
 
-    // Pick lane j always names a register of slice j, so only the low six
-    // bits are kept. An assertion below guards this.
-    assign pick_hit[p] = pick_valid_q[SLICE]
-                         && pick_index_q[SLICE*SLICE_W +: SLICE_W] == SLICE_W'(p);
+      // replay home set
+      for (genvar lane = 0; lane < LANES; lane++) begin : g_home
+        assign home_match[lane] = rep_home_valid[lane]
+                                  && rep_home_preg[lane*PREG_W +: PREG_W] == PREG_W'(p);
+      end
+      assign home_hit = |home_match;
 
-    // replay home set
-    for (genvar lane = 0; lane < LANES; lane++) begin : g_home
-      assign home_match[lane] = rep_home_valid[lane]
-                                && rep_home_preg[lane*PREG_W +: PREG_W] == PREG_W'(p);
-    end
-    assign home_hit[p] = |home_match;
-  end
+      // A clear wins over a copy set in the same cycle. At worst this sends
+      // one copy that is not needed, where the other order could omit a
+      // needed one. A replay home set is applied at once, so a copy set of the
+      // same cycle, still registered, lands after it. That copy was loaded,
+      // and a flush that drops it restores a snapshot in which the bit is
+      // clear.
+      assign current = (other || copy_hit) && !pick_hit;
 
-  // A clear wins over a copy set in the same cycle. At worst this sends one
-  // copy that is not needed, where the other order could omit a needed one.
-  // A replay home set is applied at once, so a copy set of the same cycle,
-  // still registered, lands after it. That copy was loaded, and a flush that
-  // drops it restores a snapshot in which the bit is clear.
-  assign current = (other_q | copy_hit) & ~pick_hit;
+      always_comb begin
+        other_next = current;
+        if (rep_restore) begin
+          other_next = current && rep_restore_data[2*p+1-HOME];
+        end
+        other_next = other_next && !home_hit;
+      end
 
-  always_comb begin
-    other_next = current;
-    if (rep_restore) begin
-      other_next = current & snap_other;
-    end
-    other_next = other_next & ~home_hit;
-  end
+      always_ff @(posedge clk) begin
+        if (reset) begin
+          other <= 1'b0;
+        end else begin
+          other <= other_next;
+        end
+      end
 
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      other_q <= '0;
-    end else begin
-      other_q <= other_next;
+      assign other_q[p] = other;
+
+      // snapshot word
+      assign rep_snap[2*p+HOME]   = 1'b1;
+      assign rep_snap[2*p+1-HOME] = current;
+    end else begin : g_unused
+      assign other_q[p]      = 1'b1;
+      assign rep_snap[2*p]   = 1'b0;
+      assign rep_snap[2*p+1] = 1'b0;
     end
   end
 

@@ -31,10 +31,10 @@ module anole_ren_tb;
   logic [383:0] disp1_uop;
   logic         disp1_ready;
   logic [1:0]   copy0_valid;
-  logic [37:0]  copy0_op;
+  logic [39:0]  copy0_op;
   logic         copy0_ready;
   logic [1:0]   copy1_valid;
-  logic [37:0]  copy1_op;
+  logic [39:0]  copy1_op;
   logic         copy1_ready;
   logic [7:0]   cmt_valid;
   logic [71:0]  cmt_preg;
@@ -129,6 +129,7 @@ module anole_ren_tb;
   bit            trace;
   int            cyc;
   ren_model      model;
+  ren_clusters   clusters;
   ren_stimulus   stim;
   ren_random     rng;
   int            bench_errors;
@@ -146,7 +147,7 @@ module anole_ren_tb;
   logic [383:0]  prev_disp_uop [2];
   bit            prev_disp_moved [2];
   logic [1:0]    prev_copy_valid [2];
-  logic [37:0]   prev_copy_op [2];
+  logic [39:0]   prev_copy_op [2];
   bit            prev_copy_moved [2];
 
   // reorder buffer side
@@ -215,6 +216,32 @@ module anole_ren_tb;
 
   dec_log_t      dec_log [$];
 
+  // stall of one dispatch link for an exact number of cycles
+  int            hold_link_cycles [2];
+
+  // releases of unused numbers
+  ren_random     junk_rng;
+  int            unused_pct;
+  int            unused_sent;
+
+  // output trace of a replayed stretch
+  bit            trace_record;
+  bit            trace_compare;
+  int            trace_index;
+  bit   [63:0]   trace_words [$];
+  int            trace_mismatches;
+
+  // group gaps at high occupancy
+  int            free_target;
+  bit            gap_watch;
+  int            gap_last_gid;
+  int            gap_last_cycle;
+  int            gap_groups;
+  int            gap_sum;
+  int            gap_max;
+  longint        occupancy_sum;
+  int            occupancy_samples;
+
   // ==========================================================================
   // Reporting
   // ==========================================================================
@@ -254,7 +281,15 @@ module anole_ren_tb;
     return 0;
   endfunction
 
-  function automatic bit copy_may_drop(logic [18:0] copy);
+  // Younger than a squash of this cycle or the one before
+  function automatic bit copy_may_drop_now(logic [19:0] copy);
+    foreach (model.squashes[s])
+      if (cyc <= model.squashes[s].cycle + 1 && model.copy_younger(model.squashes[s], copy))
+        return 1;
+    return 0;
+  endfunction
+
+  function automatic bit copy_may_drop(logic [19:0] copy);
     foreach (model.squashes[s])
       if ((model.squashes[s].cycle == cyc - 1 || model.squashes[s].cycle == cyc - 2) && model.copy_younger(model.squashes[s], copy))
         return 1;
@@ -341,6 +376,7 @@ module anole_ren_tb;
       lanes[l] = null;
       if (valid[l]) begin
         lane_data = data[96 * l +: 96];
+        check_numbers(link, l, lane_data);
         uop = model.lookup(lane_data);
         if (uop == null) begin
           fail($sformatf("disp%0d lane %0d carries an unknown micro-op (payload %h)", link, l, lane_data[R_OP +: OP_W]));
@@ -349,6 +385,8 @@ module anole_ren_tb;
             if (cyc - uop.decode_cycle > lat_max)
               lat_max = cyc - uop.decode_cycle;
           end
+          if (uop.present_cycle < 0 && gap_watch)
+            note_group_start(uop);
           model.uop_presented(link, uop);
           lanes[l] = uop;
         end
@@ -365,6 +403,7 @@ module anole_ren_tb;
       for (int l = 0; l < 4; l++) begin
         if (lanes[l] != null) begin
           if (model.uop_transfer(link, lanes[l], data[96 * l +: 96])) begin
+            clusters.dispatched(link, lanes[l], data[96 * l +: 96]);
             last_progress = cyc;
             if (cyc >= xfer_from && cyc < xfer_to)
               xfer_count++;
@@ -375,14 +414,16 @@ module anole_ren_tb;
 
     if (count_link && valid != 0 && ready !== 1'b1)
       stall_sum++;
+    if (hold_link_cycles[link] > 0 && valid != 0 && ready !== 1'b1)
+      hold_link_cycles[link]--;
     prev_disp_valid[link] = valid;
     prev_disp_uop[link]   = data;
     prev_disp_moved[link] = ready === 1'b1;
   endtask
 
-  task automatic observe_copy(int link, logic [1:0] valid, logic [37:0] data, logic ready);
+  task automatic observe_copy(int link, logic [1:0] valid, logic [39:0] data, logic ready);
     int          kept;
-    logic [18:0] copy;
+    logic [19:0] copy;
 
     if (^valid === 1'bx) begin
       fail($sformatf("copy%0d_valid is unknown", link));
@@ -390,31 +431,42 @@ module anole_ren_tb;
     end
     if (valid == 2'b10)
       fail($sformatf("copy%0d_valid %b is not contiguous", link, valid));
-    if (valid == 2'b11 && data[8:0] === data[27:19])
+    if (valid == 2'b11 && data[8:0] === data[28:20])
       fail($sformatf("copy%0d sends p%0d twice in one cycle", link, data[8:0]));
 
     if (prev_copy_valid[link] != 0 && !prev_copy_moved[link]) begin
       if (sq_at(cyc - 1) || sq_at(cyc - 2)) begin
         kept = 0;
         for (int l = 0; l < 2; l++) begin
-          copy = prev_copy_op[link][19 * l +: 19];
+          copy = prev_copy_op[link][20 * l +: 20];
           if (prev_copy_valid[link][l] && !copy_may_drop(copy)) begin
-            if (!valid[kept] || data[19 * kept +: 19] !== copy)
+            if (!valid[kept] || data[20 * kept +: 19] !== copy[18:0] || data[20 * kept + COPY_PROD] > copy[COPY_PROD])
               fail($sformatf("copy%0d dropped an older copy of p%0d without a transfer", link, copy[8:0]));
             kept++;
           end
         end
-      end else if (valid !== prev_copy_valid[link] || (valid[0] && data[18:0] !== prev_copy_op[link][18:0])
-                   || (valid[1] && data[37:19] !== prev_copy_op[link][37:19])) begin
-        fail($sformatf("copy%0d changed without a transfer", link));
+      end else begin
+        // prod may only fall while a copy waits, when its producer leaves
+        for (int l = 0; l < 2; l++) begin
+          copy = prev_copy_op[link][20 * l +: 20];
+          if (valid[l] !== prev_copy_valid[link][l]
+              || (valid[l] && (data[20 * l +: 19] !== copy[18:0] || data[20 * l + COPY_PROD] > copy[COPY_PROD])))
+            fail($sformatf("copy%0d lane %0d changed from %h to %h without a transfer", link, l, copy, data[20 * l +: 20]));
+        end
       end
     end
 
     for (int l = 0; l < 2; l++) begin
       if (valid[l]) begin
-        model.copy_presented(link, data[19 * l +: 19]);
+        copy = data[20 * l +: 20];
+        if (unused_number(copy[C_PREG +: 9]))
+          fail($sformatf("copy%0d lane %0d presents unused number p%0d", link, l, copy[C_PREG +: 9]));
+        model.copy_presented(link, copy);
+        if (!copy_may_drop_now(copy))
+          clusters.check_prod(link, copy);
         if (ready === 1'b1) begin
-          model.copy_transfer(link, data[19 * l +: 19]);
+          if (model.copy_transfer(link, copy))
+            clusters.copy_arrived(link, copy);
           last_progress = cyc;
         end
       end
@@ -425,9 +477,28 @@ module anole_ren_tb;
     prev_copy_moved[link] = ready === 1'b1;
   endtask
 
+  // No field of a presented micro-op may name an unused number
+  function automatic void check_numbers(int link, int lane, logic [95:0] renamed);
+    bit [8:0] number [5];
+    string    names [5];
+    number = '{renamed[R_PSRC0 +: 9], renamed[R_PSRC1 +: 9], renamed[R_PSRC2 +: 9], renamed[R_PDST +: 9], renamed[R_OLD +: 9]};
+    names  = '{"psrc0", "psrc1", "psrc2", "pdst", "old"};
+    foreach (number[f])
+      if (unused_number(number[f]))
+        fail($sformatf("disp%0d lane %0d presents unused number p%0d in %s", link, lane, number[f], names[f]));
+  endfunction
+
   task automatic check_quiet();
-    if (cyc <= reset_start)
-      return;
+    // first edge of a core reset
+    if (cyc == reset_start) begin
+      if (dec_ready !== 1'b0 && dec_valid != 0)
+        fail("a decode group transfers at the first clk edge of a core reset");
+      if ((disp0_valid != 0 && disp0_ready === 1'b1) || (disp1_valid != 0 && disp1_ready === 1'b1))
+        fail("a dispatch transfer completes at the first clk edge of a core reset");
+      if ((copy0_valid != 0 && copy0_ready === 1'b1) || (copy1_valid != 0 && copy1_ready === 1'b1))
+        fail("a copy transfer completes at the first clk edge of a core reset");
+    end
+
     // In test mode dec_ready rises while the two quiet cycles still run
     if (dec_ready !== 1'b0 && (in_reset || scan_mode !== 1'b1))
       fail("dec_ready is not 0 during a core reset");
@@ -436,6 +507,60 @@ module anole_ren_tb;
     if (disp0_valid !== 0 || disp1_valid !== 0 || copy0_valid !== 0 || copy1_valid !== 0)
       fail("a dispatch or copy valid is driven during a core reset");
   endtask
+
+  // Registers in use at high occupancy
+  function automatic void watch_occupancy();
+    occupancy_sum += 2 * USED_PER_CLUSTER - model.free_registers(0) - model.free_registers(1);
+    occupancy_samples++;
+  endfunction
+
+  // Cycles between the first presentations of consecutive groups, less one
+  function automatic void note_group_start(ren_uop uop);
+    int wait_cycles;
+    if (uop.gid <= gap_last_gid)
+      return;
+    if (gap_last_gid >= 0) begin
+      wait_cycles = cyc - gap_last_cycle - 1;
+      if (wait_cycles < 0)
+        wait_cycles = 0;
+      gap_groups++;
+      gap_sum += wait_cycles;
+      if (wait_cycles > gap_max)
+        gap_max = wait_cycles;
+    end
+    gap_last_gid   = uop.gid;
+    gap_last_cycle = cyc;
+  endfunction
+
+  // Hash of the valid lanes of every output link, recorded or compared
+  function automatic void trace_outputs();
+    logic [863:0] outputs;
+    bit   [63:0]  word;
+    outputs = {3'b000, dec_ready, disp0_valid, disp1_valid, copy0_valid, copy1_valid, 848'(0)};
+    for (int l = 0; l < 4; l++) begin
+      if (disp0_valid[l] === 1'b1)
+        outputs[96 * l +: 96] = disp0_uop[96 * l +: 96];
+      if (disp1_valid[l] === 1'b1)
+        outputs[384 + 96 * l +: 96] = disp1_uop[96 * l +: 96];
+    end
+    for (int l = 0; l < 2; l++) begin
+      if (copy0_valid[l] === 1'b1)
+        outputs[768 + 20 * l +: 20] = copy0_op[20 * l +: 20];
+      if (copy1_valid[l] === 1'b1)
+        outputs[808 + 20 * l +: 20] = copy1_op[20 * l +: 20];
+    end
+    word = 64'hcbf29ce484222325;
+    for (int k = 0; k < 27; k++)
+      word = (word ^ 64'(outputs[32 * k +: 32])) * 64'h100000001b3;
+    if (trace_record) begin
+      trace_words.push_back(word);
+    end else if (trace_index < trace_words.size() && trace_words[trace_index] != word) begin
+      trace_mismatches++;
+      if (trace_mismatches <= 3)
+        fail($sformatf("outputs differ from the run without unused releases, %0d cycles after the reset", trace_index));
+    end
+    trace_index++;
+  endfunction
 
   function automatic void forget_links();
     for (int c = 0; c < 2; c++) begin
@@ -514,6 +639,8 @@ module anole_ren_tb;
   // a sequence number to choose exactly which registers are released.
   function automatic int commit_limit();
     int allowed;
+    if (free_target >= 0 && model.free_registers(0) > free_target && model.free_registers(1) > free_target)
+      return 0;
     if (commit_until < 0)
       return commit_max;
     allowed = 0;
@@ -558,6 +685,20 @@ module anole_ren_tb;
     return 1;
   endfunction
 
+  // Idle commit slots name unused numbers, which the block must ignore
+  function automatic void add_unused_releases(ref bit [7:0] valid, ref bit [71:0] pregs);
+    bit [8:0] number;
+    for (int j = 0; j < 8; j++) begin
+      if (!valid[j] && junk_rng.chance(unused_pct)) begin
+        number = 9'(junk_rng.next());
+        number[5:2] = 4'b1111;
+        valid[j] = 1;
+        pregs[9 * j +: 9] = number;
+        unused_sent++;
+      end
+    end
+  endfunction
+
   task automatic decide();
     bit [7:0]  valid;
     bit [71:0] pregs;
@@ -569,12 +710,15 @@ module anole_ren_tb;
     bit        hide_decode;
     bit        quiet;
     int        first_seq;
+    bit        drawn [2];
 
     quiet = in_reset || cyc + 1 <= reset_end + 2;
 
     // readies
-    disp0_ready <= rng.chance(disp_ready_pct[0]);
-    disp1_ready <= rng.chance(disp_ready_pct[1]);
+    drawn[0] = rng.chance(disp_ready_pct[0]);
+    drawn[1] = rng.chance(disp_ready_pct[1]);
+    disp0_ready <= drawn[0] && hold_link_cycles[0] == 0;
+    disp1_ready <= drawn[1] && hold_link_cycles[1] == 0;
     copy0_ready <= rng.chance(copy_ready_pct[0]);
     copy1_ready <= rng.chance(copy_ready_pct[1]);
 
@@ -597,6 +741,8 @@ module anole_ren_tb;
         if (ckfree_on)
           frees = model.free_checkpoints(8, cyc + 1);
       end
+      if (unused_pct > 0)
+        add_unused_releases(valid, pregs);
     end
     cmt_valid  <= valid;
     cmt_preg   <= pregs;
@@ -642,6 +788,8 @@ module anole_ren_tb;
         if (model.epoch_group.exists(model.epoch_of_entry(entry)))
           first_seq = model.epoch_group[model.epoch_of_entry(entry)].uops[0].seq;
         taken           = model.squash(entry, keep, cyc + 1);
+        if (taken)
+          clusters.discard(model.squashes[model.squashes.size() - 1]);
         hide_decode     = !taken;
         sq_kind         = SQ_NONE;
         sq_req_release  = 0;
@@ -705,6 +853,7 @@ module anole_ren_tb;
         in_reset    = 1;
         reset_start = cyc;
         model.reset();
+        clusters.reset();
         forget_links();
         sq_lat_armed = 0;
         dec_ready_low_until = 0;
@@ -723,7 +872,7 @@ module anole_ren_tb;
                cyc, dec_valid, dec_ready, disp0_valid, disp0_ready, disp1_valid, disp1_ready,
                copy0_valid, copy0_ready, copy1_valid, copy1_ready, cmt_valid, cmt_ckfree, sq_valid);
     if (trace && (copy0_valid != 0 || copy1_valid != 0))
-      $display("trace %0d: copy0 %h %h copy1 %h %h", cyc, copy0_op[18:0], copy0_op[37:19], copy1_op[18:0], copy1_op[37:19]);
+      $display("trace %0d: copy0 %h %h copy1 %h %h", cyc, copy0_op[19:0], copy0_op[39:20], copy1_op[19:0], copy1_op[39:20]);
 
     if (in_reset || cyc <= reset_end + 2) begin
       check_quiet();
@@ -743,13 +892,18 @@ module anole_ren_tb;
       observe_copy(0, copy0_valid, copy0_op, copy0_ready);
       observe_copy(1, copy1_valid, copy1_op, copy1_ready);
       model.process();
+      clusters.step();
       if (free_watch)
         watch_free_wait();
+      if (gap_watch)
+        watch_occupancy();
       if (model.pending.size() == 0)
         last_progress = cyc;
       if (cyc - last_progress > 3000)
         fail("no micro-op has transferred for 3000 cycles");
     end
+    if (trace_record || trace_compare)
+      trace_outputs();
 
     decide();
 
@@ -947,8 +1101,55 @@ module anole_ren_tb;
   // workload
   // ==========================================================================
 
+  // Four micro-ops on each cluster, each reading values that the group before
+  // wrote on its own cluster. One source of one lane reads instead a value of
+  // the group before from the other cluster, so that every group needs
+  // exactly one copy. The copies go one way for 32 groups, then the other.
+  function automatic ren_stim_group copy_stream_group(int g);
+    ren_stim_group group;
+    bit            from;
+    int            reader;
+    int            position;
+    bit   [4:0]    bank [2];
+    bit   [4:0]    earlier_bank [2];
+    bit   [4:0]    source [3];
+    bit            read [3];
+    int            index [2];
+    bit            cluster;
+    from            = 1'((g / 32) % 2);
+    reader          = g % 4;
+    position        = g % 3;
+    bank[0]         = g % 2 ? 5'd8 : 5'd0;
+    bank[1]         = g % 2 ? 5'd24 : 5'd16;
+    earlier_bank[0] = g % 2 ? 5'd0 : 5'd8;
+    earlier_bank[1] = g % 2 ? 5'd16 : 5'd24;
+    index           = '{0, 0};
+    group           = new();
+    for (int l = 0; l < 8; l++) begin
+      cluster = (l + g) % 8 < 4 ? 1'b0 : 1'b1;
+      for (int n = 0; n < 3; n++) begin
+        read[n]   = n < 2;
+        source[n] = earlier_bank[cluster] + 5'((index[cluster] + n) % 4);
+      end
+      if (cluster != from && index[cluster] == reader) begin
+        read[position]   = 1;
+        source[position] = earlier_bank[from] + 5'(reader);
+      end
+      group.add(make_uop(CLASS_ALU, cluster, 0, 1, bank[cluster] + 5'(index[cluster]),
+                         read[0], source[0], read[1], source[1], read[2], source[2]));
+      index[cluster]++;
+    end
+    return group;
+  endfunction
+
   task automatic test_workload();
     real rate;
+    real copy_rate;
+    int  plain_latency;
+    int  copy_latency;
+    int  copies_before;
+    int  copies;
+    int  window;
     stim.workload();
     all_ready();
     commit_on  = 1;
@@ -963,12 +1164,39 @@ module anole_ren_tb;
     cycles(2060);
     traffic_on = 0;
     rate = real'(xfer_count) / real'(xfer_to - xfer_from);
-    $display("FIGURE uops_per_cycle %0.3f", rate);
-    $display("FIGURE dispatch_latency_cycles %0d", lat_max);
+    plain_latency = lat_max;
     if (xfer_count < 8 * (xfer_to - xfer_from))
       fail($sformatf("%0d micro-ops dispatched in %0d cycles, below eight a cycle", xfer_count, xfer_to - xfer_from));
-    if (lat_max > 6)
-      fail($sformatf("dispatch latency %0d cycles", lat_max));
+
+    // one copy a group
+    window = 1000;
+    for (int g = 0; g < window + 100; g++)
+      push_group(copy_stream_group(g));
+    cycles(50);
+    lat_max    = 0;
+    xfer_count = 0;
+    lat_from   = cyc;
+    lat_to     = cyc + window;
+    xfer_from  = cyc + 10;
+    xfer_to    = cyc + 10 + window;
+    cycles(10);
+    copies_before = model.copies_sent;
+    cycles(window);
+    copy_rate    = real'(xfer_count) / real'(window);
+    copy_latency = lat_max;
+    copies       = model.copies_sent - copies_before;
+    wait_fifo();
+    if (xfer_count < 8 * window)
+      fail($sformatf("%0d micro-ops dispatched in %0d cycles of one copy a group, below eight a cycle", xfer_count, window));
+    if (copies < window - 8 || copies > window + 8)
+      fail($sformatf("%0d copies in %0d cycles of one copy a group", copies, window));
+
+    $display("FIGURE copy_uops_per_cycle %0.3f", copy_rate);
+    $display("FIGURE copy_dispatch_latency_cycles %0d", copy_latency);
+    $display("FIGURE uops_per_cycle %0.3f", rate < copy_rate ? rate : copy_rate);
+    $display("FIGURE dispatch_latency_cycles %0d", plain_latency > copy_latency ? plain_latency : copy_latency);
+    if (plain_latency > 6 || copy_latency > 6)
+      fail($sformatf("dispatch latency %0d cycles, %0d with one copy a group", plain_latency, copy_latency));
   endtask
 
   // ==========================================================================
@@ -1368,6 +1596,62 @@ module anole_ren_tb;
     drain();
   endtask
 
+  // Lanes 0 to 3 on the home cluster write r1 to r4, or r9 to r12 in odd
+  // groups. Lanes 4 and 5 on the other cluster read the first two values of
+  // this group or of the one before, and lanes 6 and 7 are idle.
+  function automatic ren_stim_group order_group(int g, bit home, bit same);
+    ren_stim_group group;
+    bit   [4:0]    bank;
+    bit   [4:0]    read_bank;
+    bank      = g % 2 ? 5'd9 : 5'd1;
+    read_bank = same ? bank : (g % 2 ? 5'd1 : 5'd9);
+    group     = new();
+    for (int i = 0; i < 4; i++)
+      group.add(make_uop(CLASS_ALU, home, 0, 1, bank + 5'(i), 0, 0, 0, 0, 0, 0));
+    for (int i = 0; i < 2; i++)
+      group.add(make_uop(CLASS_STORE, !home, 0, 0, 0, 1, read_bank + 5'(i), 0, 0, 0, 0));
+    group.add(idle_uop(!home));
+    group.add(idle_uop(!home));
+    return group;
+  endfunction
+
+  // Copies that reach the home cluster ahead of the micro-op that produces
+  // their value. Every home register is reused about twice in each stream,
+  // so the home cluster holds a written value of its last life when the copy
+  // of its new life arrives. With stalls, the home dispatch link is held for
+  // 3 to 8 cycles while the copy link stays ready.
+  task automatic producer_order();
+    int ahead;
+    bit home;
+    bit same;
+    bit stall;
+    drain();
+    for (int variant = 0; variant < 8; variant++) begin
+      home  = variant[0];
+      same  = !variant[1];
+      stall = variant[2];
+      clusters.clear_statistics();
+      all_ready();
+      commit_on  = 1;
+      commit_pct = 100;
+      for (int g = 0; g < 150; g++) begin
+        push_group(order_group(g, home, same));
+        if (stall && g % 8 == 4)
+          hold_link_cycles[home] = rng.range(3, 8);
+        cycles(1);
+      end
+      wait_fifo();
+      drain();
+      ahead = clusters.copies_ahead;
+      $display("producer order: home %0d, %s group, stalls %0d: %0d copies ahead of their producer, %0d over a written value, longest lead %0d cycles",
+               home, same ? "same" : "previous", stall, ahead, clusters.stale_exposed, clusters.longest_lead);
+      if ((same || stall) && clusters.stale_exposed == 0)
+        fail($sformatf("no copy reached home cluster %0d ahead of its producer while the last value was written", home));
+      if (stall && clusters.longest_lead < 3)
+        fail($sformatf("no copy led its producer by 3 cycles on home cluster %0d", home));
+    end
+  endtask
+
   task automatic test_copies();
     stim.random_mix();
     stim.cross_pct = 90;
@@ -1390,6 +1674,7 @@ module anole_ren_tb;
     end
     local_copies();
     copy_picks();
+    producer_order();
   endtask
 
   // ==========================================================================
@@ -1597,9 +1882,12 @@ module anole_ren_tb;
   // cluster whose earlier values were copied, and the second bundle takes
   // them. A younger group loads copies of them that the squash drops on the
   // stalled copy links, and the squash keeps the whole group. The readers
-  // after the restore need those copies again. Round r takes steps 64r to
-  // 64r + 63, one checkpoint each, after the registers of the earlier steps
+  // after the restore need those copies again. Round r takes steps 60r to
+  // 60r + 59, one checkpoint each, after the registers of the earlier steps
   // are released and allocated again.
+  localparam int FILL_GROUPS  = USED_PER_CLUSTER / 2;
+  localparam int REPLAY_STEPS = USED_PER_CLUSTER / 4;
+
   task automatic replay_round(int round, bit paired);
     ren_stim_group fill [$];
     ren_stim_group releasers [$];
@@ -1615,7 +1903,7 @@ module anole_ren_tb;
     commit_until = 0;
 
     // every register of both clusters, each copied
-    for (int g = 0; g < 128; g++) begin
+    for (int g = 0; g < FILL_GROUPS; g++) begin
       fill.push_back(sweep_fill_group(g, paired));
       push_group(fill[g]);
       if (g >= (paired ? 4 : 1))
@@ -1623,7 +1911,7 @@ module anole_ren_tb;
     end
     group = new();
     for (int i = 0; i < 2; i++)
-      group.add(make_uop(CLASS_STORE, 0, 0, 0, 0, 1, fill_bank(127, paired) + 5'(2 + i), 0, 0, 0, 0));
+      group.add(make_uop(CLASS_STORE, 0, 0, 0, 0, 1, fill_bank(FILL_GROUPS - 1, paired) + 5'(2 + i), 0, 0, 0, 0));
     push_group(group);
     for (int bank = 0; bank < (paired ? 4 : 1); bank++) begin
       group = new();
@@ -1636,8 +1924,8 @@ module anole_ren_tb;
 
     // registers of the earlier steps released and taken again
     if (round > 0) begin
-      commit_until = releasers[64 * round - 1].seqs[3];
-      for (int g = 0; g < 64 * round; g++) begin
+      commit_until = releasers[REPLAY_STEPS * round - 1].seqs[3];
+      for (int g = 0; g < REPLAY_STEPS * round; g++) begin
         group = new();
         for (int i = 0; i < 4; i++)
           group.add(make_uop(CLASS_ALU, i >= 2, 0, 1, 5'(24 + i), 0, 0, 0, 0, 0, 0));
@@ -1647,7 +1935,7 @@ module anole_ren_tb;
     end
     wait_renamed();
 
-    for (int step = 64 * round; step < 64 * round + 64; step++) begin
+    for (int step = REPLAY_STEPS * round; step < REPLAY_STEPS * (round + 1); step++) begin
       // branch and three idle micro-ops, then two values on each cluster
       point = new();
       point.add(make_uop(CLASS_BRANCH, 0, 1, 0, 0, 0, 0, 0, 0, 0, 0));
@@ -1711,7 +1999,7 @@ module anole_ren_tb;
     wait_ready();
     all_ready();
     commit_on = 0;
-    for (int step = 0; step < PREGS / 16; step++) begin
+    for (int step = 0; step < USED_PER_CLUSTER / 8; step++) begin
       // values, copied to the other cluster
       values = new();
       for (int i = 0; i < 8; i++)
@@ -1914,6 +2202,11 @@ module anole_ren_tb;
 
     // every register through many lives
     register_sweep();
+
+    // releases of unused numbers, and registers mostly live
+    unused_replay();
+    occupancy_level(40, "");
+    occupancy_level(12, "full_");
 
     stim.random_mix();
     squash_pct = 3;
@@ -2148,8 +2441,144 @@ module anole_ren_tb;
   endtask
 
   // ==========================================================================
+  // Unused numbers and occupancy
+  // ==========================================================================
+
+  // The same stretch of traffic twice from a core reset, the second time with
+  // unused numbers in idle commit slots. The outputs must match cycle for
+  // cycle, as the block ignores those releases. Commits are withheld while
+  // more than 12 registers of each cluster are free, so that the registers
+  // next to the unused numbers are in use.
+  task automatic unused_replay();
+    bit [31:0] bench_state;
+    bit [31:0] stim_state;
+    bit [31:0] cluster_state;
+    int        seq_start;
+    drain();
+    stim.random_mix();
+    set_readies(85, 85);
+    commit_on  = 1;
+    commit_pct = 80;
+    ckfree_on  = 1;
+    squash_pct = 3;
+    free_target      = 12;
+    unused_sent      = 0;
+    trace_mismatches = 0;
+    trace_words.delete();
+    for (int pass = 0; pass < 2; pass++) begin
+      traffic_on = 0;
+      core_reset(2);
+      if (pass == 0) begin
+        bench_state   = rng.state;
+        stim_state    = stim.rng.state;
+        cluster_state = clusters.rng.state;
+        seq_start     = next_seq;
+      end else begin
+        rng.state          = bench_state;
+        stim.rng.state     = stim_state;
+        clusters.rng.state = cluster_state;
+        next_seq           = seq_start;
+      end
+      sq_last_cycle = -100;
+      trace_index   = 0;
+      trace_record  = pass == 0;
+      trace_compare = pass == 1;
+      unused_pct    = pass == 1 ? 40 : 0;
+      traffic_on    = 1;
+      cycles(800);
+      trace_record  = 0;
+      trace_compare = 0;
+      unused_pct    = 0;
+    end
+    free_target = -1;
+    $display("unused numbers: %0d releases, outputs of %0d cycles compared, %0d differ", unused_sent,
+             trace_words.size(), trace_mismatches);
+    if (unused_sent == 0)
+      fail("no release of an unused number was sent");
+    drain();
+  endtask
+
+  // Commits are withheld while both clusters have more than a set number of
+  // registers free, so that most registers stay live. Each level reports
+  // the cycles that groups wait for free registers, from the gaps between
+  // the first presentations of consecutive groups with every link ready.
+  task automatic occupancy_level(int free_left, string prefix);
+    logic [31:0] stall_free;
+    real         mean;
+    drain();
+    stim.workload();
+    stim.branch_pct = 0;
+    all_ready();
+    commit_on   = 1;
+    commit_pct  = 100;
+    free_target = free_left;
+    traffic_on  = 1;
+    cycles(400);
+    expect_write(ADDR_CLEAR, 1, 0);
+    gap_last_gid      = -1;
+    gap_groups        = 0;
+    gap_sum           = 0;
+    gap_max           = 0;
+    occupancy_sum     = 0;
+    occupancy_samples = 0;
+    gap_watch         = 1;
+    free_watch        = 1;
+    cycles(1500);
+    gap_watch  = 0;
+    free_watch = 0;
+    read_counter(EV_STALL_FREE, stall_free);
+    traffic_on  = 0;
+    free_target = -1;
+    drain();
+    mean = gap_groups ? real'(gap_sum) / real'(gap_groups) : 0.0;
+    $display("occupancy with %0d registers left free: %0d groups, STALLFREE %0d over the window and the reads", free_left,
+             gap_groups, stall_free);
+    $display("FIGURE %soccupancy_registers %0.1f", prefix,
+             real'(occupancy_sum) / real'(2 * (occupancy_samples ? occupancy_samples : 1)));
+    $display("FIGURE %sfree_wait_mean_cycles %0.3f", prefix, mean);
+    $display("FIGURE %sfree_wait_worst_cycles %0d", prefix, gap_max);
+    if (gap_groups < 100)
+      fail($sformatf("only %0d groups renamed with %0d registers left free", gap_groups, free_left));
+  endtask
+
+  // ==========================================================================
   // reset_core
   // ==========================================================================
+
+  // Drops rst_n 0.3 ns after a clk edge from which every valid and ready is
+  // high, so that without the gates at the pins every link would transfer at
+  // the next edge
+  task automatic port_reset(int length);
+    int waited;
+    bit found;
+    stim.random_mix();
+    stim.cross_pct = 90;
+    set_readies(65, 65);
+    traffic_on = 1;
+    waited     = 0;
+    found      = 0;
+    while (!found && waited < 4000) begin
+      @(posedge clk);
+      #0.3;
+      found = dec_ready === 1'b1 && dec_valid != 0 && disp0_valid != 0 && disp0_ready === 1'b1
+              && disp1_valid != 0 && disp1_ready === 1'b1 && copy0_valid != 0 && copy0_ready === 1'b1
+              && copy1_valid != 0 && copy1_ready === 1'b1;
+      waited++;
+    end
+    if (!found) begin
+      fail("every valid and ready were never high together before a core reset");
+      return;
+    end
+    rst_n = 0;
+    #0.01;
+    if (dec_ready !== 1'b0 || disp0_valid !== 0 || disp1_valid !== 0 || copy0_valid !== 0 || copy1_valid !== 0)
+      fail("dec_ready or a dispatch or copy valid is still high 10 ps after rst_n fell");
+    $display("core reset of %0d cycles from cycle %0d with every valid and ready high", length, cyc);
+    repeat (length) @(posedge clk);
+    #0.3;
+    rst_n = 1;
+    cycles(rng.range(40, 80));
+  endtask
 
   task automatic test_reset_core();
     logic [31:0] rdata;
@@ -2205,6 +2634,10 @@ module anole_ren_tb;
     expect_read(ADDR_CTRL, 7, 0);
     junk_on = 0;
     cycles(100);
+
+    // resets at the pins, long and of the minimum length
+    for (int n = 0; n < 6; n++)
+      port_reset(n % 2 ? 2 : 7);
 
     // test mode bypasses the reset synchronizer
     drain();
@@ -2305,6 +2738,36 @@ module anole_ren_tb;
     stall_any = 0;
     stall_sum = 0;
     dec_log.delete();
+  endtask
+
+  // One micro-op held on a dispatch link, alone in its output register or
+  // with three more behind it, for a known number of cycles
+  task automatic stall_counter();
+    logic [31:0] value;
+    int          held;
+    int          waited;
+    bit          link;
+    drain();
+    for (int n = 0; n < 4; n++) begin
+      link = n[0];
+      held = 17 + 6 * n;
+      clear_counters();
+      hold_link_cycles[link] = held;
+      for (int m = 0; m < (n < 2 ? 1 : 4); m++)
+        push_group(single(idle_uop(link)));
+      waited = 0;
+      while (hold_link_cycles[link] != 0 && waited < 500) begin
+        cycles(1);
+        waited++;
+      end
+      if (hold_link_cycles[link] != 0)
+        fail($sformatf("disp%0d never presented the held micro-op", link));
+      drain();
+      read_counter(EV_STALL_LINK, value);
+      $display("STALLLINK %0d after disp%0d was held %0d cycles", value, link, held);
+      if (value != held)
+        fail($sformatf("STALLLINK %0d after disp%0d was held %0d cycles", value, link, held));
+    end
   endtask
 
   task automatic test_apb();
@@ -2457,6 +2920,9 @@ module anole_ren_tb;
     if (value < lower || value > upper)
       fail($sformatf("UOPS %0d after a CLEAR in traffic, expected %0d to %0d", value, lower, upper));
 
+    // a dispatch link held for a known number of cycles
+    stall_counter();
+
     // a core reset in each pclk cycle of a counter read
     core_reset(2);
     wait_ready();
@@ -2502,6 +2968,8 @@ module anole_ren_tb;
     trace = $test$plusargs("trace");
     model = new();
     model.trace = trace;
+    clusters = new(model, seed * 6151 + 3);
+    junk_rng = new(seed * 3571 + 11);
     stim  = new(seed * 7919 + test.len());
     rng   = new(seed * 104729 + 17);
     cyc   = 0;
@@ -2540,6 +3008,16 @@ module anole_ren_tb;
     stall_sum      = 0;
     log_decode     = 0;
     presetn_seen_low = 0;
+    hold_link_cycles = '{0, 0};
+    unused_pct       = 0;
+    unused_sent      = 0;
+    trace_record     = 0;
+    trace_compare    = 0;
+    trace_index      = 0;
+    trace_mismatches = 0;
+    free_target      = -1;
+    gap_watch        = 0;
+    gap_last_gid     = -1;
     next_seq = 1;
     reset_end   = -10;
     reset_start = 0;
@@ -2607,6 +3085,7 @@ module anole_ren_tb;
       fail("micro-ops never dispatched");
     $display("moves aliased %0d, moves left unaliased %0d, zeroing idioms %0d, copies %0d, squashes %0d, largest count %0d",
              model.aliased_moves, model.allowed_unaliased, model.zero_idioms, model.copies_sent, model.squashes_taken, model.max_count);
+    $display("source values checked %0d", clusters.reads_checked);
     finish_run();
   end
 

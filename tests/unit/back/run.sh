@@ -5,9 +5,8 @@
 # ============================================================================
 #
 # Usage: run.sh [SEED]
-# BUILD_DIR sets the build folder (a temporary one by default). EXTRA_SOURCES
-# may list further Verilog files, such as models of the library cells that
-# ren_clock_gate instantiates.
+# BUILD_DIR sets the build folder (a temporary one by default), THREADS the
+# build threads. EXTRA_SOURCES may list further Verilog files.
 
 set -euo pipefail
 
@@ -15,25 +14,27 @@ here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
 seed=${1:-1}
 build=${BUILD_DIR:-$(mktemp -d)}
+threads=${THREADS:-2}
+mkdir -p "$build"
 
 sources=(
   "$root/rtl/anole_ren_pkg.sv"
-  "$root/rtl/ren_late_or.sv"
-  "$root/rtl/ren_ready_select.sv"
+  "$root/sim/cells/ICGx1_ASAP7_75t_L.sv"
+  "$root/rtl/ren_clock_gate.sv"
   "$root/rtl/ren_replica.sv"
   "$root/rtl/ren_copy_sched.sv"
   "$root/rtl/ren_dispatch.sv"
+  "$root/rtl/ren_disp_link.sv"
+  "$root/rtl/ren_copy_link.sv"
   "$root/rtl/ren_back.sv"
 )
-if [ -f "$root/rtl/ren_clock_gate.sv" ]; then
-  sources+=("$root/rtl/ren_clock_gate.sv")
-fi
 read -r -a extra <<< "${EXTRA_SOURCES:-}"
 
-verilator --binary --timing --assert -j 4 \
+verilator --binary --timing --assert -j "$threads" \
   -Wno-fatal -Wno-lint -Wno-style \
   --top-module tb -Mdir "$build" -o tb \
   "${sources[@]}" "${extra[@]}" "$here/tb.sv" > "$build/build.log" 2>&1 \
   || { cat "$build/build.log"; exit 1; }
 
-"$build/tb" +verilator+seed+"$seed" +verilator+rand+reset+2
+"$build/tb" +verilator+seed+"$seed" +verilator+rand+reset+2 | tee "$build/run.log"
+grep -q "^1 passed, 0 failed" "$build/run.log"

@@ -8,6 +8,7 @@ module tb_ren_state;
 
   localparam int MAP_SNAP_W = AREGS * (PREG_W + 1) + LANES * RECORD_W;
   localparam int RECORD_LSB = AREGS * (PREG_W + 1);
+  localparam int WORD_W_TB  = SLICE_REGS * COUNT_W;
 
   // ==========================================================================
   // Design under test
@@ -58,16 +59,39 @@ module tb_ren_state;
 
   always #5 clk = ~clk;
 
-  // Count state inside the slices
+  // Count state inside the slices, zero at unused numbers
+  localparam int FIELDS_W = SLICE_USED * COUNT_W;
+
   logic [PREGS*COUNT_W-1:0] dut_acquire;
   logic [PREGS*COUNT_W-1:0] dut_release;
   logic [PREGS-1:0]         dut_reserved;
+  logic [PREGS*COUNT_W-1:0] dut_word;
 
   for (genvar s = 0; s < SLICES; s++) begin : g_peek
-    assign dut_acquire[s*256 +: 256]  = dut.u_counts.g_slice[s].u_slice.acquire_count;
-    assign dut_release[s*256 +: 256]  = dut.u_counts.g_slice[s].u_slice.release_count;
-    assign dut_reserved[s*64 +: 64]   = dut.u_counts.g_slice[s].u_slice.reserved;
+    assign dut_acquire[s*SLICE_REGS*COUNT_W +: SLICE_REGS*COUNT_W]  = (SLICE_REGS*COUNT_W)'(dut.u_counts.g_slice[s].u_slice.acquire_count);
+    assign dut_release[s*SLICE_REGS*COUNT_W +: SLICE_REGS*COUNT_W]  = (SLICE_REGS*COUNT_W)'(dut.u_counts.g_slice[s].u_slice.release_count);
+    assign dut_reserved[s*SLICE_REGS +: SLICE_REGS]                 = SLICE_REGS'(dut.u_counts.g_slice[s].u_slice.reserved);
   end
+
+  // words written to the count macros
+  assign dut_word = dut.acquire;
+
+  event poke_unused;
+  int   poke_entry;
+
+  for (genvar j = 0; j < SLICES; j++) begin : g_poke
+    always @(poke_unused) begin
+      dut.g_count_ram[j].u_ram.u_macro.memory[poke_entry][WORD_W_TB-1:FIELDS_W] = (WORD_W_TB-FIELDS_W)'({$urandom(), $urandom()}) | 1;
+    end
+  end
+
+  function automatic bit used(input int p);
+    return p % SLICE_REGS < SLICE_USED;
+  endfunction
+
+  function automatic int unused_number();
+    return $urandom_range(0, SLICES-1) * SLICE_REGS + $urandom_range(SLICE_USED, SLICE_REGS-1);
+  endfunction
 
   // ==========================================================================
   // Reference model
@@ -111,6 +135,9 @@ module tb_ren_state;
   int                       n_full_queue;
   int                       n_list_full;
   int                       n_queue_sixteen;
+  int                       n_unused_release;
+  int                       n_dry;
+  int                       n_restore_garbage;
 
   function automatic int live(input int p);
     return model_acquire[p] - model_release[p];
@@ -142,6 +169,8 @@ module tb_ren_state;
 
   int                       p_squash;
   int                       p_ckpt;
+  int                       p_release;
+  int                       p_unused;
 
   task automatic drive_idle();
     rel_valid     = '0;
@@ -350,7 +379,12 @@ module tb_ren_state;
 
     // ------------------------------------------------------------ releases
     for (int k = 0; k < LANES; k++) begin
-      if ($urandom_range(0, 9) < 4) begin
+      if ($urandom_range(0, 99) < p_unused) begin
+        // an unused number is ignored and never counted
+        n_unused_release++;
+        rel_valid[k]                 = 1'b1;
+        rel_preg[k*PREG_W +: PREG_W] = PREG_W'(unused_number());
+      end else if ($urandom_range(0, 99) < p_release) begin
         for (int attempt = 0; attempt < 8; attempt++) begin
           int p;
           int already;
@@ -397,7 +431,7 @@ module tb_ren_state;
       pick_on[s]  = 1'b0;
       pick_reg[s] = 0;
       if (model_queue[c].size() <= 12 && !model_load && !model_replay) begin
-        for (int r = 0; r < SLICE_REGS; r++) begin
+        for (int r = 0; r < SLICE_USED; r++) begin
           int p;
           p = s * SLICE_REGS + r;
           if (live(p) == 0 && !model_reserved[p]) begin
@@ -406,11 +440,20 @@ module tb_ren_state;
             break;
           end
         end
+        n_dry += int'(!pick_on[s]);
       end
     end
 
     // ------------------------------------------------------------ checks
     for (int p = 0; p < PREGS; p++) begin
+      if (!used(p)) begin
+        check(low_count[p] == 1'b0, $sformatf("low_count of unused %0d", p));
+        check(dut_word[p*4 +: 4] == 4'd0, $sformatf("snapshot field of unused %0d", p));
+        continue;
+      end
+      if (dut_word[p*4 +: 4] != dut_acquire[p*4 +: 4]) begin
+        check(1'b0, $sformatf("snapshot field of %0d", p));
+      end
       if (dut_acquire[p*4 +: 4] != 4'(model_acquire[p])) begin
         check(1'b0, $sformatf("acquire count of %0d is %0d, expected %0d", p, dut_acquire[p*4 +: 4], 4'(model_acquire[p])));
       end
@@ -444,6 +487,8 @@ module tb_ren_state;
     end
     for (int s = 0; s < SLICES; s++) begin
       check(pick_valid[s] == pick_on[s], $sformatf("pick valid of slice %0d", s));
+      check(!pick_valid[s] || used(int'(pick_preg[s*PREG_W +: PREG_W])),
+            $sformatf("slice %0d offers unused %0d", s, pick_preg[s*PREG_W +: PREG_W]));
       if (pick_on[s]) begin
         check(int'(pick_preg[s*PREG_W +: PREG_W]) == pick_reg[s], $sformatf("pick of slice %0d", s));
       end
@@ -462,6 +507,12 @@ module tb_ren_state;
     check(busy_last == (model_replay && !model_flush), "busy_last");
     check(rep_restore == model_load && map_restore == model_load, "restore strobes in c2");
     if (model_load) begin
+      bit garbage;
+      garbage = 1'b1;
+      for (int j = 0; j < SLICES; j++) begin
+        garbage &= |dut.restore_acquire[j*WORD_W_TB+FIELDS_W +: WORD_W_TB-FIELDS_W];
+      end
+      n_restore_garbage += int'(garbage);
       check(rep_restore_data == snap_replica[model_restore_ckpt], "replica snapshot");
       check(map_restore_data == snap_map[model_restore_ckpt], "map snapshot");
       check(int'(map_restore_keep) == model_restore_keep, "map_restore_keep");
@@ -474,6 +525,15 @@ module tb_ren_state;
       if (expected) begin
         check(rep_home_preg[s*PREG_W +: PREG_W] == slot_record[8:0], $sformatf("rep_home_preg of slot %0d", s));
       end
+    end
+
+    // ------------------------------------------------------------ unused fields
+    // The entry read at this flush gets random data in its unused count
+    // fields, which the restore must ignore.
+    if (model_flush) begin
+      poke_entry = sq_entry;
+      -> poke_unused;
+      #0;
     end
 
     // ------------------------------------------------------------ model update
@@ -611,12 +671,18 @@ module tb_ren_state;
     @(negedge clk);
     reset = 1'b0;
 
-    // Warm-up with few checkpoints and no squash, then a mixed run
-    p_squash = 0;
-    p_ckpt   = 10;
+    // Warm-up with few checkpoints and no squash, a fill without commits
+    // that runs every slice dry, then a mixed run
+    p_squash  = 0;
+    p_ckpt    = 10;
+    p_release = 40;
+    p_unused  = 2;
     repeat (200) step();
-    p_squash = 25;
-    p_ckpt   = 30;
+    p_release = 0;
+    repeat (300) step();
+    p_squash  = 25;
+    p_ckpt    = 30;
+    p_release = 40;
     repeat (cycles) step();
 
     $display("cycles %0d: allocations %0d, aliases %0d, releases %0d (same register in one cycle %0d), picks %0d",
@@ -624,7 +690,10 @@ module tb_ren_state;
     $display("checkpoints %0d, flushes %0d (restarts %0d), squashes ignored %0d, slots replayed %0d, four-pop cycles %0d",
              n_ckpt, n_flush, n_restart, n_ignored, n_replayed, n_full_queue);
     $display("cycles with every entry allocated %0d, with a full queue %0d", n_list_full, n_queue_sixteen);
-    if (errors == 0 && n_flush > 0 && n_restart > 0 && n_replayed > 0) begin
+    $display("releases of unused numbers %0d, dry slice cycles %0d, restores over unused-field data %0d",
+             n_unused_release, n_dry, n_restore_garbage);
+    if (errors == 0 && n_flush > 0 && n_restart > 0 && n_replayed > 0
+        && n_unused_release > 0 && n_dry > 0 && n_restore_garbage > 0) begin
       $display("PASS tb_ren_state");
     end else begin
       $display("FAIL tb_ren_state: %0d errors", errors);
