@@ -12,7 +12,11 @@ cases through it: area and pins against the floorplan, timing budgets across
 boundaries and corners, the clock and power plans, and the design's own
 hazards. The first review found ten faults (F1 to F10) and noted one item
 without change (N1). A second review of the revised plan found six more (S1
-to S6). Every fix is part of the Anole-REN Specification, Interface and
+to S6). The revision after the first full pass (Anole-REN Specification,
+Section 12) was reviewed the same way and gave R1 to R5, and the detailed
+design of that revision, in the Anole-REN Microarchitecture, was reviewed
+once more by a reviewer who had only the requirements, the specification and
+the change (D1 onward). Every fix is part of the Anole-REN Specification, Interface and
 Microarchitecture. A later change to the architecture is reviewed the same
 way and adds its rows here.
 
@@ -137,4 +141,38 @@ S6   A kept slot's new register can have its            Serious  The replay of t
      squash then drops. The AND keeps the bit, so the
      restored mask claims a copy that never
      transferred.
+
+
+R1   Every group has four micro-ops per cluster, and    Serious  CW is two entries deep on each link, each with its ``test=workload`` (phase in
+     one cluster-1 micro-op of each reads a register             own copies-transferred flag, and each copy names   which every group needs one
+     that the group before wrote on cluster 0. With one          the entry that waits for it. CS loads a bundle     copy: 8 micro-ops a cycle,
+     CW register per link, each bundle holds CW for two          whenever an entry is free or leaving, judged from  latency at most 6)
+     cycles, so groups enter every second cycle (4               registered state.
+     micro-ops a cycle) and pass the six-cycle bound.
+
+R2   Slot 0 on cluster 0 is given register 17, just     Serious  Each copy carries the producer mark ``prod``,      ``test=copies`` (producer in
+     freed and picked again, and slot 4 on cluster 1             exact at its transfer, and the Anole-REN           the same and the previous
+     reads it. Its copy transfers before slot 0 is               Interface, Section 3.5, gives the home cluster's   group, home dispatch link held
+     dispatched, and cluster 0 sends the value of the            rules. The bench's cluster model keeps a value and with the copy link ready);
+     register's previous life. Making the copy wait for          a ready flag per register and checks every         every run checks consumer
+     dispatch instead deadlocks two bundles that copy            consumer's value.                                  values
+     to each other.
+
+R3   ``rst_n`` falls 0.3 ns after an edge with          Serious  ``dec_ready`` and every dispatch and copy valid    ``test=reset_core`` (six
+     ``dec_ready`` and ``disp0_valid`` at 1. Core flip-          are gated at the pins by a reset that asserts with resets dropped mid-cycle with
+     flops reset at the next edge, so both stay 1, and           ``rst_n``, from a reset synchronizer at each edge  every valid and ready high,
+     a group and four micro-ops transfer from a block            (``ren_port_gate``).                               lengths 7 and 2)
+     in reset.
+
+R4   With a 48-register fourth slice and registers      Moderate Four slices of 60 registers per cluster, with      ``test=limits`` (unused
+     returning to their own slice, the short slice runs          numbers 60 to 63 of each slice unused. The Anole-  numbers never seen, releases
+     dry at about 176 registers in use, and at 200 the           REN Specification, Section 4.1, derives the rate   of them change nothing, free-
+     cluster gets about 3.85 registers a cycle.                  at high occupancy.                                 queue wait at high occupancy)
+
+R5   The rule that a ready input reaches only its       Moderate Each ready input reaches its link's output and     ``test=apb`` (STALLLINK after
+     link's output and skid registers forbids the flip-          skid registers and the flip-flops that record its  stalls of 17 to 35 cycles),
+     flop that records a copy's transfer, and a stall            transfers and stalls. The stall event counts one   ``make link-cones``
+     counter that watches only those registers misses a          cycle late from the record flip-flop.
+     stall with a full output register and nothing
+     behind it.
 ==== ================================================== ======== ================================================== ==============================

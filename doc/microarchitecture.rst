@@ -111,7 +111,7 @@ the group in U, the group in RN and the group itself, four increments each.
 A count of 3 or less therefore stays at 15 or less.
 
 2.2 Map unit (``ren_map`` inside ``ren_rename``)
------------------------------------------------
+------------------------------------------------
 
 At the start of RN the first four move candidates of the group in lane order
 that pass the margin check are aliased, and each receives the alias port

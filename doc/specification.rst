@@ -15,8 +15,8 @@ registers. When a consumer's cluster lacks a value, the block sends a copy
 across. It checkpoints its state at each group that holds a branch and
 restores it on a squash. Renamed micro-ops leave for two four-wide clusters.
 
-The block is built in ASAP7 at 933.3 MHz (1.0714 ns) from about 50,000 cells
-and 14 ``fakeram7_64x256`` SRAM macros. It is flat, with one level and one
+The block is built in ASAP7 at 933.3 MHz (1.0714 ns) from about 119,000
+cells and 14 ``fakeram7_64x256`` SRAM macros. It is flat, with one level and one
 top module, both named ``anole_ren``. Each of the eight cores of the chip
 holds one. The ports and everything seen at them are defined in the
 Anole-REN Interface, and the module boundaries and pipeline in the Anole-REN
@@ -94,6 +94,15 @@ synchronized ``reset`` synchronously, because ASAP7 scan flip-flops have no
 asynchronous reset. Only the reset synchronizers have an asynchronous reset.
 The minimum lengths, and what a reset of one domain alone does, are given in
 the Anole-REN Interface, Section 8.
+
+Core flip-flops take the reset only at a clock edge, so ``dec_ready`` and
+the dispatch and copy valids are also gated at the pins (``ren_port_gate``)
+by a reset that asserts with ``rst_n``. Each edge has its own reset
+synchronizer for this gate (``u_north_reset_sync``, ``u_west_reset_sync``,
+``u_east_reset_sync``), placed beside its pins, because the release of the
+main synchronizer reaches every core flip-flop through a long buffer tree.
+The gated flip-flops hold 0 through the reset and in the cycle of its
+release, so the gate's release timing never changes a pin.
 
 2.4 Clock-domain crossings
 --------------------------
@@ -199,6 +208,45 @@ therefore measured by a sustained run at high register occupancy that
 reports the cycles in which rename waits for free registers (STALLFREE,
 Anole-REN Interface, Section 7).
 
+4.2 Cell count
+--------------
+
+The block was planned at about 50,000 cells. The first synthesis at 256
+registers per cluster gave 123,027, and the planned count is corrected here
+from the measured units. The table gives the cells of each unit from a
+synthesis that keeps the units as modules (``make unit-cells``, run
+synth-08), beside the flat netlist of the same RTL. The kept borders stop
+some sharing, so their total lies about 6% above the flat count.
+
+=============================== ======= ===================================
+Unit                            Cells   Grows with
+=============================== ======= ===================================
+Count array (8 slices)          44,395  Registers (92 cells each)
+Map and RN                      21,329  Lanes and map entries
+Replica array                   18,143  Registers (38 cells each)
+Copy scheduler                  10,113  Registers and sources looked up
+Idiom detector                  9,813   Lanes and registers (margin flags)
+Dispatch links and CW           9,322   Link width
+Free queues                     4,124   Slices
+Decode queue                    2,782   Lanes
+Copy links                      2,346   Link width
+APB block                       1,611   Counters
+Checkpoint controller           1,143   Entries
+Top level                       679
+Kept units, total               125,800
+Flat netlist                    118,911
+=============================== ======= ===================================
+
+The count array, the replica array and the copy scheduler scale with the
+register count and hold 58% of the cells. The plan allowed 15,000 to 19,000
+cells for the count slices, which hold 44,395, because each register's
+acquire and release counters take twelve and eight port matches with a
+popcount and an adder. The replica look-up of 24 sources over 480 registers
+was not counted at all. The planned count is therefore about 119,000 cells
+at 240 registers per cluster, and the value of 240 is the accepted one
+nearest the original 50,000. The sign-off size bar rests on the locked
+figure of 100,000 cells, which allows 1.5 times it.
+
 5 Pipeline and Units
 ====================
 
@@ -303,19 +351,20 @@ The outline is a 1.6:1 rectangle less a southeast notch of 35% of its width
 by 45% of its height, which holds the reorder buffer. The notch is blocked
 for cells, wires and the grid on all layers, so the die figures at sign-off
 are those of the bounding rectangle. Utilization counts cells and macros
-against the notched core. The table derives the outline from the first
-estimate of the cell area, and it is recomputed from the first synthesis.
+against the notched core. The floorplan stage derives the outline from the
+synthesized cell area of each run, and the table gives the figures for the
+RTL of Section 12 (run synth-08). The die is snapped to the placement grid.
 
 ================================= ================ ==========================
 Quantity                          Value            Derivation
 ================================= ================ ==========================
-Cell area (estimate)              9,000 um2        About 50,000 cells
+Cell area                         15,753 um2       118,897 placed cells
 Macro area                        21,785 um2       14 x 33.25 x 46.8 um
 Starting utilization              52%              Specification
-Notched core area                 59,200 um2       (9,000 + 21,785) / 0.52
+Notched core area                 72,189 um2       (15,753 + 21,785) / 0.52
 Share of rectangle outside notch  84.25%           1 - 0.35 x 0.45
-Bounding rectangle                335 x 210 um     70,270 um2 at 1.6:1
-Notch                             117 x 94 um      35% and 45% of the sides
+Bounding rectangle                377.1 x 235.4 um 88,793 um2 at 1.6:1
+Notch                             132.0 x 105.9 um 35% and 45% of the sides
 ================================= ================ ==========================
 
 8.2 Placement
@@ -478,34 +527,40 @@ the first-four priority, and it must fit the same 880 ps.
 ----------------
 
 Each port stage gets the period less its delay and the setup uncertainty.
-Output flip-flops drive the dispatch and copy pins directly. Decode, commit
-and squash inputs are registered before any logic, and the ready inputs
-drive only load enables. The table gives the block's share.
+Output flip-flops drive the dispatch and copy pins through one reset gate
+each (Section 2.3). Decode, commit and squash inputs are registered before
+any logic, and each ready input reaches only registers of its own link at
+its own edge. The table gives the block's share.
 
 ======================= ========= ============ =================================
 Ports                   Delay     Block share  Path inside the block
 ======================= ========= ============ =================================
-dec_valid, dec_uop      480 ps    559.8 ps     Pin to DQ
-dec_ready               480 ps    559.8 ps     Flip-flop to pin
-dispN_valid, dispN_uop  540 ps    499.8 ps     DO flip-flop to pin
-dispN_ready             540 ps    499.8 ps     Pin to the DO hold and the CW
-                                               to DO load of the same link
-copyN_valid, copyN_op   590 ps    449.8 ps     Copy flip-flop to pin
-copyN_ready             590 ps    449.8 ps     Pin to the copy hold and the CW
-                                               to DO load of the other link
-cmt_valid, cmt_preg,    430 ps    609.8 ps     Pin to the commit register
+dec_valid, dec_uop      480 ps    559.4 ps     Pin to DQ
+dec_ready               480 ps    559.4 ps     Flip-flop and reset gate to pin
+dispN_valid, dispN_uop  540 ps    499.4 ps     DO flip-flop to pin, valid
+                                               through the reset gate
+dispN_ready             540 ps    499.4 ps     Pin to the link's output, skid
+                                               and stall flip-flops and the
+                                               copy link's producer marks
+copyN_valid, copyN_op   590 ps    449.4 ps     Copy flip-flop to pin, valid
+                                               through the reset gate
+copyN_ready             590 ps    449.4 ps     Pin to the copy link's output,
+                                               skid and sent flip-flops
+cmt_valid, cmt_preg,    430 ps    609.4 ps     Pin to the commit register
 cmt_ckfree
-sq_valid, sq_ckpt,      430 ps    609.8 ps     Pin to the squash register
+sq_valid, sq_ckpt,      430 ps    609.4 ps     Pin to the squash register
 sq_keep
 apb_*                   4 ns      5968 ps      Pin to flip-flop and back, on
                                                the 10 ns APB clock
 ======================= ========= ============ =================================
 
-The ``copyN_ready`` path is the tightest. ``copy0_ready`` arrives on the
-west edge and enables the load of about 390 flip-flops of DO1 on the east
-edge, about 300 um away, and ``copy1_ready`` does the same in the other
-direction. After setup and derate about 405 ps are left for that wire and
-fanout. It is checked at the first placement.
+The ``copyN_ready`` path is the tightest. Each ready input stays at its own
+edge: it selects, for each flip-flop of its link's output and skid registers
+and records, between holding and loading, so its fanout is one link's
+registers (about 400 for a dispatch link, about 50 for a copy link) and no
+wire crosses the block. Upstream stages advance on the registered state of
+the links. ``make link-cones`` checks on the elaborated RTL that no ready
+input reaches any other register or a clock-gate enable.
 
 10.5 SRAM paths
 ---------------
@@ -530,10 +585,9 @@ macro inputs need none because of the early SRAM clock.
 10.7 Threshold-voltage mix
 --------------------------
 
-SLVT is limited to 25% of cells, about 12,500 at 50,000 cells. The count
-slices need about 15,000 to 19,000 cells of port matches, popcounts and
-adders, which is 30% to 38% of the block, so they must close in LVT and RVT
-by structure. Flip-flops and the clock tree use LVT, other logic uses RVT,
+SLVT is limited to 25% of cells, about 29,700 at 119,000 cells. The count
+slices hold about 44,000 cells of port matches, popcounts and adders, 37% of
+the block (Section 4.2), so they must close in LVT and RVT by structure. Flip-flops and the clock tree use LVT, other logic uses RVT,
 and SLVT is kept to the rename loop and the worst port paths. The share is
 checked by the project's Vt-mix script on each placed run.
 
@@ -551,8 +605,8 @@ Section 8.3.
 ----------------
 
 The ECO of Section 11 raises hold uncertainty to 10 ps and tightens the
-signal transition to 75 ps, touching at most 3% of instances (about 1,500 at
-50,000 cells). The base is therefore repaired to a 75 ps transition and to
+signal transition to 75 ps, touching at most 3% of the base database's
+instances. The base is therefore repaired to a 75 ps transition and to
 hold slack against 10 ps of uncertainty wherever that costs no setup, and 5%
 of free area is kept near the SRAM pins, where most short hold paths end.
 
