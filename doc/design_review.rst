@@ -175,4 +175,31 @@ R5   The rule that a ready input reaches only its       Moderate Each ready inpu
      counter that watches only those registers misses a          cycle late from the record flip-flop.
      stall with a full output register and nothing
      behind it.
+
+D1   Every link is ready. Group G0 needs one copy for   Moderate The Anole-REN Interface, Section 4, gives 5 cycles ``test=workload`` (latency
+     its cluster-1 lane and G1, one cycle behind it,             only when no older bundle on the same link waits   figures with and without
+     needs none. G0 waits one cycle in CW for its copy,          for its copies, and 6 otherwise. The bound of 6 is copies)
+     and G1 cannot pass it, so G1 is presented after 6           unchanged.
+     cycles where the interface promised 5 without a
+     copy.
+
+D2   The enable of each CW entry's clock gate comes     Serious  No RTL change. The placed run of the revised RTL   Timing of each layout run and
+     from the CS load, which depends on the replica              meets these paths after repair (+3.7 ps at SS      sign-off slack
+     look-up and on the other link's copy state. The             after the clock tree), and no ready input reaches  (runs/route-14.rst)
+     gate's clock pin sees the clock one tree level              a gate. The paths stay on the ready report of
+     early, so the path loses about 220 ps against a             every layout run.
+     register.
+
+D3   The home dispatch link is held while bundles whose Moderate The interface states the bound: at most 16 marked  Bench assertion on the cluster
+     producers sit in it send copies to the other                copies wait for one cluster, one for each micro-op model's held marked copies
+     cluster. The interface gave no bound on the marked          held for its dispatch link.
+     copies that the home cluster must hold, and a
+     cluster that drops ``copyC_ready`` when its buffer
+     fills deadlocks the two links.
+
+D4   The specification still sent the ready inputs to   Moderate The Anole-REN Specification, Sections 2.3, 8.4,    Document change only
+     the old CW-to-DO loads, said that output flip-              10.4 and 12, and the Anole-REN Interface, Sections
+     flops drive the pins directly, kept the delay               1 and 3.1, describe the revised RTL.
+     buffers after the ready registers' gates, and
+     named the old frozen RTL.
 ==== ================================================== ======== ================================================== ==============================

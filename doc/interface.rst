@@ -30,7 +30,7 @@ pclk           in    1         APB clock, 10 ns, asynchronous to ``clk``
 presetn        in    1         APB reset, active low, asynchronous assert
 dec_valid      in    8         Lane valid, lane 0 oldest
 dec_uop        in    576       Eight decoded micro-ops of 72 bits
-dec_ready      out   1         Block accepts a group, driven by a flip-flop
+dec_ready      out   1         Block accepts a group, from a flip-flop
 disp0_valid    out   4         Cluster 0 dispatch lane valid
 disp0_uop      out   384       Four renamed micro-ops of 96 bits
 disp0_ready    in    1         Cluster 0 accepts all valid lanes
@@ -181,7 +181,8 @@ A zeroing idiom or move needs ``dst_v`` to be treated as one.
 
 A group is the set of lanes with ``dec_valid`` set in a cycle in which
 ``dec_ready`` is 1. The valid lanes must be contiguous from lane 0, and lane
-order is program order. ``dec_ready`` comes from a flip-flop. Decode may
+order is program order. ``dec_ready`` comes from a flip-flop, gated only
+by the core reset (Section 8). Decode may
 change ``dec_valid`` and ``dec_uop`` in any cycle in which no transfer takes
 place. A group of one to eight micro-ops is accepted in every cycle when no
 contention arises (Section 4).
@@ -280,7 +281,11 @@ follow these rules.
 * It holds a copy with ``prod`` = 1 until a micro-op with ``pdst`` =
   ``preg`` that allocates the register arrives on its dispatch link, in the
   same cycle as the copy or later, and sends the value that micro-op
-  writes.
+  writes. At most 16 such copies wait for one cluster at a time, one for each
+  micro-op that the block holds for that cluster's dispatch link (two wait
+  entries, the output register and the skid register of four lanes each), so
+  a cluster that can hold 16 marked copies never needs to drop
+  ``copyC_ready`` for them.
 * It sends a copy with ``prod`` = 0 once the current value of ``preg`` is
   written, which can be at once.
 * A squash discards held copies younger than the squash point, as it does
@@ -331,11 +336,15 @@ Squash latency                  7      ``sq_valid``, next decode transfer with
                                        ``dec_valid`` held from the squash on
 =============================== ====== =======================================
 
-The block gives 5 cycles of dispatch latency and 4 of squash latency. The
-bounds hold without contention. Contention is any of these: a group with more
-than four micro-ops for one cluster, which is renamed over two cycles; more
-than two copies one way for one group; no free checkpoint; a free queue with
-too few registers; a dispatch or copy link not ready; a restore under way.
+The block gives 4 cycles of squash latency and 5 or 6 cycles of dispatch
+latency. A micro-op whose bundle needs no copy is presented after 5 cycles,
+unless an older bundle on the same link still waits for its copies, because
+each link presents its bundles in order. A micro-op whose bundle needs a copy
+is presented after 6 cycles. The bounds hold without contention.
+Contention is any of these: a group with more than four micro-ops for one
+cluster, which is renamed over two cycles; more than two copies one way for
+one group; no free checkpoint; a free queue with too few registers; a
+dispatch or copy link not ready; a restore under way.
 
 5 Squash
 ========

@@ -441,10 +441,11 @@ that mean. These are DQ in the north, DO0 and cp0 in the west, DO1 and cp1
 in the east beyond the notch, and the commit and squash registers at the
 notch. The SRAM clock pins are taken from the trunk about one SRAM hold time
 (55 ps with derate) early, so that their 3,696 input pins need no hold
-buffers. The gated branches of the RN output register and of both CW
-registers, which capture the ready inputs, reach them about 50 ps before
-the mean. The ECO therefore puts one buffer after each of these three gates
-(eco-03). The APB clock has a small separate tree at the south end.
+buffers. A clock gate's own clock pin sits one level of the tree above its
+registers, so it sees the clock about 220 ps before them at SS (244 against
+468 ps after the tree of the revised RTL). The paths into the gate enables
+are timed and repaired like any other path, and no ready input reaches one.
+The APB clock has a small separate tree at the south end.
 
 9 Test
 ======
@@ -629,15 +630,28 @@ off against these limits.
 12 RTL Freeze
 =============
 
-The RTL is frozen at commit ``b0f8558``. Its last changes took the late
-ready inputs off the clock-gate enables and registered the low-count flags,
-each for a path in the sign-off report of route-05. A later RTL change needs
-its reason from a timing or sign-off report, a review finding or a failing
-test, named in its commit, and the ECO of Section 11 is proved equivalent to
-this RTL.
+The RTL was first frozen at commit ``b0f8558``, and one change that kept
+the logic followed at ``fbb29c4``. The layout of that RTL met setup at SS
+only after the ready inputs were selected through kit cells and the gated
+capture clocks of the ready registers were delayed after routing, and it
+still missed by 2 ps on paths from ``copy0_ready`` to the RN output register
+(sign-off run signoff-03). Its synthesis counted 123,027 cells at 256
+registers per cluster.
 
-One change followed the freeze. The sign-off report of eco-01 put
-``copy1_ready`` eight gates ahead of ``cs_ready`` on the worst setup paths,
-so the selections by the ready inputs were rebuilt from kit AND-OR cells at
-commit ``fbb29c4``. The change keeps the logic, and the synthesized netlist
-of ``b0f8558`` was proved equivalent to the new RTL.
+The RTL was therefore reopened and is frozen again at commit ``61fe363``,
+for these reasons:
+
+* Sizing. ``PREGS_PER_CLUSTER`` is 240, the accepted value nearest the
+  planned size (Section 4), in four 60-register slices per cluster.
+* Ready paths. Each ready input reaches only registers at its own edge, CW
+  is two entries deep on each link, and the kit-cell ready selection is gone
+  (report of signoff-03, design review rows R1 and R5).
+* Copy and producer order. Copies carry the producer mark (review row R2).
+* Reset at the ports. ``dec_ready`` and the dispatch and copy valids are
+  gated at the pins by the core reset (review row R3).
+
+A later RTL change needs its reason from a timing or sign-off report, a
+review finding or a failing test, named in its commit. The base database is
+rebuilt from this RTL, and the ECO of Section 11 is proved equivalent to it.
+Layouts and records before the revision (up to eco-03 and signoff-03) belong
+to the earlier RTL.
