@@ -31,7 +31,7 @@ include flow/eco.mk
 include flow/checks.mk
 include tools/tools.mk
 
-.PHONY: all synth bench early signoff ci-lock ci-bench reset-x link-cones
+.PHONY: all synth bench early signoff ci-lock ci-bench reset-x link-cones mutant-proofs
 
 all: synth
 
@@ -86,3 +86,28 @@ reset-x:
 # Registers that each link ready input reaches, on the elaborated RTL
 link-cones:
 	python3 scripts/check_link_cones.py --work build/link_cones
+
+# ============================================================================
+# Mutant proofs
+# ============================================================================
+
+# Survivors of the mutant draw that no input sequence shows are proved equal
+# to the RTL by a miter against a copy with one line changed. The control
+# case shuts a clock gate that the counts need, so its proof must fail.
+MUTANT_DIR  ?= build/mutant_proofs
+COUNT_SLICE := rtl/ren_count_slice.sv
+SLICE_GATE  := reset || restore_q || |(alloc_hit_q & alloc_enable_q)
+
+mutant-proofs:
+	mkdir -p $(MUTANT_DIR)
+	python3 tests/formal/mutate.py $(COUNT_SLICE) 238 '.test_enable (scan_en)' '.test_enable (!scan_en)' $(MUTANT_DIR)/m18.sv
+	python3 tests/formal/mutate.py $(COUNT_SLICE) 117 '$(SLICE_GATE)' "1'b1" $(MUTANT_DIR)/m93.sv
+	python3 tests/formal/mutate.py $(COUNT_SLICE) 117 '$(SLICE_GATE)' 'reset' $(MUTANT_DIR)/control.sv
+	failed=""; \
+	for task in m18 m93 control; do \
+	    ANOLE_ROOT=$(CURDIR) MUTANT_DIR=$(abspath $(MUTANT_DIR)) \
+	        sby -f -d $(MUTANT_DIR)/$$task tests/formal/count_slice_mutants.sby $$task \
+	        > $(MUTANT_DIR)/$$task.log 2>&1 || failed="$$failed $$task"; \
+	    grep -h 'DONE (' $(MUTANT_DIR)/$$task.log | sed "s/^.*DONE/$$task:/"; \
+	done; \
+	[ -z "$$failed" ] || { echo "unexpected result:$$failed"; exit 1; }

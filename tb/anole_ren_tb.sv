@@ -1394,6 +1394,57 @@ module anole_ren_tb;
   // stall_squash
   // ==========================================================================
 
+  // The branch at slot 0 leaves on the other link, and the lanes of the
+  // stalled cluster wait in its skid register behind one micro-op. Lane 1
+  // holds slot 4 or 5, whose slot numbers differ from those of lanes 2 and 3
+  // in bit 1.
+  function automatic ren_stim_group skid_group(bit cluster, int layout);
+    ren_stim_group group;
+    bit            on_link [8];
+    group = new();
+    for (int slot = 0; slot < 8; slot++)
+      on_link[slot] = layout == 0 ? slot >= 4 : slot == 1 || (slot >= 4 && slot <= 6);
+    for (int slot = 0; slot < 8; slot++)
+      group.add(make_uop(slot == 0 ? CLASS_BRANCH : CLASS_ALU, on_link[slot] ? cluster : !cluster, slot == 0, 1,
+                         5'(16 + slot), 0, 0, 0, 0, 0, 0));
+    return group;
+  endfunction
+
+  // A squash at the branch with every keep from 1 to 7 while the skid is
+  // full. The kept lanes must leave once the link is ready again.
+  task automatic skid_keeps();
+    ren_stim_group group;
+    ren_uop        uop;
+    bit            cluster;
+    int            layout;
+    int            keep;
+    drain();
+    for (int round = 0; round < 28; round++) begin
+      cluster = round % 2;
+      layout  = (round / 2) % 2;
+      keep    = round / 4 + 1;
+      all_ready();
+      commit_on = 0;
+      disp_ready_pct[cluster] = 0;
+      push_group(single(idle_uop(cluster)));
+      group = skid_group(cluster, layout);
+      push_group(group);
+      wait_fifo();
+      cycles(8);
+      sq_req_seq = group.seqs[0];
+      request_squash(SQ_SEQ, keep);
+      cycles(2);
+      all_ready();
+      cycles(12);
+      for (int lane = 1; lane < keep; lane++) begin
+        uop = model.by_seq.exists(group.seqs[lane]) ? model.by_seq[group.seqs[lane]] : null;
+        if (uop == null || uop.squashed || uop.transfer_cycle < 0)
+          fail($sformatf("cluster %0d layout %0d keep %0d: kept slot %0d did not leave its link", cluster, layout, keep, lane));
+      end
+      drain();
+    end
+  endtask
+
   task automatic test_stall_squash();
     stim.random_mix();
     stim.branch_pct  = 60;
@@ -1426,6 +1477,7 @@ module anole_ren_tb;
     end
     commit_on = 1;
     all_ready();
+    skid_keeps();
   endtask
 
   // ==========================================================================
@@ -2030,6 +2082,79 @@ module anole_ren_tb;
     drain();
   endtask
 
+  // Lanes 0 to 3 idle on the home cluster, lanes 4 to 7 on the other cluster
+  // read r4 to r7 at one source position, rotated
+  function automatic ren_stim_group neighbour_reads(bit home, int source, int rotation);
+    ren_stim_group group;
+    bit   [4:0]    value;
+    group = new();
+    for (int lane = 0; lane < 4; lane++)
+      group.add(idle_uop(home));
+    for (int lane = 0; lane < 4; lane++) begin
+      value = 5'(4 + (lane + rotation) % 4);
+      group.add(make_uop(CLASS_STORE, !home, 0, 0, 0, source == 0, value, source == 1, value, source == 2, value));
+    end
+    return group;
+  endfunction
+
+  // After a core reset r0 to r3 take offset 0 of the home cluster's four
+  // slices and r4 to r7 offset 1, and r4 to r7 are copied to the other
+  // cluster. Offset 0 is released while the free queues are full, so the
+  // next allocation lets each slice pick it again. The bundles right behind
+  // that allocation read the offset 1 values, whose copies are in place, and
+  // one of them is looked up in the cycle after the pick of its neighbour.
+  // No copy may be sent. The rounds cover each source position of lanes 4
+  // to 7 with a value of each slice, on both clusters.
+  task automatic pick_neighbours();
+    ren_stim_group group;
+    bit            home;
+    int            source;
+    int            rotation;
+    int            sent;
+    for (int round = 0; round < 24; round++) begin
+      home     = round % 2;
+      source   = (round / 2) % 3;
+      rotation = round / 6;
+      drain();
+      core_reset(2);
+      wait_ready();
+      all_ready();
+      commit_on  = 1;
+      commit_pct = 100;
+
+      for (int g = 0; g < 2; g++) begin
+        group = new();
+        for (int i = 0; i < 4; i++)
+          group.add(make_uop(CLASS_ALU, home, 0, 1, 5'(4 * g + i), 0, 0, 0, 0, 0, 0));
+        push_group(group);
+      end
+      group = new();
+      for (int i = 0; i < 4; i++)
+        group.add(make_uop(CLASS_STORE, !home, 0, 0, 0, 1, 5'(4 + i), 0, 0, 0, 0));
+      push_group(group);
+      group = new();
+      for (int i = 0; i < 4; i++)
+        group.add(make_uop(CLASS_MOVZ, home, 0, 1, 5'(i), 0, 0, 0, 0, 0, 0));
+      push_group(group);
+      wait_fifo();
+      cycles(12);
+
+      sent  = model.copies_sent;
+      group = new();
+      for (int i = 0; i < 4; i++)
+        group.add(make_uop(CLASS_ALU, home, 0, 1, 5'(8 + i), 0, 0, 0, 0, 0, 0));
+      push_group(group);
+      for (int b = 0; b < 6; b++)
+        push_group(neighbour_reads(home, source, rotation));
+      wait_renamed();
+      cycles(4);
+      if (model.copies_sent != sent)
+        fail($sformatf("home %0d source %0d rotation %0d: %0d copies of values copied before", home, source, rotation,
+                       model.copies_sent - sent));
+    end
+    drain();
+  endtask
+
   task automatic test_replica();
     ren_stim_group first;
     ren_stim_group second;
@@ -2102,6 +2227,9 @@ module anole_ren_tb;
     // a replay next to values whose copies are loaded
     for (int pass = 0; pass < 8; pass++)
       neighbour_pass(pass);
+
+    // picks next to values whose copies are in place
+    pick_neighbours();
   endtask
 
   // ==========================================================================
