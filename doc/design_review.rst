@@ -190,9 +190,9 @@ D2   The enable of each CW entry's clock gate comes     Serious  No RTL change. 
      early, so the path loses about 220 ps against a             every layout run.
      register.
 
-D3   The home dispatch link is held while bundles whose Moderate The interface states the bound: at most 16 marked  Bench assertion on the cluster
-     producers sit in it send copies to the other                copies wait for one cluster, one for each micro-op model's held marked copies
-     cluster. The interface gave no bound on the marked          held for its dispatch link.
+D3   The home dispatch link is held while bundles whose Moderate The interface states the bound: at most 16 marked  Assertion in the bench's
+     producers sit in it send copies to the other                copies wait for one cluster, one for each micro-op cluster model, in every run;
+     cluster. The interface gave no bound on the marked          held for its dispatch link.                        ``test=copies`` reaches 8
      copies that the home cluster must hold, and a
      cluster that drops ``copyC_ready`` when its buffer
      fills deadlocks the two links.

@@ -935,12 +935,15 @@ package anole_ren_model;
     int          copies_ahead;
     int          stale_exposed;
     int          longest_lead;
+    int          most_marked;
+    int          marked_limit;
 
     function new(ren_model model, int seed);
       this.model    = model;
       rng           = new(seed);
       delay_max     = 5;
       hold_limit    = 400;
+      marked_limit  = 16;
       reads_checked = 0;
       reset();
       clear_statistics();
@@ -965,6 +968,7 @@ package anole_ren_model;
       copies_ahead  = 0;
       stale_exposed = 0;
       longest_lead  = 0;
+      most_marked   = 0;
     endfunction
 
     // ------------------------------------------------------------------ dispatch
@@ -1050,6 +1054,23 @@ package anole_ren_model;
       end
       incoming[!link][preg]++;
       held[link].push_back(job);
+      count_marked(link);
+    endfunction
+
+    // Marked copies still waiting for their producer, which the interface
+    // bounds by the micro-ops that the block holds for the home link
+    function void count_marked(int link);
+      int marked;
+      marked = 0;
+      foreach (held[link][j]) begin
+        if (held[link][j].prod && held[link][j].producer == null)
+          marked++;
+      end
+      if (marked > most_marked)
+        most_marked = marked;
+      if (marked > marked_limit)
+        model.fail($sformatf("home cluster %0d holds %0d marked copies waiting for their producer, over %0d",
+                             link, marked, marked_limit));
     endfunction
 
     // A squash discards held copies younger than its point

@@ -1695,8 +1695,9 @@ module anole_ren_tb;
       wait_fifo();
       drain();
       ahead = clusters.copies_ahead;
-      $display("producer order: home %0d, %s group, stalls %0d: %0d copies ahead of their producer, %0d over a written value, longest lead %0d cycles",
-               home, same ? "same" : "previous", stall, ahead, clusters.stale_exposed, clusters.longest_lead);
+      $display("producer order: home %0d, %s group, stalls %0d: %0d copies ahead of their producer, %0d over a written value, longest lead %0d cycles, at most %0d marked copies waiting",
+               home, same ? "same" : "previous", stall, ahead, clusters.stale_exposed, clusters.longest_lead,
+               clusters.most_marked);
       if ((same || stall) && clusters.stale_exposed == 0)
         fail($sformatf("no copy reached home cluster %0d ahead of its producer while the last value was written", home));
       if (stall && clusters.longest_lead < 3)
