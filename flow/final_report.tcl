@@ -29,3 +29,4 @@ foreach { name text } [list final_setup.rpt $setup final_hold.rpt $hold] {
   puts $file $text
   close $file
 }
+source $::env(LAYOUT_SCRIPTS_DIR)/ready_report.tcl
