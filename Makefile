@@ -27,7 +27,7 @@ SIGNOFF_CONFIG := signoff/anole_ren.toml
 .DEFAULT_GOAL := all
 
 include flow/layout.mk
-include flow/eco.mk
+include flow/repair.mk
 include flow/checks.mk
 include tools/tools.mk
 
@@ -62,15 +62,17 @@ EARLY_DB ?= $(if $(wildcard $(PLACED_DEF)),$(PLACED_DEF),$(NETLIST))
 early: $(EARLY_DB)
 	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_DB) --out build/signoff/anole_ren.early
 
-# The whole flow to GDS and the ECO, the sign-off command, then the
-# project's own checks on the layout after the ECO
+# The whole flow to GDS and its post-route repair, the sign-off command,
+# then the project's own checks on the repaired layout
 signoff: final
-	$(MAKE) --no-print-directory eco
+	$(MAKE) --no-print-directory repair
 	signoff run $(SIGNOFF_CONFIG) -j 4 --record
-	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(ECO_NETLIST)
-	$(MAKE) --no-print-directory targets TARGETS_DEF=$(ECO_DEF)
-	$(MAKE) --no-print-directory clock-slew CLOCK_SLEW_DEF=$(ECO_DEF) \
-	    CLOCK_SLEW_SPEF=$(ECO_RESULTS)/6_final.spef CLOCK_SLEW_OUT=$(LAYOUT_DIR)/eco_clock_slew.txt
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(REPAIR_NETLIST)
+	$(MAKE) --no-print-directory targets TARGETS_DEF=$(REPAIR_DEF)
+	$(MAKE) --no-print-directory clock-slew CLOCK_SLEW_DEF=$(REPAIR_DEF) \
+	    CLOCK_SLEW_SPEF=$(REPAIR_RESULTS)/6_final.spef CLOCK_SLEW_OUT=$(LAYOUT_DIR)/repair_clock_slew.txt
+	$(MAKE) --no-print-directory clock-skew CLOCK_SKEW_DEF=$(REPAIR_DEF) \
+	    CLOCK_SKEW_SPEF=$(REPAIR_RESULTS)/6_final.spef CLOCK_SKEW_OUT=$(LAYOUT_DIR)/repair_clock_skew.txt
 	$(MAKE) --no-print-directory reset-x
 
 ci-lock:

@@ -355,10 +355,37 @@ that mean. These are DQ in the north, DO0 and cp0 in the west, DO1 and cp1
 in the east beyond the notch, and the commit and squash registers at the
 notch. The SRAM clock pins are taken from the trunk about one SRAM hold time
 (55 ps with derate) early, so that their 3,696 input pins need no hold
-buffers. The gated branches of the RN output register and of both CW
-registers, which capture the ready inputs, reach them about 50 ps before
-the mean. The ECO therefore puts one buffer after each of these three gates
-(eco-03). The APB clock has a small separate tree at the south end.
+buffers. The APB clock has a small separate tree at the south end.
+
+The tree builder aims at 40 ps of leaf slew and bounds skew at 40 ps. It
+plans about 14 ps of skew at the flip-flops and allows about 27 ps more for
+routing. The table gives the late rising arrival of the core clock on the
+base layout after its post-route repair, over every sink, as
+``make clock-skew`` measures it.
+
+================== ======= =============== =============== ===============
+Sinks              Count   SS (ps)         TT (ps)         FF (ps)
+                           mean, skew      mean, skew      mean, skew
+================== ======= =============== =============== ===============
+Flip-flops         13,079  463, 37         343, 27         277, 24
+Clock gates        39      327, 173        245, 130        199, 105
+SRAM clock pins    14      413, 90         309, 67         250, 55
+================== ======= =============== =============== ===============
+
+The skew that the flow's reports and the sign-off timer give for the core
+clock (85 to 113 ps at SS on the layouts so far) is larger for two reasons.
+It is taken between the early and the late arrival, and the 5% derates on
+about 460 ps of insertion delay alone make up about 45 ps of it. It also
+counts the clock gates, which the tree reaches about 220 ps before their
+registers by design, since a gate stands one level above its branch.
+Neither is skew between flip-flops. The SRAM row spreads by 90 ps because
+the branch of one replica macro found no trunk net within its reach that is
+early enough, and it is clocked about 21 ps after the flip-flop mean. The
+other 13 are 40 to 69 ps early. The 37 ps at SS lie within the tree
+builder's own allowance of about 41 ps, and 90% of the flip-flops arrive
+within 17 ps of each other. The latest 1% are registers of count slices 6
+and 7, whose cells sit on both sides of the north count pair, where the
+clock nets cross the macros.
 
 9 Test
 ======

@@ -49,6 +49,10 @@ export POST_FLOORPLAN_TCL = $(LAYOUT_SCRIPTS_DIR)/floorplan.tcl
 
 export MACRO_PLACEMENT_TCL = $(LAYOUT_SCRIPTS_DIR)/macros.tcl
 export MACRO_CHANNEL       = 30
+# MY turns the map pair's pins east toward RN and the decode pins, R0 west
+export MAP_ORIENT          = MY
+# Pins of the north count pair, MY east toward the replica block, R0 west
+export COUNT_NORTH_ORIENT  = MY
 export REPLICA_CHANNEL     = 60
 export MACRO_PLACE_HALO    = 3 2
 export MACRO_ROWS_HALO_X   = 3
@@ -60,6 +64,12 @@ export MACRO_STACK_GAP     = 0.096
 # Partial blockages in front of each column's pins leave the placer this
 # percent of the rows there
 export CHANNEL_PLACE_DENSITY = 70
+
+# Partial blockage of this reach (um) each way from the notch's northwest
+# corner, with this percent of the rows left to the placer. A reach of 0
+# leaves the corner open.
+export NOTCH_CORNER_REACH   = 30
+export NOTCH_CORNER_DENSITY = 40
 
 # ============================================================================
 # Pins
@@ -74,6 +84,9 @@ export NOTCH_PIN_DEPTH       = 0.3
 export PIN_MACRO_CLEARANCE   = 3
 export DECODE_PIN_SPAN_WEST  = 0.33
 export DECODE_PIN_SPAN_EAST  = 0.84
+# Equal slices of each cluster edge, one per group of pins in name order.
+# One slice leaves the placer free to bunch them.
+export CLUSTER_PIN_SLICES    = 8
 
 # ============================================================================
 # Power grid

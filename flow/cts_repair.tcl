@@ -20,6 +20,9 @@ unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 anole_stage_report cts_before_repair
 
+# Slew and capacitance first, with the tree's own wires and the SRAM
+# branches in place, then setup and hold
+repair_design_helper
 repair_timing_helper
 
 set_placement_padding -global \

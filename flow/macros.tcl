@@ -80,8 +80,8 @@ set replica_west [expr { $centre - $replica_channel / 2.0 - $width }]
 set replica_east [expr { $centre + $replica_channel / 2.0 }]
 place_column [lrange $replicas 0 1] $replica_west $north_y MY
 place_column [lrange $replicas 2 3] $replica_east $north_y R0
-place_column [lrange $counts 6 7] [expr { $replica_west - $channel - $width }] $north_y MY
-place_column $maps [expr { $replica_east + $width + $channel }] $north_y R0
+place_column [lrange $counts 6 7] [expr { $replica_west - $channel - $width }] $north_y $::env(COUNT_NORTH_ORIENT)
+place_column $maps [expr { $replica_east + $width + $channel }] $north_y $::env(MAP_ORIENT)
 if { $north_y < $band_top + 2 * $::env(MACRO_ROWS_HALO_Y) } {
   utl::error FLW 903 "North band at y = $north_y um overlaps the count band"
 }
@@ -108,6 +108,16 @@ dict for { key span } $fronts {
   lassign $span y1 y2
   set blockage [odb::dbBlockage_create $block $x1 $y1 $x2 $y2]
   $blockage setMaxDensity $::env(CHANNEL_PLACE_DENSITY)
+}
+
+# Partial blockage round the notch's northwest corner, where the traffic
+# between the centre and cluster 1's edge turns round the notch
+set reach $::env(NOTCH_CORNER_REACH)
+if { $reach > 0 } {
+  lassign [anole_box_dbu [list [expr { $notch_lx - $reach }] [expr { $notch_uy - $reach }] \
+    [expr { $notch_lx + $reach }] [expr { $notch_uy + $reach }]]] x1 y1 x2 y2
+  set blockage [odb::dbBlockage_create $block $x1 $y1 $x2 $y2]
+  $blockage setMaxDensity $::env(NOTCH_CORNER_DENSITY)
 }
 
 # Fixed, and a table of where each went

@@ -1,6 +1,6 @@
 # ============================================================================
 # route_layers.tcl
-# Notch clearance, pins off straps and M6 capacity
+# Notch clearance, pin check and M6 capacity
 # ============================================================================
 
 source $::env(LAYOUT_SCRIPTS_DIR)/procs.tcl
@@ -31,10 +31,9 @@ foreach obstruction [$block getObstructions] {
 }
 puts "Notch obstructions stepped back from the pin edges: $moved"
 
-# Pins on the notch edges are spaced evenly along a track layer, and a few
-# land on a supply strap of that layer, which the router cannot mend and
-# extraction refuses. Each such pin moves along its edge to the nearest track
-# that keeps the wide-metal spacing from every strap.
+# The pin script keeps every pin clear of the supply straps of its layer.
+# A pin on a strap cannot be reached, and extraction refuses it, so one
+# that is found here stops the flow.
 set spacing [anole_dbu $::env(PIN_STRAP_SPACING)]
 set straps [dict create]
 foreach name {VDD VSS} {
@@ -49,54 +48,30 @@ foreach name {VDD VSS} {
   }
 }
 
-proc anole_clashes { boxes x1 y1 x2 y2 gap } {
-  foreach box $boxes {
-    lassign $box bx1 by1 bx2 by2
-    if { $x1 < $bx2 + $gap && $x2 > $bx1 - $gap && $y1 < $by2 + $gap && $y2 > $by1 - $gap } {
-      return 1
-    }
-  }
-  return 0
-}
-
-set shifted 0
+set on_straps {}
 foreach bterm [$block getBTerms] {
   foreach bpin [$bterm getBPins] {
     foreach box [$bpin getBoxes] {
-      set layer [$box getTechLayer]
-      set name [$layer getName]
+      set name [[$box getTechLayer] getName]
       if { ![dict exists $straps $name] } {
         continue
       }
-      set boxes [dict get $straps $name]
-      set x1 [$box xMin]
-      set y1 [$box yMin]
-      set x2 [$box xMax]
-      set y2 [$box yMax]
-      if { ![anole_clashes $boxes $x1 $y1 $x2 $y2 $spacing] } {
-        continue
-      }
-      set pitch [$layer getPitch]
-      set along_x [expr { [$layer getDirection] eq "VERTICAL" }]
-      for { set step 1 } { $step < 200 } { incr step } {
-        set offset [expr { ($step % 2 ? 1 : -1) * (($step + 1) / 2) * $pitch }]
-        set dx [expr { $along_x ? $offset : 0 }]
-        set dy [expr { $along_x ? 0 : $offset }]
-        if { ![anole_clashes $boxes [expr { $x1 + $dx }] [expr { $y1 + $dy }] \
-          [expr { $x2 + $dx }] [expr { $y2 + $dy }] $spacing] } {
+      foreach strap [dict get $straps $name] {
+        lassign $strap x1 y1 x2 y2
+        if { [$box xMin] < $x2 + $spacing && [$box xMax] > $x1 - $spacing
+          && [$box yMin] < $y2 + $spacing && [$box yMax] > $y1 - $spacing } {
+          lappend on_straps "[$bterm getName] ($name)"
           break
         }
       }
-      odb::dbBox_destroy $box
-      odb::dbBox_create $bpin $layer [expr { $x1 + $dx }] [expr { $y1 + $dy }] \
-        [expr { $x2 + $dx }] [expr { $y2 + $dy }]
-      puts [format "Pin %s moved %.3f um off a supply strap on %s" [$bterm getName] \
-        [anole_um $offset] $name]
-      incr shifted
     }
   }
 }
-puts "Pins moved off supply straps: $shifted"
+if { [llength $on_straps] > 0 } {
+  utl::error FLW 950 "Pins within [anole_um $spacing] um of a supply strap, [llength $on_straps] in all:\
+    [lrange $on_straps 0 9]"
+}
+puts "Pins clear of the supply straps: [llength [$block getBTerms]]"
 
 # M6 is the only horizontal layer over the macros, where its wires run
 # straight across without pins. It keeps less in reserve than the platform's

@@ -10,11 +10,11 @@ design  = "design.json"
 # every time-out is tripled
 patience = 3
 
-# The layout after the ECO stage, which repairs the routed database
+# The layout after the base flow's post-route repair
 [files]
 synth = "build/synth/anole_ren.v"
-def   = "build/layout/eco.def"
-gds   = "build/layout/eco.gds"
+def   = "build/layout/repair.def"
+gds   = "build/layout/repair.gds"
 
 # ============================================================================
 # Modes

@@ -1,5 +1,5 @@
 # ============================================================================
-# eco_load.tcl
+# repair_load.tcl
 # Routed database and its timing at three corners
 # ============================================================================
 
@@ -10,8 +10,8 @@ if { [info exists ::env(PLATFORM_TCL)] && [file exists $::env(PLATFORM_TCL)] } {
 }
 
 # Libraries
-set ::eco_corners { slow fast typical }
-define_corners {*}$::eco_corners
+set ::repair_corners { slow fast typical }
+define_corners {*}$::repair_corners
 foreach file $::env(SLOW_LIB_FILES) {
   read_liberty -corner slow $file
 }
@@ -26,15 +26,15 @@ foreach file $::env(SLOW_LIB_FILES) {
 }
 
 # Database and parasitics
-read_db $::env(ECO_ODB)
+read_db $::env(REPAIR_ODB)
 source $::env(PLATFORM_DIR)/setRC.tcl
-foreach corner $::eco_corners {
-  read_spef -corner $corner $::env(ECO_SPEF)
+foreach corner $::repair_corners {
+  read_spef -corner $corner $::env(REPAIR_SPEF)
 }
 
 # Constraints against the built tree
 set ::clock_tree_built 1
-read_sdc $::env(ECO_SDC)
+read_sdc $::env(REPAIR_LOAD_SDC)
 set_propagated_clock [all_clocks]
 
 # ----------------------------------------------------------------------------
@@ -42,7 +42,7 @@ set_propagated_clock [all_clocks]
 # ----------------------------------------------------------------------------
 
 # A buffer or an inverter counts as the cell at a port
-proc eco_is_buffer { master } {
+proc repair_is_buffer { master } {
   set cell [get_lib_cells -quiet */[$master getName]]
   if { [llength $cell] == 0 } {
     return 0
@@ -53,7 +53,7 @@ proc eco_is_buffer { master } {
 
 # Signal ports whose net meets logic with no buffer between, as
 # {name direction} pairs
-proc eco_unbuffered_ports { } {
+proc repair_unbuffered_ports { } {
   set found {}
   foreach bterm [[ord::get_db_block] getBTerms] {
     if { [$bterm getSigType] ne "SIGNAL" } {
@@ -69,11 +69,11 @@ proc eco_unbuffered_ports { } {
       if { [$master isBlock] } {
         continue
       }
-      if { $direction eq "INPUT" && [$iterm isInputSignal] && ![eco_is_buffer $master] } {
+      if { $direction eq "INPUT" && [$iterm isInputSignal] && ![repair_is_buffer $master] } {
         lappend found [list [$bterm getName] $direction]
         break
       }
-      if { $direction eq "OUTPUT" && [$iterm isOutputSignal] && ![eco_is_buffer $master] } {
+      if { $direction eq "OUTPUT" && [$iterm isOutputSignal] && ![repair_is_buffer $master] } {
         lappend found [list [$bterm getName] $direction]
         break
       }
@@ -83,7 +83,7 @@ proc eco_unbuffered_ports { } {
 }
 
 # Worst rising or falling slew at a pin in one scene, in ps
-proc eco_pin_slew { pin scene } {
+proc repair_pin_slew { pin scene } {
   with_output_to_variable text { report_slews -scenes $scene -digits 2 $pin }
   set worst 0.0
   foreach { all low high } [regexp -all -inline {([-0-9.]+):([-0-9.]+)} $text] {
@@ -96,7 +96,7 @@ proc eco_pin_slew { pin scene } {
 # their worst slew in one scene, in ps, of those whose worst slew over all
 # scenes exceeds a floor. The query for
 # one scene is slow, so the cheap one over all scenes picks the pins.
-proc eco_clock_pin_slews { scene floor } {
+proc repair_clock_pin_slews { scene floor } {
   set slews {}
   set pins [all_registers -clock_pins]
   foreach cell [get_cells -quiet clkbuf_*] {
@@ -106,13 +106,13 @@ proc eco_clock_pin_slews { scene floor } {
     if { [get_property $pin slew_max] <= $floor } {
       continue
     }
-    dict set slews [get_full_name $pin] [eco_pin_slew $pin $scene]
+    dict set slews [get_full_name $pin] [repair_pin_slew $pin $scene]
   }
   return $slews
 }
 
 # Worst and total negative slack of one scene, in ns
-proc eco_scene_slack { scene } {
+proc repair_scene_slack { scene } {
   set object [sta::find_scene $scene]
   set result {}
   foreach side { max min } {

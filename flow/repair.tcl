@@ -1,10 +1,10 @@
 # ============================================================================
-# eco.tcl
-# Timing repair and reroute on the routed database
+# repair.tcl
+# Post-route repair and reroute of the routed database
 # ============================================================================
 
-set ::env(ECO_SDC) $::env(FUNC_SDC)
-source $::env(LAYOUT_SCRIPTS_DIR)/eco_load.tcl
+set ::env(REPAIR_LOAD_SDC) $::env(FUNC_SDC)
+source $::env(LAYOUT_SCRIPTS_DIR)/repair_load.tcl
 
 set block [ord::get_db_block]
 set_dont_use $::env(DONT_USE_CELLS)
@@ -13,22 +13,22 @@ source $::env(FASTROUTE_TCL)
 set_global_routing_layer_adjustment M6 $::env(ROUTE_M6_ADJUSTMENT)
 define_process_corner -ext_model_index 0 X
 
-set ::eco_summary {}
-proc eco_note { line } {
+set ::repair_summary {}
+proc repair_note { line } {
   puts $line
-  lappend ::eco_summary $line
+  lappend ::repair_summary $line
 }
 
-proc eco_slack_notes { stage } {
-  foreach scene $::eco_corners {
-    lassign [eco_scene_slack $scene] setup setup_total hold hold_total
-    eco_note [format "  %-8s %-8s %9.3f %10.3f %9.3f %10.3f" $stage $scene \
+proc repair_slack_notes { stage } {
+  foreach scene $::repair_corners {
+    lassign [repair_scene_slack $scene] setup setup_total hold hold_total
+    repair_note [format "  %-8s %-8s %9.3f %10.3f %9.3f %10.3f" $stage $scene \
       $setup $setup_total $hold $hold_total]
   }
 }
 
-eco_note "Slack in ns, functional constraints with the shift paths' hold"
-eco_note [format "  %-8s %-8s %9s %10s %9s %10s" stage corner "setup" "setup TNS" \
+repair_note "Slack in ns, functional constraints with the shift paths' hold"
+repair_note [format "  %-8s %-8s %9s %10s %9s %10s" stage corner "setup" "setup TNS" \
   "hold" "hold TNS"]
 
 # ============================================================================
@@ -52,7 +52,7 @@ foreach clock { core_clk apb_clk } {
   set add -add_delay
 }
 
-eco_slack_notes before
+repair_slack_notes before
 
 # ============================================================================
 # Snapshots, legalization and reroute
@@ -61,7 +61,7 @@ eco_slack_notes before
 remove_fillers
 
 # Master, place, orientation and signal nets of every instance
-proc eco_snapshot { block } {
+proc repair_snapshot { block } {
   set state {}
   foreach inst [$block getInsts] {
     set nets {}
@@ -80,9 +80,9 @@ proc eco_snapshot { block } {
 
 # Instances that are new or differ from a snapshot, each with what changed:
 # new, master, place (place or orientation) or nets
-proc eco_changed { block before } {
+proc repair_changed { block before } {
   set changed {}
-  dict for { name state } [eco_snapshot $block] {
+  dict for { name state } [repair_snapshot $block] {
     if { ![dict exists $before $name] } {
       dict set changed $name new
       continue
@@ -100,8 +100,8 @@ proc eco_changed { block before } {
 }
 
 # Legalization of new, resized and moved cells alone
-proc eco_legalize { block before } {
-  set movable [dict filter [eco_changed $block $before] script { name kind } {
+proc repair_legalize { block before } {
+  set movable [dict filter [repair_changed $block $before] script { name kind } {
     expr { $kind ne "nets" }
   }]
   set locked {}
@@ -124,9 +124,9 @@ proc eco_legalize { block before } {
 # Names of the nets to route again: every net on a new, resized or moved
 # cell, the nets that a rewired pin left or joined, and those of removed
 # cells
-proc eco_touched_nets { block before } {
+proc repair_touched_nets { block before } {
   set nets [dict create]
-  dict for { name kind } [eco_changed $block $before] {
+  dict for { name kind } [repair_changed $block $before] {
     set now {}
     foreach iterm [[$block findInst $name] getITerms] {
       if { [$iterm getSigType] ne "SIGNAL" } {
@@ -165,9 +165,9 @@ proc eco_touched_nets { block before } {
 
 # Reroute of the touched nets, with the routing stage's antenna repair.
 # Returns the count of nets and the router's count of violations left.
-proc eco_reroute { block before round } {
+proc repair_reroute { block before round } {
   set count 0
-  foreach name [eco_touched_nets $block $before] {
+  foreach name [repair_touched_nets $block $before] {
     set net [$block findNet $name]
     if { $net eq "NULL" || [$net isSpecial] } {
       continue
@@ -179,9 +179,9 @@ proc eco_reroute { block before round } {
     }
   }
   global_route -end_incremental \
-    -congestion_report_file $::env(REPORTS_DIR)/eco_congestion_$round.rpt
+    -congestion_report_file $::env(REPORTS_DIR)/repair_congestion_$round.rpt
 
-  set report $::env(REPORTS_DIR)/eco_route_drc_$round.rpt
+  set report $::env(REPORTS_DIR)/repair_route_drc_$round.rpt
   set arguments [list -output_drc $report \
     -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
   detailed_route {*}$arguments
@@ -202,17 +202,17 @@ proc eco_reroute { block before round } {
 }
 
 # Extraction of the routed wires for every corner
-proc eco_extract { } {
-  set spef $::env(RESULTS_DIR)/eco_round.spef
+proc repair_extract { } {
+  set spef $::env(RESULTS_DIR)/repair_round.spef
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $spef
-  foreach corner $::eco_corners {
+  foreach corner $::repair_corners {
     read_spef -corner $corner $spef
   }
 }
 
 # Slew and capacitance misses, and worst hold slack in ns
-proc eco_misses { } {
+proc repair_misses { } {
   return [list [expr { [sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] }] \
     [expr { [sta::worst_slack_cmd min] * 1e9 }]]
 }
@@ -221,7 +221,7 @@ set_placement_padding -global \
   -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 
-set start [eco_snapshot $block]
+set start [repair_snapshot $block]
 set before $start
 global_route -start_incremental
 
@@ -232,49 +232,22 @@ global_route -start_incremental
 # Each input port that meets logic with no buffer between gets one in front
 # of all its loads, and each such output port one after its driver.
 set port_buffers 0
-foreach entry [eco_unbuffered_ports] {
+foreach entry [repair_unbuffered_ports] {
   lassign $entry name direction
   set bterm [$block findBTerm $name]
   set box [$bterm getBBox]
   set location [list [anole_um [expr { ([$box xMin] + [$box xMax]) / 2 }]] \
     [anole_um [expr { ([$box yMin] + [$box yMax]) / 2 }]]]
   if { $direction eq "INPUT" } {
-    insert_buffer -buffer_cell $::env(ECO_PORT_BUFFER) -net [get_nets [[$bterm getNet] getName]] \
-      -location $location -buffer_name eco_port_buffer -net_name eco_port_net
+    insert_buffer -buffer_cell $::env(REPAIR_PORT_BUFFER) -net [get_nets [[$bterm getNet] getName]] \
+      -location $location -buffer_name repair_port_buffer -net_name repair_port_net
   } else {
-    insert_buffer -buffer_cell $::env(ECO_PORT_BUFFER) -load_pins [get_ports $name] \
-      -location $location -buffer_name eco_port_buffer -net_name eco_port_net
+    insert_buffer -buffer_cell $::env(REPAIR_PORT_BUFFER) -load_pins [get_ports $name] \
+      -location $location -buffer_name repair_port_buffer -net_name repair_port_net
   }
-  eco_note "Port buffer on $name ($direction)"
+  repair_note "Port buffer on $name ($direction)"
   incr port_buffers
 }
-
-# ============================================================================
-# Late-input register groups
-# ============================================================================
-
-# The rename output and wait registers capture the ready inputs, whose
-# budgets count from the mean clock arrival, but their gated branches reach
-# them about 55 ps before that mean (route-09). Buffers after each of these
-# gates move the branch toward the mean. The moves between the groups
-# cancel, and the other paths they start get setup repair below.
-set clock_delays 0
-foreach gate $::env(ECO_LATE_GATES) {
-  set inst [$block findInst $gate]
-  if { $inst eq "NULL" } {
-    error "ECO_LATE_GATES names $gate, which the design lacks"
-  }
-  set net_name [[[$inst findITerm GCLK] getNet] getName]
-  set box [$inst getBBox]
-  set location [list [anole_um [$box xMin]] [anole_um [$box yMin]]]
-  for { set count 0 } { $count < $::env(ECO_LATE_GATE_BUFFERS) } { incr count } {
-    insert_buffer -buffer_cell $::env(ECO_LATE_GATE_CELL) -net [get_nets $net_name] \
-      -location $location -buffer_name eco_clock_delay -net_name eco_clock_delay_net
-    incr clock_delays
-  }
-  eco_note "Clock delay after $gate: $::env(ECO_LATE_GATE_BUFFERS) x $::env(ECO_LATE_GATE_CELL)"
-}
-eco_slack_notes delayed
 
 # ============================================================================
 # Clock pin slew
@@ -284,11 +257,11 @@ eco_slack_notes delayed
 # the next size of the tree's own list, in up to three passes. Their wires stay as
 # extracted, so the aim keeps some room below the limit.
 set clock_resized 0
-set ladder $::env(ECO_CLOCK_BUFFERS)
+set ladder $::env(REPAIR_CLOCK_BUFFERS)
 for { set pass 1 } { $pass <= 3 } { incr pass } {
   set drivers {}
-  dict for { name slew } [eco_clock_pin_slews typical $::env(ECO_CLOCK_SLEW)] {
-    if { $slew <= $::env(ECO_CLOCK_SLEW) } {
+  dict for { name slew } [repair_clock_pin_slews typical $::env(REPAIR_CLOCK_SLEW)] {
+    if { $slew <= $::env(REPAIR_CLOCK_SLEW) } {
       continue
     }
     set pin [get_pins $name]
@@ -309,12 +282,12 @@ for { set pass 1 } { $pass <= 3 } { incr pass } {
     set master [[$inst getMaster] getName]
     set step [lsearch -exact $ladder $master]
     if { $step < 0 || $step == [llength $ladder] - 1 } {
-      eco_note "Clock driver $name ($master) left as it is: $reason"
+      repair_note "Clock driver $name ($master) left as it is: $reason"
       continue
     }
     set larger [lindex $ladder [expr { $step + 1 }]]
     replace_cell [get_cells $name] [lindex [get_lib_cells */$larger] 0]
-    eco_note "Clock driver $name from $master to $larger: $reason"
+    repair_note "Clock driver $name from $master to $larger: $reason"
     incr clock_resized
     incr resized_now
   }
@@ -328,10 +301,14 @@ for { set pass 1 } { $pass <= 3 } { incr pass } {
 # ============================================================================
 
 # Buffer removal is left out, so that the port buffers stay.
-repair_timing -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) \
-  -skip_buffer_removal -verbose
+if { $::env(REPAIR_SETUP) } {
+  repair_timing -setup_margin $::env(REPAIR_SETUP_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) \
+    -skip_buffer_removal -verbose
+} else {
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -skip_buffer_removal -verbose
+}
 
-eco_slack_notes repaired
+repair_slack_notes repaired
 
 # ============================================================================
 # Reroute and further rounds
@@ -340,34 +317,34 @@ eco_slack_notes repaired
 # The first round's wires are extracted, and a later round repairs what
 # they miss, on its own cells and nets only, until the limits and hold are
 # met or the rounds run out. Setup misses alone start no round.
-eco_legalize $block $before
-lassign [eco_reroute $block $before 1] rerouted drc_count
-eco_extract
-eco_slack_notes routed
+repair_legalize $block $before
+lassign [repair_reroute $block $before 1] rerouted drc_count
+repair_extract
+repair_slack_notes routed
 
 set rounds 1
-while { $rounds < $::env(ECO_ROUNDS) } {
-  lassign [eco_misses] limits hold
-  eco_note [format "  round %d leaves %d slew or capacitance misses and %.3f ns of hold" \
+while { $rounds < $::env(REPAIR_ROUNDS) } {
+  lassign [repair_misses] limits hold
+  repair_note [format "  round %d leaves %d slew or capacitance misses and %.3f ns of hold" \
     $rounds $limits $hold]
-  if { $hold >= 0 && ($limits == 0 || !$::env(ECO_LATE_SLEW_REPAIR)) } {
+  if { $hold >= 0 && ($limits == 0 || !$::env(REPAIR_LATE_SLEW)) } {
     break
   }
   incr rounds
-  set before [eco_snapshot $block]
+  set before [repair_snapshot $block]
   global_route -start_incremental
-  if { $::env(ECO_LATE_SLEW_REPAIR) } {
-    repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -verbose
-    repair_timing -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) \
+  if { $::env(REPAIR_LATE_SLEW) } {
+    repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN) -verbose
+    repair_timing -setup_margin $::env(REPAIR_SETUP_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) \
       -skip_buffer_removal -verbose
   } else {
     repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -skip_buffer_removal -verbose
   }
-  eco_legalize $block $before
-  lassign [eco_reroute $block $before $rounds] count drc_count
+  repair_legalize $block $before
+  lassign [repair_reroute $block $before $rounds] count drc_count
   incr rerouted $count
-  eco_extract
-  eco_slack_notes "routed $rounds"
+  repair_extract
+  repair_slack_notes "routed $rounds"
 }
 
 # ============================================================================
@@ -385,7 +362,7 @@ foreach name $::env(FILL_CELLS) {
 }
 set added 0
 set resized 0
-dict for { name state } [eco_snapshot $block] {
+dict for { name state } [repair_snapshot $block] {
   if { [dict exists $fill [lindex $state 0]] } {
     continue
   }
@@ -401,26 +378,25 @@ dict for { name state } $start {
     incr removed
   }
 }
-set changed [eco_changed $block $start]
-lassign [eco_misses] limits hold
+set changed [repair_changed $block $start]
+lassign [repair_misses] limits hold
 
-eco_note ""
-eco_note "Changes"
-eco_note [format "  %-34s %8d" "rounds" $rounds]
-eco_note [format "  %-34s %8d" "port buffers" $port_buffers]
-eco_note [format "  %-34s %8d" "clock drivers resized" $clock_resized]
-eco_note [format "  %-34s %8d" "clock delay buffers" $clock_delays]
-eco_note [format "  %-34s %8d" "cells added" $added]
-eco_note [format "  %-34s %8d" "cells resized" $resized]
-eco_note [format "  %-34s %8d" "cells removed" $removed]
-eco_note [format "  %-34s %8d" "cells moved" [dict size [dict filter $changed value place]]]
-eco_note [format "  %-34s %8d" "cells rewired" [dict size [dict filter $changed value nets]]]
-eco_note [format "  %-34s %8d" "nets rerouted" $rerouted]
-eco_note [format "  %-34s %8d" "routing DRC violations" $drc_count]
-eco_note [format "  %-34s %8d" "slew or capacitance misses" $limits]
+repair_note ""
+repair_note "Changes"
+repair_note [format "  %-34s %8d" "rounds" $rounds]
+repair_note [format "  %-34s %8d" "port buffers" $port_buffers]
+repair_note [format "  %-34s %8d" "clock drivers resized" $clock_resized]
+repair_note [format "  %-34s %8d" "cells added" $added]
+repair_note [format "  %-34s %8d" "cells resized" $resized]
+repair_note [format "  %-34s %8d" "cells removed" $removed]
+repair_note [format "  %-34s %8d" "cells moved" [dict size [dict filter $changed value place]]]
+repair_note [format "  %-34s %8d" "cells rewired" [dict size [dict filter $changed value nets]]]
+repair_note [format "  %-34s %8d" "nets rerouted" $rerouted]
+repair_note [format "  %-34s %8d" "routing DRC violations" $drc_count]
+repair_note [format "  %-34s %8d" "slew or capacitance misses" $limits]
 
-set file [open $::env(REPORTS_DIR)/eco_changes.rpt w]
-puts $file [join $::eco_summary \n]
+set file [open $::env(REPORTS_DIR)/repair_changes.rpt w]
+puts $file [join $::repair_summary \n]
 close $file
 
 write_db $::env(RESULTS_DIR)/6_1_fill.odb

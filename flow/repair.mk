@@ -1,0 +1,96 @@
+# ============================================================================
+# repair.mk
+# Post-route repair stage of the base flow
+# ============================================================================
+
+# The stage reads the final database of the base run and writes its own as
+# a variant of the flow, whose final report and GDS steps then run as they
+# do for the base. Nothing upstream runs again.
+
+REPAIR_VARIANT ?= repair
+REPAIR_RESULTS := $(LAYOUT_WORK)/results/asap7/anole_ren/$(REPAIR_VARIANT)
+REPAIR_REPORTS := $(LAYOUT_WORK)/reports/asap7/anole_ren/$(REPAIR_VARIANT)
+REPAIR_LOGS    := $(LAYOUT_WORK)/logs/asap7/anole_ren/$(REPAIR_VARIANT)
+
+REPAIR_DEF     := $(LAYOUT_DIR)/$(REPAIR_VARIANT).def
+REPAIR_GDS     := $(LAYOUT_DIR)/$(REPAIR_VARIANT).gds
+REPAIR_NETLIST := $(LAYOUT_DIR)/$(REPAIR_VARIANT).v
+REPAIR_SUMMARY := $(LAYOUT_DIR)/$(REPAIR_VARIANT)_summary.rpt
+
+# ============================================================================
+# Settings
+# ============================================================================
+
+# Hold is repaired to the flow's HOLD_SLACK_MARGIN. With REPAIR_SETUP at 1
+# setup is repaired too, to 10 ps past the SDC's uncertainty. On route-14
+# that resized 10,563 cells, lost 10 ps of setup once rerouted and left 26
+# pins over the slew limit, against 5 with hold alone, so it is off.
+export REPAIR_SETUP        ?= 0
+export REPAIR_SETUP_MARGIN = 10
+
+# Clock pins are aimed at 56 ps at the typical corner, 4 ps inside the
+# specification's 60, because the resized leaf buffers keep their extracted
+# wires until the final extraction
+export REPAIR_CLOCK_SLEW    = 56
+export REPAIR_CLOCK_BUFFERS = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L \
+    BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
+
+# Rounds of repair on extracted wires, while slew, capacitance or hold miss.
+# Their slew repair aims 10% inside the limit, less than the flow's
+# SLEW_MARGIN, so that it takes only the nets near a miss.
+export REPAIR_ROUNDS      = 2
+export REPAIR_SLEW_MARGIN = 10
+
+# Slew repair in the later rounds put buffers into the crowded area over the
+# map, where the detailed router left 60 to 110 violations after 16
+# iterations and 22 minutes (route-07). The later rounds mend hold alone.
+export REPAIR_LATE_SLEW = 0
+
+# Same cell as the SDC's port driver
+export REPAIR_PORT_BUFFER = BUFx4_ASAP7_75t_R
+
+REPAIR_FLOW = $(LAYOUT_FLOW) FLOW_VARIANT=$(REPAIR_VARIANT)
+
+# ============================================================================
+# Targets
+# ============================================================================
+
+# Timing of one database's extracted layout, in each mode and corner, one
+# mode a session: $(1) is the label and $(2) the results folder
+define repair_timing
+	for mode in func shift; do \
+	    sdc=$(FUNC_SDC); [ $$mode = shift ] && sdc=$(SHIFT_SDC); \
+	    REPAIR_ODB=$(2)/6_final.odb REPAIR_SPEF=$(2)/6_final.spef REPAIR_LOAD_SDC=$$sdc \
+	    REPAIR_TIMING_MODE=$$mode REPAIR_TIMING_LABEL=$(1) REPAIR_TIMING_REPORT=$(REPAIR_REPORTS)/repair_timing.rpt \
+	    REPAIR_SLEW_REPORT=$(REPAIR_REPORTS)/repair_slew.rpt \
+	    $(REPAIR_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/repair_timing.tcl \
+	        RUN_LOG_NAME_STEM=repair_timing_$(1)_$$mode > /dev/null || exit 1; \
+	done
+endef
+
+.PHONY: repair
+
+repair:
+	rm -rf $(REPAIR_RESULTS) $(REPAIR_REPORTS) $(REPAIR_LOGS)
+	mkdir -p $(REPAIR_RESULTS) $(REPAIR_REPORTS) $(REPAIR_LOGS)
+	cp $(LAYOUT_RESULTS)/6_final.sdc $(REPAIR_RESULTS)/6_1_fill.sdc
+	cp $(LAYOUT_RESULTS)/6_final.sdc $(REPAIR_RESULTS)/6_final.sdc
+	REPAIR_ODB=$(LAYOUT_RESULTS)/6_final.odb REPAIR_SPEF=$(LAYOUT_RESULTS)/6_final.spef \
+	    $(REPAIR_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/repair.tcl RUN_LOG_NAME_STEM=6_0_repair
+	$(REPAIR_FLOW) do-6_report do-gds
+	cp $(REPAIR_RESULTS)/6_final.def $(REPAIR_DEF)
+	cp $(REPAIR_RESULTS)/6_final.gds $(REPAIR_GDS)
+	cp $(REPAIR_RESULTS)/6_final.v $(REPAIR_NETLIST)
+	$(call repair_timing,before,$(LAYOUT_RESULTS))
+	$(call repair_timing,after,$(REPAIR_RESULTS))
+	{ echo "Repair of $(LAYOUT_RESULTS)/6_final.odb"; echo; \
+	  cat $(REPAIR_REPORTS)/repair_changes.rpt; echo; \
+	  echo "Extracted slack (ns) and worst register clock pin slew (ps), one mode a session"; \
+	  printf '  %-7s %-6s %-8s %8s %9s %8s %9s %7s  %s\n' stage mode corner setup "setup TNS" \
+	      hold "hold TNS" slew "slew pin"; \
+	  cat $(REPAIR_REPORTS)/repair_timing.rpt; echo; \
+	  echo "Signal pins over 75 and 100 ps of slew and over their capacitance limit"; \
+	  printf '  %-7s %-6s %-8s %8s %8s %8s\n' stage mode corner "75 ps" "100 ps" cap; \
+	  cat $(REPAIR_REPORTS)/repair_slew.rpt; echo; \
+	  cat $(REPAIR_REPORTS)/final_summary.rpt; } > $(REPAIR_SUMMARY)
+	cat $(REPAIR_SUMMARY)
