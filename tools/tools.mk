@@ -15,6 +15,9 @@ SIM_TOOL    := poppy
 # The OpenROAD flow scripts run the layout tool in place of openroad
 export OPENROAD_EXE := $(shell command -v $(LAYOUT_TOOL))
 
+# The router's last overflow figure and its tightest area in a stage log
+ROUTE_OVERFLOW = $(PYTHON) tools/route_overflow.py
+
 # ============================================================================
 # Libraries
 # ============================================================================
