@@ -28,6 +28,7 @@ SIGNOFF_CONFIG := signoff/anole_ren.toml
 
 include flow/layout.mk
 include flow/eco.mk
+include eco/eco.mk handoff/handoff.mk
 include flow/checks.mk
 include tools/tools.mk
 

@@ -1,0 +1,33 @@
+# ============================================================================
+# timing_model.tcl
+# Liberty model of one mode at one corner
+# ============================================================================
+
+if { [info exists ::env(PLATFORM_TCL)] && [file exists $::env(PLATFORM_TCL)] } {
+  source $::env(PLATFORM_TCL)
+}
+
+# Only this corner's libraries are read. With several corners in one
+# session every model takes the slow clock-to-output.
+switch $::env(VIEW_CORNER) {
+  SS { set files $::env(SLOW_LIB_FILES) }
+  FF { set files $::env(FAST_LIB_FILES) }
+  TT { set files [lmap file $::env(SLOW_LIB_FILES) { string map { _SS_ _TT_ } $file }] }
+  default { error "unknown corner $::env(VIEW_CORNER)" }
+}
+foreach file $files {
+  read_liberty $file
+}
+
+read_db $::env(VIEW_ODB)
+source $::env(PLATFORM_DIR)/setRC.tcl
+read_spef $::env(VIEW_SPEF)
+
+set ::clock_tree_built 1
+foreach file $::env(VIEW_SDC) {
+  read_sdc $file
+}
+set_propagated_clock [all_clocks]
+
+write_timing_model -library_name anole_ren_$::env(VIEW_MODE)_$::env(VIEW_CORNER) \
+  -cell_name anole_ren $::env(VIEW_LIB)
