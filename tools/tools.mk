@@ -88,6 +88,9 @@ $(EQUIV_IN)/layout.v: $(LAYOUT_NETLIST)
 $(EQUIV_IN)/place.v: $(PLACED_NETLIST)
 	$(call equiv_netlist,$<,$@)
 
+$(EQUIV_IN)/eco.v: $(ECO_FINAL_NETLIST)
+	$(call equiv_netlist,$<,$@)
+
 # Stage and hint folders are copied, as a link into them is refused too
 $(EQUIV_IN)/synth_hints: $(NETLIST)
 	rm -rf $@
@@ -106,7 +109,7 @@ endef
 comma := ,
 space := $(empty) $(empty)
 
-.PHONY: equiv equiv-place equiv-layout
+.PHONY: equiv equiv-place equiv-layout equiv-eco
 
 equiv: $(EQUIV_IN)/ref.v $(EQUIV_IN)/synth.v $(EQUIV_IN)/synth_hints
 	$(call equiv_job,synth)
@@ -116,6 +119,10 @@ equiv-place: $(EQUIV_IN)/ref.v $(EQUIV_IN)/place.v $(EQUIV_IN)/synth_hints
 
 equiv-layout: $(EQUIV_IN)/ref.v $(EQUIV_IN)/layout.v $(EQUIV_IN)/synth_hints
 	$(call equiv_job,layout)
+
+# The second stepping's netlist against the frozen RTL
+equiv-eco: $(EQUIV_IN)/ref.v $(EQUIV_IN)/eco.v $(EQUIV_IN)/synth_hints
+	$(call equiv_job,eco)
 
 # ============================================================================
 # Simulation
