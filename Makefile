@@ -63,15 +63,25 @@ EARLY_DB ?= $(if $(wildcard $(PLACED_DEF)),$(PLACED_DEF),$(NETLIST))
 early: $(EARLY_DB)
 	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_DB) --out build/signoff/anole_ren.early
 
-# The whole flow to GDS and its post-route repair, the sign-off command,
-# then the project's own checks on the repaired layout
+# Both revisions: the base flow to GDS with its post-route repair, the
+# second stepping's ECO on it, the sign-off command on each, then the
+# project's own checks on each layout
+ECO_SIGNOFF_CONFIG := signoff/anole_ren_eco.toml
+
 signoff: final
 	$(MAKE) --no-print-directory repair
+	$(MAKE) --no-print-directory eco
+	$(MAKE) --no-print-directory equiv-eco
 	signoff run $(SIGNOFF_CONFIG) -j 4 --record
+	signoff run $(ECO_SIGNOFF_CONFIG) -j 4 --record --out build/signoff/anole_ren_eco
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(REPAIR_NETLIST)
+	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(ECO_FINAL_NETLIST)
 	$(MAKE) --no-print-directory targets TARGETS_DEF=$(REPAIR_DEF)
+	$(MAKE) --no-print-directory targets TARGETS_DEF=$(ECO_FINAL_DEF)
 	$(MAKE) --no-print-directory clock-slew CLOCK_SLEW_DEF=$(REPAIR_DEF) \
 	    CLOCK_SLEW_SPEF=$(REPAIR_RESULTS)/6_final.spef CLOCK_SLEW_OUT=$(LAYOUT_DIR)/repair_clock_slew.txt
+	$(MAKE) --no-print-directory clock-slew CLOCK_SLEW_DEF=$(ECO_FINAL_DEF) \
+	    CLOCK_SLEW_SPEF=$(ECO_RESULTS_DIR)/6_final.spef CLOCK_SLEW_OUT=$(LAYOUT_DIR)/eco_clock_slew.txt
 	$(MAKE) --no-print-directory clock-skew CLOCK_SKEW_DEF=$(REPAIR_DEF) \
 	    CLOCK_SKEW_SPEF=$(REPAIR_RESULTS)/6_final.spef CLOCK_SKEW_OUT=$(LAYOUT_DIR)/repair_clock_skew.txt
 	$(MAKE) --no-print-directory reset-x
