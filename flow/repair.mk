@@ -21,11 +21,12 @@ REPAIR_SUMMARY := $(LAYOUT_DIR)/$(REPAIR_VARIANT)_summary.rpt
 # Settings
 # ============================================================================
 
-# Hold is repaired to the flow's HOLD_SLACK_MARGIN. With REPAIR_SETUP at 1
-# setup is repaired too, to 10 ps past the SDC's uncertainty. On route-14
-# that resized 10,563 cells, lost 10 ps of setup once rerouted and left 26
-# pins over the slew limit, against 5 with hold alone, so it is off.
-export REPAIR_SETUP        ?= 0
+# Hold is repaired to the flow's HOLD_SLACK_MARGIN, and setup to 10 ps past
+# the SDC's uncertainty. Setup repair is on because the revised RTL routes
+# with two endpoints short (route-15, -0.053 ns), which hold repair alone
+# leaves. On the earlier RTL (route-14) it resized 10,563 cells and lost
+# setup once rerouted, and REPAIR_SETUP = 0 gives that hold-only stage.
+export REPAIR_SETUP        ?= 1
 export REPAIR_SETUP_MARGIN = 10
 
 # Clock pins are aimed at 56 ps at the typical corner, 4 ps inside the
