@@ -185,7 +185,7 @@ D1   Every link is ready. Group G0 needs one copy for   Moderate The Anole-REN I
 
 D2   The enable of each CW entry's clock gate comes     Serious  No RTL change. The placed run of the revised RTL   Timing of each layout run and
      from the CS load, which depends on the replica              meets these paths after repair (+3.7 ps at SS      sign-off slack
-     look-up and on the other link's copy state. The             after the clock tree), and no ready input reaches  (runs/route-14.rst)
+     look-up and on the other link's copy state. The             after the clock tree), and no ready input reaches  (runs/route-15.rst)
      gate's clock pin sees the clock one tree level              a gate. The paths stay on the ready report of
      early, so the path loses about 220 ps against a             every layout run.
      register.

@@ -450,16 +450,17 @@ The APB clock has a small separate tree at the south end.
 The tree builder aims at 40 ps of leaf slew and bounds skew at 40 ps. It
 plans about 14 ps of skew at the flip-flops and allows about 27 ps more for
 routing. The table gives the late rising arrival of the core clock on the
-base layout after its post-route repair, over every sink, as
-``make clock-skew`` measures it.
+routed base of the revised RTL (route-15), over every sink, as
+``make clock-skew`` measures it. The post-route repair leaves the tree as it
+is.
 
 ================== ======= =============== =============== ===============
 Sinks              Count   SS (ps)         TT (ps)         FF (ps)
                            mean, skew      mean, skew      mean, skew
 ================== ======= =============== =============== ===============
-Flip-flops         13,079  463, 37         343, 27         277, 24
-Clock gates        39      327, 173        245, 130        199, 105
-SRAM clock pins    14      413, 90         309, 67         250, 55
+Flip-flops         14,381  461, 33         341, 28         274, 26
+Clock gates        45      329, 150        246, 113        199, 93
+SRAM clock pins    14      408, 53         303, 37         244, 28
 ================== ======= =============== =============== ===============
 
 The skew that the flow's reports and the sign-off timer give for the core
@@ -468,14 +469,13 @@ It is taken between the early and the late arrival, and the 5% derates on
 about 460 ps of insertion delay alone make up about 45 ps of it. It also
 counts the clock gates, which the tree reaches about 220 ps before their
 registers by design, since a gate stands one level above its branch.
-Neither is skew between flip-flops. The SRAM row spreads by 90 ps because
-the branch of one replica macro found no trunk net within its reach that is
-early enough, and it is clocked about 21 ps after the flip-flop mean. The
-other 13 are 40 to 69 ps early. The 37 ps at SS lie within the tree
-builder's own allowance of about 41 ps, and 90% of the flip-flops arrive
-within 17 ps of each other. The latest 1% are registers of count slices 6
-and 7, whose cells sit on both sides of the north count pair, where the
-clock nets cross the macros.
+Neither is skew between flip-flops. The SRAM clock pins are taken early
+from the trunk, 14 to 67 ps before the flip-flop mean at SS. The branch of
+replica macro 1 finds no trunk net early enough within its reach and is the
+latest of them, 14 ps early. The 33 ps at SS lie within the tree builder's
+own allowance of about 41 ps. The latest flip-flops are registers of count
+slices 6 and 7, whose cells sit on both sides of the north count pair,
+where the clock nets cross the macros.
 
 9 Test
 ======

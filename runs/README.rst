@@ -45,6 +45,13 @@ route-11   (k)       final        -0.064    -24.0     0.007    351       --    2
 route-12   (l)       global route -0.082    -46.0     --       --        --    --          eco-03.rst
 route-13   f7db5a2   final        -0.038    -1.2      0.007    411       0     22,770      eco-03.rst
 eco-03     386e9d4   ECO          +0.001    0.0       0.012    --        0     23,040      eco-03.rst
+place-07   (m)       global route -0.050    -46.2     0.005    75        --    23,389      place-07.rst
+route-14   (m)       final        -0.041    -20.6     0.007    75        0     23,389      route-14.rst
+repair-01  (m)       repair       -0.041    -20.5     0.008    --        0     23,415      route-14.rst
+eco2-01    (n)       second ECO   -0.048    -0.33     0.021    --        0     23,070      eco2-01.rst
+synth-08   61fe363   synthesis    (o)       --        --       --        --    15,753      synth-08.rst
+route-15   (p)       final        -0.053    -0.060    0.008    22        0     23,755      route-15.rst
+repair-02  (p)       repair       +0.010    0.0       0.011    --        3     23,892      route-15.rst
 ========== ========= ============ ========= ========= ======== ========= ===== =========== ===============
 
 (a) RTL before the first commit of the front pipeline, medium effort.
@@ -69,6 +76,17 @@ eco-03     386e9d4   ECO          +0.001    0.0       0.012    --        0     2
     copies, and the flow of ``f7db5a2``, not committed.
 (l) As (k), with a clock tree that may spend skew on data paths, stopped
     after global routing.
+(m) The RTL of ``fbb29c4`` at the 1.0714 ns clock (122,248 cells) with the
+    flow of place-07 before its commit. repair-01 is its repair stage for
+    hold alone.
+(n) The second stepping's ECO on route-13's repaired base (eco-03) with the
+    scripts of ``eco/`` before their commit, at the ECO's own margins (10 ps
+    hold uncertainty); hold here is at SS.
+(o) Not a slack: the synthesis tool's layout estimate missed the clock by
+    85 ps on ``presetn`` to ``apb_pslverr``. Area is the placed cell area
+    of the outline report.
+(p) The RTL frozen at ``61fe363`` with the flow of the commit that records
+    route-15, from an empty build folder.
 
 The sign-off command's whole run on eco-01's layout, and its drop analysis
 repeated with the renewed feed points, are recorded in signoff-01.rst
@@ -78,8 +96,10 @@ The whole run on eco-03's layout is signoff-03 (signoff-03.rst), which
 rewrote signoff.csv.
 
 From synth-04 on, placement includes setup repair with ideal clocks, and
-place-06's unrepaired WNS was -0.315 ns. The ECO row gives the ECO's own
-extraction of its result, with hold at the fast corner.
+place-06's unrepaired WNS was -0.315 ns. The ECO and repair rows give the
+stage's own extraction of its result, with hold at the fast corner. Up to
+eco-03 the base flow's post-route repair was called ECO. From route-14 it
+is the repair stage, and ECO names the second stepping's change alone.
 
 Synthesis slack is the synthesis tool's own figure with ideal clocks and
 wires estimated by fanout, before any repair. Overflow is from a global route

@@ -68,7 +68,8 @@ crowded by where the placer puts those units.
 Each idea was judged at global route. ``make place-grt`` routes the
 placement alone, without the tree and repair, and ``make grt`` runs the flow
 through its global route and repair and stops there. All runs are on the
-synthesized netlist of this RTL (122,248 cells), from an empty layout
+synthesized netlist of the RTL before its revision (``fbb29c4`` at 1.0714 ns,
+122,248 cells), from an empty layout
 folder, at 8 threads. The first table gives the routes of the placement,
 with the placement's setup WNS at SS and ideal clocks.
 

@@ -11,7 +11,8 @@ route-14: Routed Base after the Congestion Fix
 =========
 
 route-14 is ``make final LAYOUT_THREADS=8`` and then ``make repair`` on the
-synthesized netlist of this RTL (122,248 cells), from an empty layout
+synthesized netlist of the RTL before its revision (``fbb29c4`` at 1.0714 ns,
+122,248 cells), from an empty layout
 folder. Against route-13 the flow changed in four ways.
 
 * The floorplan and pins of place-07 (runs/place-07.rst): the map pair's
