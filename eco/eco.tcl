@@ -162,7 +162,34 @@ proc eco_legalize { block before start } {
     }
   }
   detailed_placement -max_displacement $::env(ECO_MAX_DISPLACEMENT)
-  foreach inst $locked {
+
+  # The displacement limit is not binding on the legalizer. A resized cell
+  # that it took more than three rows from its base place gets its base
+  # master back and returns there, and the rest is legalized once more
+  # around it.
+  set height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set reverted {}
+  dict for { name kind } $movable {
+    if { ![dict exists $start $name] } {
+      continue
+    }
+    set inst [$block findInst $name]
+    lassign [dict get $start $name] master location orient
+    set rise [expr { abs([lindex [$inst getLocation] 1] - [lindex $location 1]) }]
+    if { $rise > 3 * $height } {
+      $inst swapMaster [[ord::get_db] findMaster $master]
+      $inst setOrient $orient
+      $inst setLocation {*}$location
+      $inst setPlacementStatus LOCKED
+      lappend reverted $inst
+    }
+  }
+  if { [llength $reverted] > 0 } {
+    eco_note [format "%d resized cells legalized over three rows away, back to their base" \
+      [llength $reverted]]
+    detailed_placement -max_displacement $::env(ECO_MAX_DISPLACEMENT)
+  }
+  foreach inst [concat $locked $reverted] {
     $inst setPlacementStatus PLACED
   }
   check_placement -verbose
