@@ -183,12 +183,12 @@ D1   Every link is ready. Group G0 needs one copy for   Moderate The Anole-REN I
      cycles where the interface promised 5 without a
      copy.
 
-D2   The enable of each CW entry's clock gate comes     Serious  No RTL change. The placed run of the revised RTL   Timing of each layout run and
-     from the CS load, which depends on the replica              meets these paths after repair (+3.7 ps at SS      sign-off slack
-     look-up and on the other link's copy state. The             after the clock tree), and no ready input reaches  (runs/route-15.rst)
-     gate's clock pin sees the clock one tree level              a gate. The paths stay on the ready report of
-     early, so the path loses about 220 ps against a             every layout run.
-     register.
+D2   The enable of each CW entry's clock gate comes     Serious  No RTL change. The gate enables are timed and      Timing of each layout run and
+     from the CS load, which depends on the replica              repaired like any other path, and no ready input   sign-off slack
+     look-up and on the other link's copy state. The             reaches a gate. The placed run of the revised RTL  (runs/route-15.rst)
+     gate's clock pin sees the clock one tree level              met them after the clock tree (+3.7 ps at SS), and
+     early, so the path loses about 220 ps against a             the repaired base meets setup at sign-off (+0.017
+     register.                                                   ns at SS).
 
 D3   The home dispatch link is held while bundles whose Moderate The interface states the bound: at most 16 marked  Assertion in the bench's
      producers sit in it send copies to the other                copies wait for one cluster, one for each micro-op cluster model, in every run;

@@ -82,10 +82,40 @@ FF       35        10        0
 route-13 had 621 pins over 75 ps and 133 over 100 ps at SS before its
 repair. The target of no pin over 100 ps before the repair was not met.
 
-4 Not Done
+4 Sign-off
 ==========
 
-The 3 routing violations that the repair's reroute left are not mended, so
-DRC will fail until they are. The whole sign-off run, equivalence of the
-repaired netlist, the scan shift and the target checks were not run on this
-layout in this record.
+``signoff run signoff/anole_ren.toml --only slack,electrical`` on the
+repaired base (repair.def) gave these lines::
+
+   FAIL  slack        42 of 43 items passed, 1013 s
+         fail pending/setup/func/SS: nothing fails under the pending row
+         anole_ren:slack:setup/func/SS: remove the row
+   OPEN  electrical   7 of 13 items passed
+         fail slew/func/SS: 13 pins over; worst rebuffer126816/A 0.1631 ns
+         (at most 0.1), load_slew137535/A 0.1589 ns (at most 0.1)
+   figures: period_ns=1.0714 setup_slack_ns=0.017016 hold_slack_ns=0.011201
+
+The only slack failure is the pending row of the earlier RTL's setup miss,
+which has been removed. The table gives the figures of each mode and corner.
+The worst hold path is the same register path in both modes' own reports
+(``entry_uop_q[94]`` of CW entry 0 of link 0 at SS, ``skid_lanes_q[2]`` of
+the decode queue at TT and FF).
+
+====== ========== ========== ========== ========== ==========================
+Mode   Setup SS   Setup TT   Setup FF   Hold SS    Hold TT, FF
+====== ========== ========== ========== ========== ==========================
+func   +0.017     +0.140     +0.200     +0.026     +0.017, +0.011
+shift  +1.495     +1.657     +1.747     +0.026     +0.017, +0.011
+====== ========== ========== ========== ========== ==========================
+
+Slew is over 100 ps on 13 pins at SS, 9 at TT and 8 at FF, and capacitance
+passes. The two worst pins are inputs of buffers at about (99, 166) um in
+the north band beside the replica block, outside the congested corner.
+
+5 Not Done
+==========
+
+The 3 routing violations that the repair's reroute left are not mended, and
+the sign-off command's DRC, LVS, IR drop and timing audit were not run on
+this layout. The whole sign-off run with ``--record`` is still to be made.
