@@ -15,6 +15,10 @@ SIM_TOOL    := poppy
 # The OpenROAD flow scripts run the layout tool in place of openroad
 export OPENROAD_EXE := $(shell command -v $(LAYOUT_TOOL))
 
+# Per-net routing layers and length bounds for the repair stage and the ECO
+export REPAIR_NET_LAYERS_HOOK := $(CURDIR)/tools/hooks/net_layers.tcl
+export ECO_NET_LAYERS_HOOK    := $(REPAIR_NET_LAYERS_HOOK)
+
 # The router's last overflow figure and its tightest area in a stage log
 ROUTE_OVERFLOW = $(PYTHON) tools/route_overflow.py
 
