@@ -140,3 +140,48 @@ proc anole_matches { name patterns } {
   }
   return 0
 }
+
+# ============================================================================
+# Nets taken round the macros
+# ============================================================================
+
+# Half perimeter of a net's cell centres and pins, in um
+proc anole_net_box { net } {
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    set box [[$iterm getInst] getBBox]
+    lappend xs [expr { ([$box xMin] + [$box xMax]) / 2 }]
+    lappend ys [expr { ([$box yMin] + [$box yMax]) / 2 }]
+  }
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    lappend xs [$box xMin]
+    lappend ys [$box yMin]
+  }
+  set xs [lsort -integer $xs]
+  set ys [lsort -integer $ys]
+  return [anole_um [expr { [lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0] }]]
+}
+
+# Of the named signal nets, those whose routed wire is over twice their
+# half perimeter, each with a length bound of 1.3 times that plus 10 um
+proc anole_detoured_nets { names } {
+  set block [ord::get_db_block]
+  set detoured {}
+  foreach name $names {
+    set net [$block findNet $name]
+    if { $net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL" } {
+      continue
+    }
+    set wire [$net getWire]
+    if { $wire eq "NULL" } {
+      continue
+    }
+    set box [anole_net_box $net]
+    if { [anole_um [$wire getLength]] > 2.0 * $box } {
+      lappend detoured [list $name [expr { int(1.3 * $box) + 10 }]]
+    }
+  }
+  return $detoured
+}

@@ -42,6 +42,20 @@ export REPAIR_CLOCK_BUFFERS = BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_7
 export REPAIR_ROUNDS      = 2
 export REPAIR_SLEW_MARGIN = 10
 
+# Slew and capacitance are repaired on the extracted wires ahead of the
+# first round's timing repair. Without it the routed base kept 18 pins over
+# 100 ps at SS (repair-02), and with it 13 (repair-03).
+export REPAIR_FIRST_SLEW ?= 1
+
+# Router passes over the nets of the violations left, whose wires are taken
+# up first. repair-02 ended with 3 violations.
+export REPAIR_DRC_RETRIES ?= 2
+
+# Layers of the slow nets that the router took round a macro column, or
+# empty for none. On M5 to M7 these nets run over the macros, and 10 of the
+# 13 slow pins of repair-03 met the limit.
+export REPAIR_SLOW_NET_LAYERS ?= M5-M7
+
 # Slew repair in the later rounds put buffers into the crowded area over the
 # map, where the detailed router left 60 to 110 violations after 16
 # iterations and 22 minutes (route-07). The later rounds mend hold alone.

@@ -181,7 +181,16 @@ proc repair_reroute { block before round } {
   global_route -end_incremental \
     -congestion_report_file $::env(REPORTS_DIR)/repair_congestion_$round.rpt
 
-  set report $::env(REPORTS_DIR)/repair_route_drc_$round.rpt
+  set violations [repair_detailed_route $block $::env(REPORTS_DIR)/repair_route_drc_$round]
+  return [list $count $violations]
+}
+
+# Detailed route with the routing stage's antenna repair. The router's last
+# violations can sit on nets that were not touched and that it keeps as
+# they are, so their wires are taken up as well and the router runs again.
+# Returns the count of violations left.
+proc repair_detailed_route { block stem } {
+  set report $stem.rpt
   set arguments [list -output_drc $report \
     -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1]
   detailed_route {*}$arguments
@@ -191,14 +200,59 @@ proc repair_reroute { block before round } {
     detailed_route {*}$arguments
     incr repairs
   }
+  set violations [repair_drc_count $report]
 
-  set violations 0
-  if { [file exists $report] } {
-    set file [open $report]
-    set violations [regexp -all -line {^\s*violation type} [read $file]]
-    close $file
+  set retries 0
+  while { $violations > 0 && $retries < $::env(REPAIR_DRC_RETRIES) } {
+    incr retries
+    global_route -start_incremental
+    set nets [repair_drc_nets $block $report]
+    foreach net $nets {
+      set wire [$net getWire]
+      if { $wire ne "NULL" } {
+        odb::dbWire_destroy $wire
+      }
+    }
+    global_route -end_incremental
+    set report ${stem}_retry$retries.rpt
+    detailed_route -output_drc $report \
+      -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+    set violations [repair_drc_count $report]
+    repair_note [format "  %s retry %d: wires of %d nets taken up, %d violations left" \
+      [file tail $stem] $retries [llength $nets] $violations]
   }
-  return [list $count $violations]
+  return $violations
+}
+
+# Violations in a router report
+proc repair_drc_count { report } {
+  if { ![file exists $report] } {
+    return 0
+  }
+  set file [open $report]
+  set violations [regexp -all -line {^\s*violation type} [read $file]]
+  close $file
+  return $violations
+}
+
+# Signal nets named as sources of a violation in a router report
+proc repair_drc_nets { block report } {
+  set nets [dict create]
+  set file [open $report]
+  foreach line [split [read $file] \n] {
+    if { ![regexp {^\s*srcs:\s*(.*)$} $line -> sources] } {
+      continue
+    }
+    foreach source $sources {
+      regsub {^net:} $source {} name
+      set net [$block findNet $name]
+      if { $net ne "NULL" && ![$net isSpecial] } {
+        dict set nets $name $net
+      }
+    }
+  }
+  close $file
+  return [dict values $nets]
 }
 
 # Extraction of the routed wires for every corner
@@ -209,6 +263,28 @@ proc repair_extract { } {
   foreach corner $::repair_corners {
     read_spef -corner $corner $spef
   }
+}
+
+# Nets that drive a pin over its slew limit at any corner
+proc repair_slew_miss_nets { } {
+  set nets [dict create]
+  foreach corner $::repair_corners {
+    set file_name $::env(REPORTS_DIR)/repair_slew_$corner.rpt
+    report_check_types -max_slew -violators -corner $corner > $file_name
+    set file [open $file_name]
+    set report [read $file]
+    close $file
+    foreach line [split $report \n] {
+      if { ![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> pin_name] } {
+        continue
+      }
+      set net [get_nets -quiet -of_objects [get_pins -quiet $pin_name]]
+      if { [llength $net] == 1 } {
+        dict set nets [get_full_name $net] 1
+      }
+    }
+  }
+  return [dict keys $nets]
 }
 
 # Slew and capacitance misses, and worst hold slack in ns
@@ -300,7 +376,11 @@ for { set pass 1 } { $pass <= 3 } { incr pass } {
 # Setup and hold
 # ============================================================================
 
-# Buffer removal is left out, so that the port buffers stay.
+# Slew and capacitance first, on the extracted wires. Buffer removal is
+# left out, so that the port buffers stay.
+if { $::env(REPAIR_FIRST_SLEW) } {
+  repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN) -verbose
+}
 if { $::env(REPAIR_SETUP) } {
   repair_timing -setup_margin $::env(REPAIR_SETUP_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) \
     -skip_buffer_removal -verbose
@@ -321,6 +401,34 @@ repair_legalize $block $before
 lassign [repair_reroute $block $before 1] rerouted drc_count
 repair_extract
 repair_slack_notes routed
+
+# ============================================================================
+# Slow nets round the macros
+# ============================================================================
+
+# A net from one side of a macro column to the other that the router takes
+# round the column on M2 and M4, for want of M6 over it, reaches the load
+# 50 to 75 ps late at SS whatever drives it (route-15). Each net with a slew
+# miss whose wire is over twice its bounding box is routed again on M5 to
+# M7, within a length bound, ahead of the other nets.
+if { $::env(REPAIR_SLOW_NET_LAYERS) ne "" } {
+  set slow [anole_detoured_nets [repair_slew_miss_nets]]
+  repair_note [format "  %d nets with a slew miss taken round a macro column" [llength $slow]]
+  if { [llength $slow] > 0 } {
+    source $::env(REPAIR_NET_LAYERS_HOOK)
+    global_route -start_incremental
+    anole_net_layers [lmap entry $slow { lindex $entry 0 }] $::env(REPAIR_SLOW_NET_LAYERS) \
+      [lmap entry $slow { lindex $entry 1 }]
+    foreach entry $slow {
+      odb::dbWire_destroy [[$block findNet [lindex $entry 0]] getWire]
+    }
+    global_route -end_incremental
+    set drc_count [repair_detailed_route $block $::env(REPORTS_DIR)/repair_route_drc_layers]
+    incr rerouted [llength $slow]
+    repair_extract
+    repair_slack_notes layers
+  }
+}
 
 set rounds 1
 while { $rounds < $::env(REPAIR_ROUNDS) } {
