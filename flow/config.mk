@@ -61,6 +61,12 @@ export MACRO_ROWS_HALO_Y   = 2
 # clears the lower one's obstruction by the spacing rule
 export MACRO_STACK_GAP     = 0.096
 
+# The north count pair stands between the west count band and the centre,
+# and every net between them crossed it on M6 alone, full to the last track
+# (route-15). A channel of 10.9 um between its two macros, five row grids,
+# carries M2 and M4 across and leaves rows for repeaters.
+export COUNT_NORTH_GAP     = 10.896
+
 # Partial blockages in front of each column's pins leave the placer this
 # percent of the rows there
 export CHANNEL_PLACE_DENSITY = 70

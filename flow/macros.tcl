@@ -51,14 +51,17 @@ set height [anole_um [$master getHeight]]
 # Place one column of two macros, the lower one first. MY turns the pins
 # east, R0 leaves them west.
 set placed {}
-proc place_column { names x y orient } {
+proc place_column { names x y orient { gap "" } } {
   upvar 1 placed placed
   upvar 1 height height
+  if { $gap eq "" } {
+    set gap $::env(MACRO_STACK_GAP)
+  }
   set x [expr { $::anole_x_grid * round($x / $::anole_x_grid) }]
   foreach name $names {
     place_macro -macro_name $name -location [list $x $y] -orientation $orient
     lappend placed [list $name $x $y $orient]
-    set y [expr { $y + $height + $::env(MACRO_STACK_GAP) }]
+    set y [expr { $y + $height + $gap }]
   }
 }
 
@@ -80,7 +83,9 @@ set replica_west [expr { $centre - $replica_channel / 2.0 - $width }]
 set replica_east [expr { $centre + $replica_channel / 2.0 }]
 place_column [lrange $replicas 0 1] $replica_west $north_y MY
 place_column [lrange $replicas 2 3] $replica_east $north_y R0
-place_column [lrange $counts 6 7] [expr { $replica_west - $channel - $width }] $north_y $::env(COUNT_NORTH_ORIENT)
+set count_north_y [expr { $core_uy - 2 * $height - $::env(COUNT_NORTH_GAP) }]
+place_column [lrange $counts 6 7] [expr { $replica_west - $channel - $width }] $count_north_y \
+  $::env(COUNT_NORTH_ORIENT) $::env(COUNT_NORTH_GAP)
 place_column $maps [expr { $replica_east + $width + $channel }] $north_y $::env(MAP_ORIENT)
 if { $north_y < $band_top + 2 * $::env(MACRO_ROWS_HALO_Y) } {
   utl::error FLW 903 "North band at y = $north_y um overlaps the count band"
