@@ -36,25 +36,34 @@ export ECO_TRANSITION_MARGIN  = 5
 export ECO_CAPACITANCE_MARGIN = 0
 
 # Hold is aimed 2 ps past the 10 ps uncertainty. Setup repair runs only
-# where the slew and hold repairs leave a miss. A second round, on the first
-# round's extraction, took over half an hour to route and was left out.
+# where the slew and hold repairs leave a miss. A second round works on the
+# first round's extraction, where one pin read 76.7 ps after a repair that
+# aimed at 71 ps (eco2-03).
 export ECO_HOLD_MARGIN   = 2
 export ECO_SETUP_TARGET  = 0
-export ECO_REPAIR_ROUNDS = 1
+export ECO_REPAIR_ROUNDS ?= 2
 
 # Drivers of slow nets are first upsized within their family, in up to
 # five steps, and only what still misses is buffered. Sizing cost no setup
 # on the base, where buffering cost up to 160 ps before setup repair.
+# ECO_BUFFERING = 0 leaves out the buffering.
 export ECO_SIZING_PASSES = 5
+export ECO_BUFFERING    ?= 1
 
-# Box over the notch's northwest corner, in um, where the base is routed to
-# the limit. Nets with a pin inside and their cells stay as they are, and
-# the global router leaves no capacity there for rerouted nets. With a tenth
-# left, detailed routing ended clean once and twice kept 5 to 20
-# violations at the corner after 40 iterations.
-export ECO_HOTSPOT            = 235 95 257 123
+# Boxes where the base is routed to the limit, four numbers each in um.
+# Nets with a pin inside and their cells stay as they are, and the global
+# router leaves no capacity there for rerouted nets. The base of the earlier
+# floorplan needed one over the notch's northwest corner (235 95 257 123,
+# eco2-01). On the base with the channel through the north count pair the
+# ECO routes clean without it, and the box held the last three slow pins
+# (eco2-03), so none is set.
+export ECO_HOTSPOT            ?=
 export ECO_HOTSPOT_LAYERS     = M2 M3 M4 M5 M6 M7
 export ECO_HOTSPOT_ADJUSTMENT = 1.0
+
+# Layers of the slow nets that the router took round a macro column after
+# the reroute, or empty for none. On M5 to M7 they run over the macros.
+export ECO_SLOW_NET_LAYERS ?= M5-M7
 
 # Wall time of each detailed route, after which the violations left are
 # reported and the ECO goes on

@@ -267,6 +267,46 @@ proc eco_reroute { block before round } {
   return [list $count $violations]
 }
 
+# Slow nets that the router took round a macro column go again on the
+# layers given, within a length bound, ahead of the other nets. The hot
+# spot's nets stay as they are. Returns the count of nets and the router's
+# count of violations left.
+proc eco_route_slow_nets { block layers } {
+  set names [dict create]
+  foreach pin_name [eco_slew_misses slow] {
+    set net [get_nets -quiet -of_objects [get_pins -quiet $pin_name]]
+    if { [llength $net] == 1 } {
+      dict set names [get_full_name $net] 1
+    }
+  }
+  foreach name $::eco_hotspot_nets {
+    dict unset names $name
+  }
+  set slow [anole_detoured_nets [dict keys $names]]
+  if { [llength $slow] == 0 } {
+    return [list 0 0]
+  }
+
+  source $::env(ECO_NET_LAYERS_HOOK)
+  global_route -start_incremental
+  anole_net_layers [lmap entry $slow { lindex $entry 0 }] $layers [lmap entry $slow { lindex $entry 1 }]
+  foreach entry $slow {
+    odb::dbWire_destroy [[$block findNet [lindex $entry 0]] getWire]
+  }
+  global_route -end_incremental
+
+  set report $::env(REPORTS_DIR)/eco_route_drc_layers.rpt
+  detailed_route -output_drc $report -droute_time_limit $::env(ECO_ROUTE_SECONDS) \
+    -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1
+  set violations 0
+  if { [file exists $report] } {
+    set file [open $report]
+    set violations [regexp -all -line {^\s*violation type} [read $file]]
+    close $file
+  }
+  return [list [llength $slow] $violations]
+}
+
 # Drive strength in an ASAP7 cell name (xp33, x1, x5p33, x12f)
 proc eco_drive { name } {
   if { ![regexp {^(.*?)x(p?)(\d+)(?:p(\d+))?f?_ASAP7_75t_(\w+)$} $name -> base point whole fraction vt] } {
@@ -360,8 +400,10 @@ proc eco_repair { } {
   eco_note "  drivers upsized: $upsized"
   eco_slack_notes sized
 
-  repair_design -slew_margin $::env(ECO_TRANSITION_MARGIN) -cap_margin $::env(ECO_CAPACITANCE_MARGIN)
-  eco_slack_notes design
+  if { $::env(ECO_BUFFERING) } {
+    repair_design -slew_margin $::env(ECO_TRANSITION_MARGIN) -cap_margin $::env(ECO_CAPACITANCE_MARGIN)
+    eco_slack_notes design
+  }
 
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -hold_missed_only -skip_cell_moves \
     -skip_buffer_removal -skip_remap -verbose
@@ -381,15 +423,18 @@ proc eco_repair { } {
 # Routing hot spot
 # ============================================================================
 
-# Over the notch's northwest corner the base is routed to the limit. Nets
-# rerouted there left the detailed router with 160 to 350 violations after
-# 35 iterations, whether buffers were added there or not (eco2-01). Every
-# net with a pin in the box and every cell on such a net is left as it is,
-# and the global router's capacity there is cut, so that rerouted nets
-# pass round it.
-lassign $::env(ECO_HOTSPOT) hot_lx hot_ly hot_ux hot_uy
+# Where a base is routed to the limit, nets rerouted there left the
+# detailed router with 160 to 350 violations after 35 iterations, whether
+# buffers were added there or not (eco2-01, at the notch's northwest
+# corner). Every net with a pin in a box of ECO_HOTSPOT and every cell on
+# such a net is left as it is, and the global router's capacity there is
+# cut, so that rerouted nets pass round it.
 set ::eco_hotspot_nets {}
 set ::eco_hotspot_cells [dict create]
+set hot_boxes {}
+foreach { lx ly ux uy } $::env(ECO_HOTSPOT) {
+  lappend hot_boxes [list $lx $ly $ux $uy]
+}
 foreach net [$block getNets] {
   if { [$net isSpecial] || [$net getSigType] ne "SIGNAL" } {
     continue
@@ -399,8 +444,14 @@ foreach net [$block getNets] {
     lassign [[$iterm getInst] getLocation] x y
     set x [anole_um $x]
     set y [anole_um $y]
-    if { $x > $hot_lx && $x < $hot_ux && $y > $hot_ly && $y < $hot_uy } {
-      set inside 1
+    foreach box $hot_boxes {
+      lassign $box lx ly ux uy
+      if { $x > $lx && $x < $ux && $y > $ly && $y < $uy } {
+        set inside 1
+        break
+      }
+    }
+    if { $inside } {
       break
     }
   }
@@ -411,13 +462,17 @@ foreach net [$block getNets] {
     }
   }
 }
-set_dont_touch [get_nets $::eco_hotspot_nets]
-set_dont_touch [get_cells [dict keys $::eco_hotspot_cells]]
-foreach layer $::env(ECO_HOTSPOT_LAYERS) {
-  set_global_routing_region_adjustment $::env(ECO_HOTSPOT) -layer $layer \
-    -adjustment $::env(ECO_HOTSPOT_ADJUSTMENT)
+if { [llength $::eco_hotspot_nets] > 0 } {
+  set_dont_touch [get_nets $::eco_hotspot_nets]
+  set_dont_touch [get_cells [dict keys $::eco_hotspot_cells]]
 }
-eco_note [format "Hot spot (%s um): %d nets and %d cells left as they are" \
+foreach box $hot_boxes {
+  foreach layer $::env(ECO_HOTSPOT_LAYERS) {
+    set_global_routing_region_adjustment $box -layer $layer \
+      -adjustment $::env(ECO_HOTSPOT_ADJUSTMENT)
+  }
+}
+eco_note [format "Hot spots (%s um): %d nets and %d cells left as they are" \
   $::env(ECO_HOTSPOT) [llength $::eco_hotspot_nets] [dict size $::eco_hotspot_cells]]
 
 set_placement_padding -global \
@@ -444,6 +499,17 @@ for { set round 1 } { $round <= $::env(ECO_REPAIR_ROUNDS) } { incr round } {
   incr rerouted $count
   eco_extract
   eco_slack_notes "routed $round"
+
+  if { $::env(ECO_SLOW_NET_LAYERS) ne "" } {
+    lassign [eco_route_slow_nets $block $::env(ECO_SLOW_NET_LAYERS)] count layer_drc_count
+    eco_note "  $count nets with a slew miss taken round a macro column, routed again"
+    if { $count > 0 } {
+      set drc_count $layer_drc_count
+      incr rerouted $count
+      eco_extract
+      eco_slack_notes "layers $round"
+    }
+  }
 
   set slew_misses [llength [eco_slew_misses slow]]
   set hold [sta::worst_slack_cmd min]
