@@ -381,7 +381,12 @@ which is about 36% local density before buffers, hold cells and ECO room.
 The easternmost channel lies along the notch edge that brings the commits,
 and the commit registers sit in it.
 
-The last count pair and its channel stand in the north band. The replica
+The last count pair and its channel stand in the north band. Its two
+macros stand 10.9 um apart, five row grids, because the nets between the
+count logic west of them and the centre otherwise cross only on M6 over
+them. Abutted, they left M6 there full and the router took those nets round
+the pair on M2 and M4, which broke the slew limit on them (runs repair-04
+and route-16). The replica
 array and the copy scheduler sit between the four replica macros, whose pins
 face inward. DQ, ID, the map, RN and both free queues sit in the middle of
 the north band under the decode pins, beside the two map macros. The wait
@@ -450,7 +455,8 @@ The APB clock has a small separate tree at the south end.
 The tree builder aims at 40 ps of leaf slew and bounds skew at 40 ps. It
 plans about 14 ps of skew at the flip-flops and allows about 27 ps more for
 routing. The table gives the late rising arrival of the core clock on the
-routed base of the revised RTL (route-15), over every sink, as
+routed base of the revised RTL (route-16, repaired as repair-05), over
+every sink, as
 ``make clock-skew`` measures it. The post-route repair leaves the tree as it
 is.
 
@@ -458,24 +464,25 @@ is.
 Sinks              Count   SS (ps)         TT (ps)         FF (ps)
                            mean, skew      mean, skew      mean, skew
 ================== ======= =============== =============== ===============
-Flip-flops         14,381  461, 33         341, 28         274, 26
-Clock gates        45      329, 150        246, 113        199, 93
-SRAM clock pins    14      408, 53         303, 37         244, 28
+Flip-flops         14,381  471, 39         347, 29         278, 27
+Clock gates        45      337, 176        251, 132        202, 106
+SRAM clock pins    14      415, 86         309, 66         249, 54
 ================== ======= =============== =============== ===============
 
 The skew that the flow's reports and the sign-off timer give for the core
-clock (85 to 113 ps at SS on the layouts so far) is larger for two reasons.
+clock (85 to 119 ps at SS on the layouts so far) is larger for two reasons.
 It is taken between the early and the late arrival, and the 5% derates on
 about 460 ps of insertion delay alone make up about 45 ps of it. It also
 counts the clock gates, which the tree reaches about 220 ps before their
 registers by design, since a gate stands one level above its branch.
 Neither is skew between flip-flops. The SRAM clock pins are taken early
-from the trunk, 14 to 67 ps before the flip-flop mean at SS. The branch of
-replica macro 1 finds no trunk net early enough within its reach and is the
-latest of them, 14 ps early. The 33 ps at SS lie within the tree builder's
-own allowance of about 41 ps. The latest flip-flops are registers of count
-slices 6 and 7, whose cells sit on both sides of the north count pair,
-where the clock nets cross the macros.
+from the trunk, 22 to 108 ps before the flip-flop mean at SS on route-16.
+The branch of replica macro 1 finds no trunk net early enough within its
+reach and is the latest of them, 22 ps early. The 39 ps at SS lie within the tree builder's own
+allowance of about 41 ps. On route-15 the latest flip-flops were registers
+of count slices 6 and 7, whose cells sat on both sides of the north count
+pair, where the clock nets cross the macros. On route-16 the latest is an
+output register of link 0 at the west edge.
 
 9 Test
 ======

@@ -52,6 +52,12 @@ eco2-01    (n)       second ECO   -0.048    -0.33     0.021    --        0     2
 synth-08   61fe363   synthesis    (o)       --        --       --        --    15,753      synth-08.rst
 route-15   (p)       final        -0.053    -0.060    0.008    22        0     23,755      route-15.rst
 repair-02  (p)       repair       +0.010    0.0       0.011    --        3     23,892      route-15.rst
+eco2-02    (p)       second ECO   +0.001    0.0       0.006    --        0     23,905      eco2-02.rst
+repair-03  (q)       repair       +0.010    0.0       0.011    --        0     23,896      repair-04.rst
+repair-04  248c4ab   repair       +0.007    0.0       0.011    --        0     23,896      repair-04.rst
+route-16   30de55e   final        +0.036    0.0       0.007    65        0     23,549      route-16.rst
+repair-05  30de55e   repair       +0.035    0.0       0.011    --        0     23,646      route-16.rst
+eco2-03    e044f2f   second ECO   +0.023    0.0       0.006    --        0     23,648      eco2-03.rst
 ========== ========= ============ ========= ========= ======== ========= ===== =========== ===============
 
 (a) RTL before the first commit of the front pipeline, medium effort.
@@ -87,6 +93,13 @@ repair-02  (p)       repair       +0.010    0.0       0.011    --        3     2
     of the outline report.
 (p) The RTL frozen at ``61fe363`` with the flow of the commit that records
     route-15, from an empty build folder.
+(q) The flow of ``248c4ab`` without routing slow nets on M5 to M7
+    (``REPAIR_SLOW_NET_LAYERS`` empty).
+
+The second ECO rows from eco2-02 on give hold at FF under the second
+stepping's 10 ps of uncertainty. repair-03 to repair-05 and eco2-03 were
+run at ``LAYOUT_THREADS=8`` (repair-03, repair-04) and 4 (route-16,
+repair-05, eco2-03).
 
 The sign-off command's whole run on eco-01's layout, and its drop analysis
 repeated with the renewed feed points, are recorded in signoff-01.rst
