@@ -1,0 +1,140 @@
+.. ===========================================================================
+.. eco2-03.rst
+.. Second stepping ECO on the base with the north channel
+.. ===========================================================================
+
+==================================================
+eco2-03: Second Stepping on the Channelled Base
+==================================================
+
+1 Start
+=======
+
+The second stepping's margins are 10 ps of hold uncertainty and a 75 ps
+transition limit on signal and clock nets (``eco/anole_ren_eco.sdc``). The
+ECO script ran first on repair-04 and then, once the floorplan had its
+channel through the north count pair, on repair-05 (runs/route-16.rst).
+Each run is the whole ``make eco`` at four threads. The first report reads
+each base with the ECO's constraints, one mode a session:
+
+========== ========== ========== ========== ============ ============ ============
+Base       Setup SS   Hold SS    Hold FF    > 75 ps SS   > 75 ps TT   > 75 ps FF
+========== ========== ========== ========== ============ ============ ============
+repair-04  +0.007     +0.020     +0.006     88           25           17
+repair-05  +0.035     +0.022     +0.006     18           1            0
+========== ========== ========== ========== ============ ============ ============
+
+Slack is in ns, in the functional mode. Hold holds at 10 ps of uncertainty
+on both bases, so slew is the whole task.
+
+2 Runs on repair-04
+===================
+
+Three runs failed on the floorplan without the channel. The figures are the
+ECO's own, at SS.
+
+=================================================== ========= ======= ==================
+Run                                                 Setup     > 75 ps Outcome
+=================================================== ========= ======= ==================
+Script with the notch-corner box and slow nets on   --        --      179 router violations,
+M5 to M7                                                              M6 shorts at x = 60
+                                                                      to 69 um; extraction
+                                                                      refused (RCX-0577)
+Second box over the pair's west edge (55 137 66     +0.003    70      clean, 167 touched
+234 um)
+Drivers upsized, no buffering                       --        --      slow nets on M5 to
+                                                                      M7 met more nets than
+                                                                      tracks over the pair;
+                                                                      extraction refused
+=================================================== ========= ======= ==================
+
+Of the 70 pins that the second run left, 65 are inputs just east or west of
+the north count pair, on nets of 80 to 190 um whose pins lie 40 to 60 um
+apart. These are the nets that repair-04 describes, and their wires cannot
+be shortened while M6 over the pair is full. That led to the channel of
+route-16 rather than to more ECO settings.
+
+3 Runs on repair-05
+===================
+
+========================================= ========= ======= ======== ===========
+Run                                       Setup SS  > 75 ps Touched  Largest move
+========================================= ========= ======= ======== ===========
+Notch-corner box, one round               +0.023    3       93       2 rows
+Notch-corner box, two rounds              +0.023    3       93       2 rows
+No box, one round                         +0.023    1       112      2 rows
+No box, two rounds (committed)            +0.023    0       116      2 rows
+========================================= ========= ======= ======== ===========
+
+With the box the last pins (``rebuffer70443/A``, ``rebuffer15182/A`` and
+``rebuffer36105/A``, 75.6 to 79.5 ps) sit on nets with a pin in it, which
+the ECO leaves as they are, so a second round mends nothing. Without the box
+the ECO routes clean, and one pin (``_208464_/C2``, 76.7 ps) is left after a
+repair that aimed at 71 ps on estimated wires. The second round works on
+the first round's extraction and mends it. The committed settings are no
+box and two rounds.
+
+4 Result
+========
+
+``make eco`` with the committed settings gave these figures, one mode a
+session, with the ECO's margins:
+
+====== ======= ========= ========= ========= ========= ========== ==========
+Mode   Corner  Setup     Hold      > 75 ps   Cap       Setup ends Hold ends
+====== ======= ========= ========= ========= ========= ========== ==========
+func   SS      +0.023    +0.022    0         0         0          0
+func   TT      +0.156    +0.012    0         0         0          0
+func   FF      +0.214    +0.006    0         0         0          0
+shift  SS      +1.467    +0.022    0         0         0          0
+shift  TT      +1.638    +0.012    0         0         0          0
+shift  FF      +1.733    +0.006    0         0         0          0
+====== ======= ========= ========= ========= ========= ========== ==========
+
+The ECO touched 116 of the base's 207,373 instances (0.06%): 30 added, 42
+resized, 5 moved and 43 rewired, with the largest move two rows
+(``rebuffer131573``, 0.648 um). The clock tree (15,888 cells), macros and
+pins are unchanged, and the detailed router ended with no violation.
+``make equiv-eco`` proved the ECO netlist equivalent to the RTL (exit 0).
+The flop clock pins stay at 64.0 ps at SS by ``make clock-slew`` on the base,
+since the ECO keeps the tree.
+
+5 Sign-off
+==========
+
+``signoff run signoff/anole_ren_eco.toml --only slack,electrical,frozen
+-j 1`` on eco2-03's layout took 50 minutes, beside the base's whole run. It
+passed all three groups::
+
+   PASS  frozen       5 of 5 items passed, 266 s
+   PASS  electrical   13 of 13 items passed, 2982 s
+   PASS  slack        42 of 42 items passed, 2983 s
+   figures: period_ns=1.0714 setup_slack_ns=0.033106 hold_slack_ns=0.005748
+   SIGNOFF PARTIAL anole_ren_eco (not signed off): 3 passed
+
+The table gives the command's worst slack of each mode and corner, in ns,
+with 10 ps of hold uncertainty, and its worst signal transition against
+the 75 ps limit.
+
+====== ========= ========= ========= ========= ========= ========= ==========
+Mode   Setup SS  Setup TT  Setup FF  Hold SS   Hold TT   Hold FF   Worst slew
+====== ========= ========= ========= ========= ========= ========= ==========
+func   +0.033    +0.156    +0.210    +0.022    +0.012    +0.006    73.9 ps SS
+shift  +1.485    +1.651    +1.743    +0.022    +0.012    +0.006    73.9 ps SS
+====== ========= ========= ========= ========= ========= ========= ==========
+
+The worst hold path is the same register path in both modes' own reports
+(a count slice's scan input at SS, ``skid_uop_q`` of the decode queue at TT
+and FF). The worst transition is 73.9 ps at ``_170527_/CI`` at SS, 63.9 ps
+at TT and 64.1 ps at FF, with no pin over. The ``[frozen]`` check found
+no change in the clock tree, ports, pins, outline or logic against the
+base's DEF.
+
+6 Not Done
+==========
+
+The whole sign-off run of the ECO configuration with ``--record`` was not
+made: a whole run takes about four hours on this machine, and the base's
+whole run (signoff-04) had the machine until the end of this work. The ECO
+is therefore not signed off. Its DRC, LVS, drop analysis, timing audit,
+gate-level simulation and goals have not been run on this layout.
