@@ -8,95 +8,119 @@ Rename-stage move elimination and copy scheduler block
 Anole-REN is the rename stage of a clustered eight-wide application core. It
 renames up to eight micro-ops per cycle through a 32-entry map, removes
 zeroing idioms and register moves by aliasing, keeps a reference count for
-each of 512 physical registers, sends cross-cluster copies when a consumer's
-cluster lacks a value, and checkpoints its state in 14 `fakeram7_64x256`
-macros for squash recovery. It is built flat in ASAP7 at 933 MHz
-(1.0714 ns), with one level and one top module, both named `anole_ren`.
+each of 480 physical registers (240 per cluster), sends cross-cluster copies
+when a consumer's cluster lacks a value, and checkpoints its state in 14
+`fakeram7_64x256` macros for squash recovery. It is built flat in ASAP7 at
+933.3 MHz (1.0714 ns), with one level and one top module, both named
+`anole_ren`.
 
-![Routed layout after the ECO, run eco-03](doc/images/layout-eco.png)
+![Cells by unit on the repaired base, run repair-05](doc/images/layout.png)
 
-The picture shows the routed design after the ECO stage (run eco-03), drawn
-by `scripts/layout_image.py` from `build/layout/eco.def` and reduced to
-700 pixels: the count band of six macros in the south-west, the north band
-of replica, count and map macros, and the empty notch for the reorder buffer
-in the south-east.
+The picture shows the cells of the repaired base layout (run repair-05)
+coloured by unit, drawn by `make pictures`: the count slices in red around
+the count macros in the west and south, the north count pair with its
+channel, the replica array and copy scheduler in the north band, decode,
+idiom and map logic under the decode edge in the north-east, the two links
+in green towards the notch corner, and the notch for the reorder buffer in
+the south-east. The wire view and the congestion maps are in runs/.
 
 ## Targets and Results
 
-The table compares the specification's targets with measured results. Timing
-targets apply at SS, 0.63 V and 100 C with 5% OCV. Each figure names the run
-that made it (runs/README.rst) or the bench run. The sign-off figures are
-from the whole sign-off run on the newest ECO layout (signoff-03 on eco-03,
-runs/signoff-03.rst).
+The table compares the specification's targets with measured results for
+both revisions: the base (first silicon) and the second stepping's ECO on
+it. Timing targets apply at SS, 0.63 V and 100 C with 5% OCV. Each figure
+names the run that made it (runs/README.rst). The base's sign-off figures
+are from the whole sign-off run signoff-04 on repair-05, and the ECO's from
+two partial runs of the sign-off command (slack, electrical and frozen, then the layout groups) on eco2-03 (runs/eco2-03.rst). The bench figures are from the
+bench group of signoff-04.
 
-| Target                      | Specification                                  | Measured                                   | Run            |
-|-----------------------------|------------------------------------------------|--------------------------------------------|----------------|
-| Setup slack                 | At least 0 at 1.0718 ns, 32 ps uncertainty     | -0.002 ns at SS (3 endpoints), +0.104 TT, +0.155 FF | signoff-03 |
-| Hold slack, func            | At least 0, 5 ps uncertainty (10 ps after ECO) | +0.026 SS, +0.018 TT, +0.011 ns FF | signoff-03 |
-| Hold slack, shift           | At least 0                                     | +0.026 SS, +0.018 TT, +0.011 ns FF | signoff-03 |
-| Sustained throughput        | At least 8 micro-ops per cycle                 | 8.000                                      | test=workload  |
-| Dispatch latency            | At most 6 cycles                               | 5                                          | test=workload  |
-| Squash latency              | At most 7 cycles                               | 4                                          | test=squash    |
-| Max transition, signal nets | 100 ps (75 ps after ECO)                       | 110 pins over 100 ps at SS (worst 232 ps) | signoff-03 |
-| Max transition, clock nets  | 75 ps                                          | 64.9 ps at SS (own check, every tree pin) | eco-03 |
-| SLVT cells                  | At most 25% of cells                           | 18.4%                                      | eco-03         |
-| Hold buffers                | Under 10% of cell area                         | 3.8%                                       | eco-03         |
-| Static IR drop              | At most 2% per rail                            | 1.83% (11.5 mV) VSS, 1.39% VDD, macros at 1.8 mW estimated | signoff-03 |
-| Cells                       | About 50,000                                   | 123,027 after synthesis                    | synth-05       |
-| SRAM macros                 | 14                                             | 14                                         | signoff-01     |
-| Starting utilization        | 52%                                            | 51.3% as synthesized                       | place-06       |
-| DRC and LVS                 | No class of error beyond a stock block's       | DRC and LVS pass | signoff-03 |
-| ECO instances touched       | At most 3% (second stepping)                   | Second stepping not run; the base's own ECO touched 3.3% (6,736 of 205,742) | eco-03 |
-| Sign-off verdict            | SIGNOFF PASS at every level                    | Not signed off: SIGNOFF FAIL with 26 groups passed, setup failed by 2 ps at SS and slew open | signoff-03 |
+| Target                      | Specification                                   | Base (repair-05)                          | ECO (eco2-03)                 |
+|-----------------------------|-------------------------------------------------|-------------------------------------------|-------------------------------|
+| Setup slack                 | At least 0 at 1.0714 ns, 32 ps uncertainty      | +0.035 SS, +0.156 TT, +0.210 ns FF (signoff-04)                                 | +0.033 SS, +0.156 TT, +0.210 ns FF                     |
+| Hold slack, func            | At least 0, 5 ps uncertainty (10 ps in the ECO) | +0.027 SS, +0.017 TT, +0.011 ns FF (signoff-04)                             | +0.022 SS, +0.012 TT, +0.006 ns FF (10 ps uncertainty)                 |
+| Hold slack, shift           | At least 0                                      | +0.027 SS, +0.017 TT, +0.011 ns FF, from the shift reports (signoff-04)                            | +0.022 SS, +0.012 TT, +0.006 ns FF, from the shift reports                |
+| Sustained throughput        | At least 8 micro-ops per cycle                  | 8.000, also 8.000 when every group needs a copy (signoff-04 bench)                                  | same RTL                      |
+| Dispatch latency            | At most 6 cycles                                | 6, with a copy (signoff-04 bench)                                  | same RTL                      |
+| Squash latency              | At most 7 cycles                                | 4 (signoff-04 bench)                                    | same RTL                      |
+| Max transition, signal nets | 100 ps (75 ps in the ECO)                       | none over 100 ps; worst 85.7 ps at SS, 72.1 ps at TT, 70.5 ps at FF (signoff-04)                                  | none over 75 ps; worst 73.9 ps at SS, 64.1 ps at FF                      |
+| Max transition, clock nets  | 75 ps (60 ps at TT at sign-off)                 | 64.0 ps at SS, 47.1 ps at TT, own check of every tree pin (repair-05) | tree unchanged |
+| Flip-flop clock skew        | Given in the Specification, Section 8.4         | 38.9 ps at SS (`make clock-skew`, repair-05) | tree unchanged             |
+| SLVT cells                  | At most 25% of cells                            | 14.5% (repair-05)                         | 14.5%                      |
+| Hold buffers                | Under 10% of cell area                          | 5.0% (repair-05)                          | 5.0%                   |
+| Cells                       | About 119,000 (derived, Specification 4.2)      | 118,911 after synthesis (synth-08)        | same netlist plus 30 cells    |
+| Die area                    | At most 88,800 um2                              | 88,793 um2 (377.1 x 235.4 um)             | same                          |
+| SRAM macros                 | 14                                              | 14                                        | 14                            |
+| Global-route overflow       | 0 before detailed routing                       | 65 tracks (route-16), not met             | --                            |
+| ECO instances touched       | At most 3%, moves of three rows at most         | --                                        | 116 (0.06%), largest move 2 rows |
+| Equivalence to the RTL      | Proved                                          | proved (signoff-04, equiv group)                                 | proved (`make equiv-eco`, and the equiv group of a partial run) |
+| Static IR drop              | At most 2% per rail                             | 1.35% (8.5 mV) VDD, 1.84% (11.6 mV) VSS (signoff-04)                                    | 1.35% VDD, 1.84% VSS (partial run) |
+| DRC and LVS                 | No class of error beyond a stock block's        | DRC 3 of 3 and LVS 7 of 7 pass (signoff-04)                                 | LVS 7 of 7 passes, DRC not finished (partial run) |
+| Sign-off verdict            | SIGNOFF PASS for both revisions                 | Not signed off yet: signoff-04 had passed all 22 groups that had ended when this table was written, and its shift-mode timing audit was still running                               | Not signed off: the whole sign-off run was not made                   |
 
 ## Status
 
-The design is not signed off. The RTL is frozen at commit `b0f8558`, with
-one later change at `fbb29c4` that keeps the logic (the Anole-REN
-Specification, Section 12).
+The design is not signed off. The RTL was reopened after the first full pass and is
+frozen again at commit `61fe363` (the Anole-REN Specification, Section 12):
+240 registers per cluster, links whose ready inputs reach only their own
+edge, a two-entry CW per link, the copy producer mark, and the valids gated
+at the pins by the core reset.
 
-Closed:
+Closed in this state:
 
-- the specification, interface, microarchitecture, integration notes and the
-  review table in doc/
-- the full-size RTL and the self-checking testbench with its twelve runs,
-  which pass the sign-off command's design, bench, coverage and mutant checks
-- synthesis, floorplan, power grid, pins, scan, placement with setup repair,
-  clock tree, routing and GDS by one `make final`, and the scripted ECO stage
-  on the routed database by `make eco`
-- the whole sign-off run with `--record` on eco-03's layout
-  (runs/signoff-03.rst, runs/signoff.csv), in which every group but slack
-  and electrical passes, the timing audit (sdc, clocks, constrained and
-  exceptions) included
-- output setup and hold in both modes at every corner, the drop analysis,
-  DRC and LVS on eco-03
-- the scan shift simulation through all 40 chains, the target checks, the
-  clock-slew check and the four-state reset check, on eco-03's layout
+- the specification, interface, microarchitecture, integration notes and
+  review table (rows R1 to R5 of the revision and D1 to D4 of its detailed
+  design) in doc/
+- the RTL and the self-checking testbench with its twelve runs, which pass
+  the sign-off command's lock, design, bench, coverage and mutant checks;
+  mutant survivors 3 and 12 are caught by bench phases, and 18 and 93 are
+  proved equal by `make mutant-proofs` (runs/bench-04.rst)
+- the base flow to GDS (`make final`) with a channel through the north count
+  pair and its post-route repair (`make repair`), which meet setup, hold and
+  the 100 ps transition limit at every corner in both modes (repair-05,
+  runs/route-16.rst)
+- 22 groups of the base's whole sign-off run signoff-04 that had ended when this was written, each passed: lock, size, design, structure, placement, crossings, equiv, grid, lvs, bench, rtl, coverage, macros, power, electrical, parasitics, slack, corners, gatesim, ir, drc and mutants (frozen, antenna and rebuilt not applicable)
+- the second stepping's ECO (`make eco`, eco2-03), inside its touch and move
+  limits, proved equivalent to the RTL, and passing the sign-off command's
+  slack, electrical and frozen groups at 10 ps of hold uncertainty and a
+  75 ps transition limit (runs/eco2-03.rst)
+- the hand-off views of both revisions (`make views`), with their own check
 
-Open (each in signoff/pending with its figure, and in runs/):
+Open:
 
-
-- setup: -0.002 ns at SS on 3 endpoints of eco-03, from `copy0_ready` to
-  the rename output register, after the ECO delayed the capture clocks of
-  that register and the wait registers (runs/eco-03.rst)
-- signal slew: 110 pins over 100 ps at SS on eco-03, on long detoured nets
-  in the crowded area over the map; slew repair in the ECO undid setup or
-  crowded the router (runs/eco-03.rst)
-- the second stepping's ECO and its sign-off at 10 ps of hold uncertainty
-  and a 75 ps transition (the Anole-REN Specification, Section 11)
-- the cell count, 2.5 times the planned 50,000 at 256 registers per cluster
-  (runs/route-09.rst)
-- three mutant survivors of the current RTL's set, which the mutants check
-  passes with: 14 is reasoned harmless, and 92 and 107 were shown equal to
-  the design by miters run outside the repository (runs/bench-03.rst)
+- the end of the base's whole sign-off run signoff-04: the shift mode's timing audit and the groups after it (sdc, clocks, constrained, exceptions, goals, faults, levels and the record), so the base is not signed off
+- the whole sign-off run of the ECO configuration with `--record`; its DRC,
+  LVS, drop analysis, timing audit, gate-level simulation and goals have
+  not been run on eco2-03, so the second stepping is not signed off
+- global-route overflow of 65 tracks at the base flow's global route,
+  against the target of none before detailed routing (route-16); the
+  detailed router ends with no violation
+- release 1.0: `make signoff` from a clean checkout, which rebuilds both
+  revisions and runs both whole sign-off runs (about eight hours), has not
+  been run, and no `--release` run has been made
+- the earlier RTL's mutant survivors 14, 92 and 107, unproved for that RTL
+  (runs/bench-03.rst)
 
 ## Building
 
 `make synth`, `make place`, `make equiv-place`, `make early` and `make bench`
-run the steps through placement. `make final` builds to GDS, `make eco` runs
-the ECO stage on the routed database, and `make signoff` builds to GDS, runs
-the ECO, the sign-off command with `--record` and then the project's own
-checks (scan shift, targets, clock slew, four-state reset). `.ci/run` is what every landing runs.
+run the steps through placement. `make final` builds the base to GDS, `make
+repair` runs its post-route repair, `make eco` the second stepping's ECO on
+the repaired base, `make equiv-eco` proves the ECO netlist against the RTL,
+and `make views VIEWS_REVISION=base` or `eco` builds the hand-off views.
+`make signoff` builds both revisions, runs the sign-off command on each
+configuration (signoff/anole_ren.toml and signoff/anole_ren_eco.toml) with
+`--record`, and then the project's own checks (scan shift, targets, clock
+slew and skew, four-state reset). Layout runs repeat exactly at a given
+`LAYOUT_THREADS`, and the runs in runs/ name theirs.
+
+## Testing
+
+The test command is `.ci/run`. It installs what it needs, starts from an
+empty build folder and runs the lock check, the bench with coverage and
+mutants, the four-state reset check, the link cone check, synthesis,
+placement, the scan shift simulation, the target checks, the feed-point
+check, equivalence after placement and the early sign-off checks, in about
+20 minutes.
 
 ## Documents
 
