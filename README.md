@@ -45,8 +45,8 @@ bench group of signoff-04.
 | Max transition, signal nets | 100 ps (75 ps in the ECO)                       | none over 100 ps; worst 85.7 ps at SS, 72.1 ps at TT, 70.5 ps at FF (signoff-04)                                  | none over 75 ps; worst 73.9 ps at SS, 64.1 ps at FF                      |
 | Max transition, clock nets  | 75 ps (60 ps at TT at sign-off)                 | 64.0 ps at SS, 47.1 ps at TT, own check of every tree pin (repair-05) | tree unchanged |
 | Flip-flop clock skew        | Given in the Specification, Section 8.4         | 38.9 ps at SS (`make clock-skew`, repair-05) | tree unchanged             |
-| SLVT cells                  | At most 25% of cells                            | 14.5% (repair-05)                         | 14.5%                      |
-| Hold buffers                | Under 10% of cell area                          | 5.0% (repair-05)                          | 5.0%                   |
+| SLVT cells                  | At most 25% of cells                            | 15.1% of logic cells (`make targets`, repair-05) | 15.1% (`make targets`) |
+| Hold buffers                | Under 10% of cell area                          | 5.0% (`make targets`, repair-05) | 5.0% (`make targets`) |
 | Cells                       | About 119,000 (derived, Specification 4.2)      | 118,911 after synthesis (synth-08)        | same netlist plus 30 cells    |
 | Die area                    | At most 88,800 um2                              | 88,793 um2 (377.1 x 235.4 um)             | same                          |
 | SRAM macros                 | 14                                              | 14                                        | 14                            |
@@ -84,6 +84,9 @@ Closed in this state:
   slack, electrical and frozen groups at 10 ps of hold uncertainty and a
   75 ps transition limit (runs/eco2-03.rst)
 - the hand-off views of both revisions (`make views`), with their own check
+- the project's own checks on both layouts: the scan shift through all 40
+  chains, the target checks, the clock-slew check at 75 ps, the clock-skew
+  report and the four-state reset check
 
 Open:
 
