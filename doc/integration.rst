@@ -475,8 +475,8 @@ Cells                       Built by the flow            30 added, 42 resized, 5
                                                          116 instances touched (0.06%)
 =========================== ============================ ==============================
 
-Setup uncertainty is 32 ps in both. Neither revision is signed off yet. The base
-passed every group of its whole sign-off run signoff-04 that had ended when
-this was written. The second stepping passed the slack, electrical, frozen,
+Setup uncertainty is 32 ps in both. Neither revision is signed off. The base passed
+the 22 groups of its whole sign-off run signoff-04 that ended before the run
+was stopped for memory, and its timing audits were not judged. The second stepping passed the slack, electrical, frozen,
 LVS, drop and layout groups of two partial runs (runs/eco2-03.rst), and its
 whole run has not been made.

@@ -130,11 +130,27 @@ at TT and 64.1 ps at FF, with no pin over. The ``[frozen]`` check found
 no change in the clock tree, ports, pins, outline or logic against the
 base's DEF.
 
+A second partial run, ``--only size,equiv,structure,placement,grid,macros,
+power,ir,routing,parasitics,corners,drc,lvs -j 2``, passed all 13 groups in
+94 minutes::
+
+   PASS  lvs          7 of 7 items passed, 355 s
+   PASS  ir           2 of 2 items passed, 2514 s
+   PASS  routing      6 of 6 items passed, 3192 s
+   PASS  drc          3 of 3 items passed, 5646 s
+   SIGNOFF PARTIAL anole_ren_eco (not signed off): 13 passed
+
+Its drop analysis gave 1.35% (8.5 mV) on VDD and 1.84% (11.6 mV) on VSS,
+as the base's.
+
 6 Not Done
 ==========
 
 The whole sign-off run of the ECO configuration with ``--record`` was not
 made: a whole run takes about four hours on this machine, and the base's
-whole run (signoff-04) had the machine until the end of this work. The ECO
-is therefore not signed off. Its DRC, LVS, drop analysis, timing audit,
-gate-level simulation and goals have not been run on this layout.
+whole run (signoff-04) held the machine. A second partial run of the layout
+groups, started beside signoff-04, left the machine short of memory and
+the kernel stopped signoff-04 (runs/signoff-04.rst). The ECO
+is therefore not signed off. Its timing audit (sdc, clocks, constrained,
+exceptions), gate-level simulation, bench, goals and the RTL checks have
+not been run on this configuration.

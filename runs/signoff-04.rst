@@ -17,9 +17,11 @@ netlist of synth-08, from the checkout of commit ``30de55e``::
 
    signoff run signoff/anole_ren.toml -j 3 --record
 
-It started at 04:32 and had run for four hours when this record was
-written, with the shift mode's timing audit still running. The functional
-mode's audit took 111 minutes. A first start on repair-04
+It started at 04:32. After 188 minutes the kernel's memory killer stopped
+the command (its own process held 26.9 GB) when a partial run on the ECO's
+layout was started beside it, so the run has no verdict and wrote nothing
+to runs/signoff.csv. The functional mode's timing audit had ended by then,
+and the shift mode's audit went on to its end without the command. A first start on repair-04
 was stopped after 30 minutes, when the RTL check's elaboration was killed
 for memory beside a second sign-off run and two layout runs. A partial run
 on repair-04 (``--only electrical``) found one pin at 101.9 ps, which led to
@@ -28,8 +30,8 @@ the channel of route-16.
 2 Verdict
 =========
 
-The run had not ended when this record was written, so it has no verdict
-yet. These groups had ended, each with a pass::
+The run was stopped before its end, so it has no verdict. These groups had
+ended, each with a pass::
 
    PASS  lock         2 of 2 items passed, 0 s
    PASS  size         2 of 2 items passed, 42 s
@@ -55,7 +57,25 @@ yet. These groups had ended, each with a pass::
    PASS  mutants      2 of 2 items passed, 5809 s
 
 frozen, antenna and rebuilt were not applicable. routing, sdc, clocks,
-constrained, exceptions, goals, faults and levels had not reported.
+constrained, exceptions, goals, faults and levels never reported, and their
+results on repair-05 are not known from this run. A partial run afterwards, ``--only bench,goals,routing,faults,levels -j 2``
+(44 minutes after the stop), passed routing (6 of 6) and bench (16 of 16),
+and met the throughput and both latency goals. Its goal group errored on
+the die-area goal, because that figure comes from the size group, which
+the run left out::
+
+   PASS  bench        16 of 16 items passed, 559 s
+   PASS  routing      6 of 6 items passed, 1019 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   ERROR goals        3 of 4 items passed, 0 s
+         error die_area_um2: this run measured no figure die_area_um2
+   N/A   faults       no [[fault]] is listed for this run
+
+A third partial run, ``--only placement,grid,goals``, passed placement and
+grid and met the die-area goal (``die_area_um2=88793``), with the three bench
+goals errored for want of the bench. So each of the four goals was met in
+one partial run, but no run judged all four together. The timing audits (sdc, clocks, constrained and exceptions) have not
+been judged on repair-05.
 
 3 Figures
 =========
@@ -85,6 +105,7 @@ to the RTL (runs/bench-04.rst).
 The second stepping's layout (eco2-03) was checked by two partial runs of
 signoff/anole_ren_eco.toml beside this one: slack, electrical and frozen
 (runs/eco2-03.rst), and size, equiv, structure, placement, grid, macros, power, ir, routing,
-parasitics, corners, drc and lvs, of which all but drc had passed when this
-was written. The ECO configuration's whole run
-with ``--record`` was not made.
+parasitics, corners, drc and lvs. The second of these was the run started
+beside signoff-04 that left the machine short of memory. It passed all 13 of its groups, DRC (3 of 3) and LVS (7 of 7) among
+them, in 94 minutes. The ECO
+configuration's whole run with ``--record`` was not made.

@@ -54,8 +54,8 @@ bench group of signoff-04.
 | ECO instances touched       | At most 3%, moves of three rows at most         | --                                        | 116 (0.06%), largest move 2 rows |
 | Equivalence to the RTL      | Proved                                          | proved (signoff-04, equiv group)                                 | proved (`make equiv-eco`, and the equiv group of a partial run) |
 | Static IR drop              | At most 2% per rail                             | 1.35% (8.5 mV) VDD, 1.84% (11.6 mV) VSS (signoff-04)                                    | 1.35% VDD, 1.84% VSS (partial run) |
-| DRC and LVS                 | No class of error beyond a stock block's        | DRC 3 of 3 and LVS 7 of 7 pass (signoff-04)                                 | LVS 7 of 7 passes, DRC not finished (partial run) |
-| Sign-off verdict            | SIGNOFF PASS for both revisions                 | Not signed off yet: signoff-04 had passed all 22 groups that had ended when this table was written, and its shift-mode timing audit was still running                               | Not signed off: the whole sign-off run was not made                   |
+| DRC and LVS                 | No class of error beyond a stock block's        | DRC 3 of 3 and LVS 7 of 7 pass (signoff-04)                                 | DRC 3 of 3 and LVS 7 of 7 pass (partial run) |
+| Sign-off verdict            | SIGNOFF PASS for both revisions                 | Not signed off: signoff-04 was stopped for memory after its first 22 groups had passed                               | Not signed off: the whole sign-off run was not made                   |
 
 ## Status
 
@@ -78,11 +78,13 @@ Closed in this state:
   pair and its post-route repair (`make repair`), which meet setup, hold and
   the 100 ps transition limit at every corner in both modes (repair-05,
   runs/route-16.rst)
-- 22 groups of the base's whole sign-off run signoff-04 that had ended when this was written, each passed: lock, size, design, structure, placement, crossings, equiv, grid, lvs, bench, rtl, coverage, macros, power, electrical, parasitics, slack, corners, gatesim, ir, drc and mutants (frozen, antenna and rebuilt not applicable)
+- the 22 groups of the base's whole sign-off run signoff-04 that ended before the run was stopped, each passed: lock, size, design, structure, placement, crossings, equiv, grid, lvs, bench, rtl, coverage, macros, power, electrical, parasitics, slack, corners, gatesim, ir, drc and mutants (frozen, antenna and rebuilt not applicable)
 - the second stepping's ECO (`make eco`, eco2-03), inside its touch and move
   limits, proved equivalent to the RTL, and passing the sign-off command's
   slack, electrical and frozen groups at 10 ps of hold uncertainty and a
-  75 ps transition limit (runs/eco2-03.rst)
+  75 ps transition limit, and its size, equiv, structure, placement, grid,
+  macros, power, ir, routing, parasitics, corners, DRC and LVS groups
+  (runs/eco2-03.rst)
 - the hand-off views of both revisions (`make views`), with their own check
 - the project's own checks on both layouts: the scan shift through all 40
   chains, the target checks, the clock-slew check at 75 ps, the clock-skew
@@ -90,7 +92,7 @@ Closed in this state:
 
 Open:
 
-- the end of the base's whole sign-off run signoff-04: the shift mode's timing audit and the groups after it (sdc, clocks, constrained, exceptions, goals, faults, levels and the record), so the base is not signed off
+- a whole sign-off run of the base that ends: the kernel's memory killer stopped signoff-04 after 188 minutes, when a partial ECO run was started beside it, so the timing audits (sdc, clocks, constrained and exceptions) were never judged on repair-05 and nothing was recorded; the base is not signed off; partial runs after it passed bench and routing and met each of the four goals (runs/signoff-04.rst)
 - the whole sign-off run of the ECO configuration with `--record`; its DRC,
   LVS, drop analysis, timing audit, gate-level simulation and goals have
   not been run on eco2-03, so the second stepping is not signed off
