@@ -93,9 +93,9 @@ Closed in this state:
 Open:
 
 - a whole sign-off run of the base that ends: the kernel's memory killer stopped signoff-04 after 188 minutes, when a partial ECO run was started beside it, so the timing audits (sdc, clocks, constrained and exceptions) were never judged on repair-05 and nothing was recorded; the base is not signed off; partial runs after it passed bench and routing and met each of the four goals (runs/signoff-04.rst)
-- the whole sign-off run of the ECO configuration with `--record`; its DRC,
-  LVS, drop analysis, timing audit, gate-level simulation and goals have
-  not been run on eco2-03, so the second stepping is not signed off
+- the whole sign-off run of the ECO configuration with `--record`; its
+  timing audit, gate-level simulation, bench and goals have not been run
+  under that configuration, so the second stepping is not signed off
 - global-route overflow of 65 tracks at the base flow's global route,
   against the target of none before detailed routing (route-16); the
   detailed router ends with no violation
