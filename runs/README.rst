@@ -58,6 +58,8 @@ repair-04  248c4ab   repair       +0.007    0.0       0.011    --        0     2
 route-16   30de55e   final        +0.036    0.0       0.007    65        0     23,549      route-16.rst
 repair-05  30de55e   repair       +0.035    0.0       0.011    --        0     23,646      route-16.rst
 eco2-03    e044f2f   second ECO   +0.023    0.0       0.006    --        0     23,648      eco2-03.rst
+route-17a  (r)       global route -0.068    -0.763    0.008    145       --    24,588      route-17.rst
+route-17b  (s)       global route >= 0      0.0       0.009    95        --    23,693      route-17.rst
 ========== ========= ============ ========= ========= ======== ========= ===== =========== ===============
 
 (a) RTL before the first commit of the front pipeline, medium effort.
@@ -95,6 +97,10 @@ eco2-03    e044f2f   second ECO   +0.023    0.0       0.006    --        0     2
     route-15, from an empty build folder.
 (q) The flow of ``248c4ab`` without routing slow nets on M5 to M7
     (``REPAIR_SLOW_NET_LAYERS`` empty).
+(r) The flow of the commit that records route-17 with a larger and denser
+    partial blockage at the notch corner on make's command line, stopped
+    after global routing.
+(s) As (r), with seven row grids between the north count macros.
 
 The second ECO rows from eco2-02 on give hold at FF under the second
 stepping's 10 ps of uncertainty. repair-03 to repair-05 and eco2-03 were
