@@ -84,7 +84,7 @@ the shift paths' hold and ``eco/anole_ren_eco.sdc``:
 * Touched nets alone are rerouted (1,458), then extracted.
 * Setup lost on the longer reroutes is mended by Vt swaps (47 cells), whose
   nets (74) are routed again. Without that second route two nets were left
-  open and the final extraction stopped (RCX-0577).
+  open and the final extraction stopped on them.
 
 4 Results
 =========

@@ -39,7 +39,7 @@ Run                                                 Setup     > 75 ps Outcome
 Script with the notch-corner box and slow nets on   --        --      179 router violations,
 M5 to M7                                                              M6 shorts at x = 60
                                                                       to 69 um; extraction
-                                                                      refused (RCX-0577)
+                                                                      refused
 Second box over the pair's west edge (55 137 66     +0.003    70      clean, 167 touched
 234 um)
 Drivers upsized, no buffering                       --        --      slow nets on M5 to

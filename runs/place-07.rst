@@ -15,11 +15,10 @@ global-route overflow, and their slew misses after repair lay on nets that
 the router had led round a crowded area. The global route of route-13 was
 drawn gcell by gcell and its cells coloured by unit
 (``runs/place-07-before-map.png`` and ``runs/place-07-before-units.png``).
-The router's own summary of that route::
-
-   [INFO GRT-9010] 408 gcell edges exceed the adjusted capacity by 411 tracks
-   [INFO GRT-9011] Tightest area (281.6, 147.1) (283.9, 149.3) um: 124% of
-        what detailed routing can fill; 8.3% of the die is above 100%.
+The router's own summary of that route (its lines are kept with the
+tools' log excerpts): 408 gcell edges over the adjusted capacity by 411
+tracks, the tightest area at (281.6, 147.1) to (283.9, 149.3) um at 124% of
+what detailed routing can fill, and 8.3% of the die above 100%.
 
 Two areas held most of the overflow. The table lists the hottest windows of
 eight by eight gcells (4.6 um) of the first route, with the units whose
