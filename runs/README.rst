@@ -60,6 +60,8 @@ repair-05  30de55e   repair       +0.035    0.0       0.011    --        0     2
 eco2-03    e044f2f   second ECO   +0.023    0.0       0.006    --        0     23,648      eco2-03.rst
 route-17a  (r)       global route -0.068    -0.763    0.008    145       --    24,588      route-17.rst
 route-17b  (s)       global route >= 0      0.0       0.009    95        --    23,693      route-17.rst
+route-17c  (t)       global route >= 0      0.0       0.009    45        --    23,745      route-17.rst
+route-17d  (u)       global route >= 0      0.0       0.009    33        --    23,791      route-17.rst
 ========== ========= ============ ========= ========= ======== ========= ===== =========== ===============
 
 (a) RTL before the first commit of the front pipeline, medium effort.
@@ -101,6 +103,9 @@ route-17b  (s)       global route >= 0      0.0       0.009    95        --    2
     partial blockage at the notch corner on make's command line, stopped
     after global routing.
 (s) As (r), with seven row grids between the north count macros.
+(t) As (r), with the rename unit's named cells padded in global placement
+    by a hook given in route-17.rst.
+(u) As (t), with the notch's pins kept 15 um from its corner.
 
 The second ECO rows from eco2-02 on give hold at FF under the second
 stepping's 10 ps of uncertainty. repair-03 to repair-05 and eco2-03 were
