@@ -65,15 +65,20 @@ early: $(EARLY_DB)
 
 # Both revisions: the base flow to GDS with its post-route repair, the
 # second stepping's ECO on it, the sign-off command on each, then the
-# project's own checks on each layout
+# project's own checks on each layout. The two sign-off runs go one after
+# the other on three cores each. With three, one run alone used up to
+# 42 GB of the machine's 47: the RTL check's elaboration reached 24 GB,
+# and the command's own process grows to 28 GB. A fourth job or a second
+# run beside it leaves too little memory.
 ECO_SIGNOFF_CONFIG := signoff/anole_ren_eco.toml
+SIGNOFF_JOBS       ?= 3
 
 signoff: final
 	$(MAKE) --no-print-directory repair
 	$(MAKE) --no-print-directory eco
 	$(MAKE) --no-print-directory equiv-eco
-	signoff run $(SIGNOFF_CONFIG) -j 4 --record
-	signoff run $(ECO_SIGNOFF_CONFIG) -j 4 --record --out build/signoff/anole_ren_eco
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record
+	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record --out build/signoff/anole_ren_eco
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(REPAIR_NETLIST)
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(ECO_FINAL_NETLIST)
 	$(MAKE) --no-print-directory targets TARGETS_DEF=$(REPAIR_DEF)
