@@ -118,7 +118,9 @@ repeated with the renewed feed points, are recorded in signoff-01.rst
 group, repeated with a longer time-out, is signoff-02 (signoff-02.rst).
 The whole run on eco-03's layout is signoff-03 (signoff-03.rst), which
 rewrote signoff.csv. The whole run on repair-05 is signoff-04
-(signoff-04.rst), and eco2-03's partial runs are recorded in eco2-03.rst.
+(signoff-04.rst), which the kernel stopped for memory, and signoff-05
+(signoff-05.rst), which gave SIGNOFF PASS and rewrote the base's rows of
+signoff.csv. eco2-03's partial runs are recorded in eco2-03.rst.
 
 From synth-04 on, placement includes setup repair with ideal clocks, and
 place-06's unrepaired WNS was -0.315 ns. The ECO and repair rows give the

@@ -143,14 +143,32 @@ power,ir,routing,parasitics,corners,drc,lvs -j 2``, passed all 13 groups in
 Its drop analysis gave 1.35% (8.5 mV) on VDD and 1.84% (11.6 mV) on VSS,
 as the base's.
 
+A third partial run, ``--only lock,size,design,crossings,gatesim,bench,
+coverage,goals -j 2``, made from commit ``c44a39e`` while the base's whole
+run signoff-05 was in its last timing audit, passed seven groups in 12
+minutes, the gate-level simulation of the ECO's netlist among them::
+
+   PASS  crossings    6 of 6 items passed, 467 s
+   PASS  coverage     3 of 3 items passed, 582 s
+   PASS  bench        16 of 16 items passed, 586 s
+   PASS  gatesim      24 of 24 items passed, 734 s
+   ERROR goals        3 of 4 items passed, 0 s
+         error die_area_um2: this run measured no figure die_area_um2
+
+The goal group met the throughput and both latency goals and errored on
+the die area, which comes from the placement group that the run left out;
+the ECO keeps the base's outline (88,793 um2).
+
 6 Not Done
 ==========
 
-The whole sign-off run of the ECO configuration with ``--record`` was not
-made: a whole run takes about four hours on this machine, and the base's
-whole run (signoff-04) held the machine. A second partial run of the layout
-groups, started beside signoff-04, left the machine short of memory and
-the kernel stopped signoff-04 (runs/signoff-04.rst). The ECO
-is therefore not signed off. Its timing audit (sdc, clocks, constrained,
-exceptions), gate-level simulation, bench, goals and the RTL checks have
-not been run on this configuration.
+The whole sign-off run of the ECO configuration with ``--record`` has not
+ended. A whole run takes about five hours on this machine, most of it in
+the timing audits of the two modes, which run one after the other (about
+two hours each on the base in signoff-05), and two runs cannot share the
+machine's memory: a second partial run of the layout groups, started
+beside signoff-04, left the machine short of memory and the kernel stopped
+signoff-04 (runs/signoff-04.rst). The ECO is therefore not signed off.
+Its timing audit (sdc, clocks, constrained, exceptions), the RTL checks,
+the mutants and the die-area goal have not been judged under this
+configuration.
