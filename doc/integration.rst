@@ -383,10 +383,10 @@ The block is flat, so the whole static drop limit of 2% per rail, 12.6 mV,
 belongs to it and is counted from the bump sites. The chip's drop to those
 sites is outside that budget.
 
-The whole sign-off run signoff-04 on the repaired base (repair-05) gave a
+The whole sign-off run signoff-05 on the repaired base (repair-05) gave a
 worst static drop of 1.35% (8.5 mV) on VDD and 1.84% (11.6 mV) on VSS at
-SS, against the 2% limit. The second
-stepping adds 30 cells, and its drop analysis has not been run.
+SS, against the 2% limit. The second stepping adds 30 cells, and the drop
+analysis of a partial sign-off run on it gave the same figures.
 
 10 Scan
 =======
@@ -475,8 +475,8 @@ Cells                       Built by the flow            30 added, 42 resized, 5
                                                          116 instances touched (0.06%)
 =========================== ============================ ==============================
 
-Setup uncertainty is 32 ps in both. Neither revision is signed off. The base passed
-the 22 groups of its whole sign-off run signoff-04 that ended before the run
-was stopped for memory, and its timing audits were not judged. The second stepping passed the slack, electrical, frozen,
-LVS, drop and layout groups of two partial runs (runs/eco2-03.rst), and its
-whole run has not been made.
+Setup uncertainty is 32 ps in both. The base is signed off: its whole
+sign-off run signoff-05 gave SIGNOFF PASS. The second stepping is not
+signed off: it passed the slack, electrical, frozen, LVS, drop, layout,
+gate-level simulation and bench groups of three partial runs
+(runs/eco2-03.rst), and its whole run has not ended.

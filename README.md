@@ -30,36 +30,41 @@ The table compares the specification's targets with measured results for
 both revisions: the base (first silicon) and the second stepping's ECO on
 it. Timing targets apply at SS, 0.63 V and 100 C with 5% OCV. Each figure
 names the run that made it (runs/README.rst). The base's sign-off figures
-are from the whole sign-off run signoff-04 on repair-05, and the ECO's from
-two partial runs of the sign-off command (slack, electrical and frozen, then the layout groups) on eco2-03 (runs/eco2-03.rst). The bench figures are from the
-bench group of signoff-04.
+are from the whole sign-off run signoff-05 on repair-05, which gave SIGNOFF
+PASS, and the ECO's from three partial runs of the sign-off command on
+eco2-03 (runs/eco2-03.rst). The bench figures are from the bench group of
+signoff-05.
 
 | Target                      | Specification                                   | Base (repair-05)                          | ECO (eco2-03)                 |
 |-----------------------------|-------------------------------------------------|-------------------------------------------|-------------------------------|
-| Setup slack                 | At least 0 at 1.0714 ns, 32 ps uncertainty      | +0.035 SS, +0.156 TT, +0.210 ns FF (signoff-04)                                 | +0.033 SS, +0.156 TT, +0.210 ns FF                     |
-| Hold slack, func            | At least 0, 5 ps uncertainty (10 ps in the ECO) | +0.027 SS, +0.017 TT, +0.011 ns FF (signoff-04)                             | +0.022 SS, +0.012 TT, +0.006 ns FF (10 ps uncertainty)                 |
-| Hold slack, shift           | At least 0                                      | +0.027 SS, +0.017 TT, +0.011 ns FF, from the shift reports (signoff-04)                            | +0.022 SS, +0.012 TT, +0.006 ns FF, from the shift reports                |
-| Sustained throughput        | At least 8 micro-ops per cycle                  | 8.000, also 8.000 when every group needs a copy (signoff-04 bench)                                  | same RTL                      |
-| Dispatch latency            | At most 6 cycles                                | 6, with a copy (signoff-04 bench)                                  | same RTL                      |
-| Squash latency              | At most 7 cycles                                | 4 (signoff-04 bench)                                    | same RTL                      |
-| Max transition, signal nets | 100 ps (75 ps in the ECO)                       | none over 100 ps; worst 85.7 ps at SS, 72.1 ps at TT, 70.5 ps at FF (signoff-04)                                  | none over 75 ps; worst 73.9 ps at SS, 64.1 ps at FF                      |
+| Setup slack                 | At least 0 at 1.0714 ns, 32 ps uncertainty      | +0.035 SS, +0.156 TT, +0.210 ns FF (signoff-05)                                 | +0.033 SS, +0.156 TT, +0.210 ns FF                     |
+| Hold slack, func            | At least 0, 5 ps uncertainty (10 ps in the ECO) | +0.027 SS, +0.017 TT, +0.011 ns FF (signoff-05)                             | +0.022 SS, +0.012 TT, +0.006 ns FF (10 ps uncertainty)                 |
+| Hold slack, shift           | At least 0                                      | +0.027 SS, +0.017 TT, +0.011 ns FF from the shift mode's own tables; the same scan-chain hop is the worst hold path in both modes (signoff-05)                            | +0.022 SS, +0.012 TT, +0.006 ns FF, from the shift reports                |
+| Sustained throughput        | At least 8 micro-ops per cycle                  | 8.000, also 8.000 when every group needs a copy (signoff-05 bench)                                  | 8.000 (eco2-03 partial run bench)                      |
+| Dispatch latency            | At most 6 cycles                                | 6, with a copy (signoff-05 bench)                                  | 6 (eco2-03 partial run bench)                      |
+| Squash latency              | At most 7 cycles                                | 4 (signoff-05 bench)                                    | 4 (eco2-03 partial run bench)                      |
+| Max transition, signal nets | 100 ps (75 ps in the ECO)                       | none over 100 ps; worst 85.7 ps at SS, 72.2 ps at TT, 70.5 ps at FF (signoff-05)                                  | none over 75 ps; worst 73.9 ps at SS, 64.1 ps at FF                      |
 | Max transition, clock nets  | 75 ps (60 ps at TT at sign-off)                 | 64.0 ps at SS, 47.1 ps at TT, own check of every tree pin (repair-05) | tree unchanged |
 | Flip-flop clock skew        | Given in the Specification, Section 8.4         | 38.9 ps at SS (`make clock-skew`, repair-05) | tree unchanged             |
 | SLVT cells                  | At most 25% of cells                            | 15.1% of logic cells (`make targets`, repair-05) | 15.1% (`make targets`) |
 | Hold buffers                | Under 10% of cell area                          | 5.0% (`make targets`, repair-05) | 5.0% (`make targets`) |
 | Cells                       | About 119,000 (derived, Specification 4.2)      | 118,911 after synthesis (synth-08)        | same netlist plus 30 cells    |
-| Die area                    | At most 88,800 um2                              | 88,793 um2 (377.1 x 235.4 um)             | same                          |
+| Die area                    | At most 88,800 um2                              | 88,793 um2 (377.1 x 235.4 um), goal met in signoff-05 | same                          |
 | SRAM macros                 | 14                                              | 14                                        | 14                            |
-| Global-route overflow       | 0 before detailed routing                       | 65 tracks (route-16), not met             | --                            |
+| Global-route overflow       | 0 before detailed routing                       | 65 tracks (route-16), not met; 33 in the trial route-17d, not taken up | --                            |
 | ECO instances touched       | At most 3%, moves of three rows at most         | --                                        | 116 (0.06%), largest move 2 rows |
-| Equivalence to the RTL      | Proved                                          | proved (signoff-04, equiv group)                                 | proved (`make equiv-eco`, and the equiv group of a partial run) |
-| Static IR drop              | At most 2% per rail                             | 1.35% (8.5 mV) VDD, 1.84% (11.6 mV) VSS (signoff-04)                                    | 1.35% VDD, 1.84% VSS (partial run) |
-| DRC and LVS                 | No class of error beyond a stock block's        | DRC 3 of 3 and LVS 7 of 7 pass (signoff-04)                                 | DRC 3 of 3 and LVS 7 of 7 pass (partial run) |
-| Sign-off verdict            | SIGNOFF PASS for both revisions                 | Not signed off: signoff-04 was stopped for memory after its first 22 groups had passed                               | Not signed off: the whole sign-off run was not made                   |
+| Equivalence to the RTL      | Proved                                          | proved (signoff-05, equiv group)                                 | proved (`make equiv-eco`, and the equiv group of a partial run) |
+| Static IR drop              | At most 2% per rail                             | 1.35% (8.5 mV) VDD, 1.84% (11.6 mV) VSS (signoff-05)                                    | 1.35% VDD, 1.84% VSS (partial run) |
+| DRC and LVS                 | No class of error beyond a stock block's        | DRC 3 of 3 and LVS 7 of 7 pass (signoff-05)                                 | DRC 3 of 3 and LVS 7 of 7 pass (partial run) |
+| Sign-off verdict            | SIGNOFF PASS for both revisions                 | SIGNOFF PASS (signoff-05, whole run, 28 groups)                               | Not signed off: its whole sign-off run has not ended                   |
 
 ## Status
 
-The design is not signed off. The RTL was reopened after the first full pass and is
+The base is signed off: the whole sign-off run signoff-05 on repair-05
+gave SIGNOFF PASS (runs/signoff-05.rst), and the project's own checks
+pass on the same layout. The second stepping is not signed off, so the
+design as a whole, both revisions, is not signed off, and release 1.0 has
+not been made. The RTL was reopened after the first full pass and is
 frozen again at commit `61fe363` (the Anole-REN Specification, Section 12):
 240 registers per cluster, links whose ready inputs reach only their own
 edge, a two-entry CW per link, the copy producer mark, and the valids gated
@@ -77,14 +82,17 @@ Closed in this state:
 - the base flow to GDS (`make final`) with a channel through the north count
   pair and its post-route repair (`make repair`), which meet setup, hold and
   the 100 ps transition limit at every corner in both modes (repair-05,
-  runs/route-16.rst)
-- the 22 groups of the base's whole sign-off run signoff-04 that ended before the run was stopped, each passed: lock, size, design, structure, placement, crossings, equiv, grid, lvs, bench, rtl, coverage, macros, power, electrical, parasitics, slack, corners, gatesim, ir, drc and mutants (frozen, antenna and rebuilt not applicable)
+  runs/route-16.rst); rebuilt from an empty layout folder, the final,
+  repaired and ECO layouts come out identical (runs/signoff-05.rst)
+- the base's sign-off: signoff-05, a whole run with `--record`, passed all
+  28 applicable groups, the timing audits of both modes and the four goals
+  among them, and wrote the base's rows of runs/signoff.csv
 - the second stepping's ECO (`make eco`, eco2-03), inside its touch and move
-  limits, proved equivalent to the RTL, and passing the sign-off command's
-  slack, electrical and frozen groups at 10 ps of hold uncertainty and a
-  75 ps transition limit, and its size, equiv, structure, placement, grid,
-  macros, power, ir, routing, parasitics, corners, DRC and LVS groups
-  (runs/eco2-03.rst)
+  limits, proved equivalent to the RTL, and passing, in three partial runs of
+  its own configuration, the slack, electrical and frozen groups at 10 ps of
+  hold uncertainty and a 75 ps transition limit, the layout groups with DRC
+  and LVS, and the gate-level simulation, bench, coverage and crossing
+  groups (runs/eco2-03.rst)
 - the hand-off views of both revisions (`make views`), with their own check
 - the project's own checks on both layouts: the scan shift through all 40
   chains, the target checks, the clock-slew check at 75 ps, the clock-skew
@@ -92,16 +100,21 @@ Closed in this state:
 
 Open:
 
-- a whole sign-off run of the base that ends: the kernel's memory killer stopped signoff-04 after 188 minutes, when a partial ECO run was started beside it, so the timing audits (sdc, clocks, constrained and exceptions) were never judged on repair-05 and nothing was recorded; the base is not signed off; partial runs after it passed bench and routing and met each of the four goals (runs/signoff-04.rst)
-- the whole sign-off run of the ECO configuration with `--record`; its
-  timing audit, gate-level simulation, bench and goals have not been run
-  under that configuration, so the second stepping is not signed off
+- the whole sign-off run of the ECO configuration with `--record`: a whole
+  run takes about four and a half hours here (signoff-05 took 270 minutes,
+  most of it in the two modes' timing audits, one after the other), and two
+  runs cannot share the machine's 47 GB; until it ends, the ECO's timing
+  audits, RTL checks, mutants and die-area goal are not judged under its
+  configuration, and the second stepping is not signed off
+- release 1.0: `make signoff` from a clean checkout builds both revisions
+  (about 35 minutes) and runs the two whole sign-off runs one after the
+  other, about nine and a half hours in all; it has not been run, and no
+  `--release` run has been made
 - global-route overflow of 65 tracks at the base flow's global route,
   against the target of none before detailed routing (route-16); the
-  detailed router ends with no violation
-- release 1.0: `make signoff` from a clean checkout, which rebuilds both
-  revisions and runs both whole sign-off runs (about eight hours), has not
-  been run, and no `--release` run has been made
+  detailed router ends with no violation. Trials at global route brought it
+  to 33 tracks by padding the rename unit and keeping the notch's pins off
+  its corner (route-17d), which a next base can take up
 - the earlier RTL's mutant survivors 14, 92 and 107, unproved for that RTL
   (runs/bench-03.rst)
 
@@ -114,7 +127,8 @@ the repaired base, `make equiv-eco` proves the ECO netlist against the RTL,
 and `make views VIEWS_REVISION=base` or `eco` builds the hand-off views.
 `make signoff` builds both revisions, runs the sign-off command on each
 configuration (signoff/anole_ren.toml and signoff/anole_ren_eco.toml) with
-`--record`, and then the project's own checks (scan shift, targets, clock
+`--record`, one after the other on three cores each (`SIGNOFF_JOBS`), and
+then the project's own checks (scan shift, targets, clock
 slew and skew, four-state reset). Layout runs repeat exactly at a given
 `LAYOUT_THREADS`, and the runs in runs/ name theirs.
 
