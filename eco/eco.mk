@@ -128,4 +128,20 @@ eco:
 eco-changes:
 	$(PYTHON) eco/eco_changes.py --base $(ECO_BASE_DEF) --eco $(ECO_FINAL_DEF) \
 	    --max-percent $(ECO_MAX_TOUCHED_PERCENT) --max-rows $(ECO_MAX_ROWS) \
-	    --out $(ECO_REPORTS_DIR)/eco_touched.rpt
+	    --out $(ECO_REPORTS_DIR)/eco_touched.rpt --list $(ECO_REPORTS_DIR)/eco_touched.txt
+
+# Pictures of the ECO's layout: the cells by unit with the touched instances
+# marked by kind, and the wires. make eco-changes writes the list of
+# touched instances.
+ECO_UNITS_IMAGE ?= runs/eco2-03-units.png
+ECO_WIRE_IMAGE  ?= runs/eco2-03-wires.png
+
+.PHONY: eco-pictures
+eco-pictures:
+	test -f $(ECO_REPORTS_DIR)/eco_touched.txt || $(MAKE) --no-print-directory eco-changes
+	LAYOUT_ODB=$(ECO_RESULTS_DIR)/6_final.odb CONGESTION_DIR=$(CONGESTION_DIR)/eco_picture LAYOUT_GLOBAL_ROUTE=none \
+	    $(LAYOUT_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/congestion_dump.tcl \
+	        RUN_LOG_NAME_STEM=congestion_eco_picture > /dev/null
+	$(PYTHON) scripts/congestion.py --data $(CONGESTION_DIR)/eco_picture --units $(ECO_UNITS_IMAGE) \
+	    --marks $(ECO_REPORTS_DIR)/eco_touched.txt
+	$(PYTHON) scripts/layout_image.py --def $(ECO_FINAL_DEF) --out $(ECO_WIRE_IMAGE) --width 600

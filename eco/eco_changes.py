@@ -81,6 +81,7 @@ def main():
     parser.add_argument("--max-percent", type=float, default=3.0)
     parser.add_argument("--max-rows", type=int, default=3)
     parser.add_argument("--out", help="report file; the report goes to stdout as well")
+    parser.add_argument("--list", help="file of the touched instances, one 'KIND NAME' line each")
     args = parser.parse_args()
 
     base = read_def(args.base)
@@ -184,6 +185,11 @@ def main():
         lines.append("PASS: clock tree, fixed cells and pins unchanged, within the limits")
     text = "\n".join(lines)
     print(text)
+    if args.list:
+        with open(args.list, "w") as file:
+            for kind, names in (("added", added), ("resized", resized), ("moved", moved), ("rewired", rewired)):
+                for name in names:
+                    file.write(f"{kind} {name}\n")
     if args.out:
         with open(args.out, "w") as file:
             file.write(text + "\n")

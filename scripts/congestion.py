@@ -41,6 +41,10 @@ COLOURS = dict(UNIT_COLOURS)
 MACRO_FILL = (205, 205, 205)
 MACRO_EDGE = (60, 60, 60)
 NOTCH_FILL = (90, 30, 30)
+# Rings that mark an ECO's touched instances, by kind of change
+MARK_ORDER = ["added", "resized", "moved", "rewired"]
+MARK_COLOURS = {"added": (0, 0, 0), "resized": (255, 255, 255), "moved": (255, 0, 255),
+                "rewired": (255, 230, 0)}
 BACKGROUND = (255, 255, 255)
 
 
@@ -298,7 +302,7 @@ def draw_frame(canvas, macros, notch):
     outline(canvas.image, 0, 0, canvas.width, canvas.height, MACRO_EDGE)
 
 
-def unit_picture(path, die, cells, macros, labels, notch, width):
+def unit_picture(path, die, cells, macros, labels, notch, width, marks=None):
     canvas = Canvas(die, width, 330)
     draw_frame(canvas, macros, notch)
     for name, _master, box in cells:
@@ -310,8 +314,34 @@ def unit_picture(path, die, cells, macros, labels, notch, width):
         outline(canvas.image, x1, y1, x2, y2, MACRO_EDGE)
     entries = [(unit, colour) for unit, colour in UNIT_COLOURS]
     entries += [("macro", MACRO_FILL), ("notch", NOTCH_FILL)]
+    if marks:
+        # Each marked cell as a ring of 9 pixels around its centre, drawn
+        # over the units, with the kind that comes first in MARK_COLOURS
+        boxes = {name: box for name, _master, box in cells}
+        for name, kind in sorted(marks.items(), key=lambda item: -MARK_ORDER.index(item[1])):
+            if name not in boxes:
+                continue
+            x1, y1, x2, y2 = canvas.box(boxes[name])
+            cx, cy = (x1 + x2) // 2, (y1 + y2) // 2
+            outline(canvas.image, max(cx - 4, 0), max(cy - 4, 0), min(cx + 5, canvas.width),
+                    min(cy + 5, canvas.height), MARK_COLOURS[kind])
+            outline(canvas.image, max(cx - 3, 0), max(cy - 3, 0), min(cx + 4, canvas.width),
+                    min(cy + 4, canvas.height), MARK_COLOURS[kind])
+        entries += [(f"ECO {kind}", MARK_COLOURS[kind]) for kind in MARK_ORDER]
     legend(canvas.image, canvas.width + 16, 10, entries)
     canvas.save(path)
+
+
+def read_marks(path):
+    """Touched instances of an ECO, 'KIND NAME' a line, first kind kept."""
+    marks = {}
+    with open(path) as handle:
+        for line in handle:
+            fields = line.split()
+            if len(fields) != 2 or fields[0] not in MARK_COLOURS:
+                sys.exit(f"congestion: unreadable line in {path}: {line.rstrip()}")
+            marks.setdefault(fields[1], fields[0])
+    return marks
 
 
 def heat(ratio):
@@ -440,6 +470,7 @@ def main():
     parser.add_argument("--hot", type=int, default=6, help="windows to list")
     parser.add_argument("--notch-width", type=float, default=0.35)
     parser.add_argument("--notch-height", type=float, default=0.45)
+    parser.add_argument("--marks", help="touched instances of an ECO to mark on the units picture")
     args = parser.parse_args()
 
     die, cells, macros = read_cells(args.data / "cells.txt")
@@ -459,7 +490,8 @@ def main():
         nets = read_nets(args.data / "nets.txt")
         labels = label_cells(cells, nets)
     if args.units:
-        unit_picture(args.units, die, cells, macros, labels, notch, args.width)
+        marks = read_marks(args.marks) if args.marks else None
+        unit_picture(args.units, die, cells, macros, labels, notch, args.width, marks)
         print(f"wrote {args.units}")
 
     if args.report:
