@@ -450,9 +450,19 @@ installed.
 
 The check compares the pins of the abstract and of each of the six models
 with the DEF, and the abstract's size with the die. It fails the build on
-any difference and on a view that is missing or empty. The views of both
-revisions were built on repair-05 and eco2-03, and the check passed on
-each (1,715 signal pins in the abstract, the DEF and every model).
+any difference and on a view that is missing or empty. It also reads each
+model's clock-to-output arcs: in each mode, the median over the outputs of
+each pin's largest clock-to-output delay must fall by at least 5% from SS
+to TT and again from TT to FF, so that a fast model written with the slow
+corner's delays, which would hide hold misses at the top, fails the build.
+``make views-probe`` copies the built views with the slow models under the
+fast names and passes only if the check fails on the copy. The views of
+both revisions were built on repair-05 and eco2-03, and the check passed on
+each (1,715 signal pins in the abstract, the DEF and every model). Built
+again on repair-05 and eco2-03 with the corner check, it passed on both, and
+the probe failed the check on both. The medians over the 935 outputs with
+such arcs, in the functional mode at SS, TT and FF, were 968.9, 692.6 and
+536.7 ps on repair-05 and 966.6, 691.1 and 535.6 ps on eco2-03.
 
 12 Revisions
 ============

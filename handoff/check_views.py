@@ -10,6 +10,10 @@ import os
 import re
 import sys
 
+# Least relative fall of the clock-to-output median from one corner to the
+# next faster one
+CORNER_STEP = 0.05
+
 DIRECTIONS = {"INPUT": "input", "OUTPUT": "output", "INOUT": "inout"}
 
 
@@ -75,6 +79,43 @@ def liberty_pins(path):
     return names
 
 
+def clock_to_output(path):
+    """Largest cell_rise and cell_fall value of each output arc that a clock
+    edge launches (timing_type rising_edge or falling_edge), in the model's
+    time unit, keyed by pin name."""
+    text = open(path).read()
+    delays = {}
+    for pin in re.finditer(r"\bpin\s*\(\s*\"?([^\s\")]+)\"?\s*\)\s*\{", text):
+        body = braced(text, pin.end() - 1)
+        if not re.search(r"direction\s*:\s*\"?output", body):
+            continue
+        for arc in re.finditer(r"\btiming\s*\(\s*\)\s*\{", body):
+            arc_body = braced(body, arc.end() - 1)
+            if not re.search(r"timing_type\s*:\s*\"?(rising|falling)_edge", arc_body):
+                continue
+            for table in re.finditer(r"\bcell_(rise|fall)\s*\([^)]*\)\s*\{", arc_body):
+                values = re.search(r"values\s*\((.*?)\)\s*;", braced(arc_body, table.end() - 1), re.S)
+                if not values:
+                    continue
+                numbers = [float(value) for value in re.findall(r"-?\d+(?:\.\d*)?(?:[eE][-+]?\d+)?", values.group(1))]
+                if numbers:
+                    delays[pin.group(1)] = max(delays.get(pin.group(1), numbers[0]), max(numbers))
+    return delays
+
+
+def braced(text, start):
+    """The text inside the brace at start and its matching close."""
+    depth = 0
+    for index in range(start, len(text)):
+        if text[index] == "{":
+            depth += 1
+        elif text[index] == "}":
+            depth -= 1
+            if depth == 0:
+                return text[start + 1:index]
+    return text[start + 1:]
+
+
 def bit_base(name):
     return re.sub(r"\[\d+\]$", "[*]", name)
 
@@ -124,6 +165,29 @@ def main():
         for name in sorted(unknown)[:10]:
             faults.append(f"{os.path.basename(path)} has {name}, which the DEF lacks")
 
+    # Corner order of the clock-to-output arcs. A model written with several
+    # corners loaded takes the slow corner's delays at the fast one, which
+    # would hide hold misses at the top: in each mode the median of the
+    # pins' largest clock-to-output delay must fall from SS to TT to FF, each
+    # step by at least CORNER_STEP of the slower figure.
+    for mode in ("func", "shift"):
+        medians = {}
+        for corner in ("SS", "TT", "FF"):
+            path = os.path.join(args.dir, f"anole_ren_{mode}_{corner}.lib")
+            if not os.path.exists(path):
+                continue
+            delays = sorted(clock_to_output(path).values())
+            if not delays:
+                faults.append(f"{os.path.basename(path)} has no clock-to-output arc")
+                continue
+            medians[corner] = delays[len(delays) // 2]
+            lines.append(f"{os.path.basename(path)}: {len(delays)} output pins with clock-to-output arcs, "
+                         f"median of their largest delay {medians[corner]:.4g}")
+        for slow, fast in (("SS", "TT"), ("TT", "FF")):
+            if slow in medians and fast in medians and not medians[fast] <= (1 - CORNER_STEP) * medians[slow]:
+                faults.append(f"{mode}: clock-to-output median at {fast} ({medians[fast]:.4g}) is not "
+                              f"{CORNER_STEP:.0%} under {slow} ({medians[slow]:.4g})")
+
     # Other files
     for name in ("anole_ren.gds", "anole_ren.v", "anole_ren_pg.v", "anole_ren_func.sdc",
                  "anole_ren_shift.sdc", "anole_ren_SS.spef", "anole_ren_TT.spef", "anole_ren_FF.spef"):
@@ -140,7 +204,7 @@ def main():
         lines.append(f"FAIL: {len(faults)} faults")
         lines.extend(f"  {fault}" for fault in faults[:60])
     else:
-        lines.append("PASS: the LEF abstract and the timing models have the DEF's pins, and every view is there")
+        lines.append("PASS: the LEF abstract and the timing models have the DEF's pins, the clock-to-output falls from SS to TT to FF in each mode, and every view is there")
     text = "\n".join(lines)
     print(text)
     if args.out:

@@ -66,3 +66,21 @@ views:
 	done; done
 	$(PYTHON) handoff/check_views.py --dir $(VIEWS_DIR) --def $(VIEWS_RESULTS)/6_final.def \
 	    --out $(VIEWS_DIR)/check.rpt
+
+# The view check on a bad input: a copy of the built views whose fast models
+# are the slow ones, as a session with several corners loaded would write
+# them. The target passes only if the check fails on the copy.
+.PHONY: views-probe
+views-probe:
+	test -f $(VIEWS_DIR)/check.rpt
+	rm -rf $(VIEWS_DIR)-probe
+	cp -r $(VIEWS_DIR) $(VIEWS_DIR)-probe
+	for mode in $(VIEWS_MODES); do \
+	    cp $(VIEWS_DIR)/anole_ren_$${mode}_SS.lib $(VIEWS_DIR)-probe/anole_ren_$${mode}_FF.lib; \
+	done
+	if $(PYTHON) handoff/check_views.py --dir $(VIEWS_DIR)-probe \
+	    --def $(VIEWS_RESULTS)/6_final.def --out $(VIEWS_DIR)-probe/check.rpt; then \
+	    echo "views-probe: the check passed on slow models under the fast names"; exit 1; \
+	else \
+	    echo "views-probe: the check failed on slow models under the fast names, as it must"; \
+	fi
