@@ -91,6 +91,17 @@ signoff: final
 	    CLOCK_SKEW_SPEF=$(REPAIR_RESULTS)/6_final.spef CLOCK_SKEW_OUT=$(LAYOUT_DIR)/repair_clock_skew.txt
 	$(MAKE) --no-print-directory reset-x
 
+# Short excerpts of a sign-off run's timing and drop reports for runs/, from
+# the run's output folder: make signoff-excerpt EXCERPT_RUN=FOLDER
+# EXCERPT_NAME=NAME writes runs/NAME-excerpt.txt
+EXCERPT_RUN  ?= build/signoff/anole_ren_eco
+EXCERPT_NAME ?= signoff-06
+
+.PHONY: signoff-excerpt
+signoff-excerpt:
+	python3 scripts/signoff_excerpt.py --run $(EXCERPT_RUN) --name $(EXCERPT_NAME) \
+	    --out runs/$(EXCERPT_NAME)-excerpt.txt
+
 ci-lock:
 	signoff run $(SIGNOFF_CONFIG) --only lock --out build/signoff/anole_ren.lock
 
