@@ -94,6 +94,13 @@ Closed in this state:
   and LVS, and the gate-level simulation, bench, coverage and crossing
   groups (runs/eco2-03.rst)
 - the hand-off views of both revisions (`make views`), with their own check
+  of pins, outline and corner order, which `make views-probe` shows failing
+  on slow timing models under the fast corner's names
+- short excerpts of both revisions' sign-off timing and drop reports
+  (runs/signoff-05b-excerpt.txt for the base, runs/signoff-06-excerpt.txt
+  for the ECO, by `make signoff-excerpt`) and the ECO's layout pictures with
+  its touched instances marked (runs/eco2-03-units.png, by `make
+  eco-pictures`)
 - the project's own checks on both layouts: the scan shift through all 40
   chains, the target checks, the clock-slew check at 75 ps, the clock-skew
   report and the four-state reset check
@@ -124,7 +131,11 @@ Open:
 run the steps through placement. `make final` builds the base to GDS, `make
 repair` runs its post-route repair, `make eco` the second stepping's ECO on
 the repaired base, `make equiv-eco` proves the ECO netlist against the RTL,
-and `make views VIEWS_REVISION=base` or `eco` builds the hand-off views.
+and `make views VIEWS_REVISION=base` or `eco` builds the hand-off views
+(`make views-probe` then shows their check failing on a bad copy). `make
+eco-pictures` draws the ECO's layout with its touched instances, and `make
+signoff-excerpt EXCERPT_RUN=FOLDER EXCERPT_NAME=NAME` writes
+runs/NAME-excerpt.txt from a sign-off run's output folder.
 `make signoff` builds both revisions, runs the sign-off command on each
 configuration (signoff/anole_ren.toml and signoff/anole_ren_eco.toml) with
 `--record`, one after the other on three cores each (`SIGNOFF_JOBS`), and
