@@ -120,7 +120,13 @@ The whole run on eco-03's layout is signoff-03 (signoff-03.rst), which
 rewrote signoff.csv. The whole run on repair-05 is signoff-04
 (signoff-04.rst), which the kernel stopped for memory, and signoff-05
 (signoff-05.rst), which gave SIGNOFF PASS and rewrote the base's rows of
-signoff.csv. eco2-03's partial runs are recorded in eco2-03.rst.
+signoff.csv. eco2-03's partial runs are recorded in eco2-03.rst. The whole
+run of the ECO configuration on eco2-03 is signoff-06 (signoff-06.rst),
+which had not ended when this table was written. signoff-05b, a
+partial run of the base configuration on repair-05 for report excerpts, is
+recorded there too. The excerpts of both revisions' timing and drop reports
+are signoff-05b-excerpt.txt and signoff-06-excerpt.txt, and the ECO's
+pictures eco2-03-units.png and eco2-03-wires.png.
 
 From synth-04 on, placement includes setup repair with ideal clocks, and
 place-06's unrepaired WNS was -0.315 ns. The ECO and repair rows give the
