@@ -25,24 +25,29 @@ touch report came out as eco2-03's (30 added, 42 resized, 5 moved and 43
 rewired, 116 instances touched, largest move two rows), and ``make
 equiv-eco`` proved its netlist equivalent to the RTL (exit 0).
 
-The run started at 16:52. When this record was written, at 20:20, it had
+The run started at 16:52. When this record was written, at 21:57, it had
 not ended. No other
-sign-off run shared the machine while its RTL check ran. Once that check
-had ended, the hand-off views of both revisions (``make views``, one
-timing model a session), the ECO's pictures (``make eco-pictures``) and a
-partial run of the base configuration for its report excerpts
-(signoff-05b, section 5) ran beside it, each under a watchdog that would
-have stopped it first had free memory fallen under 3 to 5 GB; none was
-stopped.
+sign-off run shared the machine while its RTL check ran; only the ECO's
+pictures (``make eco-pictures``, one layout session) were drawn then.
+Once that check had ended, the hand-off views of both revisions (``make
+views``, one timing model a session) and a partial run of the base
+configuration for its report excerpts (signoff-05b, section 5) ran beside
+it. Each of these ran under a watchdog that would have stopped it first
+had free memory fallen under 3 to 5 GB; none was stopped. Free memory
+fell to 1.3 GB at ten minutes, while the RTL check's elaboration grew, and
+swap space added on the machine by hand held the rest; the grid group,
+which ended then, took 1,672 s against 185 s in signoff-05.
 
 2 Verdict
 =========
 
-No verdict yet. At 20:20, three hours and 28 minutes in, 23 groups had
-passed and two were not applicable; the routing group and the timing audit
-of the shift mode, which began when the functional mode's had ended after
-112 minutes, were still running, and the goals come last. The run's
-figures, excerpt and pictures below are from groups that have ended.
+No verdict yet. At 21:57, five hours and five minutes in, 27 groups had
+passed and two were not applicable, the timing audits of both modes among
+the passed (the functional mode's took 112 minutes and the shift mode's
+about as long, one after the other). The routing group was still running:
+its router check of tiles in strips across the die can run only with
+three job slots free, so its strips waited for the audits and ran after
+them, about two minutes each. The goals come last.
 
 The group lines so far, with the time at which each ended::
 
@@ -71,6 +76,10 @@ The group lines so far, with the time at which each ended::
    PASS  gatesim      24 of 24 items passed, 4574 s
    PASS  drc          3 of 3 items passed, 7186 s
    PASS  mutants      2 of 2 items passed, 7286 s
+   PASS  exceptions   3 of 3 items passed, 17565 s
+   PASS  clocks       16 of 16 items passed, 17565 s
+   PASS  constrained  19 of 19 items passed, 17566 s
+   PASS  sdc          23 of 23 items passed, 17568 s
 
 3 Figures
 =========
