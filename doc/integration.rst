@@ -485,8 +485,9 @@ Cells                       Built by the flow            30 added, 42 resized, 5
                                                          116 instances touched (0.06%)
 =========================== ============================ ==============================
 
-Setup uncertainty is 32 ps in both. The base is signed off: its whole
-sign-off run signoff-05 gave SIGNOFF PASS. The second stepping is not
-signed off: it passed the slack, electrical, frozen, LVS, drop, layout,
-gate-level simulation and bench groups of three partial runs
-(runs/eco2-03.rst), and its whole run has not ended.
+Setup uncertainty is 32 ps in both. Both revisions are signed off: the
+base's whole sign-off run signoff-05 and the second stepping's,
+signoff-06 under its own configuration with 10 ps of hold uncertainty and
+a 75 ps transition limit, each gave SIGNOFF PASS (runs/signoff-06.rst).
+Release 1.0, both runs from one clean checkout by ``make signoff``, has
+not been made.

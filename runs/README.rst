@@ -122,7 +122,7 @@ rewrote signoff.csv. The whole run on repair-05 is signoff-04
 (signoff-05.rst), which gave SIGNOFF PASS and rewrote the base's rows of
 signoff.csv. eco2-03's partial runs are recorded in eco2-03.rst. The whole
 run of the ECO configuration on eco2-03 is signoff-06 (signoff-06.rst),
-which had not ended when this table was written. signoff-05b, a
+which gave SIGNOFF PASS and wrote the ECO's rows of signoff.csv. signoff-05b, a
 partial run of the base configuration on repair-05 for report excerpts, is
 recorded there too. The excerpts of both revisions' timing and drop reports
 are signoff-05b-excerpt.txt and signoff-06-excerpt.txt, and the ECO's

@@ -25,8 +25,7 @@ touch report came out as eco2-03's (30 added, 42 resized, 5 moved and 43
 rewired, 116 instances touched, largest move two rows), and ``make
 equiv-eco`` proved its netlist equivalent to the RTL (exit 0).
 
-The run started at 16:52. When this record was written, at 21:57, it had
-not ended. No other
+The run started at 16:52 and ended at 22:00, after 306 minutes. No other
 sign-off run shared the machine while its RTL check ran; only the ECO's
 pictures (``make eco-pictures``, one layout session) were drawn then.
 Once that check had ended, the hand-off views of both revisions (``make
@@ -41,15 +40,22 @@ which ended then, took 1,672 s against 185 s in signoff-05.
 2 Verdict
 =========
 
-No verdict yet. At 21:57, five hours and five minutes in, 27 groups had
-passed and two were not applicable, the timing audits of both modes among
-the passed (the functional mode's took 112 minutes and the shift mode's
-about as long, one after the other). The routing group was still running:
-its router check of tiles in strips across the die can run only with
-three job slots free, so its strips waited for the audits and ran after
-them, about two minutes each. The goals come last.
+The run ended with the verdict SIGNOFF PASS: 29 groups passed, and
+antenna, rebuilt, levels, faults and record were not applicable (the kit
+has no antenna rules, no view is rebuilt, no macro is a hardened block, no
+fault is listed, and the record is written, not compared). The frozen
+group found the clock tree, ports, pins, outline and logic unchanged
+against the base's DEF, and the four goals (die area, throughput and both
+latencies) were met in this one run. The second stepping is signed off.
 
-The group lines so far, with the time at which each ended::
+The timing audits of the two modes ran one after the other, 112 minutes
+for the functional mode and about as long for the shift mode. The routing
+group's router sessions, which run on three threads, waited for them: the
+first strip of its first tile ran when the functional audit ended (19:52),
+and the other strips of its two tiles, about a minute or two each, after
+the shift audit (21:45 to 22:00).
+
+The group lines of the run, with the time at which each ended::
 
    PASS  lock         1 of 1 items passed, 0 s
    N/A   rebuilt      no [[rebuilt]] view is listed
@@ -80,6 +86,22 @@ The group lines so far, with the time at which each ended::
    PASS  clocks       16 of 16 items passed, 17565 s
    PASS  constrained  19 of 19 items passed, 17566 s
    PASS  sdc          23 of 23 items passed, 17568 s
+   PASS  routing      6 of 6 items passed, 18327 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        4 of 4 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       29 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS anole_ren_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Its notes say what each check left out, as in signoff-05: the crossing
+check did not search the shift mode; LVS traced the GDS's metal and vias to
+the cells' pins, with the SRAMs as black boxes; the DRC deck ran on 183 of
+the die's 912 windows and left 260,879 markers in 18 rules that stock
+blocks break too unjudged; paths that touch the SRAMs are estimates from
+their typical views; the drop analysis is static; and the equivalence
+check compared with the scan enable and scan mode at 0. The mutant check's
+survivors 18 and 93 are the base's, proved equal to the RTL by ``make
+mutant-proofs`` (runs/bench-04.rst).
 
 3 Figures
 =========
@@ -107,7 +129,8 @@ against 2%, and the power estimate is 110 mW, as the base's.
 4 Record
 ========
 
-The run has not yet written the ECO's rows of runs/signoff.csv.
+The run wrote the ECO's 29 rows (``anole_ren_eco``) of runs/signoff.csv,
+beside the base's from signoff-05.
 
 The excerpt runs/signoff-06-excerpt.txt, written by ``make
 signoff-excerpt`` from the run's output folder, holds the worst slack of

@@ -31,40 +31,44 @@ both revisions: the base (first silicon) and the second stepping's ECO on
 it. Timing targets apply at SS, 0.63 V and 100 C with 5% OCV. Each figure
 names the run that made it (runs/README.rst). The base's sign-off figures
 are from the whole sign-off run signoff-05 on repair-05, which gave SIGNOFF
-PASS, and the ECO's from three partial runs of the sign-off command on
-eco2-03 (runs/eco2-03.rst). The bench figures are from the bench group of
-signoff-05.
+PASS, and the ECO's from the whole sign-off run signoff-06 on eco2-03,
+which gave SIGNOFF PASS too (runs/signoff-06.rst). The bench figures are
+from the bench groups of signoff-05 and signoff-06.
 
 | Target                      | Specification                                   | Base (repair-05)                          | ECO (eco2-03)                 |
 |-----------------------------|-------------------------------------------------|-------------------------------------------|-------------------------------|
-| Setup slack                 | At least 0 at 1.0714 ns, 32 ps uncertainty      | +0.035 SS, +0.156 TT, +0.210 ns FF (signoff-05)                                 | +0.033 SS, +0.156 TT, +0.210 ns FF                     |
-| Hold slack, func            | At least 0, 5 ps uncertainty (10 ps in the ECO) | +0.027 SS, +0.017 TT, +0.011 ns FF (signoff-05)                             | +0.022 SS, +0.012 TT, +0.006 ns FF (10 ps uncertainty)                 |
-| Hold slack, shift           | At least 0                                      | +0.027 SS, +0.017 TT, +0.011 ns FF from the shift mode's own tables; the same scan-chain hop is the worst hold path in both modes (signoff-05)                            | +0.022 SS, +0.012 TT, +0.006 ns FF, from the shift reports                |
-| Sustained throughput        | At least 8 micro-ops per cycle                  | 8.000, also 8.000 when every group needs a copy (signoff-05 bench)                                  | 8.000 (eco2-03 partial run bench)                      |
-| Dispatch latency            | At most 6 cycles                                | 6, with a copy (signoff-05 bench)                                  | 6 (eco2-03 partial run bench)                      |
-| Squash latency              | At most 7 cycles                                | 4 (signoff-05 bench)                                    | 4 (eco2-03 partial run bench)                      |
-| Max transition, signal nets | 100 ps (75 ps in the ECO)                       | none over 100 ps; worst 85.7 ps at SS, 72.2 ps at TT, 70.5 ps at FF (signoff-05)                                  | none over 75 ps; worst 73.9 ps at SS, 64.1 ps at FF                      |
+| Setup slack                 | At least 0 at 1.0714 ns, 32 ps uncertainty      | +0.035 SS, +0.156 TT, +0.210 ns FF (signoff-05)                                 | +0.033 SS, +0.156 TT, +0.210 ns FF (signoff-06)        |
+| Hold slack, func            | At least 0, 5 ps uncertainty (10 ps in the ECO) | +0.027 SS, +0.017 TT, +0.011 ns FF (signoff-05)                             | +0.022 SS, +0.012 TT, +0.006 ns FF (10 ps uncertainty, signoff-06)     |
+| Hold slack, shift           | At least 0                                      | +0.027 SS, +0.017 TT, +0.011 ns FF from the shift mode's own tables; the same scan-chain hop is the worst hold path in both modes (signoff-05)                            | +0.022 SS, +0.012 TT, +0.006 ns FF from the shift mode's own tables (signoff-06) |
+| Sustained throughput        | At least 8 micro-ops per cycle                  | 8.000, also 8.000 when every group needs a copy (signoff-05 bench)                                  | 8.000 (signoff-06 bench)                               |
+| Dispatch latency            | At most 6 cycles                                | 6, with a copy (signoff-05 bench)                                  | 6 (signoff-06 bench)                               |
+| Squash latency              | At most 7 cycles                                | 4 (signoff-05 bench)                                    | 4 (signoff-06 bench)                               |
+| Max transition, signal nets | 100 ps (75 ps in the ECO)                       | none over 100 ps; worst 85.7 ps at SS, 72.2 ps at TT, 70.5 ps at FF (signoff-05)                                  | none over 75 ps; worst 73.9 ps at SS, 63.9 ps at TT, 64.1 ps at FF (signoff-06) |
 | Max transition, clock nets  | 75 ps (60 ps at TT at sign-off)                 | 64.0 ps at SS, 47.1 ps at TT, own check of every tree pin (repair-05) | tree unchanged |
 | Flip-flop clock skew        | Given in the Specification, Section 8.4         | 38.9 ps at SS (`make clock-skew`, repair-05) | tree unchanged             |
 | SLVT cells                  | At most 25% of cells                            | 15.1% of logic cells (`make targets`, repair-05) | 15.1% (`make targets`) |
 | Hold buffers                | Under 10% of cell area                          | 5.0% (`make targets`, repair-05) | 5.0% (`make targets`) |
 | Cells                       | About 119,000 (derived, Specification 4.2)      | 118,911 after synthesis (synth-08)        | same netlist plus 30 cells    |
-| Die area                    | At most 88,800 um2                              | 88,793 um2 (377.1 x 235.4 um), goal met in signoff-05 | same                          |
+| Die area                    | At most 88,800 um2                              | 88,793 um2 (377.1 x 235.4 um), goal met in signoff-05 | same, goal met in signoff-06  |
 | SRAM macros                 | 14                                              | 14                                        | 14                            |
 | Global-route overflow       | 0 before detailed routing                       | 65 tracks (route-16), not met; 33 in the trial route-17d, not taken up | --                            |
 | ECO instances touched       | At most 3%, moves of three rows at most         | --                                        | 116 (0.06%), largest move 2 rows |
-| Equivalence to the RTL      | Proved                                          | proved (signoff-05, equiv group)                                 | proved (`make equiv-eco`, and the equiv group of a partial run) |
-| Static IR drop              | At most 2% per rail                             | 1.35% (8.5 mV) VDD, 1.84% (11.6 mV) VSS (signoff-05)                                    | 1.35% VDD, 1.84% VSS (partial run) |
-| DRC and LVS                 | No class of error beyond a stock block's        | DRC 3 of 3 and LVS 7 of 7 pass (signoff-05)                                 | DRC 3 of 3 and LVS 7 of 7 pass (partial run) |
-| Sign-off verdict            | SIGNOFF PASS for both revisions                 | SIGNOFF PASS (signoff-05, whole run, 28 groups)                               | Not signed off: its whole sign-off run has not ended                   |
+| Equivalence to the RTL      | Proved                                          | proved (signoff-05, equiv group)                                 | proved (`make equiv-eco`, and signoff-06's equiv group) |
+| Static IR drop              | At most 2% per rail                             | 1.35% (8.5 mV) VDD, 1.84% (11.6 mV) VSS (signoff-05)                                    | 1.35% (8.5 mV) VDD, 1.84% (11.6 mV) VSS (signoff-06) |
+| DRC and LVS                 | No class of error beyond a stock block's        | DRC 3 of 3 and LVS 7 of 7 pass (signoff-05)                                 | DRC 3 of 3 and LVS 7 of 7 pass (signoff-06) |
+| Sign-off verdict            | SIGNOFF PASS for both revisions                 | SIGNOFF PASS (signoff-05, whole run, 28 groups)                               | SIGNOFF PASS (signoff-06, whole run, 29 groups)                        |
 
 ## Status
 
-The base is signed off: the whole sign-off run signoff-05 on repair-05
-gave SIGNOFF PASS (runs/signoff-05.rst), and the project's own checks
-pass on the same layout. The second stepping is not signed off, so the
-design as a whole, both revisions, is not signed off, and release 1.0 has
-not been made. The RTL was reopened after the first full pass and is
+Both revisions are signed off by whole runs of the sign-off command: the
+base by signoff-05 on repair-05 and the second stepping by signoff-06 on
+eco2-03, each SIGNOFF PASS (runs/signoff-05.rst, runs/signoff-06.rst), and
+the project's own checks pass on both layouts. The two runs were made from
+commits `de6afe5` and `89e9c05`, which differ only in run records,
+documents and the Makefile's sign-off job count, on layouts built from
+empty build folders that came out identical. Release 1.0 has not been made: `make signoff` from a clean
+checkout, which would run both on one commit, has not been run, so the
+design is not signed off as a release. The RTL was reopened after the first full pass and is
 frozen again at commit `61fe363` (the Anole-REN Specification, Section 12):
 240 registers per cluster, links whose ready inputs reach only their own
 edge, a two-entry CW per link, the copy producer mark, and the valids gated
@@ -88,11 +92,12 @@ Closed in this state:
   28 applicable groups, the timing audits of both modes and the four goals
   among them, and wrote the base's rows of runs/signoff.csv
 - the second stepping's ECO (`make eco`, eco2-03), inside its touch and move
-  limits, proved equivalent to the RTL, and passing, in three partial runs of
-  its own configuration, the slack, electrical and frozen groups at 10 ps of
-  hold uncertainty and a 75 ps transition limit, the layout groups with DRC
-  and LVS, and the gate-level simulation, bench, coverage and crossing
-  groups (runs/eco2-03.rst)
+  limits and proved equivalent to the RTL (runs/eco2-03.rst), and its
+  sign-off: signoff-06, a whole run of its own configuration with
+  `--record`, passed all 29 applicable groups at 10 ps of hold uncertainty
+  and a 75 ps transition limit, the frozen clock tree, macros and pins, the
+  timing audits of both modes and the four goals among them, and wrote the
+  ECO's rows of runs/signoff.csv (runs/signoff-06.rst)
 - the hand-off views of both revisions (`make views`), with their own check
   of pins, outline and corner order, which `make views-probe` shows failing
   on slow timing models under the fast corner's names
@@ -107,16 +112,11 @@ Closed in this state:
 
 Open:
 
-- the whole sign-off run of the ECO configuration with `--record`: a whole
-  run takes about four and a half hours here (signoff-05 took 270 minutes,
-  most of it in the two modes' timing audits, one after the other), and two
-  runs cannot share the machine's 47 GB; until it ends, the ECO's timing
-  audits, RTL checks, mutants and die-area goal are not judged under its
-  configuration, and the second stepping is not signed off
 - release 1.0: `make signoff` from a clean checkout builds both revisions
-  (about 35 minutes) and runs the two whole sign-off runs one after the
-  other, about nine and a half hours in all; it has not been run, and no
-  `--release` run has been made
+  (about 45 minutes) and runs the two whole sign-off runs one after the
+  other (270 and 306 minutes here), about ten hours in all, longer than a
+  working session on this machine, since two runs cannot share its 47 GB;
+  it has not been run, and no `--release` run has been made
 - global-route overflow of 65 tracks at the base flow's global route,
   against the target of none before detailed routing (route-16); the
   detailed router ends with no violation. Trials at global route brought it
