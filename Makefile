@@ -70,15 +70,37 @@ early: $(EARLY_DB)
 # 42 GB of the machine's 47: the RTL check's elaboration reached 24 GB,
 # and the command's own process grows to 28 GB. A fourth job or a second
 # run beside it leaves too little memory.
+#
+# make signoff is the three parts below in order. Each part builds what it
+# needs from the committed files, so each can also be run alone from a clean
+# checkout of the same commit: signoff-base (base layout and its run),
+# signoff-eco (base and ECO layouts and the ECO's run) and signoff-own (the
+# project's own checks on both layouts). With no open item listed in
+# signoff/pending or tb/pending, the runs apply the release bars.
 ECO_SIGNOFF_CONFIG := signoff/anole_ren_eco.toml
 SIGNOFF_JOBS       ?= 3
+SIGNOFF_RELEASE    ?= $(if $(wildcard signoff/pending tb/pending),,--release)
 
-signoff: final
+.PHONY: signoff-base signoff-eco signoff-own
+
+signoff:
+	$(MAKE) --no-print-directory signoff-base
+	$(MAKE) --no-print-directory signoff-eco
+	$(MAKE) --no-print-directory signoff-own
+
+signoff-base: final
+	$(MAKE) --no-print-directory repair
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_RELEASE) --record
+
+signoff-eco: final
 	$(MAKE) --no-print-directory repair
 	$(MAKE) --no-print-directory eco
 	$(MAKE) --no-print-directory equiv-eco
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record
-	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record --out build/signoff/anole_ren_eco
+	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_RELEASE) --record --out build/signoff/anole_ren_eco
+
+signoff-own: final
+	$(MAKE) --no-print-directory repair
+	$(MAKE) --no-print-directory eco
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(REPAIR_NETLIST)
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(ECO_FINAL_NETLIST)
 	$(MAKE) --no-print-directory targets TARGETS_DEF=$(REPAIR_DEF)
