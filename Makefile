@@ -76,10 +76,13 @@ early: $(EARLY_DB)
 # checkout of the same commit: signoff-base (base layout and its run),
 # signoff-eco (base and ECO layouts and the ECO's run) and signoff-own (the
 # project's own checks on both layouts). With no open item listed in
-# signoff/pending or tb/pending, the runs apply the release bars.
+# signoff/pending or tb/pending, the runs apply the release bars, which
+# compare each figure with runs/signoff.csv; with one listed, they write
+# their figures there instead (--record), since a release run cannot.
 ECO_SIGNOFF_CONFIG := signoff/anole_ren_eco.toml
 SIGNOFF_JOBS       ?= 3
 SIGNOFF_RELEASE    ?= $(if $(wildcard signoff/pending tb/pending),,--release)
+SIGNOFF_RECORD     ?= $(if $(SIGNOFF_RELEASE),,--record)
 
 .PHONY: signoff-base signoff-eco signoff-own
 
@@ -90,13 +93,13 @@ signoff:
 
 signoff-base: final
 	$(MAKE) --no-print-directory repair
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_RELEASE) --record
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_RELEASE) $(SIGNOFF_RECORD)
 
 signoff-eco: final
 	$(MAKE) --no-print-directory repair
 	$(MAKE) --no-print-directory eco
 	$(MAKE) --no-print-directory equiv-eco
-	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_RELEASE) --record --out build/signoff/anole_ren_eco
+	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_RELEASE) $(SIGNOFF_RECORD) --out build/signoff/anole_ren_eco
 
 signoff-own: final
 	$(MAKE) --no-print-directory repair
