@@ -136,11 +136,17 @@ and `make views VIEWS_REVISION=base` or `eco` builds the hand-off views
 eco-pictures` draws the ECO's layout with its touched instances, and `make
 signoff-excerpt EXCERPT_RUN=FOLDER EXCERPT_NAME=NAME` writes
 runs/NAME-excerpt.txt from a sign-off run's output folder.
-`make signoff` builds both revisions, runs the sign-off command on each
-configuration (signoff/anole_ren.toml and signoff/anole_ren_eco.toml) with
-`--record`, one after the other on three cores each (`SIGNOFF_JOBS`), and
-then the project's own checks (scan shift, targets, clock
-slew and skew, four-state reset). Layout runs repeat exactly at a given
+`make signoff` runs three parts in order, each of which builds what it needs
+from the committed files and can also run alone from a clean checkout:
+`make signoff-base` builds the base and runs the sign-off command on
+signoff/anole_ren.toml, `make signoff-eco` builds the base and the ECO and
+runs it on signoff/anole_ren_eco.toml, and `make signoff-own` runs the
+project's own checks on both layouts (scan shift, targets, clock slew and
+skew, four-state reset). The sign-off runs go one after the other on three
+cores each (`SIGNOFF_JOBS`). With no open item listed in signoff/pending or
+tb/pending they apply the release bars (`--release`), which compare every
+figure with runs/signoff.csv; with one listed they write their figures
+there (`--record`) instead. Layout runs repeat exactly at a given
 `LAYOUT_THREADS`, and the runs in runs/ name theirs.
 
 ## Testing
