@@ -51,7 +51,7 @@ from the bench groups of signoff-05 and signoff-06.
 | Cells                       | About 119,000 (derived, Specification 4.2)      | 118,911 after synthesis (synth-08)        | same netlist plus 30 cells    |
 | Die area                    | At most 88,800 um2                              | 88,793 um2 (377.1 x 235.4 um), goal met in signoff-05 | same, goal met in signoff-06  |
 | SRAM macros                 | 14                                              | 14                                        | 14                            |
-| Global-route overflow       | 0 before detailed routing                       | 65 tracks (route-16), not met; 33 in the trial route-17d, not taken up | --                            |
+| Global-route overflow       | The flow's own aim, not a specification target: 0 before detailed routing | 65 tracks (route-16), not met; 33 in the trial route-17d, not taken up | --                            |
 | ECO instances touched       | At most 3%, moves of three rows at most         | --                                        | 116 (0.06%), largest move 2 rows |
 | Equivalence to the RTL      | Proved                                          | proved (signoff-05, equiv group)                                 | proved (`make equiv-eco`, and signoff-06's equiv group) |
 | Static IR drop              | At most 2% per rail                             | 1.35% (8.5 mV) VDD, 1.84% (11.6 mV) VSS (signoff-05)                                    | 1.35% (8.5 mV) VDD, 1.84% (11.6 mV) VSS (signoff-06) |
@@ -66,9 +66,12 @@ eco2-03, each SIGNOFF PASS (runs/signoff-05.rst, runs/signoff-06.rst), and
 the project's own checks pass on both layouts. The two runs were made from
 commits `de6afe5` and `89e9c05`, which differ only in run records,
 documents and the Makefile's sign-off job count, on layouts built from
-empty build folders that came out identical. Release 1.0 has not been made: `make signoff` from a clean
-checkout, which would run both on one commit, has not been run, so the
-design is not signed off as a release. The RTL was reopened after the first full pass and is
+empty build folders that came out identical. Release 1.0 has not been made.
+Its commit is to be `d24e332`, on which `make signoff`'s own checks have
+passed and its base part (the base's sign-off run with the release bars,
+signoff-07) is running, each from a clean checkout, and the hand-off views
+were built; its ECO part has not run yet on that commit
+(runs/signoff-07.rst), so the design is not signed off as a release. The RTL was reopened after the first full pass and is
 frozen again at commit `61fe363` (the Anole-REN Specification, Section 12):
 240 registers per cluster, links whose ready inputs reach only their own
 edge, a two-entry CW per link, the copy producer mark, and the valids gated
@@ -112,13 +115,16 @@ Closed in this state:
 
 Open:
 
-- release 1.0: `make signoff` from a clean checkout builds both revisions
-  (about 45 minutes) and runs the two whole sign-off runs one after the
-  other (270 and 306 minutes here), about ten hours in all, longer than a
-  working session on this machine, since two runs cannot share its 47 GB;
-  it has not been run, and no `--release` run has been made
+- release 1.0: `make signoff` builds both revisions (about half an hour)
+  and runs the two whole sign-off runs one after the other (about four and
+  a half and five hours), longer than a working session on this machine,
+  and two runs cannot share its 47 GB. Its three parts therefore run one by
+  one on commit `d24e332`, each from a clean checkout: `make signoff-own`
+  passed; `make signoff-base`, the base's run with the release bars, is
+  running (runs/signoff-07.rst); `make signoff-eco` has not run yet
 - global-route overflow of 65 tracks at the base flow's global route,
-  against the target of none before detailed routing (route-16); the
+  against the flow's own aim of none before detailed routing, which the
+  specification does not set (route-16); the
   detailed router ends with no violation. Trials at global route brought it
   to 33 tracks by padding the rename unit and keeping the notch's pins off
   its corner (route-17d), which a next base can take up
