@@ -128,8 +128,9 @@ recorded there too. The excerpts of both revisions' timing and drop reports
 are signoff-05b-excerpt.txt and signoff-06-excerpt.txt, and the ECO's
 pictures eco2-03-units.png and eco2-03-wires.png. ``make signoff`` on
 commit ``d24e332``, part by part from clean checkouts, is signoff-07
-(signoff-07.rst): the base's run with the release bars and the project's
-own checks on both layouts.
+(signoff-07.rst): the base's run with the release bars, which gave SIGNOFF
+PASS, and the project's own checks on both layouts; its excerpt is
+signoff-07-excerpt.txt.
 
 From synth-04 on, placement includes setup repair with ideal clocks, and
 place-06's unrepaired WNS was -0.315 ns. The ECO and repair rows give the

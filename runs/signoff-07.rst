@@ -32,7 +32,7 @@ the default ``LAYOUT_THREADS=4`` and ``SIGNOFF_JOBS=3``. Times are UTC, on
 =============== ================= =========================================
 Part            Started, ended    Result
 =============== ================= =========================================
-signoff-base    23:10, running    22 groups passed and 3 not applicable at 04:00
+signoff-base    23:10, 04:38      SIGNOFF PASS with the release bars
 signoff-own     23:10, 23:55      every check passed (section 4)
 signoff-eco     not run yet       --
 =============== ================= =========================================
@@ -73,10 +73,13 @@ The base part ran::
 
    signoff run signoff/anole_ren.toml -j 3 --release
 
-It started at 23:37. At 04:00 it was still running: every group but
-routing and the four audit groups (clocks, sdc, constrained, exceptions)
-had passed, and the shift mode's timing audit was running. The group
-lines so far::
+It started at 23:37 and ended at 04:38, after 301 minutes, with the verdict
+SIGNOFF PASS: 29 groups passed, and frozen, antenna, rebuilt, levels and
+faults were not applicable (the base configuration freezes nothing, the kit
+has no antenna rules, no view is rebuilt, no macro is a hardened block and
+no fault is listed). With the release bars, the record group compared the
+run's 31 figures with the base's rows of runs/signoff.csv, written by
+signoff-05, and all 31 passed. The group lines::
 
    PASS  lock         2 of 2 items passed, 0 s
    N/A   frozen       the configuration freezes nothing
@@ -103,9 +106,33 @@ lines so far::
    PASS  gatesim      24 of 24 items passed, 3512 s
    PASS  drc          3 of 3 items passed, 6091 s
    PASS  mutants      2 of 2 items passed, 6230 s
+   PASS  exceptions   3 of 3 items passed, 17239 s
+   PASS  clocks       16 of 16 items passed, 17239 s
+   PASS  constrained  19 of 19 items passed, 17239 s
+   PASS  sdc          23 of 23 items passed, 17242 s
+   PASS  routing      6 of 6 items passed, 17943 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        4 of 4 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       31 of 31 items passed, 0 s
+   SIGNOFF PASS anole_ren: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its notes are those of signoff-05: the crossing check did not search the
+shift mode and took ``other/rst_n`` as listed, with its reason, without
+verifying it; LVS traced the GDS's metal and vias to the cells' pins, with
+the SRAMs as black boxes; the DRC deck ran on 183 of the die's 912 windows
+and left 260,773 markers in 18 rules that stock blocks break too unjudged;
+paths that touch the SRAMs are estimates from their typical views; power
+and drop are estimates where they rest on the SRAMs' views, and the drop
+analysis is static; the equivalence check compared with the scan enable
+and scan mode at 0; ``presetn`` and ``rst_n`` are timed by
+``set_max_delay`` alone; the flow's SDC names the shift mode's file, which
+the functional mode does not list; and the mutant check's survivors 18 and
+93 are the ones that ``make mutant-proofs`` proves equal to the RTL
+(runs/bench-04.rst).
 
 The timing audits ran one after the other, the functional mode's from
-00:12 to 02:16 (124 minutes) and the shift mode's from 02:17 on;
+00:12 to 02:16 (124 minutes) and the shift mode's from 02:17 to 04:24 (127 minutes);
 the routing group's router strips waited for them, as in signoff-06.
 
 The worst slack of each mode and corner, in ns, from the run's timing
@@ -123,7 +150,12 @@ These, the worst signal transition (85.7 ps at ``rebuffer20726/A`` at SS,
 72.1 ps at TT, 70.5 ps at FF, against 100 ps) and the drops (1.35%, 8.5 mV
 on VDD and 1.84%, 11.6 mV on VSS, against 2%) equal signoff-05's. The release run compared each
 figure with the base's rows of runs/signoff.csv, written by signoff-05, and
-wrote nothing there. Its report excerpt is written once the run has ended.
+wrote nothing there. The excerpt runs/signoff-07-excerpt.txt, written by
+``make signoff-excerpt EXCERPT_RUN=build/signoff/anole_ren
+EXCERPT_NAME=signoff-07`` in the base part's clone, holds this run's worst
+slacks, each timing report's worst path, the first transition pins and both
+rails' drop summaries; it is the base's excerpt from a whole run, beside
+the partial run signoff-05b's.
 
 4 The Own Checks
 ================

@@ -67,11 +67,12 @@ the project's own checks pass on both layouts. The two runs were made from
 commits `de6afe5` and `89e9c05`, which differ only in run records,
 documents and the Makefile's sign-off job count, on layouts built from
 empty build folders that came out identical. Release 1.0 has not been made.
-Its commit is to be `d24e332`, on which `make signoff`'s own checks have
-passed and its base part (the base's sign-off run with the release bars,
-signoff-07) is running, each from a clean checkout, and the hand-off views
-were built; its ECO part has not run yet on that commit
-(runs/signoff-07.rst), so the design is not signed off as a release. The RTL was reopened after the first full pass and is
+Its commit is to be `d24e332`, on which `make signoff`'s base part gave
+SIGNOFF PASS with the release bars (signoff-07, comparing all 31 figures
+with the record) and its own checks passed, each from a clean checkout,
+and the hand-off views of both revisions were built; its ECO part has not
+run yet on that commit (runs/signoff-07.rst), so the design is not signed
+off as a release. The RTL was reopened after the first full pass and is
 frozen again at commit `61fe363` (the Anole-REN Specification, Section 12):
 240 registers per cluster, links whose ready inputs reach only their own
 edge, a two-entry CW per link, the copy producer mark, and the valids gated
@@ -120,8 +121,9 @@ Open:
   a half and five hours), longer than a working session on this machine,
   and two runs cannot share its 47 GB. Its three parts therefore run one by
   one on commit `d24e332`, each from a clean checkout: `make signoff-own`
-  passed; `make signoff-base`, the base's run with the release bars, is
-  running (runs/signoff-07.rst); `make signoff-eco` has not run yet
+  passed; `make signoff-base`, the base's run with the release bars, gave
+  SIGNOFF PASS (signoff-07, runs/signoff-07.rst); `make signoff-eco` has
+  not run yet
 - global-route overflow of 65 tracks at the base flow's global route,
   against the flow's own aim of none before detailed routing, which the
   specification does not set (route-16); the
