@@ -106,7 +106,7 @@ Closed in this state:
   of pins, outline and corner order, which `make views-probe` shows failing
   on slow timing models under the fast corner's names
 - short excerpts of both revisions' sign-off timing and drop reports
-  (runs/signoff-05b-excerpt.txt for the base, runs/signoff-06-excerpt.txt
+  (runs/signoff-07-excerpt.txt and runs/signoff-05b-excerpt.txt for the base, runs/signoff-06-excerpt.txt
   for the ECO, by `make signoff-excerpt`) and the ECO's layout pictures with
   its touched instances marked (runs/eco2-03-units.png, by `make
   eco-pictures`)
