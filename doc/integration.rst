@@ -161,9 +161,10 @@ order. At power-up both are asserted with both clocks running.
 A core reset must be applied to decode, both clusters and the reorder buffer
 together with the block. After it all map entries hold the zero mapping,
 all registers are free and the next checkpoint entry is 0, which fits only an
-empty core. For two ``clk`` cycles after ``rst_n`` rises the block ignores
-``dec_valid``, ``cmt_*`` and ``sq_*``, so the reorder buffer sends no
-release, free or squash in that window. ``dec_ready`` rises within four
+empty core. The block ignores ``dec_valid``, ``cmt_*`` and ``sq_*`` at the
+first two rising ``clk`` edges after ``rst_n`` rises, and at a third when
+``rst_n`` rises within the synchronizer's recovery time before the first, so
+the reorder buffer sends no release, free or squash before the fourth edge. ``dec_ready`` rises within four
 ``clk`` cycles.
 
 An APB reset alone leaves the core renaming. The default enables reach the

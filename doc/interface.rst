@@ -96,6 +96,7 @@ Bits    Name   Meaning
 --------------------
 
 Each renamed micro-op is 96 bits. A field whose valid bit is 0 reads as 0.
+``old`` and ``old_z`` read as 0 when ``dst_v`` is 0.
 
 ======= ======== ======================================================
 Bits    Name     Meaning
@@ -363,8 +364,9 @@ On the links, micro-ops and copies younger than the point may still be
 presented and transfer in the cycle of ``sq_valid`` and in the next cycle.
 The cluster discards them by their age tag. From the second cycle after
 ``sq_valid`` no younger entry is presented. Older entries still held in the
-block's output registers stay presented and transfer as normal. A link may
-drop ``valid`` without a transfer only in the cycle after ``sq_valid``.
+block's output registers stay presented and transfer as normal. A younger
+entry that has not transferred is withdrawn at the end of the cycle after
+``sq_valid``. A link drops ``valid`` without a transfer at no other time.
 
 A decode transfer in the cycle of ``sq_valid`` is discarded. ``dec_ready``
 is 0 from the next cycle until the restore ends.
@@ -401,7 +403,9 @@ APB write of ``CTRL`` and a rename             The rename uses the old or the ne
 ============================================== ==============================================
 
 An older point means an entry older in circular order from the oldest
-allocated entry, or entry ``i`` with a smaller keep.
+allocated entry, or entry ``i`` with a smaller keep. A squash is during a
+restore when its ``sq_valid`` comes in the first or second cycle after that
+of the squash or restart being restored.
 
 7 APB Registers
 ===============
@@ -410,7 +414,7 @@ The register map is given below. A read or write to any other address, a
 write to a read-only register, and a counter read or ``CLEAR`` write while the
 core is in reset end with ``apb_pslverr``. Reads and writes of ``CTRL`` and ``STATUS`` take no wait
 state. Counter reads and ``CLEAR`` writes cross into the core domain and
-take wait states.
+take wait states. Bits not listed read as 0, and writes to them are ignored.
 
 ======== ========== ==== ======== ========================================
 Address  Name       Type Reset    Fields
@@ -418,19 +422,25 @@ Address  Name       Type Reset    Fields
 0x000    CTRL       RW   0x7      [0] move_en, [1] zero_en, [2] count_en
 0x004    STATUS     RO   --       [0] core in reset
 0x008    CLEAR      WO   --       [0] write 1 to clear every counter
-0x010    UOPS       RO   0        Micro-ops renamed
+0x010    UOPS       RO   0        Micro-ops renamed, including those that
+                                   a later squash discards
 0x014    MOVES      RO   0        Moves aliased
 0x018    ZEROS      RO   0        Zeroing idioms removed
 0x01C    COPIES     RO   0        Copies sent
 0x020    SQUASHES   RO   0        Squashes taken, restarts included
 0x024    STALLFREE  RO   0        Cycles rename waited for free registers
 0x028    STALLCKPT  RO   0        Cycles rename waited for a checkpoint
-0x02C    STALLLINK  RO   0        Cycles a dispatch link held data unready
+0x02C    STALLLINK  RO   0        Cycles in which either dispatch link
+                                   held data unready
 ======== ========== ==== ======== ========================================
 
 The counters are 32 bits, count only while ``count_en`` is 1, wrap at
 2\ :sup:`32`, and are cleared by a core reset. A counter read returns the
-value at one instant during the read's handshake, and takes 7 wait states.
+value at one instant during the read's handshake. A counter read or a
+``CLEAR`` write with bit 0 set takes 7 wait states when the ``clk`` period is
+at most 2 ns, and more with a slower ``clk``, at most
+7 + 2 x ceil(4 x T\ :sub:`clk` / T\ :sub:`pclk`), since its handshake
+crosses into the core domain and back twice.
 A read whose handshake a core reset interrupts before the value is captured
 ends with ``apb_pslverr``. A core reset that begins in the last cycles of a
 read, after the capture, may let the read end with OKAY and the value from
@@ -460,9 +470,11 @@ registers and counters, holds ``dec_ready`` low, and leaves the APB
 registers as they are. ``dec_ready`` and every dispatch and copy valid are
 gated at the pins by the core reset as it asserts, without waiting for a
 ``clk`` edge, so they fall within the reset's propagation delay of ``rst_n``
-falling (integration notes) and no transfer completes at a later edge. While it is asserted and for two ``clk`` cycles after
-it ends, ``dec_valid``, ``cmt_*`` and ``sq_*`` are ignored and no dispatch or
-copy valid is driven. ``dec_ready`` rises within four ``clk`` cycles of the
+falling (integration notes) and no transfer completes at a later edge. While
+it is asserted and at the first two rising ``clk`` edges after ``rst_n``
+rises, ``dec_valid``, ``cmt_*`` and ``sq_*`` are ignored and no dispatch or
+copy valid is driven. One more edge is taken when ``rst_n`` rises within the
+synchronizer's recovery time before an edge. ``dec_ready`` rises within four ``clk`` cycles of the
 end of the reset. ``STATUS[0]`` is 1 while the core is in reset and until two
 ``pclk`` edges after it ends, and never before the core's own reset
 synchronizer has released.
