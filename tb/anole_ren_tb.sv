@@ -3086,6 +3086,177 @@ module anole_ren_tb;
   endtask
 
   // ==========================================================================
+  // restart_chain
+  // ==========================================================================
+
+  // Eight micro-ops, four a cluster. Lane writer is a branch that writes r20,
+  // every other branch reads r0 and writes nothing, and every other lane
+  // writes r(8 + lane).
+  function automatic ren_stim_group restart_group(bit [7:0] branches, int writer);
+    ren_stim_group group;
+    group = new();
+    for (int l = 0; l < 8; l++) begin
+      if (l == writer)
+        group.add(make_uop(CLASS_BRANCH, l[0], 1, 1, 5'd20, 1, 0, 0, 0, 0, 0));
+      else if (branches[l])
+        group.add(make_uop(CLASS_BRANCH, l[0], 1, 0, 0, 1, 0, 0, 0, 0, 0));
+      else
+        group.add(make_uop(CLASS_ALU, l[0], 0, 1, 5'(8 + l), 0, 0, 0, 0, 0, 0));
+    end
+    return group;
+  endfunction
+
+  function automatic ren_group group_by_seq(int seq);
+    if (!model.by_seq.exists(seq))
+      return null;
+    return model.groups[model.by_seq[seq].gid];
+  endfunction
+
+  task automatic chain_squash(int shape, ren_group group, int keep, int gap);
+    explicit_squash(group, keep);
+    cycles(1);
+    if (!sq_last_taken)
+      fail($sformatf("restart shape %0d: squash at entry %0d keep %0d not taken", shape, model.entry_of(group.epoch), keep));
+    cycles(gap);
+  endtask
+
+  // Group g takes entry e with branches at lanes 1, 2 and 4, and lane 4
+  // writes r20. Group h takes e + 1 with branches at lanes 3 and 4, and group
+  // i takes e + 2 with branches at lanes 0 and 6. Each shape is a chain of
+  // squashes that ends at g with lane 4 discarded, so r20 must map as before
+  // g (zero after the core reset).
+  //   0: h keep 4, g keep 3, one cycle of gap, g keep 2
+  //   1: i keep 7, g keep 3, one cycle of gap, g keep 2
+  //   2: g keep 5, g keep 3, one cycle of gap, g keep 2
+  //   3: h keep 4, g keep 3, three cycles of gap, then g keep 5 after the
+  //      restore, which must replay only the slots that g keep 3 kept
+  task automatic restart_shape(int shape);
+    ren_stim_group pushed [3];
+    ren_group      point [3];
+    ren_stim_group reader;
+    ren_uop        uop;
+
+    drain();
+    core_reset(2);
+    wait_ready();
+    cycles(4);
+    all_ready();
+    commit_on = 0;
+
+    pushed[0] = restart_group(8'b0001_0110, 4);
+    pushed[1] = restart_group(8'b0001_1000, -1);
+    pushed[2] = restart_group(8'b0100_0001, -1);
+    foreach (pushed[n])
+      push_group(pushed[n]);
+    wait_renamed();
+    cycles(4);
+    foreach (pushed[n]) begin
+      point[n] = group_by_seq(pushed[n].seqs[0]);
+      if (point[n] == null || point[n].epoch != n + 1) begin
+        fail($sformatf("restart shape %0d: group %0d has no checkpoint entry of its own", shape, n));
+        return;
+      end
+    end
+
+    $display("restart shape %0d", shape);
+    case (shape)
+      0: begin
+        chain_squash(shape, point[1], 4, 0);
+        chain_squash(shape, point[0], 3, 1);
+        chain_squash(shape, point[0], 2, 0);
+      end
+      1: begin
+        chain_squash(shape, point[2], 7, 0);
+        chain_squash(shape, point[0], 3, 1);
+        chain_squash(shape, point[0], 2, 0);
+      end
+      2: begin
+        chain_squash(shape, point[0], 5, 0);
+        chain_squash(shape, point[0], 3, 1);
+        chain_squash(shape, point[0], 2, 0);
+      end
+      default: begin
+        chain_squash(shape, point[1], 4, 0);
+        chain_squash(shape, point[0], 3, 3);
+        chain_squash(shape, point[0], 5, 0);
+      end
+    endcase
+    cycles(6);
+
+    // Readers of r20 and of the other registers g wrote, and two later writers of r20
+    reader = new();
+    reader.add(make_uop(CLASS_ALU, 0, 0, 1, 5'd30, 1, 5'd20, 1, 5'd8, 0, 0));
+    reader.add(make_uop(CLASS_ALU, 1, 0, 1, 5'd20, 1, 5'd20, 1, 5'd11, 0, 0));
+    reader.add(make_uop(CLASS_ALU, 0, 0, 1, 5'd31, 1, 5'd20, 1, 5'd13, 1, 5'd15));
+    push_group(reader);
+    push_group(single(make_uop(CLASS_ALU, 1, 0, 1, 5'd20, 1, 5'd20, 0, 0, 0, 0)));
+    wait_renamed();
+    cycles(4);
+
+    uop = model.by_seq.exists(reader.seqs[0]) ? model.by_seq[reader.seqs[0]] : null;
+    if (uop == null || uop.renamed[R_SRC0_Z] !== 1'b1)
+      fail($sformatf("restart shape %0d: the reader of r20 gets p%0d, not the mapping before group g", shape,
+                     uop == null ? -1 : int'(uop.renamed[R_PSRC0 +: 9])));
+    uop = model.by_seq.exists(reader.seqs[1]) ? model.by_seq[reader.seqs[1]] : null;
+    if (uop == null || uop.renamed[R_OLD_Z] !== 1'b1)
+      fail($sformatf("restart shape %0d: the first later writer of r20 reports old p%0d, not the mapping before group g",
+                     shape, uop == null ? -1 : int'(uop.renamed[R_OLD +: 9])));
+    commit_on  = 1;
+    commit_pct = 100;
+    cycles(20);
+  endtask
+
+  // Random traffic with squashes in chains of two to four, one to three cycles
+  // apart, each at a smaller keep of the last entry or at an older entry.
+  // Commits stop during a chain, because a keep is chosen a cycle before its
+  // squash and a commit in between could leave a committed lane younger than
+  // the point.
+  task automatic restart_bursts(int count);
+    ren_group found [$];
+    int       pick;
+    int       keep;
+    bit       older;
+    drain();
+    stim.random_mix();
+    stim.branch_pct = 70;
+    commit_on  = 1;
+    commit_pct = 50;
+    ckfree_on  = 1;
+    traffic_on = 1;
+    for (int n = 0; n < count; n++) begin
+      set_readies(rng.range(50, 100), rng.range(50, 100));
+      cycles(rng.range(4, 12));
+      branch_groups(found);
+      if (found.size() == 0)
+        continue;
+      pick = rng.range(0, found.size() - 1);
+      keep = rng.range(0, 8);
+      commit_on = 0;
+      repeat (rng.range(2, 4)) begin
+        explicit_squash(found[pick], keep);
+        cycles(rng.range(1, 3));
+        older = rng.chance(50);
+        if (pick > 0 && (keep == 0 || older)) begin
+          pick = rng.range(0, pick - 1);
+          keep = rng.range(0, 8);
+        end else if (keep > 0) begin
+          keep = rng.range(0, keep - 1);
+        end else begin
+          break;
+        end
+      end
+      commit_on = 1;
+    end
+    traffic_on = 0;
+  endtask
+
+  task automatic test_restart_chain();
+    for (int shape = 0; shape < 4; shape++)
+      restart_shape(shape);
+    restart_bursts(150);
+  endtask
+
+  // ==========================================================================
   // Start
   // ==========================================================================
 
@@ -3206,6 +3377,7 @@ module anole_ren_tb;
       "reset_core":   test_reset_core();
       "reset_apb":    test_reset_apb();
       "apb":          test_apb();
+      "restart_chain": test_restart_chain();
       default:        fail($sformatf("unknown test %s", test));
     endcase
 
