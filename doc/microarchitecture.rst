@@ -311,9 +311,11 @@ drops only entries younger than the point. Lanes of a second bundle that a
 squash keeps can still wait in ID, RN or its skid entry, and they are renamed
 after the restore.
 
-After each restore the entry is written back with its record cut to the kept
-slots. A later squash that names the same entry with a larger keep then
-replays nothing that was discarded.
+In c3 of each restore the entry is written back with its record cut to the
+kept slots. A later squash that names the same entry with a larger keep then
+replays nothing that was discarded. A restore that a new squash restarts in
+c2 is not written back, because its entry is then either freed or read again
+by the new restore.
 
 2.8 Memory words
 ----------------

@@ -571,6 +571,11 @@ module ren_rename
   // back when a later squash names the same entry with a larger keep. The
   // hold registers carry that word, which is also what a kept second bundle
   // needs after the restore.
+  //
+  // A restore restarted in its load cycle writes nothing back. The flush has
+  // already moved the entry register to the new point, and the old word
+  // written there would bring back slots that the new point discards. The
+  // old entry is either freed or read again by the new restore.
   logic                       hold_map_clk;
   logic                       hold_record_clk;
   logic                       hold_load;
@@ -647,7 +652,7 @@ module ren_rename
       if (flush) begin
         restore_entry_q <= flush_ckpt;
       end
-      restore_write_q <= map_restore;
+      restore_write_q <= map_restore && !flush;
     end
   end
 
