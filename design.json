@@ -57,8 +57,7 @@
       "+test=limits",
       "+test=reset_core",
       "+test=reset_apb",
-      "+test=apb",
-      "+test=restart_chain"
+      "+test=apb"
     ]
   },
   "spec": "doc/specification.rst",

@@ -3368,7 +3368,10 @@ module anole_ren_tb;
     case (test)
       "workload":     test_workload();
       "random":       test_random();
-      "squash":       test_squash();
+      "squash": begin
+        test_squash();
+        test_restart_chain();
+      end
       "stall_squash": test_stall_squash();
       "copies":       test_copies();
       "alias":        test_alias();
