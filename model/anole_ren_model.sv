@@ -374,6 +374,25 @@ package anole_ren_model;
       return epoch_count - freed_count;
     endfunction
 
+    // The block gives out the number of an epoch's entry again only once no
+    // micro-op of that epoch waits in it, so until then the later epoch that
+    // decode has seen is not allocated.
+    function bit epoch_waiting(int epoch);
+      for (int c = 0; c < 2; c++)
+        foreach (link_queue[c][n])
+          if (link_queue[c][n].epoch == epoch)
+            return 1;
+      return 0;
+    endfunction
+
+    function int epoch_of_tag(bit [5:0] entry);
+      int epoch;
+      epoch = epoch_of_entry(entry);
+      if (epoch >= CKPTS && epoch_waiting(epoch - CKPTS))
+        return epoch - CKPTS;
+      return epoch;
+    endfunction
+
     // ------------------------------------------------------------------ decode
     function ren_group new_group(logic [71:0] lanes [$], int seqs [$], int decode_cycle);
       ren_group group;
@@ -503,7 +522,7 @@ package anole_ren_model;
       foreach (squashes[s])
         if (cycle <= squashes[s].cycle + 1 && copy_younger(squashes[s], copy))
           return 0;
-      epoch = epoch_of_entry(copy[C_AGE +: 6]);
+      epoch = epoch_of_tag(copy[C_AGE +: 6]);
       if (epoch < 0) begin
         fail($sformatf("copy of p%0d names checkpoint entry %0d, never allocated", preg, copy[C_AGE +: 6]));
         return 0;
@@ -827,7 +846,8 @@ package anole_ren_model;
       rec.after      = 0;
       rec.open_until = 32'h7fffffff;
       for (int e = epoch + 1; e <= epoch_count; e++)
-        rec.after[entry_of(e)] = 1;
+        if (e < CKPTS || !epoch_waiting(e - CKPTS))
+          rec.after[entry_of(e)] = 1;
       squashes.push_back(rec);
       while (squashes.size() > 8)
         void'(squashes.pop_front());
@@ -1073,13 +1093,19 @@ package anole_ren_model;
                              link, marked, marked_limit));
     endfunction
 
-    // A squash discards held copies younger than its point
+    // A squash discards a held copy whose producer has not arrived when the
+    // copy is younger than its point. A copy whose producer has arrived goes
+    // with that producer.
     function void discard(squash_rec_t squash);
       ren_copy_job kept [$];
+      ren_uop      maker;
+      bit          drop;
       for (int c = 0; c < 2; c++) begin
         kept.delete();
         for (int j = 0; j < held[c].size(); j++) begin
-          if (model.copy_younger(squash, held[c][j].op))
+          maker = held[c][j].prod ? held[c][j].producer : producer[held[c][j].preg];
+          drop  = maker != null ? maker.squashed : model.copy_younger(squash, held[c][j].op);
+          if (drop)
             incoming[!c][held[c][j].preg]--;
           else
             kept.push_back(held[c][j]);

@@ -3086,6 +3086,113 @@ module anole_ren_tb;
   endtask
 
   // ==========================================================================
+  // full_window
+  // ==========================================================================
+
+  // A writer and a branch in slot 1, both on one cluster
+  function automatic ren_stim_group window_group(bit cluster, int g);
+    ren_stim_group group;
+    group = new();
+    group.add(make_uop(CLASS_ALU, cluster, 0, 1, 5'(2 + g % 16), 0, 0, 0, 0, 0, 0));
+    group.add(make_uop(CLASS_BRANCH, cluster, 1, 0, 0, 0, 0, 0, 0, 0, 0));
+    return group;
+  endfunction
+
+  // Micro-op X on cluster 0 waits at disp0 while 64 groups with a branch
+  // follow on cluster 1, and the reorder buffer frees none. A squash at
+  // entry 5 keep 2 comes after that entry's branch has left. X is older than
+  // every entry and must transfer once disp0 is ready again. In shape 0 X
+  // carries the tag of reset (entry 63), in shape 1 the copy for consumer C
+  // waits at copy0 instead, with C in its wait entry, and in shape 2 X names
+  // entry 0, freed before the window fills again. Shape 3 has no squash, and
+  // the 64th entry must be allocated once X has left.
+  task automatic window_shape(int shape);
+    ren_stim_group group;
+    ren_group      point;
+    ren_uop        older;
+    int            older_seq;
+    int            waited;
+    bit            cluster;
+    drain();
+    core_reset(2);
+    wait_ready();
+    all_ready();
+    commit_on  = 1;
+    commit_pct = 100;
+    ckfree_on  = 1;
+    cluster    = shape == 1 ? 1'b0 : 1'b1;
+
+    // entry 0 used and freed
+    if (shape == 2) begin
+      push_group(window_group(1, 0));
+      wait_fifo();
+      waited = 0;
+      while (model.freed_count < 1 && waited < 100) begin
+        cycles(1);
+        waited++;
+      end
+      if (model.freed_count < 1)
+        fail("shape 2: entry 0 was not freed");
+      cycles(4);
+    end
+
+    // the older micro-op, or the copy for it, held at its link
+    group = new();
+    if (shape == 1) begin
+      copy_ready_pct[0] = 0;
+      group.add(make_uop(CLASS_ALU, 0, 0, 1, 1, 0, 0, 0, 0, 0, 0));
+      group.add(make_uop(CLASS_ALU, 1, 0, 1, 20, 1, 1, 0, 0, 0, 0));
+    end else begin
+      disp_ready_pct[0] = 0;
+      group.add(make_uop(CLASS_ALU, 0, 0, 1, 1, 0, 0, 0, 0, 0, 0));
+    end
+    push_group(group);
+    wait_fifo();
+    older_seq = group.seqs[group.seqs.size() - 1];
+    cycles(10);
+    commit_on = 0;
+    ckfree_on = 0;
+
+    // the window
+    for (int g = 0; g < CKPTS; g++)
+      push_group(window_group(cluster, g));
+    wait_fifo();
+    cycles(20);
+    point  = model.epoch_group[model.epoch_of_entry(6'd5)];
+    waited = 0;
+    while (!point.uops[1].transferred && waited < 100) begin
+      cycles(1);
+      waited++;
+    end
+    if (!point.uops[1].transferred)
+      fail($sformatf("shape %0d: the branch of entry 5 did not leave", shape));
+    if (shape != 3) begin
+      explicit_squash(point, 2);
+      cycles(2);
+      if (!sq_last_taken)
+        fail($sformatf("shape %0d: the squash at entry 5 was not taken", shape));
+      cycles(6);
+    end
+    all_ready();
+    cycles(20);
+
+    older = model.by_seq.exists(older_seq) ? model.by_seq[older_seq] : null;
+    if (older == null || older.squashed || older.transfer_cycle < 0)
+      fail($sformatf("shape %0d: seq %0d, older than every entry, did not transfer", shape, older_seq));
+    if (shape == 3) begin
+      if (!model.epoch_group.exists(CKPTS) || !model.epoch_group[CKPTS].uops[1].transferred || model.freed_count != 0)
+        fail("shape 3: the 64th entry was not allocated after the older micro-op left");
+    end
+    $display("full window shape %0d: seq %0d transferred in cycle %0d", shape, older_seq,
+             older != null ? older.transfer_cycle : -1);
+  endtask
+
+  task automatic test_full_window();
+    for (int shape = 0; shape < 4; shape++)
+      window_shape(shape);
+  endtask
+
+  // ==========================================================================
   // Start
   // ==========================================================================
 
@@ -3206,6 +3313,7 @@ module anole_ren_tb;
       "reset_core":   test_reset_core();
       "reset_apb":    test_reset_apb();
       "apb":          test_apb();
+      "full_window":  test_full_window();
       default:        fail($sformatf("unknown test %s", test));
     endcase
 
