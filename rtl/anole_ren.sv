@@ -192,6 +192,8 @@ module anole_ren
   logic [CKPT_W-1:0]                 flush_tail;
   logic                              busy;
   logic                              busy_last;
+  logic [1:0]                        rn_tail_named;
+  logic [1:0]                        back_tail_named;
 
   // handshake outputs ahead of the port reset gate
   logic                              dec_ready_ungated;
@@ -305,6 +307,7 @@ module anole_ren
     .flush_ckpt       (flush_ckpt),
     .flush_keep       (flush_keep),
     .flush_tail       (flush_tail),
+    .tail_named       (rn_tail_named),
     .busy             (busy),
     .squash           (squash_valid),
     .rn_valid         (rn_valid),
@@ -339,6 +342,7 @@ module anole_ren
     .fq_pop0          (fq_pop0),
     .fq_pop1          (fq_pop1),
     .ck_alloc         (ck_alloc),
+    .tail_named       (rn_tail_named | back_tail_named),
     .rep_snap         (rep_snap),
     .map_snap_we      (map_snap_we),
     .map_snap_id      (map_snap_id),
@@ -391,6 +395,7 @@ module anole_ren
     .flush_ckpt       (flush_ckpt),
     .flush_keep       (flush_keep),
     .flush_tail       (flush_tail),
+    .tail_named       (back_tail_named),
     .rep_snap         (rep_snap),
     .disp0_valid      (disp0_valid_ungated),
     .disp0_uop        (disp0_uop),

@@ -32,6 +32,9 @@ module ren_back
   input  logic [3:0]                          flush_keep,
   input  logic [CKPT_W-1:0]                   flush_tail,
 
+  // held lanes that name the tail entry or the one after it
+  output logic [1:0]                          tail_named,
+
   output logic [CLUSTERS*PREGS-1:0]           rep_snap,
 
   // dispatch links
@@ -139,6 +142,7 @@ module ren_back
   logic [1:0]                        copy_waiting [CLUSTERS];
   logic [1:0]                        copy_sent [CLUSTERS];
   logic [CLUSTERS-1:0]               disp_stall;
+  logic [1:0]                        link_tail_named [CLUSTERS];
 
   assign disp_ready = {disp1_ready, disp0_ready};
   assign copy_ready = {copy1_ready, copy0_ready};
@@ -158,6 +162,9 @@ module ren_back
     logic [HELD*PREG_W-1:0]            held_pdst;
     logic [LINK_LANES-1:0]             out_alloc;
     logic [LINK_LANES*PREG_W-1:0]      out_pdst;
+    logic [1:0]                        wait_named;
+    logic [1:0]                        out_named;
+    logic [1:0]                        copy_named;
 
     ren_dispatch u_dispatch (
       .clk          (clk),
@@ -173,6 +180,7 @@ module ren_back
       .flush_ckpt   (flush_ckpt),
       .flush_keep   (flush_keep),
       .flush_tail   (flush_tail),
+      .tail_named   (wait_named),
       .wait_lanes   (wait_lanes),
       .wait_uop     (wait_uop),
       .link_open    (link_open),
@@ -193,6 +201,7 @@ module ren_back
       .flush_ckpt (flush_ckpt),
       .flush_keep (flush_keep),
       .flush_tail (flush_tail),
+      .tail_named (out_named),
       .out_lanes  (out_lanes),
       .out_uop    (out_uop),
       .skid_lanes (skid_lanes),
@@ -244,11 +253,14 @@ module ren_back
       .flush_ckpt (flush_ckpt),
       .flush_keep (flush_keep),
       .flush_tail (flush_tail),
+      .tail_named (copy_named),
       .copy_valid (copy_valid[cluster]),
       .copy_op    (copy_op_out[cluster]),
       .copy_ready (copy_ready[cluster]),
       .sent       (copy_sent[cluster])
     );
+
+    assign link_tail_named[cluster] = wait_named | out_named | copy_named;
   end
 
   assign disp0_valid = disp_valid[0];
@@ -263,6 +275,7 @@ module ren_back
   // events, from the records at the links
   assign copies_sent = {1'b0, copy_sent[0]} + {1'b0, copy_sent[1]};
   assign link_stall  = |disp_stall;
+  assign tail_named  = link_tail_named[0] | link_tail_named[1];
 
   // checks
 

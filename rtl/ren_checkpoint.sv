@@ -16,6 +16,7 @@ module ren_checkpoint
   input  logic                                  sq_valid,
   input  logic [CKPT_W-1:0]                     sq_ckpt,
   input  logic [3:0]                            sq_keep,
+  input  logic [1:0]                            tail_named,
   output logic                                  ck_avail,
   output logic [CKPT_W-1:0]                     ck_next,
   output logic [CKPT_W-1:0]                     ck_latest,
@@ -67,8 +68,10 @@ module ren_checkpoint
   logic              restore_replay;
   logic              snap_pending;
   logic [CKPT_W-1:0] snap_entry;
+  logic              last_held_q;
 
-  assign ck_avail     = allocated != (CKPT_W+1)'(CKPTS);
+  assign ck_avail     = allocated != (CKPT_W+1)'(CKPTS)
+                        && !(allocated == (CKPT_W+1)'(CKPTS-1) && last_held_q);
   assign ck_next      = tail;
   assign ck_latest    = tail - CKPT_W'(1);
   assign restore      = restore_load;
@@ -125,6 +128,22 @@ module ren_checkpoint
       head      <= head + CKPT_W'(free_count);
       tail      <= tail + CKPT_W'(ck_alloc);
       allocated <= allocated - (CKPT_W+1)'(free_count) + (CKPT_W+1)'(ck_alloc);
+    end
+  end
+
+  // ---------------------------------------------------------------- last entry
+  // The last free entry is the one before the oldest, and micro-ops and copies
+  // still held in the block can name it from its earlier use or from reset.
+  // It is not allocated while one does, because the younger test would then
+  // place them after every point. The flag is one cycle late, so it looks at
+  // the entry that tail points to in the next cycle. A flush cycle allocates
+  // nothing, and its new tail is either the old one or an entry that held
+  // lanes name only when they are younger and dropped.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      last_held_q <= 1'b0;
+    end else begin
+      last_held_q <= ck_alloc ? tail_named[1] : tail_named[0];
     end
   end
 

@@ -36,6 +36,7 @@ module ren_copy_link
   input  logic [CKPT_W-1:0]                    flush_ckpt,
   input  logic [3:0]                           flush_keep,
   input  logic [CKPT_W-1:0]                    flush_tail,
+  output logic [1:0]                           tail_named,
 
   // pins
   output logic [COPIES_PER_LINK-1:0]           copy_valid,
@@ -99,6 +100,14 @@ module ren_copy_link
                                    flush_ckpt, flush_keep, flush_tail);
       skid_younger[lane] = younger(skid_op_q[lane*BODY_W+C_AGE +: AGE_W],
                                    flush_ckpt, flush_keep, flush_tail);
+    end
+  end
+
+  // Both copies of a register come from one bundle and carry its entry.
+  always_comb begin
+    for (int step = 0; step < 2; step++) begin
+      tail_named[step] = (out_full && out_op_q[C_AGE +: CKPT_W] == flush_tail + CKPT_W'(step))
+                         || (skid_full && skid_op_q[C_AGE +: CKPT_W] == flush_tail + CKPT_W'(step));
     end
   end
 

@@ -21,6 +21,7 @@ module ren_disp_link
   input  logic [CKPT_W-1:0]                 flush_ckpt,
   input  logic [3:0]                        flush_keep,
   input  logic [CKPT_W-1:0]                 flush_tail,
+  output logic [1:0]                        tail_named,
 
   // registered lanes, for the producer marks
   output logic [LINK_LANES-1:0]             out_lanes,
@@ -97,6 +98,15 @@ module ren_disp_link
                                    flush_ckpt, flush_keep, flush_tail);
       skid_younger[lane] = younger(skid_uop_q[lane*REN_UOP_W+R_AGE_CK +: AGE_W],
                                    flush_ckpt, flush_keep, flush_tail);
+    end
+  end
+
+  // Every lane of a register comes from one bundle and carries its entry.
+  // flush_tail is the list tail in every cycle.
+  always_comb begin
+    for (int step = 0; step < 2; step++) begin
+      tail_named[step] = (out_full && out_uop_q[R_AGE_CK +: CKPT_W] == flush_tail + CKPT_W'(step))
+                         || (skid_full && skid_uop_q[R_AGE_CK +: CKPT_W] == flush_tail + CKPT_W'(step));
     end
   end
 

@@ -25,6 +25,7 @@ module ren_dispatch
   input  logic [CKPT_W-1:0]                 flush_ckpt,
   input  logic [3:0]                        flush_keep,
   input  logic [CKPT_W-1:0]                 flush_tail,
+  output logic [1:0]                        tail_named,
 
   // registered lanes, for the producer marks
   output logic [2*LINK_LANES-1:0]           wait_lanes,
@@ -98,6 +99,18 @@ module ren_dispatch
       for (int lane = 0; lane < LINK_LANES; lane++) begin
         lanes_younger[entry][lane] = younger(uop_q[entry][lane*REN_UOP_W+R_AGE_CK +: AGE_W],
                                              flush_ckpt, flush_keep, flush_tail);
+      end
+    end
+  end
+
+  // Every lane of an entry comes from one bundle and carries its entry.
+  always_comb begin
+    tail_named = '0;
+    for (int step = 0; step < 2; step++) begin
+      for (int entry = 0; entry < 2; entry++) begin
+        if (full[entry] && uop_q[entry][R_AGE_CK +: CKPT_W] == flush_tail + CKPT_W'(step)) begin
+          tail_named[step] = 1'b1;
+        end
       end
     end
   end

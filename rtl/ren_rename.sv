@@ -54,6 +54,7 @@ module ren_rename
   input  logic [CKPT_W-1:0]                 flush_ckpt,
   input  logic [3:0]                        flush_keep,
   input  logic [CKPT_W-1:0]                 flush_tail,
+  output logic [1:0]                        tail_named,
   input  logic                              busy,
   input  logic                              squash,
 
@@ -512,6 +513,18 @@ module ren_rename
       skid_q <= '0;
     end else begin
       skid_q <= renamed_bundle;
+    end
+  end
+
+  // held bundles that name the tail entry or the one after it
+  always_comb begin
+    logic [CKPT_W-1:0] out_ckpt;
+    logic [CKPT_W-1:0] skid_ckpt;
+    out_ckpt  = out_q[LANES+R_AGE_CK +: CKPT_W];
+    skid_ckpt = skid_q[LANES+R_AGE_CK +: CKPT_W];
+    for (int step = 0; step < 2; step++) begin
+      tail_named[step] = (rn_valid_q && out_ckpt == ck_next + CKPT_W'(step))
+                         || (skid_valid_q && skid_ckpt == ck_next + CKPT_W'(step));
     end
   end
 

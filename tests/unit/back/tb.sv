@@ -80,6 +80,7 @@ module tb;
     .flush_ckpt       (flush_ckpt),
     .flush_keep       (flush_keep),
     .flush_tail       (flush_tail),
+    .tail_named       (),
     .rep_snap         (rep_snap),
     .disp0_valid      (disp_valid[0]),
     .disp0_uop        (disp_uop[0]),
