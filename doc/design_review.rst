@@ -202,4 +202,15 @@ D4   The specification still sent the ready inputs to   Moderate The Anole-REN S
      flops drive the pins directly, kept the delay               1 and 3.1, describe the revised RTL.
      buffers after the ready registers' gates, and
      named the old frozen RTL.
+
+D5   Micro-op X, older than every entry (the tag of     Serious  The entry just before the oldest is not allocated  ``test=full_window`` (X with
+     reset, entry 63), waits in the disp0 output                 while a register of the block holds a lane whose   the tag of reset or of a
+     register while 64 groups with a branch take                 tag names it. A registered flag, one cycle late,   reused entry, a held copy and
+     entries 0 to 63. Tail then equals head, so the              looks at the entry that tail names next. The       its consumer, the 64th entry
+     younger test places entry 63, now the newest,               Anole-REN Interface, Sections 3.5, 3.7 and 5,      after X leaves),
+     after any point, and squash (5, keep 2) drops X,            gives the rule, and a held copy whose producer has ``make link-cones``
+     which never transfers. Lanes and copies whose tag           arrived goes with that producer.
+     names a freed entry given out again are lost
+     alike, and so is a held copy at a cluster that
+     applies the interface's rule.
 ==== ================================================== ======== ================================================== ==============================

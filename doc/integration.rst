@@ -286,8 +286,12 @@ the Anole-REN Interface, Section 3.5:
 Micro-ops and copies younger than a squash point may still transfer in the
 cycle of ``sq_valid`` and in the next. Each cluster discards them by their
 age tag, with the definition of younger in the Anole-REN Interface,
-Section 5, which orders entries in a circle from the oldest allocated one.
-Held copies younger than the point are discarded in the same way. From the
+Section 5, which orders the allocated entries in a circle from the oldest
+one. A tag that names an entry that is not allocated, the one just before
+the oldest, is older than every point. A held copy whose producer has not
+arrived is discarded in the same way. A held copy whose producer has arrived
+is kept or discarded with that producer, whatever its tag, because the entry
+that the tag names may have been freed and allocated again by then. From the
 second cycle after ``sq_valid`` no younger entry is presented.
 
 Older micro-ops and copies still held in the block's output registers stay
@@ -318,8 +322,9 @@ the last micro-op with ``br`` that remains in its group has committed. It
 learns the entries from the age tags, since the micro-ops of an entry's group
 carry ``ingrp`` = 1. Entries after the point of a squash are freed by the
 squash and must not be freed again. Rename waits when all 64 entries are
-allocated. A free and a squash in one cycle follow the Anole-REN Interface,
-Section 6.
+allocated, and also when 63 are while the block still holds a micro-op or
+copy older than the oldest entry (the Anole-REN Interface, Section 3.7).
+A free and a squash in one cycle follow the Anole-REN Interface, Section 6.
 
 7.3 Squash requests
 -------------------

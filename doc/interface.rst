@@ -288,8 +288,11 @@ follow these rules.
   ``copyC_ready`` for them.
 * It sends a copy with ``prod`` = 0 once the current value of ``preg`` is
   written, which can be at once.
-* A squash discards held copies younger than the squash point, as it does
-  micro-ops (Section 5).
+* A squash discards a held copy whose producer has not arrived when the
+  copy is younger than the squash point, as it does micro-ops (Section 5).
+  A held copy whose producer has arrived is kept or discarded with that
+  producer, whatever its tag, because the entry that the tag names may by
+  then have been freed and allocated again.
 
 3.6 Dispatch
 ------------
@@ -317,6 +320,14 @@ Each set bit of ``cmt_ckfree`` frees the oldest allocated entry. Up to 64
 entries can be allocated. A group with a branch waits in rename while none is
 free.
 
+The last free entry is the one just before the oldest allocated entry.
+Micro-ops and copies older than every allocated entry still name it, from its
+earlier use or, before the first entry after a reset, as entry 63. The block
+allocates it only when no micro-op or copy that it still holds names it, so
+while 63 entries are allocated and one of these waits for its link, a group
+with a branch waits in rename as well. That group can be renamed from the
+second cycle after the cycle in which the last of them transfers.
+
 4 Latency and Throughput
 ========================
 
@@ -343,7 +354,8 @@ each link presents its bundles in order. A micro-op whose bundle needs a copy
 is presented after 6 cycles. The bounds hold without contention.
 Contention is any of these: a group with more than four micro-ops for one
 cluster, which is renamed over two cycles; more than two copies one way for
-one group; no free checkpoint; a free queue with too few registers; a
+one group; no checkpoint entry that can be allocated (Section 3.7); a free
+queue with too few registers; a
 dispatch or copy link not ready; a restore under way.
 
 5 Squash
@@ -353,6 +365,10 @@ A squash names an allocated checkpoint entry ``i`` and a keep count ``k``.
 The squash point lies after lane ``k - 1`` of entry ``i``'s group. A micro-op
 or copy is younger than the point when its tag names entry ``i`` with
 ``ingrp`` = 0 or ``slot`` >= ``k``, or names an entry allocated after ``i``.
+A tag that names an entry that is not allocated, which can only be the entry
+just before the oldest allocated one, is older than every point. Section 3.7
+keeps that entry free while the block holds a micro-op or copy that names it,
+so the rule is exact for every micro-op and copy that the block presents.
 
 After a squash the block renames as though the younger micro-ops had never
 been decoded. Entry ``i`` stays allocated, and all entries after it are

@@ -283,6 +283,25 @@ Checkpoint entries form a circular list from ``head`` (oldest) to ``tail``
 (next). RN allocates at ``tail`` with the first bundle of a group that holds a
 branch. Each bit of ``ckfree`` advances ``head``.
 
+A flush places a tag after the point when its offset from the point is below
+that of ``tail``. This is exact as long as no held tag names an entry that
+was freed and has been allocated again. Entries from ``head`` on cannot be
+freed while anything older than them is held, so the only free entry that a
+held tag can name is the one just before ``head``, from its earlier use or as
+entry 63 from reset. That entry is given out again as the 64th, and
+``ren_checkpoint`` holds ``ck_avail`` low while 63 entries are allocated and
+the block still holds a lane that names it. The RN output and skid
+registers, each CW entry, and the output and skid registers of every
+dispatch and copy link compare the entry of their tag with ``tail`` and
+``tail + 1`` and report a match (``tail_named``). Every lane of one of these
+registers comes from one bundle, so one comparison for each register is
+enough. The OR of the reports is registered as ``last_held_q``, taking the
+``tail + 1`` match in a cycle that allocates, so that it always looks at the
+entry that ``tail`` names in the next cycle. A flush cycle allocates nothing,
+and its new ``tail`` names an entry that held lanes name only when they are
+younger and dropped. The flag comes from flip-flops, so it stays off the
+rename loop, and no ready input reaches it.
+
 A squash that arrives registered in cycle c1 is accepted when its entry is
 allocated (after the frees of c1) and, during a restore, its point is older.
 The sequence is:
@@ -413,6 +432,8 @@ alias_valid,         in    4, 36    RN alias increments, registered in the slice
 alias_preg                          the end of RN
 fq_pop0, fq_pop1     in    3, 3     Heads taken by RN this cycle
 ck_alloc             in    1        RN allocates entry ``ck_next`` this cycle
+tail_named           in    2        A held lane names entry ``ck_next`` (bit 0) or
+                                    the one after it (bit 1)
 rep_snap             in    1024     Replica flip-flops, for the snapshot
 map_snap_we,         in    1,6,456  Map word to write this cycle
 map_snap_id,
@@ -422,7 +443,7 @@ fq_count0, fq_count1 out   5, 5     Registers in each free queue
 fq_head0, fq_head1   out   36, 36   Four oldest entries of each queue, held in registers
 pick_valid,          out   8, 72    Registers picked this cycle, one per slice
 pick_preg
-ck_avail             out   1        An entry is free
+ck_avail             out   1        An entry can be allocated
 ck_next              out   6        Entry that the next allocation takes
 ck_latest            out   6        Latest allocated entry, for age tags
 flush                out   1        A squash is accepted this cycle
