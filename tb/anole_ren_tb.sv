@@ -3105,7 +3105,9 @@ module anole_ren_tb;
   // carries the tag of reset (entry 63), in shape 1 the copy for consumer C
   // waits at copy0 instead, with C in its wait entry, and in shape 2 X names
   // entry 0, freed before the window fills again. Shape 3 has no squash, and
-  // the 64th entry must be allocated once X has left.
+  // the 64th entry must be allocated once X has left. In shape 4 the copy
+  // leaves before the squash and C moves on to disp1, which is held low, so
+  // that C waits alone in its wait entry for one cycle.
   task automatic window_shape(int shape);
     ren_stim_group group;
     ren_group      point;
@@ -3120,7 +3122,7 @@ module anole_ren_tb;
     commit_on  = 1;
     commit_pct = 100;
     ckfree_on  = 1;
-    cluster    = shape == 1 ? 1'b0 : 1'b1;
+    cluster    = shape == 1 || shape == 4 ? 1'b0 : 1'b1;
 
     // entry 0 used and freed
     if (shape == 2) begin
@@ -3138,8 +3140,10 @@ module anole_ren_tb;
 
     // the older micro-op, or the copy for it, held at its link
     group = new();
-    if (shape == 1) begin
+    if (shape == 1 || shape == 4) begin
       copy_ready_pct[0] = 0;
+      if (shape == 4)
+        disp_ready_pct[1] = 0;
       group.add(make_uop(CLASS_ALU, 0, 0, 1, 1, 0, 0, 0, 0, 0, 0));
       group.add(make_uop(CLASS_ALU, 1, 0, 1, 20, 1, 1, 0, 0, 0, 0));
     end else begin
@@ -3166,6 +3170,10 @@ module anole_ren_tb;
     end
     if (!point.uops[1].transferred)
       fail($sformatf("shape %0d: the branch of entry 5 did not leave", shape));
+    if (shape == 4) begin
+      copy_ready_pct[0] = 100;
+      cycles(10);
+    end
     if (shape != 3) begin
       explicit_squash(point, 2);
       cycles(2);
@@ -3188,7 +3196,7 @@ module anole_ren_tb;
   endtask
 
   task automatic test_full_window();
-    for (int shape = 0; shape < 4; shape++)
+    for (int shape = 0; shape < 5; shape++)
       window_shape(shape);
   endtask
 
