@@ -78,7 +78,7 @@ Each stage holds its content while the next cannot take it. RN is held
 while a restore is under way and in the cycle of a registered squash. RN
 stalls on a bundle whose allocations exceed the registers in its cluster's
 free queue, and on the first bundle of a group with a branch while no
-checkpoint entry is free. CS holds a bundle until each wait entry that it
+checkpoint entry can be allocated (Section 2.7). CS holds a bundle until each wait entry that it
 takes is free or leaving, each copy link that it uses has an empty skid
 register, and all its copies are loaded. A wait entry holds its micro-ops
 until no copy that names it is held in the other cluster's copy link and the
