@@ -68,8 +68,9 @@ module ren_apb
 
   assign core_in_reset = status_reset | core_reset_pclk;
 
-  // The flag rises asynchronously, so the transfer logic uses a
-  // synchronized copy.
+  // The flag rises asynchronously, so the transfer logic and STATUS use a
+  // synchronized copy. Read directly, it could change at the pclk edge that
+  // ends a STATUS read.
   ren_sync #(
     .WIDTH (1)
   ) u_status_sync (
@@ -267,7 +268,7 @@ module ren_apb
       apb_prdata = {29'd0, control};
     end
     else if (select_status) begin
-      apb_prdata = {31'd0, core_in_reset};
+      apb_prdata = {31'd0, core_in_reset_seen};
     end
     else begin
       apb_prdata = '0;

@@ -3086,6 +3086,81 @@ module anole_ren_tb;
   endtask
 
   // ==========================================================================
+  // status_read
+  // ==========================================================================
+
+  // Read data may change only at a rising pclk edge
+  realtime pclk_rose_at;
+
+  always @(posedge pclk)
+    pclk_rose_at = $realtime;
+
+  always @(apb_prdata)
+    if ($realtime > 0 && $realtime != pclk_rose_at)
+      fail($sformatf("apb_prdata changes to %h at %0.3f ns, between pclk edges", apb_prdata, $realtime));
+
+  // STATUS stays on apb_prdata after a STATUS read while the bus is idle
+  task automatic status_edges(logic wanted, output int edges);
+    edges = 0;
+    while (apb_prdata[0] !== wanted && edges < 10) begin
+      @(posedge pclk);
+      #0.1;
+      edges++;
+    end
+  endtask
+
+  // rst_n falls just before or after the pclk edge that ends a STATUS read,
+  // or between edges, and rises at several points of a pclk cycle
+  task automatic test_status_read();
+    logic [31:0] rdata;
+    bit          error;
+    int          waits;
+    bit          aborted;
+    int          rise;
+    int          fall;
+    real         fall_offset [5] = '{-0.02, 0.02, -0.3, 0.3, -4.6};
+    real         rise_delay [5]  = '{1.0, 9.5, 5.0, 8.8, 3.3};
+
+    // STATUS clears after the reset that starts the run
+    drain();
+    repeat (6) @(posedge pclk);
+    expect_read(ADDR_STATUS, 0, 0);
+
+    foreach (fall_offset[n]) begin
+      fork
+        apb_access(0, ADDR_STATUS, 0, rdata, error, waits, aborted);
+        begin
+          repeat (2) @(posedge pclk);
+          #(10.0 + fall_offset[n]);
+          rst_n = 0;
+          #0.01;
+          if (apb_prdata[0] !== 1'b0)
+            fail("STATUS[0] follows rst_n before a pclk edge");
+          status_edges(1, rise);
+        end
+      join
+      if (error || rdata !== 32'd0)
+        fail($sformatf("STATUS read with rst_n falling %0.2f ns from its last edge gives %h, pslverr %0d",
+                       fall_offset[n], rdata, error));
+      if (rise != 2)
+        fail($sformatf("STATUS[0] rises %0d pclk edges after rst_n falls, expected 2", rise));
+
+      @(posedge pclk);
+      #(rise_delay[n]);
+      rst_n = 1;
+      status_edges(0, fall);
+      if (fall != 4 && fall != 5)
+        fail($sformatf("STATUS[0] falls %0d pclk edges after rst_n rises, expected 4 or 5", fall));
+      $display("rst_n falling %0.2f ns from the read's last edge: STATUS[0] rises at pclk edge %0d, falls at edge %0d after rst_n rises",
+               fall_offset[n], rise, fall);
+
+      wait_ready();
+      cycles(20);
+      expect_read(ADDR_STATUS, 0, 0);
+    end
+  endtask
+
+  // ==========================================================================
   // Start
   // ==========================================================================
 
@@ -3206,6 +3281,7 @@ module anole_ren_tb;
       "reset_core":   test_reset_core();
       "reset_apb":    test_reset_apb();
       "apb":          test_apb();
+      "status_read":  test_status_read();
       default:        fail($sformatf("unknown test %s", test));
     endcase
 

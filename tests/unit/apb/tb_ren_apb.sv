@@ -424,10 +424,21 @@ module tb_ren_apb;
     #0.2;
     pulse_core_reset(2 * CLK_PERIOD);
     apb_now(1'b0, ADDR_STATUS, '0, data, error, waits, completed);
-    check(!error && waits == 0 && data == 32'h1, "STATUS in the first cycle after a minimum core reset");
+    check(!error && waits == 0 && data == 32'h0, "STATUS in the first access after a minimum core reset, which ends as it rises");
     apb_now(1'b0, ADDR_COUNTER, '0, data, error, waits, completed);
     check(error && waits == 0, "counter read in the second access after a minimum core reset");
     wait_core_out_of_reset();
+
+    // STATUS rises at the second pclk edge after rst_n falls
+    @(posedge pclk);
+    #0.2;
+    pulse_core_reset(2 * CLK_PERIOD);
+    @(posedge pclk);
+    #0.2;
+    apb_now(1'b0, ADDR_STATUS, '0, data, error, waits, completed);
+    check(!error && waits == 0 && data == 32'h1, "STATUS in an access that ends at the third pclk edge after a minimum core reset");
+    wait_core_out_of_reset();
+
     expect_register(1'b0, ADDR_CTRL, '0, 1'b0, 32'h5, "CTRL kept over a core reset");
     expect_register(1'b1, ADDR_CTRL, 32'h7, 1'b0, '0, "CTRL restore");
     for (int k = 0; k < EVENTS; k++) begin
