@@ -58,7 +58,8 @@
       "+test=reset_core",
       "+test=reset_apb",
       "+test=apb",
-      "+test=status_read"
+      "+test=status_read",
+      "+test=clear_reset"
     ]
   },
   "spec": "doc/specification.rst",

@@ -187,6 +187,16 @@ module ren_apb
   assign start         = (state == IDLE) & access & crossing & !core_in_reset_seen & !acknowledge_seen;
   assign control_write = (state == IDLE) & access & apb_pwrite & select_control;
 
+  // The clear flag and index load only when a request starts. The APB reset
+  // leaves them alone, because the core can still capture a request that the
+  // reset has cut short.
+  always_ff @(posedge pclk) begin
+    if (start && !apb_reset) begin
+      request_clear <= select_clear;
+      request_index <= counter_offset[4:2];
+    end
+  end
+
   // A transfer ends with OKAY only after the acknowledge has been seen low
   // again, at least three pclk edges after the hold register was sampled. Any
   // core reset that began before the sample has reached the synchronized flag
@@ -195,22 +205,18 @@ module ren_apb
   // high in reset, has been seen. The return to zero then finishes in IDLE.
   always_ff @(posedge pclk) begin
     if (apb_reset) begin
-      state         <= IDLE;
-      request       <= 1'b0;
-      request_clear <= 1'b0;
-      request_index <= '0;
-      read_data     <= '0;
-      error         <= 1'b0;
+      state     <= IDLE;
+      request   <= 1'b0;
+      read_data <= '0;
+      error     <= 1'b0;
     end
     else begin
       case (state)
         IDLE: begin
           if (start) begin
-            state         <= REQUEST;
-            request       <= 1'b1;
-            request_clear <= select_clear;
-            request_index <= counter_offset[4:2];
-            error         <= 1'b0;
+            state   <= REQUEST;
+            request <= 1'b1;
+            error   <= 1'b0;
           end
         end
 

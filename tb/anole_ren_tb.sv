@@ -3161,6 +3161,135 @@ module anole_ren_tb;
   endtask
 
   // ==========================================================================
+  // clear_reset
+  // ==========================================================================
+
+  // The request's clear flag and index hold while the core's synchronized
+  // request is high, and at the edges where it moves
+  realtime request_seen_moved  = -1.0;
+  realtime request_lines_moved = -1.0;
+
+  always @(dut.u_apb.u_counters.request_seen) begin
+    request_seen_moved = $realtime;
+    if (request_lines_moved == $realtime)
+      fail($sformatf("request_clear or request_index changes at %0.3f ns, as the core's synchronized request moves", $realtime));
+  end
+
+  always @(dut.u_apb.request_clear or dut.u_apb.request_index) begin
+    request_lines_moved = $realtime;
+    if ($realtime > 0 && (dut.u_apb.u_counters.request_seen === 1'b1 || request_seen_moved == $realtime))
+      fail($sformatf("request_clear or request_index changes at %0.3f ns while the core's synchronized request is high",
+                     $realtime));
+  end
+
+  // The time is taken into a real first, because a cast of $realtime itself
+  // drops the fraction in Verilator
+  function automatic longint now_ps();
+    real now;
+    now = $realtime;
+    return longint'(now * 1000.0);
+  endfunction
+
+  function automatic longint modulo(longint value, longint divisor);
+    longint remainder;
+    remainder = value % divisor;
+    return remainder < 0 ? remainder + divisor : remainder;
+  endfunction
+
+  // With a 4 ns clk, one stretched high phase moves the rising clk edges to
+  // offset ns after the rising pclk edge returned in base
+  task automatic align_clk(real offset, output longint base);
+    longint offset_ps;
+    longint fall_ps;
+    longint high_ps;
+    offset_ps = longint'(offset * 1000.0);
+    @(posedge pclk);
+    base = now_ps();
+    @(negedge clk);
+    fall_ps = now_ps();
+    #0.5;
+    high_ps = 1000 + modulo(base + offset_ps - fall_ps - 5000, 4000);
+    period_ns = 2.0 * real'(high_ps) / 1000.0;
+    @(posedge clk);
+    #0.5;
+    period_ns = 4.0;
+    @(posedge clk);
+    if (modulo(now_ps() - base - offset_ps, 4000) != 0)
+      fail($sformatf("clk edge at %0d ps is not %0d ps after a pclk edge", now_ps(), offset_ps));
+  endtask
+
+  // A CLEAR write cut short by an APB reset 1 ns after the pclk edge that
+  // raises the request, with the core's capture edge before, at or after the
+  // pclk edge that takes the reset
+  task automatic test_clear_reset();
+    logic [31:0] rdata;
+    bit          error;
+    int          waits;
+    bit          aborted;
+    real         rated;
+    longint      base;
+    logic [31:0] prior [EVENTS];
+    logic [31:0] later [EVENTS];
+    bit          unchanged;
+    bit          zeroed;
+    bit          counting;
+    string       outcome;
+    real         clk_offset [4] = '{2.0, 1.0, 3.0, 0.5};
+
+    stim.workload();
+    commit_on  = 1;
+    commit_pct = 100;
+    ckfree_on  = 1;
+    rated      = period_ns;
+    period_ns  = 4.0;
+    cycles(4);
+
+    foreach (clk_offset[n]) begin
+      traffic_on = 1;
+      cycles(60);
+      drain();
+      for (int c = 0; c < EVENTS; c++)
+        read_counter(c, prior[c]);
+
+      align_clk(clk_offset[n], base);
+      @(posedge pclk);
+      while (modulo(now_ps() - base, 20000) != 10000)
+        @(posedge pclk);
+      fork
+        apb_access(1, ADDR_CLEAR, 1, rdata, error, waits, aborted);
+        begin
+          repeat (2) @(posedge pclk);
+          apb_reset_pulse();
+        end
+      join
+      if (!aborted)
+        fail("the CLEAR write ended although the APB reset came first");
+      expect_read(ADDR_CTRL, 7, 0);
+      cycles(10);
+
+      unchanged = 1;
+      zeroed    = 1;
+      counting  = 0;
+      for (int c = 0; c < EVENTS; c++) begin
+        read_counter(c, later[c]);
+        unchanged = unchanged && later[c] == prior[c];
+        zeroed    = zeroed && later[c] == 0;
+        counting  = counting || prior[c] != 0;
+      end
+      if (!counting)
+        fail("no counter had counted before the CLEAR");
+      else if (!unchanged && !zeroed)
+        fail($sformatf("a CLEAR cut short by an APB reset leaves UOPS %0d of %0d, MOVES %0d of %0d",
+                       later[EV_UOPS], prior[EV_UOPS], later[EV_MOVES], prior[EV_MOVES]));
+      outcome = zeroed ? "every counter cleared" : unchanged ? "no counter cleared" : "counters partly cleared";
+      $display("CLEAR cut short by an APB reset, clk edges %0.1f ns after the request's pclk edge: %s", clk_offset[n], outcome);
+    end
+
+    period_ns = rated;
+    cycles(4);
+  endtask
+
+  // ==========================================================================
   // Start
   // ==========================================================================
 
@@ -3282,6 +3411,7 @@ module anole_ren_tb;
       "reset_apb":    test_reset_apb();
       "apb":          test_apb();
       "status_read":  test_status_read();
+      "clear_reset":  test_clear_reset();
       default:        fail($sformatf("unknown test %s", test));
     endcase
 
