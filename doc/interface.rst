@@ -463,13 +463,19 @@ gated at the pins by the core reset as it asserts, without waiting for a
 falling (integration notes) and no transfer completes at a later edge. While it is asserted and for two ``clk`` cycles after
 it ends, ``dec_valid``, ``cmt_*`` and ``sq_*`` are ignored and no dispatch or
 copy valid is driven. ``dec_ready`` rises within four ``clk`` cycles of the
-end of the reset. ``STATUS[0]`` is 1 while the core is in reset and until two
-``pclk`` edges after it ends, and never before the core's own reset
-synchronizer has released.
+end of the reset.
+
+``STATUS[0]`` is read from a ``pclk`` flip-flop and changes only at a rising
+``pclk`` edge. It rises at the second ``pclk`` edge after ``rst_n`` falls, or
+at the third when ``rst_n`` falls within the setup or hold time of the first.
+At the rated clocks it falls at the fourth or fifth ``pclk`` edge after
+``rst_n`` rises, and never before the core's own reset synchronizer has
+released.
 
 An APB reset alone returns ``CTRL`` to its defaults, which reach the core
 through the synchronizers within four ``clk`` cycles, and ends any APB
-transfer under way with no response. The core goes on renaming.
+transfer under way with no response. The core goes on renaming. A ``CLEAR``
+write that an APB reset ends clears every counter or none.
 
 9 Test
 ======

@@ -485,5 +485,12 @@ ren_apb           ``pclk``, ``presetn``, the ``apb_*`` ports, ``scan_mode``,
                   order), ``move_en``, ``zero_en`` (core domain)
 ================= =================================================================
 
+In ``ren_apb`` the core-in-reset flag, set by ``rst_n`` and held until the
+core's synchronized reset has been seen in ``pclk``, passes through a
+``ren_sync`` whose output drives both ``STATUS[0]`` and the transfer errors.
+The counter request's clear flag and index load only when a request starts
+and have no reset, because the core can still capture a request that an APB
+reset has cut short.
+
 Core flip-flops use ``reset`` synchronously. Only the reset synchronizers
 have an asynchronous reset.
