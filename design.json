@@ -57,9 +57,7 @@
       "+test=limits",
       "+test=reset_core",
       "+test=reset_apb",
-      "+test=apb",
-      "+test=status_read",
-      "+test=clear_reset"
+      "+test=apb"
     ]
   },
   "spec": "doc/specification.rst",

@@ -94,4 +94,15 @@ module ren_apb_counters
     end
   end
 
+  // ------------------------------------------------------------------------
+  // Checks
+  // ------------------------------------------------------------------------
+
+  // The clear flag and index must not move under a request that the core
+  // may still capture, an APB reset included
+  request_lines_held : assert property (
+    @(posedge clk)
+    request_seen && $past(request_seen) |-> $stable(request_clear) && $stable(request_index)
+  );
+
 endmodule

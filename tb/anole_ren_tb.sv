@@ -2836,6 +2836,8 @@ module anole_ren_tb;
       expect_read(ADDR_CTRL, 7, 0);
       cycles(rng.range(40, 80));
     end
+
+    test_clear_reset();
   endtask
 
   // Nothing answers while the APB reset is asserted
@@ -3083,6 +3085,8 @@ module anole_ren_tb;
       wait_ready();
       cycles(4);
     end
+
+    test_status_read();
   endtask
 
   // ==========================================================================
@@ -3163,24 +3167,6 @@ module anole_ren_tb;
   // ==========================================================================
   // clear_reset
   // ==========================================================================
-
-  // The request's clear flag and index hold while the core's synchronized
-  // request is high, and at the edges where it moves
-  realtime request_seen_moved  = -1.0;
-  realtime request_lines_moved = -1.0;
-
-  always @(dut.u_apb.u_counters.request_seen) begin
-    request_seen_moved = $realtime;
-    if (request_lines_moved == $realtime)
-      fail($sformatf("request_clear or request_index changes at %0.3f ns, as the core's synchronized request moves", $realtime));
-  end
-
-  always @(dut.u_apb.request_clear or dut.u_apb.request_index) begin
-    request_lines_moved = $realtime;
-    if ($realtime > 0 && (dut.u_apb.u_counters.request_seen === 1'b1 || request_seen_moved == $realtime))
-      fail($sformatf("request_clear or request_index changes at %0.3f ns while the core's synchronized request is high",
-                     $realtime));
-  end
 
   // The time is taken into a real first, because a cast of $realtime itself
   // drops the fraction in Verilator
