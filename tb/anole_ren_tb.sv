@@ -2836,6 +2836,8 @@ module anole_ren_tb;
       expect_read(ADDR_CTRL, 7, 0);
       cycles(rng.range(40, 80));
     end
+
+    test_clear_reset();
   endtask
 
   // Nothing answers while the APB reset is asserted
@@ -3083,6 +3085,194 @@ module anole_ren_tb;
       wait_ready();
       cycles(4);
     end
+
+    test_status_read();
+  endtask
+
+  // ==========================================================================
+  // status_read
+  // ==========================================================================
+
+  // Read data may change only at a rising pclk edge
+  realtime pclk_rose_at;
+
+  always @(posedge pclk)
+    pclk_rose_at = $realtime;
+
+  always @(apb_prdata)
+    if ($realtime > 0 && $realtime != pclk_rose_at)
+      fail($sformatf("apb_prdata changes to %h at %0.3f ns, between pclk edges", apb_prdata, $realtime));
+
+  // STATUS stays on apb_prdata after a STATUS read while the bus is idle
+  task automatic status_edges(logic wanted, output int edges);
+    edges = 0;
+    while (apb_prdata[0] !== wanted && edges < 10) begin
+      @(posedge pclk);
+      #0.1;
+      edges++;
+    end
+  endtask
+
+  // rst_n falls just before or after the pclk edge that ends a STATUS read,
+  // or between edges, and rises at several points of a pclk cycle
+  task automatic test_status_read();
+    logic [31:0] rdata;
+    bit          error;
+    int          waits;
+    bit          aborted;
+    int          rise;
+    int          fall;
+    real         fall_offset [5] = '{-0.02, 0.02, -0.3, 0.3, -4.6};
+    real         rise_delay [5]  = '{1.0, 9.5, 5.0, 8.8, 3.3};
+
+    // STATUS clears after the reset that starts the run
+    drain();
+    repeat (6) @(posedge pclk);
+    expect_read(ADDR_STATUS, 0, 0);
+
+    foreach (fall_offset[n]) begin
+      fork
+        apb_access(0, ADDR_STATUS, 0, rdata, error, waits, aborted);
+        begin
+          repeat (2) @(posedge pclk);
+          #(10.0 + fall_offset[n]);
+          rst_n = 0;
+          #0.01;
+          if (apb_prdata[0] !== 1'b0)
+            fail("STATUS[0] follows rst_n before a pclk edge");
+          status_edges(1, rise);
+        end
+      join
+      if (error || rdata !== 32'd0)
+        fail($sformatf("STATUS read with rst_n falling %0.2f ns from its last edge gives %h, pslverr %0d",
+                       fall_offset[n], rdata, error));
+      if (rise != 2)
+        fail($sformatf("STATUS[0] rises %0d pclk edges after rst_n falls, expected 2", rise));
+
+      @(posedge pclk);
+      #(rise_delay[n]);
+      rst_n = 1;
+      status_edges(0, fall);
+      if (fall != 4 && fall != 5)
+        fail($sformatf("STATUS[0] falls %0d pclk edges after rst_n rises, expected 4 or 5", fall));
+      $display("rst_n falling %0.2f ns from the read's last edge: STATUS[0] rises at pclk edge %0d, falls at edge %0d after rst_n rises",
+               fall_offset[n], rise, fall);
+
+      wait_ready();
+      cycles(20);
+      expect_read(ADDR_STATUS, 0, 0);
+    end
+  endtask
+
+  // ==========================================================================
+  // clear_reset
+  // ==========================================================================
+
+  // The time is taken into a real first, because a cast of $realtime itself
+  // drops the fraction in Verilator
+  function automatic longint now_ps();
+    real now;
+    now = $realtime;
+    return longint'(now * 1000.0);
+  endfunction
+
+  function automatic longint modulo(longint value, longint divisor);
+    longint remainder;
+    remainder = value % divisor;
+    return remainder < 0 ? remainder + divisor : remainder;
+  endfunction
+
+  // With a 4 ns clk, one stretched high phase moves the rising clk edges to
+  // offset ns after the rising pclk edge returned in base
+  task automatic align_clk(real offset, output longint base);
+    longint offset_ps;
+    longint fall_ps;
+    longint high_ps;
+    offset_ps = longint'(offset * 1000.0);
+    @(posedge pclk);
+    base = now_ps();
+    @(negedge clk);
+    fall_ps = now_ps();
+    #0.5;
+    high_ps = 1000 + modulo(base + offset_ps - fall_ps - 5000, 4000);
+    period_ns = 2.0 * real'(high_ps) / 1000.0;
+    @(posedge clk);
+    #0.5;
+    period_ns = 4.0;
+    @(posedge clk);
+    if (modulo(now_ps() - base - offset_ps, 4000) != 0)
+      fail($sformatf("clk edge at %0d ps is not %0d ps after a pclk edge", now_ps(), offset_ps));
+  endtask
+
+  // A CLEAR write cut short by an APB reset 1 ns after the pclk edge that
+  // raises the request, with the core's capture edge before, at or after the
+  // pclk edge that takes the reset
+  task automatic test_clear_reset();
+    logic [31:0] rdata;
+    bit          error;
+    int          waits;
+    bit          aborted;
+    real         rated;
+    longint      base;
+    logic [31:0] prior [EVENTS];
+    logic [31:0] later [EVENTS];
+    bit          unchanged;
+    bit          zeroed;
+    bit          counting;
+    string       outcome;
+    real         clk_offset [4] = '{2.0, 1.0, 3.0, 0.5};
+
+    stim.workload();
+    commit_on  = 1;
+    commit_pct = 100;
+    ckfree_on  = 1;
+    rated      = period_ns;
+    period_ns  = 4.0;
+    cycles(4);
+
+    foreach (clk_offset[n]) begin
+      traffic_on = 1;
+      cycles(60);
+      drain();
+      for (int c = 0; c < EVENTS; c++)
+        read_counter(c, prior[c]);
+
+      align_clk(clk_offset[n], base);
+      @(posedge pclk);
+      while (modulo(now_ps() - base, 20000) != 10000)
+        @(posedge pclk);
+      fork
+        apb_access(1, ADDR_CLEAR, 1, rdata, error, waits, aborted);
+        begin
+          repeat (2) @(posedge pclk);
+          apb_reset_pulse();
+        end
+      join
+      if (!aborted)
+        fail("the CLEAR write ended although the APB reset came first");
+      expect_read(ADDR_CTRL, 7, 0);
+      cycles(10);
+
+      unchanged = 1;
+      zeroed    = 1;
+      counting  = 0;
+      for (int c = 0; c < EVENTS; c++) begin
+        read_counter(c, later[c]);
+        unchanged = unchanged && later[c] == prior[c];
+        zeroed    = zeroed && later[c] == 0;
+        counting  = counting || prior[c] != 0;
+      end
+      if (!counting)
+        fail("no counter had counted before the CLEAR");
+      else if (!unchanged && !zeroed)
+        fail($sformatf("a CLEAR cut short by an APB reset leaves UOPS %0d of %0d, MOVES %0d of %0d",
+                       later[EV_UOPS], prior[EV_UOPS], later[EV_MOVES], prior[EV_MOVES]));
+      outcome = zeroed ? "every counter cleared" : unchanged ? "no counter cleared" : "counters partly cleared";
+      $display("CLEAR cut short by an APB reset, clk edges %0.1f ns after the request's pclk edge: %s", clk_offset[n], outcome);
+    end
+
+    period_ns = rated;
+    cycles(4);
   endtask
 
   // ==========================================================================
@@ -3500,6 +3690,8 @@ module anole_ren_tb;
       "apb":          test_apb();
       "restart_chain": test_restart_chain();
       "full_window":  test_full_window();
+      "status_read":  test_status_read();
+      "clear_reset":  test_clear_reset();
       default:        fail($sformatf("unknown test %s", test));
     endcase
 
