@@ -57,7 +57,8 @@
       "+test=limits",
       "+test=reset_core",
       "+test=reset_apb",
-      "+test=apb"
+      "+test=apb",
+      "+test=held_copies"
     ]
   },
   "spec": "doc/specification.rst",

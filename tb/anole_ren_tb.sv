@@ -2234,6 +2234,92 @@ module anole_ren_tb;
   endtask
 
   // ==========================================================================
+  // held copies
+  // ==========================================================================
+
+  // Four cluster 0 micro-ops that write r(4k+1) to r(4k+4)
+  function automatic ren_stim_group held_producers(int round);
+    ren_stim_group group;
+    group = new();
+    for (int l = 0; l < 4; l++)
+      group.add(make_uop(CLASS_ALU, 0, 0, 1, 5'(4 * round + 1 + l), 0, 0, 0, 0, 0, 0));
+    return group;
+  endfunction
+
+  // Four cluster 1 micro-ops that read those registers, with a branch in slot 4
+  function automatic ren_stim_group held_consumers(int round, bit branch);
+    ren_stim_group group;
+    group = new();
+    for (int l = 0; l < 4; l++)
+      group.add(make_uop(CLASS_STORE, 1, 0, 0, 0, 1, 5'(4 * round + 1 + l), 0, 0, 0, 0));
+    if (branch)
+      group.add(make_uop(CLASS_BRANCH, 1, 1, 0, 0, 0, 0, 0, 0, 0, 0));
+    return group;
+  endfunction
+
+  // Squash after the branch in slot 4 once it has left, with the given keep
+  task automatic squash_consumers(ren_stim_group group, int keep);
+    int waited;
+    waited = 0;
+    while (group.seqs.size() < 5 && waited < 200) begin
+      cycles(1);
+      waited++;
+    end
+    if (group.seqs.size() < 5) begin
+      fail("consumer group never decoded");
+      return;
+    end
+    sq_req_seq = group.seqs[4];
+    request_squash(SQ_SEQ, keep);
+    cycles(6);
+  endtask
+
+  // With disp0_ready low, 16 producers fill link 0 and 16 marked copies of
+  // their values wait in cluster 0. A squash after the last consumer group
+  // keeps its consumers, so their copies stay, and later readers of r13 to
+  // r16 must find them. With keep 2 the copies of r15 and r16 are dropped
+  // and must be sent again. The rounds after the first squash repeat it on
+  // each new group of readers.
+  task automatic held_phase(int keep, int repeats);
+    ren_stim_group consumers;
+    drain();
+    clusters.clear_statistics();
+    commit_on         = 0;
+    ckfree_on         = 0;
+    squash_pct        = 0;
+    disp_ready_pct[0] = 0;
+    disp_ready_pct[1] = 100;
+    copy_ready_pct[0] = 100;
+    copy_ready_pct[1] = 100;
+    cycles(2);
+    for (int round = 0; round < 4; round++) begin
+      push_group(held_producers(round));
+      consumers = held_consumers(round, 1);
+      push_group(consumers);
+    end
+    squash_consumers(consumers, keep);
+    for (int n = 0; n < repeats; n++) begin
+      consumers = held_consumers(3, 1);
+      push_group(consumers);
+      squash_consumers(consumers, 5);
+    end
+    push_group(held_consumers(3, 0));
+    wait_fifo();
+    cycles(30);
+    $display("held copies: keep %0d, %0d repeats, at most %0d marked copies waiting", keep, repeats, clusters.most_marked);
+    if (clusters.most_marked != 16)
+      fail($sformatf("held copies: %0d marked copies waited, expected exactly 16", clusters.most_marked));
+    all_ready();
+  endtask
+
+  task automatic test_held_copies();
+    held_phase(5, 0);
+    held_phase(5, 6);
+    held_phase(2, 0);
+    held_phase(2, 6);
+  endtask
+
+  // ==========================================================================
   // limits
   // ==========================================================================
 
@@ -3206,6 +3292,7 @@ module anole_ren_tb;
       "reset_core":   test_reset_core();
       "reset_apb":    test_reset_apb();
       "apb":          test_apb();
+      "held_copies":  test_held_copies();
       default:        fail($sformatf("unknown test %s", test));
     endcase
 
