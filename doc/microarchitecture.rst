@@ -40,11 +40,12 @@ DO    ``ren_disp_link``              Dispatch output register drives the pins,
 
 The cycle after RN is also the update cycle (U) of the count array, in which
 the group's allocation and alias requests, registered at the end of RN, are
-added. The counts and replica macros are written in the U cycle, so that they
-hold the state at the start of the group. The map macros are written in the
-RN cycle of each bundle itself, with the group-start map and the record so
-far, because a squash read in the next cycle would otherwise win over the
-write and restore a record that lacks the second bundle.
+added. The count macros are written in the U cycle, so that they hold the
+counts at the start of the group. The replica macros are written in the cycle
+after each bundle of the group leaves CS (Section 2.5). The map macros are
+written in the RN cycle of each bundle itself, with the group-start map and
+the record so far, because a squash read in the next cycle would otherwise
+win over the write and restore a record that lacks the second bundle.
 
 The RN output register has a skid entry behind it, so that renaming never
 waits on ``cs_ready``. That signal depends on the replica look-up and
@@ -209,24 +210,54 @@ above the fill take the pushes in slice order.
 
 The replica array holds two bits for each register, one for each cluster.
 The home bit is 1 in every reachable state, so only the other-cluster bits of
-the 480 registers in use are flip-flops, and the snapshot carries the home
-bits as constants. An unused number has no flip-flop. Its snapshot field is
-written as 0, its restore field is ignored, and the look-up sees its other
-bit as a constant 1, so CS never asks for a copy of one.
-A pick sets the register's mask to its home bit alone. A scheduled copy sets
-the other bit. A restore sets each mask to the home bit and the snapshot's
-other bit ANDed with the current one. The replay of a restore sets the masks
-of the kept slots' new registers to the home bit alone.
+the 480 registers in use are flip-flops. An unused number has no flip-flop.
+Its snapshot field is written as 0, its restore field is ignored, and the
+look-up sees its other bit as a constant 1, so CS never asks for a copy of
+one. A pick sets the register's mask to its home bit alone. A scheduled copy
+sets the other bit.
+
+A restore must leave the other bit set exactly when a copy of the register's
+current value remains after the squash. CS schedules copies in program order
+on each link, and a squash drops the copies whose age tag is younger than its
+point. The copies that remain are therefore those loaded before the restored
+group reached CS, and the group's own copies whose consumer slot is below the
+keep. Each register in use has, besides its other bit, a group bit and a
+3-bit slot:
+
+============ ===================================================================
+Field        Content
+============ ===================================================================
+Other bit    A copy of the current value has been scheduled
+Group bit    That copy was scheduled by the checkpoint group now in CS, or by
+             the kept slots of the group last restored
+Slot         Consumer slot of the last copy scheduled (the slot of its age tag)
+============ ===================================================================
+
+CS marks the first cycle in which a bundle of a new checkpoint group is
+present, and every group bit is cleared at that edge. In the cycle after each
+bundle of the group leaves CS, the replica macros are written at the group's
+entry. The other-bit field of the word then holds the other bit of every
+register not set by the group, and the home-bit field holds the bits set by
+the group's copies. A restore in c2 sets the other bit when it was set and
+either its other-bit field is set or its home-bit field is set and its slot
+is below the keep. When the flush named the group still tracked in CS, the
+group bits stand in for the home-bit field, because the word can lack the
+copies of a second bundle that was still in CS. The group bits are loaded
+with the kept group copies.
+
+The replay of a restore in c3 sets the masks of the kept slots' new
+registers to the home bit alone unless their group bit is set. Such a
+register can have been picked after the word was written, and its other-bit
+field can then be left from its previous life. In the cycle after c3 the
+restored entry is written again, so that a later squash on it with a larger
+keep restores none of the copies that this squash dropped.
 
 Picks and copy sets are registered at the array and applied to the
 flip-flops one cycle later. The snapshot and a restore see the flip-flops with
 those updates applied, and the look-up compares its index with the registered
 updates, so all three see the state of an array updated at once. The picks
 and copy sets settle late and far from the array, and this keeps them off its
-480 inputs. A replay home set is applied at once. A copy set registered in
-the same cycle then lands after it, where an array updated at once would
-clear the bit. That copy was loaded, and a flush that drops it restores a
-snapshot in which the bit is clear.
+480 inputs.
 
 CS looks up all 24 sources of its bundle. A source that an earlier slot of
 the bundle allocated is taken as home only. A source needs a copy when it is
@@ -297,7 +328,8 @@ c1    ``flush`` with point and ``tail``; pipeline entries younger than the
 c2    A, replica masks and map loaded from the macros; record registered
 c3    Kept slots added to A from the port registers, loaded in c2 from the
       macro word, and the replica home set
-c4    Pickers resume; ``dec_ready`` may be 1
+c4    Pickers resume; ``dec_ready`` may be 1; replica macros written at the
+      restored entry
 ===== ====================================================================
 
 In c2 each kept alias takes an alias port in slot order, because two of
@@ -326,7 +358,9 @@ Macro       Word at entry ``i``
 Count ``j`` A of register ``64j + r`` at bits ``4r+3 : 4r`` for ``r`` from
             0 to 59, and bits 255:240 written as 0
 Replica     Mask of register ``128j + r`` at bits ``2r+1 : 2r``, bit 0 for
-``j``       cluster 0 and bit 1 for cluster 1, and 00 for an unused number
+``j``       cluster 0 and bit 1 for cluster 1, and 00 for an unused number.
+            The other-cluster bit holds the copies scheduled before the
+            group, and the home-cluster bit those of the group itself
 Map         Entries at bits ``10e+9 : 10e`` (register, then zero flag at bit
             9), and record slot ``s`` at bits ``320+17s+16 : 320+17s``
             (valid, destination, zero, alias, register from bit 0 up)
@@ -414,6 +448,8 @@ alias_preg                          the end of RN
 fq_pop0, fq_pop1     in    3, 3     Heads taken by RN this cycle
 ck_alloc             in    1        RN allocates entry ``ck_next`` this cycle
 rep_snap             in    1024     Replica flip-flops, for the snapshot
+rep_snap_we,         in    1, 6     Replica word to write this cycle, after a bundle of
+rep_snap_id                         a checkpoint group leaves CS
 map_snap_we,         in    1,6,456  Map word to write this cycle
 map_snap_id,
 map_snap_data
@@ -435,8 +471,8 @@ rep_restore,         out   1, 1024  Snapshot masks, valid in c2
 rep_restore_data
 rep_home_valid,      out   8, 72    Replay home-only set, valid in c3
 rep_home_preg
-map_restore,         out   1, 456,  Snapshot map word and keep, valid in c2
-map_restore_data,          4
+map_restore,         out   1, 456,  Snapshot map word and keep, valid in c2. The
+map_restore_data,          4        replica restore takes the keep as well
 map_restore_keep
 ==================== ===== ======== =====================================================
 

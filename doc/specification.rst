@@ -174,7 +174,7 @@ Count slices (four per cluster)            8       ``SLICES``
 Numbers per slice                          64      ``SLICE_REGS``
 Registers in use per slice                 60      ``SLICE_USED``
 Count flip-flops (A, R, reserve, low flag) 4,800
-Replica flip-flops (other-cluster bit)     480
+Replica flip-flops (other, group, slot)    2,400
 Count / replica / map macros               8/4/2
 ========================================== ======= ====================
 

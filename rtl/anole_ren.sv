@@ -180,6 +180,8 @@ module anole_ren
   logic [SLICES-1:0]                 pick_valid;
   logic [SLICES*PREG_W-1:0]          pick_preg;
   logic [CLUSTERS*PREGS-1:0]         rep_snap;
+  logic                              rep_snap_we;
+  logic [CKPT_W-1:0]                 rep_snap_id;
   logic                              rep_restore;
   logic [CLUSTERS*PREGS-1:0]         rep_restore_data;
   logic [LANES-1:0]                  rep_home_valid;
@@ -340,6 +342,8 @@ module anole_ren
     .fq_pop1          (fq_pop1),
     .ck_alloc         (ck_alloc),
     .rep_snap         (rep_snap),
+    .rep_snap_we      (rep_snap_we),
+    .rep_snap_id      (rep_snap_id),
     .map_snap_we      (map_snap_we),
     .map_snap_id      (map_snap_id),
     .map_snap_data    (map_snap_data),
@@ -385,6 +389,7 @@ module anole_ren
     .pick_preg        (pick_preg),
     .rep_restore      (rep_restore),
     .rep_restore_data (rep_restore_data),
+    .rep_restore_keep (map_restore_keep),
     .rep_home_valid   (rep_home_valid),
     .rep_home_preg    (rep_home_preg),
     .flush            (flush),
@@ -392,6 +397,8 @@ module anole_ren
     .flush_keep       (flush_keep),
     .flush_tail       (flush_tail),
     .rep_snap         (rep_snap),
+    .rep_snap_we      (rep_snap_we),
+    .rep_snap_id      (rep_snap_id),
     .disp0_valid      (disp0_valid_ungated),
     .disp0_uop        (disp0_uop),
     .disp0_ready      (disp0_ready),

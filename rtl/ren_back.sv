@@ -23,6 +23,7 @@ module ren_back
   input  logic [SLICES*PREG_W-1:0]            pick_preg,
   input  logic                                rep_restore,
   input  logic [CLUSTERS*PREGS-1:0]           rep_restore_data,
+  input  logic [3:0]                          rep_restore_keep,
   input  logic [LANES-1:0]                    rep_home_valid,
   input  logic [LANES*PREG_W-1:0]             rep_home_preg,
 
@@ -33,6 +34,8 @@ module ren_back
   input  logic [CKPT_W-1:0]                   flush_tail,
 
   output logic [CLUSTERS*PREGS-1:0]           rep_snap,
+  output logic                                rep_snap_we,
+  output logic [CKPT_W-1:0]                   rep_snap_id,
 
   // dispatch links
   output logic [LINK_LANES-1:0]               disp0_valid,
@@ -64,6 +67,10 @@ module ren_back
   logic [LANES*SRCS-1:0]                    lookup_present;
   logic [2*COPIES_PER_LINK-1:0]             copy_set_valid;
   logic [2*COPIES_PER_LINK*(PREG_W-1)-1:0] copy_set_preg;
+  logic [2*COPIES_PER_LINK*3-1:0]           copy_set_slot;
+  logic                                     copy_set_group;
+  logic                                     group_start;
+  logic                                     group_live;
   logic [CLUSTERS-1:0]                      cw_open;
   logic [CLUSTERS-1:0]                      cw_entry;
   logic [CLUSTERS-1:0]                      cw_load;
@@ -84,10 +91,15 @@ module ren_back
     .lookup_present   (lookup_present),
     .copy_set_valid   (copy_set_valid),
     .copy_set_preg    (copy_set_preg),
+    .copy_set_slot    (copy_set_slot),
+    .copy_set_group   (copy_set_group),
+    .group_start      (group_start),
+    .group_live       (group_live),
     .pick_valid       (pick_valid),
     .pick_preg        (pick_preg),
     .rep_restore      (rep_restore),
     .rep_restore_data (rep_restore_data),
+    .rep_restore_keep (rep_restore_keep),
     .rep_home_valid   (rep_home_valid),
     .rep_home_preg    (rep_home_preg),
     .rep_snap         (rep_snap)
@@ -106,11 +118,18 @@ module ren_back
     .flush_ckpt      (flush_ckpt),
     .flush_keep      (flush_keep),
     .flush_tail      (flush_tail),
+    .rep_restore     (rep_restore),
     .lookup_cluster  (lookup_cluster),
     .lookup_index    (lookup_index),
     .lookup_present  (lookup_present),
     .copy_set_valid  (copy_set_valid),
     .copy_set_preg   (copy_set_preg),
+    .copy_set_slot   (copy_set_slot),
+    .copy_set_group  (copy_set_group),
+    .group_start     (group_start),
+    .group_live      (group_live),
+    .snap_write      (rep_snap_we),
+    .snap_entry      (rep_snap_id),
     .cw_open         (cw_open),
     .cw_entry        (cw_entry),
     .cw_load         (cw_load),

@@ -36,6 +36,11 @@ module ren_checkpoint
   output logic                                  snap_ce,
   output logic                                  snap_we,
   output logic [CKPT_W-1:0]                     snap_addr,
+  input  logic                                  rep_snap_we,
+  input  logic [CKPT_W-1:0]                     rep_snap_id,
+  output logic                                  rep_ce,
+  output logic                                  rep_we,
+  output logic [CKPT_W-1:0]                     rep_addr,
   output logic                                  map_ce,
   output logic                                  map_we,
   output logic [CKPT_W-1:0]                     map_addr,
@@ -146,9 +151,9 @@ module ren_checkpoint
   end
 
   // ---------------------------------------------------------------- macro control
-  // The counts and replica macros are written in the cycle after the
-  // allocation. A squash read takes the macros in its cycle, and the write it
-  // displaces always belongs to a squashed group.
+  // The count macros are written in the cycle after the allocation. A squash
+  // read takes the macros in its cycle, and the write it displaces always
+  // belongs to a squashed group.
   always_ff @(posedge clk) begin
     if (reset) begin
       snap_pending <= 1'b0;
@@ -162,6 +167,27 @@ module ren_checkpoint
   assign snap_ce   = flush || snap_pending;
   assign snap_we   = snap_pending && !flush;
   assign snap_addr = flush ? sq_ckpt : snap_entry;
+
+  // The replica macros are written after each bundle of a checkpoint group
+  // leaves CS, and the restored entry once more in the cycle after c3, when
+  // the masks hold only the copies that the squash kept. A later squash with
+  // a larger keep on the same entry then restores none of the dropped ones.
+  // A flush can displace the write of a group that it keeps, when that
+  // group's last bundle has just left CS. The replica's group bits still
+  // hold the group's copies then, and the restore takes them instead.
+  logic rep_rewrite;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      rep_rewrite <= 1'b0;
+    end else begin
+      rep_rewrite <= busy_last;
+    end
+  end
+
+  assign rep_ce   = flush || rep_rewrite || rep_snap_we;
+  assign rep_we   = (rep_rewrite || rep_snap_we) && !flush;
+  assign rep_addr = flush ? sq_ckpt : rep_rewrite ? restore_ckpt : rep_snap_id;
   assign map_ce    = flush || map_snap_we;
   assign map_we    = map_snap_we && !flush;
   assign map_addr  = flush ? sq_ckpt : map_snap_id;

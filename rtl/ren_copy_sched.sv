@@ -22,6 +22,7 @@ module ren_copy_sched
   input  logic [CKPT_W-1:0]                        flush_ckpt,
   input  logic [3:0]                               flush_keep,
   input  logic [CKPT_W-1:0]                        flush_tail,
+  input  logic                                     rep_restore,
 
   // replica
   output logic [LANES-1:0]                         lookup_cluster,
@@ -29,6 +30,12 @@ module ren_copy_sched
   input  logic [LANES*SRCS-1:0]                    lookup_present,
   output logic [2*COPIES_PER_LINK-1:0]             copy_set_valid,
   output logic [2*COPIES_PER_LINK*(PREG_W-1)-1:0]  copy_set_preg,
+  output logic [2*COPIES_PER_LINK*3-1:0]           copy_set_slot,
+  output logic                                     copy_set_group,
+  output logic                                     group_start,
+  output logic                                     group_live,
+  output logic                                     snap_write,
+  output logic [CKPT_W-1:0]                        snap_entry,
 
   // wait entries, index is the cluster
   input  logic [CLUSTERS-1:0]                      cw_open,
@@ -241,6 +248,75 @@ module ren_copy_sched
       copy_set_valid[home*COPIES_PER_LINK+1]   = copy_load[home] && need_two[home];
       copy_set_preg[home*COPIES_PER_LINK*(PREG_W-1) +: PREG_W-1]     = op_first[home][PREG_W-2:0];
       copy_set_preg[(home*COPIES_PER_LINK+1)*(PREG_W-1) +: PREG_W-1] = op_second[home][PREG_W-2:0];
+      copy_set_slot[home*COPIES_PER_LINK*3 +: 3]     = op_first[home][PREG_W+AGE_SLOT +: 3];
+      copy_set_slot[(home*COPIES_PER_LINK+1)*3 +: 3] = op_second[home][PREG_W+AGE_SLOT +: 3];
+    end
+  end
+
+  // ---------------------------------------------------------------- group snapshot
+  // The replica snapshot of a checkpoint group is written in the cycle after
+  // each of its bundles leaves CS. group_start marks the first cycle in
+  // which a new group is here, and the replica then starts to collect the
+  // group's own copies. A flush keeps the tracked group only when it is the
+  // restored one, and group_live tells the restore that the replica's group
+  // marks still belong to it.
+  logic              bundle_group;
+  logic [CKPT_W-1:0] bundle_entry;
+  logic              group_valid_q;
+  logic [CKPT_W-1:0] group_entry_q;
+  logic              group_live_q;
+  logic [CKPT_W-1:0] restore_entry_q;
+  logic              snap_write_q;
+  logic [CKPT_W-1:0] snap_entry_q;
+
+  always_comb begin
+    bundle_group = 1'b0;
+    bundle_entry = '0;
+    for (int slot = 0; slot < LANES; slot++) begin
+      if (slot_live[slot] && age[slot][AGE_INGRP]) begin
+        bundle_group = 1'b1;
+        bundle_entry = bundle_entry | age[slot][CKPT_W-1:0];
+      end
+    end
+  end
+
+  assign group_start    = bundle_group && !flush && (!group_valid_q || bundle_entry != group_entry_q);
+  assign copy_set_group = bundle_group;
+  assign group_live     = group_live_q;
+  assign snap_write     = snap_write_q;
+  assign snap_entry     = snap_entry_q;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      group_valid_q   <= 1'b0;
+      group_entry_q   <= '0;
+      group_live_q    <= 1'b0;
+      restore_entry_q <= '0;
+      snap_write_q    <= 1'b0;
+      snap_entry_q    <= '0;
+    end else begin
+      logic              valid;
+      logic [CKPT_W-1:0] entry;
+
+      valid = group_valid_q;
+      entry = group_entry_q;
+      if (rep_restore) begin
+        valid = 1'b1;
+        entry = restore_entry_q;
+      end
+      if (group_start) begin
+        valid = 1'b1;
+        entry = bundle_entry;
+      end
+      if (flush) begin
+        valid           = valid && entry == flush_ckpt;
+        group_live_q    <= valid;
+        restore_entry_q <= flush_ckpt;
+      end
+      group_valid_q <= valid;
+      group_entry_q <= entry;
+      snap_write_q  <= go && done && bundle_group;
+      snap_entry_q  <= bundle_entry;
     end
   end
 

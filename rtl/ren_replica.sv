@@ -18,6 +18,12 @@ module ren_replica
   // without the home bit
   input  logic [2*COPIES_PER_LINK-1:0]       copy_set_valid,
   input  logic [2*COPIES_PER_LINK*(PREG_W-1)-1:0] copy_set_preg,
+  input  logic [2*COPIES_PER_LINK*3-1:0]     copy_set_slot,
+  input  logic                               copy_set_group,
+
+  // group of the bundle in CS
+  input  logic                               group_start,
+  input  logic                               group_live,
 
   // picks, one lane a slice
   input  logic [SLICES-1:0]                  pick_valid,
@@ -26,6 +32,7 @@ module ren_replica
   // restore and replay
   input  logic                               rep_restore,
   input  logic [CLUSTERS*PREGS-1:0]          rep_restore_data,
+  input  logic [3:0]                         rep_restore_keep,
   input  logic [LANES-1:0]                   rep_home_valid,
   input  logic [LANES*PREG_W-1:0]            rep_home_preg,
 
@@ -34,6 +41,7 @@ module ren_replica
 
   localparam int SLICE_W = $clog2(SLICE_REGS);
   localparam int HALF_W  = PREG_W - 1;
+  localparam int SLOT_W  = 3;
 
   // The home bit of every mask is set in every state, so only the bit of the
   // other cluster is stored. Bit p of other_q is register p's other-cluster
@@ -49,6 +57,8 @@ module ren_replica
 
   logic [2*COPIES_PER_LINK-1:0]        copy_valid_q;
   logic [2*COPIES_PER_LINK*HALF_W-1:0] copy_preg_q;
+  logic [2*COPIES_PER_LINK*SLOT_W-1:0] copy_slot_q;
+  logic                                copy_group_q;
   logic [SLICES-1:0]                   pick_valid_q;
   logic [SLICES*SLICE_W-1:0]           pick_index_q;
 
@@ -56,11 +66,15 @@ module ren_replica
     if (reset) begin
       copy_valid_q <= '0;
       copy_preg_q  <= '0;
+      copy_slot_q  <= '0;
+      copy_group_q <= 1'b0;
       pick_valid_q <= '0;
       pick_index_q <= '0;
     end else begin
       copy_valid_q <= copy_set_valid;
       copy_preg_q  <= copy_set_preg;
+      copy_slot_q  <= copy_set_slot;
+      copy_group_q <= copy_set_group;
       pick_valid_q <= pick_valid;
       for (int slice = 0; slice < SLICES; slice++) begin
         pick_index_q[slice*SLICE_W +: SLICE_W] <= pick_preg[slice*PREG_W +: SLICE_W];
@@ -103,6 +117,15 @@ module ren_replica
     end
   end
 
+  // The snapshot of a checkpoint group is written after each of its bundles
+  // leaves CS, so that it holds every copy of the older bundles. Each
+  // register's other bit is split into the part set before the group (the
+  // other-bit field) and the part set by the group's own copies (the
+  // home-bit field, whose value is otherwise a constant 1). group_bit marks
+  // the latter while the group is in CS, and slot holds the lane of the
+  // consumer that each copy was loaded for. A restore keeps a group copy only
+  // when that lane is below the keep, because the squash drops the others.
+
   // per register
   for (genvar p = 0; p < PREGS; p++) begin : g_reg
     localparam int HOME  = p / CLUSTER_NUMBERS;
@@ -111,19 +134,30 @@ module ren_replica
     if (p % SLICE_REGS < SLICE_USED) begin : g_used
       logic                       other;
       logic                       other_next;
+      logic                       group_bit;
+      logic                       group_next;
+      logic [SLOT_W-1:0]          slot;
+      logic [SLOT_W-1:0]          copy_slot;
       logic                       current;
+      logic                       current_group;
       logic                       copy_hit;
       logic                       pick_hit;
       logic                       home_hit;
+      logic                       restore_group;
+      logic                       restore_kept;
       logic [COPIES_PER_LINK-1:0] copy_match;
       logic [LANES-1:0]           home_match;
 
       // copy sets
-      for (genvar lane = 0; lane < COPIES_PER_LINK; lane++) begin : g_copy
-        localparam int SET_LANE = HOME * COPIES_PER_LINK + lane;
-
-        assign copy_match[lane] = copy_valid_q[SET_LANE]
-                                  && copy_preg_q[SET_LANE*HALF_W +: HALF_W] == HALF_W'(p);
+      always_comb begin
+        copy_slot = '0;
+        for (int lane = 0; lane < COPIES_PER_LINK; lane++) begin
+          copy_match[lane] = copy_valid_q[HOME*COPIES_PER_LINK+lane]
+                             && copy_preg_q[(HOME*COPIES_PER_LINK+lane)*HALF_W +: HALF_W] == HALF_W'(p);
+          if (copy_match[lane]) begin
+            copy_slot = copy_slot | copy_slot_q[(HOME*COPIES_PER_LINK+lane)*SLOT_W +: SLOT_W];
+          end
+        end
       end
       assign copy_hit = |copy_match;
 
@@ -141,33 +175,48 @@ module ren_replica
 
       // A clear wins over a copy set in the same cycle. At worst this sends
       // one copy that is not needed, where the other order could omit a
-      // needed one. A replay home set is applied at once, so a copy set of the
-      // same cycle, still registered, lands after it. That copy was loaded,
-      // and a flush that drops it restores a snapshot in which the bit is
-      // clear.
-      assign current = (other || copy_hit) && !pick_hit;
+      // needed one.
+      assign current       = (other || copy_hit) && !pick_hit;
+      assign current_group = (group_bit || (copy_hit && copy_group_q)) && !pick_hit;
 
+      // restore
+      assign restore_group = rep_restore_data[2*p+HOME] || (group_bit && group_live);
+      assign restore_kept  = restore_group && {1'b0, slot} < rep_restore_keep;
+
+      // The replay home set clears a kept slot's new register unless a copy
+      // that the squash keeps set it, because its snapshot bit can be left
+      // from the register's previous life.
       always_comb begin
         other_next = current;
+        group_next = current_group;
         if (rep_restore) begin
-          other_next = current && rep_restore_data[2*p+1-HOME];
+          other_next = current && (rep_restore_data[2*p+1-HOME] || restore_kept);
+          group_next = restore_kept || (copy_hit && copy_group_q);
+        end else if (group_start) begin
+          group_next = 1'b0;
         end
-        other_next = other_next && !home_hit;
+        other_next = other_next && !(home_hit && !current_group);
       end
 
       always_ff @(posedge clk) begin
         if (reset) begin
-          other <= 1'b0;
+          other     <= 1'b0;
+          group_bit <= 1'b0;
+          slot      <= '0;
         end else begin
-          other <= other_next;
+          other     <= other_next;
+          group_bit <= group_next;
+          if (copy_hit) begin
+            slot <= copy_slot;
+          end
         end
       end
 
       assign other_q[p] = other;
 
       // snapshot word
-      assign rep_snap[2*p+HOME]   = 1'b1;
-      assign rep_snap[2*p+1-HOME] = current;
+      assign rep_snap[2*p+HOME]   = current && current_group;
+      assign rep_snap[2*p+1-HOME] = current && !current_group;
     end else begin : g_unused
       assign other_q[p]      = 1'b1;
       assign rep_snap[2*p]   = 1'b0;

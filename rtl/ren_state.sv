@@ -25,6 +25,8 @@ module ren_state
   input  logic [2:0]                            fq_pop1,
   input  logic                                  ck_alloc,
   input  logic [PREGS*CLUSTERS-1:0]             rep_snap,
+  input  logic                                  rep_snap_we,
+  input  logic [CKPT_W-1:0]                     rep_snap_id,
   input  logic                                  map_snap_we,
   input  logic [CKPT_W-1:0]                     map_snap_id,
   input  logic [AREGS*(PREG_W+1)+LANES*RECORD_W-1:0] map_snap_data,
@@ -71,6 +73,9 @@ module ren_state
   logic                                 snap_ce;
   logic                                 snap_we;
   logic [CKPT_W-1:0]                    snap_addr;
+  logic                                 rep_ce;
+  logic                                 rep_we;
+  logic [CKPT_W-1:0]                    rep_addr;
   logic                                 map_ce;
   logic                                 map_we;
   logic [CKPT_W-1:0]                    map_addr;
@@ -109,6 +114,11 @@ module ren_state
     .snap_ce            (snap_ce),
     .snap_we            (snap_we),
     .snap_addr          (snap_addr),
+    .rep_snap_we        (rep_snap_we),
+    .rep_snap_id        (rep_snap_id),
+    .rep_ce             (rep_ce),
+    .rep_we             (rep_we),
+    .rep_addr           (rep_addr),
     .map_ce             (map_ce),
     .map_we             (map_we),
     .map_addr           (map_addr),
@@ -236,9 +246,9 @@ module ren_state
   for (genvar j = 0; j < REPLICA_RAMS; j++) begin : g_replica_ram
     ren_sram_64x256 u_ram (
       .clk   (clk),
-      .ce    (snap_ce),
-      .we    (snap_we),
-      .addr  (snap_addr),
+      .ce    (rep_ce),
+      .we    (rep_we),
+      .addr  (rep_addr),
       .wdata (rep_snap[j*WORD_W +: WORD_W]),
       .rdata (rep_restore_data[j*WORD_W +: WORD_W])
     );
