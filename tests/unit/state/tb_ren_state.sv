@@ -28,6 +28,8 @@ module tb_ren_state;
   logic [2:0]                         fq_pop1;
   logic                               ck_alloc;
   logic [PREGS*CLUSTERS-1:0]          rep_snap;
+  logic                               rep_snap_we;
+  logic [CKPT_W-1:0]                  rep_snap_id;
   logic                               map_snap_we;
   logic [CKPT_W-1:0]                  map_snap_id;
   logic [MAP_SNAP_W-1:0]              map_snap_data;
@@ -111,6 +113,7 @@ module tb_ren_state;
   int                       model_restore_keep;
   bit                       model_snap_pending;
   int                       model_snap_entry;
+  bit                       model_rewrite;
 
   int                       snap_acquire [CKPTS][PREGS];
   logic [PREGS*CLUSTERS-1:0] snap_replica [CKPTS];
@@ -185,6 +188,8 @@ module tb_ren_state;
     fq_pop1       = '0;
     ck_alloc      = 1'b0;
     rep_snap      = '0;
+    rep_snap_we   = 1'b0;
+    rep_snap_id   = '0;
     map_snap_we   = 1'b0;
     map_snap_id   = '0;
     map_snap_data = '0;
@@ -292,6 +297,12 @@ module tb_ren_state;
     map_snap_data = next_map_data;
     for (int w = 0; w < PREGS*CLUSTERS/32; w++) begin
       rep_snap[w*32 +: 32] = $urandom();
+    end
+    rep_snap_we = model_snap_pending;
+    rep_snap_id = CKPT_W'(model_snap_entry);
+    if (!model_snap_pending && model_allocated > 0 && $urandom_range(0, 9) == 0) begin
+      rep_snap_we = 1'b1;
+      rep_snap_id = CKPT_W'((model_tail + CKPTS - 1) % CKPTS);
     end
 
     // ------------------------------------------------------------ this bundle
@@ -540,8 +551,10 @@ module tb_ren_state;
     // snapshot writes lose to the squash read
     if (model_snap_pending && !model_flush) begin
       snap_acquire[model_snap_entry] = model_acquire;
-      snap_replica[model_snap_entry] = rep_snap;
       snap_written[model_snap_entry] = 1'b1;
+    end
+    if ((model_rewrite || rep_snap_we) && !model_flush) begin
+      snap_replica[model_rewrite ? model_restore_ckpt : int'(rep_snap_id)] = rep_snap;
     end
     if (map_snap_we && !model_flush) begin
       snap_map[map_snap_id] = map_snap_data;
@@ -615,8 +628,9 @@ module tb_ren_state;
         keep_limit[(model_tail + CKPTS - 1) % CKPTS]   = LANES;
       end
     end
-    model_replay = model_load && !model_flush;
-    model_load   = model_flush;
+    model_rewrite = model_replay && !model_flush;
+    model_replay  = model_load && !model_flush;
+    model_load    = model_flush;
 
     // the requests are registered and counted next cycle
     next_alloc   = popped;
@@ -660,6 +674,7 @@ module tb_ren_state;
     model_restore_keep = 0;
     model_snap_pending = 1'b0;
     model_snap_entry   = 0;
+    model_rewrite      = 1'b0;
     next_map_we        = 1'b0;
     next_map_id        = 0;
     next_map_data      = '0;
