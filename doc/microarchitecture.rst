@@ -209,8 +209,9 @@ above the fill take the pushes in slice order.
 -----------------------------------------------------------------------------
 
 The replica array holds two bits for each register, one for each cluster.
-The home bit is 1 in every reachable state, so only the other-cluster bits of
-the 480 registers in use are flip-flops. An unused number has no flip-flop.
+The home bit is 1 in every reachable state, so of the two mask bits only the
+other-cluster bit of each of the 480 registers in use is a flip-flop. An
+unused number has no flip-flop.
 Its snapshot field is written as 0, its restore field is ignored, and the
 look-up sees its other bit as a constant 1, so CS never asks for a copy of
 one. A pick sets the register's mask to its home bit alone. A scheduled copy
@@ -238,12 +239,12 @@ present, and every group bit is cleared at that edge. In the cycle after each
 bundle of the group leaves CS, the replica macros are written at the group's
 entry. The other-bit field of the word then holds the other bit of every
 register not set by the group, and the home-bit field holds the bits set by
-the group's copies. A restore in c2 sets the other bit when it was set and
-either its other-bit field is set or its home-bit field is set and its slot
-is below the keep. When the flush named the group still tracked in CS, the
-group bits stand in for the home-bit field, because the word can lack the
-copies of a second bundle that was still in CS. The group bits are loaded
-with the kept group copies.
+the group's copies. A restore in c2 keeps a set other bit when its other-bit
+field is set, or when its home-bit field is set and its slot is below the
+keep, and clears it otherwise. When the flush named the group still tracked
+in CS, the group bits stand in for the home-bit field, because the word can
+lack the copies of a second bundle that was still in CS. The restore then
+loads the group bits with the group copies that it kept.
 
 The replay of a restore in c3 sets the masks of the kept slots' new
 registers to the home bit alone unless their group bit is set. Such a
