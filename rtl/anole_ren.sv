@@ -180,6 +180,8 @@ module anole_ren
   logic [SLICES-1:0]                 pick_valid;
   logic [SLICES*PREG_W-1:0]          pick_preg;
   logic [CLUSTERS*PREGS-1:0]         rep_snap;
+  logic                              rep_snap_we;
+  logic [CKPT_W-1:0]                 rep_snap_id;
   logic                              rep_restore;
   logic [CLUSTERS*PREGS-1:0]         rep_restore_data;
   logic [LANES-1:0]                  rep_home_valid;
@@ -344,6 +346,8 @@ module anole_ren
     .ck_alloc         (ck_alloc),
     .tail_named       (rn_tail_named | back_tail_named),
     .rep_snap         (rep_snap),
+    .rep_snap_we      (rep_snap_we),
+    .rep_snap_id      (rep_snap_id),
     .map_snap_we      (map_snap_we),
     .map_snap_id      (map_snap_id),
     .map_snap_data    (map_snap_data),
@@ -389,6 +393,7 @@ module anole_ren
     .pick_preg        (pick_preg),
     .rep_restore      (rep_restore),
     .rep_restore_data (rep_restore_data),
+    .rep_restore_keep (map_restore_keep),
     .rep_home_valid   (rep_home_valid),
     .rep_home_preg    (rep_home_preg),
     .flush            (flush),
@@ -397,6 +402,8 @@ module anole_ren
     .flush_tail       (flush_tail),
     .tail_named       (back_tail_named),
     .rep_snap         (rep_snap),
+    .rep_snap_we      (rep_snap_we),
+    .rep_snap_id      (rep_snap_id),
     .disp0_valid      (disp0_valid_ungated),
     .disp0_uop        (disp0_uop),
     .disp0_ready      (disp0_ready),

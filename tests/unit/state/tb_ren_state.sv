@@ -29,6 +29,8 @@ module tb_ren_state;
   logic                               ck_alloc;
   logic [1:0]                         tail_named;
   logic [PREGS*CLUSTERS-1:0]          rep_snap;
+  logic                               rep_snap_we;
+  logic [CKPT_W-1:0]                  rep_snap_id;
   logic                               map_snap_we;
   logic [CKPT_W-1:0]                  map_snap_id;
   logic [MAP_SNAP_W-1:0]              map_snap_data;
@@ -112,6 +114,7 @@ module tb_ren_state;
   int                       model_restore_keep;
   bit                       model_snap_pending;
   int                       model_snap_entry;
+  bit                       model_rewrite;
 
   int                       snap_acquire [CKPTS][PREGS];
   logic [PREGS*CLUSTERS-1:0] snap_replica [CKPTS];
@@ -187,6 +190,8 @@ module tb_ren_state;
     ck_alloc      = 1'b0;
     tail_named    = '0;
     rep_snap      = '0;
+    rep_snap_we   = 1'b0;
+    rep_snap_id   = '0;
     map_snap_we   = 1'b0;
     map_snap_id   = '0;
     map_snap_data = '0;
@@ -294,6 +299,12 @@ module tb_ren_state;
     map_snap_data = next_map_data;
     for (int w = 0; w < PREGS*CLUSTERS/32; w++) begin
       rep_snap[w*32 +: 32] = $urandom();
+    end
+    rep_snap_we = model_snap_pending;
+    rep_snap_id = CKPT_W'(model_snap_entry);
+    if (!model_snap_pending && model_allocated > 0 && $urandom_range(0, 9) == 0) begin
+      rep_snap_we = 1'b1;
+      rep_snap_id = CKPT_W'((model_tail + CKPTS - 1) % CKPTS);
     end
 
     // ------------------------------------------------------------ this bundle
@@ -542,8 +553,10 @@ module tb_ren_state;
     // snapshot writes lose to the squash read
     if (model_snap_pending && !model_flush) begin
       snap_acquire[model_snap_entry] = model_acquire;
-      snap_replica[model_snap_entry] = rep_snap;
       snap_written[model_snap_entry] = 1'b1;
+    end
+    if ((model_rewrite || rep_snap_we) && !model_flush) begin
+      snap_replica[model_rewrite ? model_restore_ckpt : int'(rep_snap_id)] = rep_snap;
     end
     if (map_snap_we && !model_flush) begin
       snap_map[map_snap_id] = map_snap_data;
@@ -617,8 +630,9 @@ module tb_ren_state;
         keep_limit[(model_tail + CKPTS - 1) % CKPTS]   = LANES;
       end
     end
-    model_replay = model_load && !model_flush;
-    model_load   = model_flush;
+    model_rewrite = model_replay && !model_flush;
+    model_replay  = model_load && !model_flush;
+    model_load    = model_flush;
 
     // the requests are registered and counted next cycle
     next_alloc   = popped;
@@ -662,6 +676,7 @@ module tb_ren_state;
     model_restore_keep = 0;
     model_snap_pending = 1'b0;
     model_snap_entry   = 0;
+    model_rewrite      = 1'b0;
     next_map_we        = 1'b0;
     next_map_id        = 0;
     next_map_data      = '0;
