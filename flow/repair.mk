@@ -109,3 +109,24 @@ repair:
 	  cat $(REPAIR_REPORTS)/repair_slew.rpt; echo; \
 	  cat $(REPAIR_REPORTS)/final_summary.rpt; } > $(REPAIR_SUMMARY)
 	cat $(REPAIR_SUMMARY)
+
+# Worst path from each reset to the pins that it reaches without a clock
+# edge, in each mode and corner, on the repaired layout by default. A pin
+# that no path reaches fails the target, as does a missed bound.
+RESET_PATHS_RESULTS ?= $(REPAIR_RESULTS)
+RESET_PATHS_OUT     ?= $(LAYOUT_DIR)/reset_paths.txt
+
+.PHONY: reset-paths
+
+reset-paths:
+	printf '  %-6s %-8s %-8s %-15s %9s %9s %9s\n' mode corner reset pin arrival required slack \
+	    > $(RESET_PATHS_OUT)
+	status=0; \
+	for mode in func shift; do \
+	    sdc=$(FUNC_SDC); [ $$mode = shift ] && sdc=$(SHIFT_SDC); \
+	    REPAIR_ODB=$(RESET_PATHS_RESULTS)/6_final.odb REPAIR_SPEF=$(RESET_PATHS_RESULTS)/6_final.spef \
+	    REPAIR_LOAD_SDC=$$sdc REPAIR_TIMING_MODE=$$mode RESET_PATHS_REPORT=$(abspath $(RESET_PATHS_OUT)) \
+	    $(REPAIR_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/repair_reset_paths.tcl \
+	        RUN_LOG_NAME_STEM=reset_paths_$$mode > /dev/null || status=1; \
+	done; \
+	cat $(RESET_PATHS_OUT); exit $$status
