@@ -184,14 +184,27 @@ module ren_apb
   );
 
   // A new request waits until the previous handshake has returned to zero
-  assign start         = (state == IDLE) & access & crossing & !core_in_reset_seen & !acknowledge_seen;
+  assign start         = (state == IDLE) & access & crossing & !core_in_reset_seen & !acknowledge_seen
+                       & !request & !apb_reset;
   assign control_write = (state == IDLE) & access & apb_pwrite & select_control;
 
-  // The clear flag and index load only when a request starts. The APB reset
-  // leaves them alone, because the core can still capture a request that the
-  // reset has cut short.
+  // The request and its clear flag and index are kept through an APB reset,
+  // because the core may already have seen the request at any clk period.
+  // The request falls once the acknowledge is seen, and a new one starts only
+  // after the handshake has returned to zero, so the lines stay still while
+  // the core can capture them. A core reset, which holds the acknowledge
+  // high, also clears the request.
   always_ff @(posedge pclk) begin
-    if (start && !apb_reset) begin
+    if (acknowledge_seen) begin
+      request <= 1'b0;
+    end
+    else if (start) begin
+      request <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge pclk) begin
+    if (start) begin
       request_clear <= select_clear;
       request_index <= counter_offset[4:2];
     end
@@ -206,7 +219,6 @@ module ren_apb
   always_ff @(posedge pclk) begin
     if (apb_reset) begin
       state     <= IDLE;
-      request   <= 1'b0;
       read_data <= '0;
       error     <= 1'b0;
     end
@@ -214,16 +226,14 @@ module ren_apb
       case (state)
         IDLE: begin
           if (start) begin
-            state   <= REQUEST;
-            request <= 1'b1;
-            error   <= 1'b0;
+            state <= REQUEST;
+            error <= 1'b0;
           end
         end
 
         REQUEST: begin
           error <= error | core_in_reset_seen;
           if (acknowledge_seen) begin
-            request   <= 1'b0;
             read_data <= hold;
             if (error || core_in_reset_seen) begin
               state <= DONE;

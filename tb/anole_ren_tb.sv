@@ -3357,6 +3357,42 @@ module anole_ren_tb;
       $display("CLEAR cut short by an APB reset, clk edges %0.1f ns after the request's pclk edge: %s", clk_offset[n], outcome);
     end
 
+    // With clk slower than pclk the core can still see the cut request when
+    // the next counter read begins, just after the APB reset. That read must
+    // wait for the handshake to return to zero.
+    period_ns = 40.0;
+    cycles(4);
+    for (int n = 0; n < 9; n++) begin
+      traffic_on = 1;
+      cycles(20);
+      drain();
+      for (int c = 0; c < EVENTS; c++)
+        read_counter(c, prior[c]);
+      fork
+        apb_access(1, ADDR_CLEAR, 1, rdata, error, waits, aborted);
+        begin
+          repeat (2 + n) @(posedge pclk);
+          apb_reset_pulse();
+        end
+      join
+      if (!aborted)
+        fail("the CLEAR write ended although the APB reset came first");
+      for (int c = 0; c < EVENTS; c++)
+        read_counter(c, later[c]);
+      unchanged = 1;
+      zeroed    = 1;
+      for (int c = 0; c < EVENTS; c++) begin
+        unchanged = unchanged && later[c] == prior[c];
+        zeroed    = zeroed && later[c] == 0;
+      end
+      if (!unchanged && !zeroed)
+        fail($sformatf("a CLEAR cut short by an APB reset at a 40 ns clk leaves UOPS %0d of %0d",
+                       later[EV_UOPS], prior[EV_UOPS]));
+      outcome = zeroed ? "every counter cleared" : unchanged ? "no counter cleared" : "counters partly cleared";
+      $display("CLEAR cut short by an APB reset %0d pclk edges in, 40 ns clk: %s", 2 + n, outcome);
+      expect_read(ADDR_CTRL, 7, 0);
+    end
+
     period_ns = rated;
     cycles(4);
   endtask
