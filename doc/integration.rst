@@ -358,11 +358,13 @@ The core's reset reaches the APB domain through a two-stage synchronizer.
 ``STATUS[0]`` and the errors both come from its output, so ``STATUS[0]``
 changes only at a rising ``pclk`` edge, a few edges after ``rst_n`` (the
 Anole-REN Interface, Section 8). The counter request enters the core domain
-through a two-stage synchronizer. Its clear flag and counter index are loaded
-when a request starts and are left alone by the APB reset, so they hold from
-before the synchronized request rises until it falls, and the core reads them
-without a synchronizer. A ``CLEAR`` write that an APB reset ends therefore
-clears every counter or none.
+through a two-stage synchronizer. The APB reset leaves the request, its clear
+flag and its counter index alone: the request falls only once acknowledged,
+and the flag and index load only when a request starts after the last
+handshake has returned to zero. They therefore hold from before the
+synchronized request rises until it falls, at any ``clk`` period, and the
+core reads them without a synchronizer. A ``CLEAR`` write that an APB reset
+ends therefore clears every counter or none.
 
 9 Power
 =======

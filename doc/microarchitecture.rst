@@ -548,9 +548,14 @@ ren_apb           ``pclk``, ``presetn``, the ``apb_*`` ports, ``scan_mode``,
 In ``ren_apb`` the core-in-reset flag, set by ``rst_n`` and held until the
 core's synchronized reset has been seen in ``pclk``, passes through a
 ``ren_sync`` whose output drives both ``STATUS[0]`` and the transfer errors.
-The counter request's clear flag and index load only when a request starts
-and have no reset, because the core can still capture a request that an APB
-reset has cut short.
+The counter request and its clear flag and index are kept through an APB
+reset, because the core may already have seen the request. The request falls
+once the acknowledge is seen in ``pclk``, and a new request starts only when
+the request and the synchronized acknowledge are both low, so the flag and
+index, which load only at a start, stay still while the core can capture
+them at any ``clk`` period. An access that needs the handshake waits, with
+``apb_pready`` low, until a request left from before an APB reset has
+returned to zero.
 
 Core flip-flops use ``reset`` synchronously. Only the reset synchronizers
 have an asynchronous reset.
