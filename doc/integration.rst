@@ -341,6 +341,10 @@ restored, or whose entry is free. After the restore ends, however, it takes
 a squash on the restored entry with a larger keep. The reorder buffer must
 therefore send no squash for a micro-op that an earlier squash discarded.
 
+The reorder buffer takes ``sq_ckpt`` and ``sq_keep`` from a micro-op that
+has transferred on a dispatch link, so a squash never names a group whose
+first bundle has not left the copy scheduler.
+
 The block accepts decode again four cycles after ``sq_valid``, within the
 specification's bound of seven.
 

@@ -456,7 +456,9 @@ value at one instant during the read's handshake. A counter read or a
 ``CLEAR`` write with bit 0 set takes 7 wait states when the ``clk`` period is
 at most 2 ns, and more with a slower ``clk``, at most
 7 + 2 x ceil(4 x T\ :sub:`clk` / T\ :sub:`pclk`), since its handshake
-crosses into the core domain and back twice.
+crosses into the core domain and back twice. The first such access after an
+APB reset that ended one first waits for that handshake to return to zero,
+which can add as many wait states again.
 A read whose handshake a core reset interrupts before the value is captured
 ends with ``apb_pslverr``. A core reset that begins in the last cycles of a
 read, after the capture, may let the read end with OKAY and the value from

@@ -192,10 +192,12 @@ module ren_apb
   // because the core may already have seen the request at any clk period.
   // The request falls once the acknowledge is seen, and a new one starts only
   // after the handshake has returned to zero, so the lines stay still while
-  // the core can capture them. A core reset, which holds the acknowledge
-  // high, also clears the request.
+  // the core can capture them. The request has no reset of its own. The
+  // core-in-reset flag clears it, since the core holds the acknowledge high
+  // through its reset and so captures nothing, even where a short core reset
+  // at power-up gives pclk no edge with the acknowledge high.
   always_ff @(posedge pclk) begin
-    if (acknowledge_seen) begin
+    if (acknowledge_seen || core_in_reset_seen) begin
       request <= 1'b0;
     end
     else if (start) begin

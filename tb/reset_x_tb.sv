@@ -133,6 +133,8 @@ module reset_x_tb;
   // Sequence
   // ==========================================================================
 
+  int waits;
+
   initial begin
     rst_n       = 0;
     presetn     = 0;
@@ -153,13 +155,25 @@ module reset_x_tb;
     apb_pwrite  = 0;
     apb_pwdata  = 0;
 
-    // reset, watched from the third edge of each clock
-    repeat (3) @(posedge pclk);
-    watch = 1;
-    repeat (4) @(posedge pclk);
-    presetn = 1;
-    @(negedge clk);
-    rst_n = 1;
+    // Reset, watched from the third edge of each clock. With
+    // +short_core_reset the core reset lasts only two clk edges, before the
+    // first pclk edge, while the APB reset spans four pclk edges.
+    if ($test$plusargs("short_core_reset")) begin
+      #2.2;
+      rst_n = 1;
+      repeat (4) @(posedge clk);
+      watch = 1;
+      repeat (3) @(posedge pclk);
+      presetn = 1;
+    end
+    else begin
+      repeat (3) @(posedge pclk);
+      watch = 1;
+      repeat (4) @(posedge pclk);
+      presetn = 1;
+      @(negedge clk);
+      rst_n = 1;
+    end
 
     // a few groups of plain micro-ops
     repeat (6) @(negedge clk);
@@ -180,7 +194,7 @@ module reset_x_tb;
     end
     dec_valid = 0;
 
-    // one APB read
+    // A CTRL read, then a counter read through the handshake, which must end
     @(posedge pclk);
     apb_psel  <= 1;
     apb_paddr <= ADDR_CTRL;
@@ -189,6 +203,24 @@ module reset_x_tb;
     @(posedge pclk);
     apb_psel    <= 0;
     apb_penable <= 0;
+
+    @(posedge pclk);
+    apb_psel  <= 1;
+    apb_paddr <= ADDR_COUNTER;
+    @(posedge pclk);
+    apb_penable <= 1;
+    waits = 0;
+    @(posedge pclk);
+    while (apb_pready !== 1'b1 && waits < 60) begin
+      waits++;
+      @(posedge pclk);
+    end
+    apb_psel    <= 0;
+    apb_penable <= 0;
+    if (apb_pready !== 1'b1) begin
+      unknown++;
+      $error("counter read after reset did not end in 60 pclk edges");
+    end
 
     repeat (40) @(negedge clk);
     if (unknown == 0 && checked > 0)

@@ -22,14 +22,22 @@ if [ -z "${command// /}" ]; then
   exit 2
 fi
 
-log="$build/reset_x.log"
-# shellcheck disable=SC2086
-$command > "$log" 2>&1
-status=$?
-grep -E 'RESET X|unknown' "$log"
-if [ "$status" -eq 0 ] && grep -q 'RESET X PASS' "$log" && ! grep -q 'unknown' "$log"; then
+# Both resets held together, then a short core reset at power-up
+failed=0
+for mode in long short_core_reset; do
+  log="$build/reset_x_$mode.log"
+  # shellcheck disable=SC2086
+  $command +$mode > "$log" 2>&1
+  status=$?
+  echo "$mode:"
+  grep -E 'RESET X|unknown|did not end' "$log"
+  if [ "$status" -ne 0 ] || ! grep -q 'RESET X PASS' "$log" || grep -q 'unknown\|did not end' "$log"; then
+    echo "FAIL, see $log"
+    failed=1
+  fi
+done
+if [ "$failed" -eq 0 ]; then
   echo "pass"
   exit 0
 fi
-echo "FAIL, see $log"
 exit 1
