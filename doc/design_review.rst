@@ -18,7 +18,10 @@ design of that revision, in the Anole-REN Microarchitecture, was reviewed
 once more by a reviewer who had only the requirements, the specification and
 the change (D1 onward). Every fix is part of the Anole-REN Specification, Interface and
 Microarchitecture. A later change to the architecture is reviewed the same
-way and adds its rows here.
+way and adds its rows here. The repairs after the base's sign-off
+(Anole-REN Specification, Section 12) changed the architecture in three
+places, whose failing cases are rows D5 to D7, and working cases through the
+changed documents and RTL gave D8 to D11.
 
 1 Findings
 ==========
@@ -203,14 +206,55 @@ D4   The specification still sent the ready inputs to   Moderate The Anole-REN S
      buffers after the ready registers' gates, and
      named the old frozen RTL.
 
-D5   Micro-op X, older than every entry (the tag of     Serious  The entry just before the oldest is not allocated  ``test=full_window`` (X with
-     reset, entry 63), waits in the disp0 output                 while a register of the block holds a lane whose   the tag of reset or of a
-     register while 64 groups with a branch take                 tag names it. A registered flag, one cycle late,   reused entry, a held copy and
-     entries 0 to 63. Tail then equals head, so the              looks at the entry that tail names next. The       its consumer, the 64th entry
-     younger test places entry 63, now the newest,               Anole-REN Interface, Sections 3.5, 3.7 and 5,      after X leaves),
+D5   Micro-op X, older than every entry (the tag of     Serious  The entry just before the oldest is not allocated  ``test=limits`` (full-window
+     reset, entry 63), waits in the disp0 output                 while a register of the block holds a lane whose   shapes: X with the tag of
+     register while 64 groups with a branch take                 tag names it. A registered flag, one cycle late,   reset or of a reused entry, a
+     entries 0 to 63. Tail then equals head, so the              looks at the entry that tail names next. The       held copy and its consumer, the
+     younger test places entry 63, now the newest,               Anole-REN Interface, Sections 3.5, 3.7 and 5,      64th entry after X leaves),
      after any point, and squash (5, keep 2) drops X,            gives the rule, and a held copy whose producer has ``make link-cones``
      which never transfers. Lanes and copies whose tag           arrived goes with that producer.
      names a freed entry given out again are lost
      alike, and so is a held copy at a cluster that
      applies the interface's rule.
+
+D6   Four producer groups for cluster 0 and four        Serious  Each register has a group bit and a consumer slot. ``test=copies`` (held-copy
+     consumer groups with a branch for cluster 1 fill            The replica snapshot is written after each bundle  phases at keeps 5 and 2, six
+     the held copies with 16 marked copies while disp0           of a group leaves CS, with the copies before the   repeats), the bound of 16 in
+     is not ready. A squash on the last consumer group           group and the group's own copies apart. A restore  the cluster model,
+     keeps all four consumers. The restore ANDs the              keeps a group copy only when its slot is below the ``test=replica``
+     snapshot, written at the group's start, with the            keep, and a dropped copy still clears its bit (F2,
+     current bits, so it clears the bits that the kept           S6).
+     copies set, and the next consumers of the same
+     registers get 20 marked copies, 40 after six such
+     squashes.
+
+D7   A CLEAR write is cut short by an APB reset that    Serious  The request, its clear flag and its index are kept ``test=reset_apb`` (CLEAR cut
+     clears the request's clear flag and index at the            through an APB reset. The request falls only once  at four ``clk`` phases and
+     edge where the core captures the request (4 ns              acknowledged, and a new request starts only when   nine points at a 40 ns
+     ``clk``), or a counter read begun just after the            the request and the synchronized acknowledge are   ``clk``), the assertion
+     APB reset loads new ones while the core still sees          low.                                               ``request_lines_held``
+     the cut request (40 ns ``clk``). The counters can
+     be left partly cleared.
+
+D8   At power-up the core reset lasts 2.2 ns, before    Moderate The synchronized core-in-reset flag clears the     ``make reset-x`` (second
+     the first ``pclk`` edge, so no ``pclk`` edge sees           request. The core holds the acknowledge high       power-up with the short core
+     the acknowledge high and the request, which has no          through its reset, so it captures nothing that     reset and a counter read)
+     reset, stays unknown. The first counter read never          this clears.
+     ends in a four-state simulation, and in silicon
+     one unrequested handshake may run.
+
+D9   With a 40 ns ``clk`` the first counter read after  Minor    The Anole-REN Interface, Section 7, states that    Document change only
+     an APB reset that ended one waits for the earlier           such an access can take as many wait states again.
+     handshake and takes 43 wait states, over the bound
+     of 39 that the Anole-REN Interface, Section 7,
+     gave.
+
+D10  The Anole-REN Specification, Sections 4.2 and 8.4, Minor    Both sections give the figures of the repaired     Document change only
+     still gave the cells and flip-flops of the RTL              RTL.
+     before D5 to D7.
+
+D11  Unconfirmed: a squash that names a group before    Minor    No RTL change. The Anole-REN Integration Notes,    Document change only
+     its first bundle has left CS would restore a                Section 7.3, state that the squash point comes
+     replica word from the entry's previous use.                 from a micro-op that has transferred, which a
+                                                                 reorder buffer needs to know the point at all.
 ==== ================================================== ======== ================================================== ==============================
