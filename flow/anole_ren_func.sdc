@@ -106,9 +106,23 @@ set_false_path -hold -from [get_clocks apb_clk]  -to [get_clocks core_clk]
 # ============================================================================
 
 # Both resets assert asynchronously and are released through two-flop reset
-# synchronizers, so only their wire delay is bounded.
+# synchronizers. The timer follows a flip-flop's clear pin to its output only
+# with this variable set, and without it the paths from the resets through
+# the synchronizers to the gated pins go untimed. The global name keeps the
+# setting where this file is sourced inside a procedure.
+set ::sta_preset_clear_arcs_enabled 1
+
+# Every path from a reset is bounded by one core period. At an output the
+# bound takes in the output delay, so the gated core pins fall within their
+# block share of the port budget.
 set_max_delay 1071.4 -from [get_ports {rst_n presetn}]
 set_false_path -hold -from [get_ports {rst_n presetn}]
+
+# presetn reaches apb_pready and apb_pslverr through the APB reset
+# synchronizer, and rst_n reaches STATUS[0] on apb_prdata through the
+# core-in-reset flag. These outputs keep their 4 ns output delay on top of
+# the core period.
+set_max_delay 5071.4 -from [get_ports {rst_n presetn}] -to [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
 
 # Scan ports carry no data in this mode. Their wires are bounded so that the
 # chains stay short once they are stitched. The layout's repair drops this

@@ -101,6 +101,9 @@ set_false_path -hold -from [get_clocks apb_clk]  -to [get_clocks core_clk]
 # ============================================================================
 
 # The resets reach the flip-flops through the scan bypass here. They stay
-# asynchronous and are held still while the chains shift.
+# asynchronous and are held still while the chains shift. The timer follows
+# the synchronizers' clear pins as in the functional mode.
+set ::sta_preset_clear_arcs_enabled 1
+
 set_max_delay 10000 -from [get_ports {rst_n presetn}]
 set_false_path -hold -from [get_ports {rst_n presetn}]
