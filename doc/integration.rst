@@ -192,12 +192,25 @@ East   ``u_east_reset_sync``  ``u_port_gate_east``   ``disp1_valid[3:0]``,
 ====== ====================== ====================== ==========================
 
 The gated pins fall within the propagation delay from ``rst_n`` through the
-edge's synchronizer and gate, so no transfer completes at a later edge. That
-delay has not been measured on a layout. The functional constraints bound
-every path from ``rst_n`` to one core period. The micro-op and copy buses
-are not gated. The release is synchronous, and the gated flip-flops hold 0
-through the reset and in the cycle of its release, so the gate's release
-never changes a pin.
+clear pin of the edge's synchronizer and the gate. The functional
+constraints bound every path from either reset to one core period,
+1071.4 ps. At an output the bound counts the output delay, so each gated pin
+falls within its block share of the port budget (Section 4), as its clocked
+paths do. The APB outputs keep their 4 ns output delay on top of the core
+period, which gives the bound from ``presetn`` to ``apb_pready`` and
+``apb_pslverr`` that the Anole-REN Interface, Section 8, states. The micro-op
+and copy buses are not gated. The release is synchronous, and the gated
+flip-flops hold 0 through the reset and in the cycle of its release, so the
+gate's release never changes a pin.
+
+The timer follows a flip-flop's clear pin to its output only when
+``sta_preset_clear_arcs_enabled`` is set, and the constraints of both modes
+set it. Sign-off, the layout's repair and the hand-off timing models
+therefore see these paths. A top-level run that reads the delivered
+constraints takes the setting with them, for the whole of its session.
+``make reset-paths`` reports the worst path from each reset to each pin
+that it reaches without a clock edge, on the repaired layout, in both modes
+and at every corner. It fails where a pin has no path or misses its bound.
 
 4 Port Timing
 =============

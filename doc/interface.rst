@@ -459,17 +459,37 @@ A core reset alone clears the map, counts, checkpoints, pipeline, output
 registers and counters, holds ``dec_ready`` low, and leaves the APB
 registers as they are. ``dec_ready`` and every dispatch and copy valid are
 gated at the pins by the core reset as it asserts, without waiting for a
-``clk`` edge, so they fall within the reset's propagation delay of ``rst_n``
-falling (integration notes) and no transfer completes at a later edge. While it is asserted and for two ``clk`` cycles after
-it ends, ``dec_valid``, ``cmt_*`` and ``sq_*`` are ignored and no dispatch or
-copy valid is driven. ``dec_ready`` rises within four ``clk`` cycles of the
-end of the reset. ``STATUS[0]`` is 1 while the core is in reset and until two
-``pclk`` edges after it ends, and never before the core's own reset
-synchronizer has released.
+``clk`` edge. They fall within the bound that the table at the end of this
+section gives, so a transfer can complete at the first ``clk`` edge after
+``rst_n`` falls and at no later one. While the reset is asserted and for two
+``clk`` cycles after it ends, ``dec_valid``, ``cmt_*`` and ``sq_*`` are
+ignored and no dispatch or copy valid is driven. ``dec_ready`` rises within
+four ``clk`` cycles of the end of the reset. ``STATUS[0]`` is 1 while the
+core is in reset and until two ``pclk`` edges after it ends, and never
+before the core's own reset synchronizer has released.
 
 An APB reset alone returns ``CTRL`` to its defaults, which reach the core
 through the synchronizers within four ``clk`` cycles, and ends any APB
-transfer under way with no response. The core goes on renaming.
+transfer under way with no response. It pulls ``apb_pready`` and
+``apb_pslverr`` down without waiting for a ``pclk`` edge. The core goes on
+renaming.
+
+The table gives the bound in functional operation from the fall of each
+reset to the change that it makes at a pin without a clock edge. ``rst_n``
+reaches ``apb_prdata[0]`` during a ``STATUS`` read through the core-in-reset
+flag. The bounds to the core pins are the block's shares of their port
+budgets (the Anole-REN Integration Notes, Sections 3.1 and 4), as for their
+clocked paths.
+
+======= ================================ =========
+Reset   Pins                             Bound
+======= ================================ =========
+rst_n   ``dec_ready``                    559.4 ps
+rst_n   ``disp0_valid``, ``disp1_valid`` 499.4 ps
+rst_n   ``copy0_valid``, ``copy1_valid`` 449.4 ps
+rst_n   ``apb_prdata[0]``                1039.4 ps
+presetn ``apb_pready``, ``apb_pslverr``  1039.4 ps
+======= ================================ =========
 
 9 Test
 ======
