@@ -31,3 +31,20 @@ set_propagated_clock [all_clocks]
 
 write_timing_model -library_name anole_ren_$::env(VIEW_MODE)_$::env(VIEW_CORNER) \
   -cell_name anole_ren $::env(VIEW_LIB)
+
+# Each reset pulls down the pins that it gates without a clock edge, and the
+# model must carry those arcs
+set file [open $::env(VIEW_LIB)]
+set model [read $file]
+close $file
+foreach { reset pin } { rst_n dec_ready presetn apb_pready } {
+  set start [string first "pin(\"$pin\")" $model]
+  set end [string first "pin(\"" $model [expr { $start + 1 }]]
+  if { $end < 0 } {
+    set end [string length $model]
+  }
+  if { $start < 0 || [string first "related_pin : \"$reset\"" \
+      [string range $model $start $end]] < 0 } {
+    error "the model has no arc from $reset to $pin"
+  }
+}
