@@ -207,7 +207,7 @@ The timer follows a flip-flop's clear pin to its output only when
 ``sta_preset_clear_arcs_enabled`` is set, and the constraints of both modes
 set it. Sign-off, the layout's repair and the hand-off timing models
 therefore see these paths. A top-level run that reads the delivered
-constraints takes the setting with them, for the whole of its session.
+constraints takes the setting with them, for everything that it times.
 ``make reset-paths`` reports the worst path from each reset to each pin
 that it reaches without a clock edge, on the repaired layout, in both modes
 and at every corner. It fails where a pin has no path or misses its bound.
