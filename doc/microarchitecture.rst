@@ -448,7 +448,9 @@ one cycle late.
 ``dec_ready`` and the eight dispatch and four copy valid pins each pass one
 AND gate with the inverted core reset from ``ren_reset_sync``. That reset
 asserts asynchronously with ``rst_n``, so the pins fall within its
-propagation delay and no transfer completes at the next edge. The release
+propagation delay, which the functional constraints bound (the Anole-REN
+Interface, Section 8). A transfer can complete at the first edge after
+``rst_n`` falls and at no later one. The release
 stays synchronous. The gates sit in one module of their own, so that the
 netlist keeps them as a group that can be found by name.
 

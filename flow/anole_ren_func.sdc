@@ -119,10 +119,9 @@ set_max_delay 1071.4 -from [get_ports {rst_n presetn}]
 set_false_path -hold -from [get_ports {rst_n presetn}]
 
 # presetn reaches apb_pready and apb_pslverr through the APB reset
-# synchronizer, and rst_n reaches STATUS[0] on apb_prdata through the
-# core-in-reset flag. These outputs keep their 4 ns output delay on top of
-# the core period.
-set_max_delay 5071.4 -from [get_ports {rst_n presetn}] -to [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
+# synchronizer. These outputs keep their 4 ns output delay on top of the
+# core period.
+set_max_delay 5071.4 -from [get_ports presetn] -to [get_ports {apb_pready apb_pslverr}]
 
 # Scan ports carry no data in this mode. Their wires are bounded so that the
 # chains stay short once they are stitched. The layout's repair drops this

@@ -5,10 +5,9 @@
 
 source $::env(LAYOUT_SCRIPTS_DIR)/repair_load.tcl
 
-# Pins that each reset reaches without a clock edge. rst_n sets STATUS[0]
-# on apb_prdata[0] through the core-in-reset flag.
+# Pins that each reset reaches without a clock edge
 set reset_pins {
-  rst_n   { dec_ready disp0_valid[*] disp1_valid[*] copy0_valid[*] copy1_valid[*] apb_prdata[0] }
+  rst_n   { dec_ready disp0_valid[*] disp1_valid[*] copy0_valid[*] copy1_valid[*] }
   presetn { apb_pready apb_pslverr }
 }
 
