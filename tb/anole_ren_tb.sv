@@ -3366,7 +3366,10 @@ module anole_ren_tb;
       traffic_on = 1;
       cycles(20);
       drain();
-      for (int c = 0; c < EVENTS; c++)
+
+      // UOPS is read last, so that a read which returned the hold register
+      // left from before the reset would give its count
+      for (int c = EVENTS - 1; c >= 0; c--)
         read_counter(c, prior[c]);
       fork
         apb_access(1, ADDR_CLEAR, 1, rdata, error, waits, aborted);
@@ -3377,7 +3380,7 @@ module anole_ren_tb;
       join
       if (!aborted)
         fail("the CLEAR write ended although the APB reset came first");
-      for (int c = 0; c < EVENTS; c++)
+      for (int c = EVENTS - 1; c >= 0; c--)
         read_counter(c, later[c]);
       unchanged = 1;
       zeroed    = 1;
@@ -3590,7 +3593,8 @@ module anole_ren_tb;
   // entry 0, freed before the window fills again. Shape 3 has no squash, and
   // the 64th entry must be allocated once X has left. In shape 4 the copy
   // leaves before the squash and C moves on to disp1, which is held low, so
-  // that C waits alone in its wait entry for one cycle.
+  // that C waits alone in its wait entry for one cycle. Shape 5 is shape 4
+  // with C in the second wait entry of its link.
   task automatic window_shape(int shape);
     ren_stim_group group;
     ren_group      point;
@@ -3605,7 +3609,7 @@ module anole_ren_tb;
     commit_on  = 1;
     commit_pct = 100;
     ckfree_on  = 1;
-    cluster    = shape == 1 || shape == 4 ? 1'b0 : 1'b1;
+    cluster    = shape == 1 || shape >= 4 ? 1'b0 : 1'b1;
 
     // entry 0 used and freed
     if (shape == 2) begin
@@ -3623,9 +3627,19 @@ module anole_ren_tb;
 
     // the older micro-op, or the copy for it, held at its link
     group = new();
-    if (shape == 1 || shape == 4) begin
+    if (shape == 1 || shape >= 4) begin
       copy_ready_pct[0] = 0;
-      if (shape == 4)
+
+      // In shape 5 a micro-op passes through the first wait entry, so the
+      // consumer waits in the second
+      if (shape == 5) begin
+        group.add(make_uop(CLASS_ALU, 1, 0, 1, 21, 0, 0, 0, 0, 0, 0));
+        push_group(group);
+        wait_fifo();
+        cycles(10);
+        group = new();
+      end
+      if (shape >= 4)
         disp_ready_pct[1] = 0;
       group.add(make_uop(CLASS_ALU, 0, 0, 1, 1, 0, 0, 0, 0, 0, 0));
       group.add(make_uop(CLASS_ALU, 1, 0, 1, 20, 1, 1, 0, 0, 0, 0));
@@ -3653,7 +3667,7 @@ module anole_ren_tb;
     end
     if (!point.uops[1].transferred)
       fail($sformatf("shape %0d: the branch of entry 5 did not leave", shape));
-    if (shape == 4) begin
+    if (shape >= 4) begin
       copy_ready_pct[0] = 100;
       cycles(10);
     end
@@ -3679,7 +3693,7 @@ module anole_ren_tb;
   endtask
 
   task automatic test_full_window();
-    for (int shape = 0; shape < 5; shape++)
+    for (int shape = 0; shape < 6; shape++)
       window_shape(shape);
   endtask
 
