@@ -15,7 +15,7 @@ registers. When a consumer's cluster lacks a value, the block sends a copy
 across. It checkpoints its state at each group that holds a branch and
 restores it on a squash. Renamed micro-ops leave for two four-wide clusters.
 
-The block is built in ASAP7 at 933.3 MHz (1.0714 ns) from about 119,000
+The block is built in ASAP7 at 933.3 MHz (1.0714 ns) from about 135,000
 cells and 14 ``fakeram7_64x256`` SRAM macros. It is flat, with one level and one
 top module, both named ``anole_ren``. Each of the eight cores of the chip
 holds one. The ports and everything seen at them are defined in the
@@ -213,39 +213,43 @@ Anole-REN Interface, Section 7).
 
 The block was planned at about 50,000 cells. The first synthesis at 256
 registers per cluster gave 123,027, and the planned count is corrected here
-from the measured units. The table gives the cells of each unit from a
-synthesis that keeps the units as modules (``make unit-cells``, run
-synth-08), beside the flat netlist of the same RTL. The kept borders stop
-some sharing, so their total lies about 6% above the flat count.
+from the measured units. The table gives the cells of each unit of the RTL
+frozen at ``2ea5944`` (Section 12) from a synthesis that keeps the units as
+modules (``make unit-cells``, run synth-09), beside the flat netlist of the
+same RTL. The kept borders stop some sharing, so their total lies about 3%
+above the flat count.
 
 =============================== ======= ===================================
 Unit                            Cells   Grows with
 =============================== ======= ===================================
-Count array (8 slices)          44,395  Registers (92 cells each)
-Map and RN                      21,329  Lanes and map entries
-Replica array                   18,143  Registers (38 cells each)
-Copy scheduler                  10,113  Registers and sources looked up
-Idiom detector                  9,813   Lanes and registers (margin flags)
-Dispatch links and CW           9,322   Link width
-Free queues                     4,124   Slices
-Decode queue                    2,782   Lanes
-Copy links                      2,346   Link width
-APB block                       1,611   Counters
-Checkpoint controller           1,143   Entries
-Top level                       679
-Kept units, total               125,800
-Flat netlist                    118,911
+Count array (8 slices)          43,723  Registers (91 cells each)
+Replica array                   31,629  Registers (66 cells each)
+Map and RN                      21,791  Lanes and map entries
+Copy scheduler                  9,823   Registers and sources looked up
+Dispatch links and CW           9,827   Link width
+Idiom detector                  9,629   Lanes and registers (margin flags)
+Free queues                     4,075   Slices
+Decode queue                    2,784   Lanes
+Copy links                      2,340   Link width
+APB block                       1,585   Counters
+Checkpoint controller           1,191   Entries
+Top level                       539
+Kept units, total               138,936
+Flat netlist                    135,118
 =============================== ======= ===================================
 
 The count array, the replica array and the copy scheduler scale with the
-register count and hold 58% of the cells. The plan allowed 15,000 to 19,000
+register count and hold 61% of the cells. The plan allowed 15,000 to 19,000
 cells for the count slices, which hold 44,395, because each register's
 acquire and release counters take twelve and eight port matches with a
 popcount and an adder. The replica look-up of 24 sources over 480 registers
-was not counted at all. The planned count is therefore about 119,000 cells
-at 240 registers per cluster, and the value of 240 is the accepted one
-nearest the original 50,000. The sign-off size bar rests on the locked
-figure of 100,000 cells, which allows 1.5 times it.
+was not counted at all. The revised RTL of ``61fe363`` counted 118,911
+cells flat at 240 registers per cluster, the accepted value nearest the
+original 50,000. The replica restore of the third freeze adds a group bit
+and a consumer slot to each register's masks, with their compare and load
+logic, and brings the replica array from 18,143 to 31,629 cells and the
+flat netlist to 135,118. The sign-off size bar rests on the locked figure of
+100,000 cells, which allows 1.5 times it.
 
 5 Pipeline and Units
 ====================
@@ -623,8 +627,8 @@ macro inputs need none because of the early SRAM clock.
 10.7 Threshold-voltage mix
 --------------------------
 
-SLVT is limited to 25% of cells, about 29,700 at 119,000 cells. The count
-slices hold about 44,000 cells of port matches, popcounts and adders, 37% of
+SLVT is limited to 25% of cells, about 33,800 at 135,000 cells. The count
+slices hold about 44,000 cells of port matches, popcounts and adders, 32% of
 the block (Section 4.2), so they must close in LVT and RVT by structure. Flip-flops and the clock tree use LVT, other logic uses RVT,
 and SLVT is kept to the rename loop and the worst port paths. The share is
 checked by the project's Vt-mix script on each placed run.
@@ -687,8 +691,34 @@ for these reasons:
 * Reset at the ports. ``dec_ready`` and the dispatch and copy valids are
   gated at the pins by the core reset (review row R3).
 
+After the base and its ECO had been signed off on that RTL (sign-off runs
+signoff-05 to signoff-07), tests from legal input found faults, and the RTL
+is frozen a third time at commit ``2ea5944``, for these reasons:
+
+* Restore write-back. A restore restarted in its map-load cycle wrote the
+  earlier restore's map word to the new point's entry, so a third squash
+  brought back a mapping that both restarts had discarded. A restore
+  restarted in that cycle now writes nothing back (``test=squash``, its
+  restart chains).
+* Age tags with 64 entries. With every entry allocated, a micro-op or copy
+  older than every entry was taken as younger than any squash point. The
+  last free entry is held while the block holds a lane that names it
+  (review row D5).
+* Held copies. A restore cleared the mask bits of copies that the squash
+  keeps, so marked copies passed the bound of 16 (review row D6).
+* ``STATUS[0]`` comes from ``pclk`` flip-flops, so it no longer changes
+  asynchronously during a read (``test=apb``).
+* The counter request is kept through an APB reset, so its clear flag and
+  index stay still while the core can capture them (review rows D7 and D8).
+
+With the same change the functional constraints make the timer follow the
+reset synchronizers' clear pins, so that the paths from ``rst_n`` to the
+gated pins and from ``presetn`` to the APB outputs are timed at sign-off, in
+the layout's repair and in the hand-off timing models.
+
 A later RTL change needs its reason from a timing or sign-off report, a
 review finding or a failing test, named in its commit. The base database is
 rebuilt from this RTL, and the ECO of Section 11 is proved equivalent to it.
-Layouts and records before the revision (up to eco-03 and signoff-03) belong
-to the earlier RTL.
+Layouts and records up to signoff-07 belong to the RTL of ``61fe363``, and
+those before its revision (up to eco-03 and signoff-03) to the earlier
+RTL.
