@@ -46,7 +46,11 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
-set_clock_gating -cells ICGx1_ASAP7_75t_L
+# Every clock gate is instantiated in the RTL with its test enable on
+# scan_en. An inferred gate ties its test enable low, so the registers behind
+# it stop while the chains shift: the APB request's flag and index, which
+# load only at a start and have no reset, broke their chain that way.
+set_clock_gating -off
 
 read_sdc -read_dir /opt/signoff $sdc
 
