@@ -52,6 +52,9 @@ export ECO_REPAIR_ROUNDS ?= 3
 export ECO_SIZING_PASSES = 5
 export ECO_BUFFERING    ?= 1
 
+# A slow input port's net is buffered at the port
+export ECO_PORT_BUFFER  ?= BUFx4_ASAP7_75t_R
+
 # Boxes where the base is routed to the limit, four numbers each in um.
 # Nets with a pin inside and their cells stay as they are, and the global
 # router leaves no capacity there for rerouted nets. The base of the earlier

@@ -395,7 +395,41 @@ proc eco_extract { } {
 
 # Repair of one round: driver sizing and buffering for slew, then hold,
 # then setup where the first two cost it
+# A slow pin on the net of an input port has no driver in the block to size,
+# because the port's driver lies outside it. Such a net gets a buffer of its
+# own at the port, which cuts the port's wire short.
+proc eco_buffer_input_ports { block } {
+  set count 0
+  foreach pin_name [eco_slew_misses slow] {
+    set net [get_nets -quiet -of_objects [get_pins -quiet $pin_name]]
+    if { [llength $net] != 1 } {
+      continue
+    }
+    set name [get_full_name $net]
+    set bterm [$block findBTerm $name]
+    if { $bterm eq "NULL" || [$bterm getIoType] ne "INPUT" } {
+      continue
+    }
+    set box [$bterm getBBox]
+    set x [ord::dbu_to_microns [expr { ([$box xMin] + [$box xMax]) / 2 }]]
+    set y [ord::dbu_to_microns [expr { ([$box yMin] + [$box yMax]) / 2 }]]
+    set index [llength [lsearch -all -glob [lmap inst [$block getInsts] { $inst getName }] eco_port_buffer_*]]
+
+    # The base keeps port nets dont_touch. The port's own net stays so once
+    # its buffer is in.
+    unset_dont_touch $net
+    insert_buffer -net $name -buffer_cell $::env(ECO_PORT_BUFFER) -location [list $x $y] \
+      -buffer_name eco_port_buffer_$index -net_name eco_port_net_$index
+    set_dont_touch $net
+    incr count
+  }
+  return $count
+}
+
 proc eco_repair { } {
+  set ported [eco_buffer_input_ports [ord::get_db_block]]
+  eco_note "  input ports buffered: $ported"
+
   set upsized [eco_upsize_drivers $::env(ECO_SIZING_PASSES)]
   eco_note "  drivers upsized: $upsized"
   eco_slack_notes sized
