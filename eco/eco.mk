@@ -36,13 +36,15 @@ export ECO_TRANSITION_MARGIN  = 5
 export ECO_CAPACITANCE_MARGIN = 0
 
 # Hold is aimed 2 ps past the 10 ps uncertainty. Setup repair runs only
-# where the slew and hold repairs leave a miss. Each later round works on
+# where the slew and hold repairs leave less than 10 ps at SS, and aims at
+# 10 ps, since the sign-off extraction can read a few ps slower than the
+# flow's (eco2-05 came to +3 ps at SS with a target of 0). Each later round works on
 # the extraction of the one before. One pin read 76.7 ps after a first round
 # that aimed at 71 ps (eco2-03), and on the base of the third RTL freeze one
 # read 77.1 ps after the second round (eco2-04), so three rounds are run. A
 # round with no miss left changes nothing.
 export ECO_HOLD_MARGIN   = 2
-export ECO_SETUP_TARGET  = 0
+export ECO_SETUP_TARGET  = 10
 export ECO_REPAIR_ROUNDS ?= 3
 
 # Drivers of slow nets are first upsized within their family, in up to
