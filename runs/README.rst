@@ -62,6 +62,14 @@ route-17a  (r)       global route -0.068    -0.763    0.008    145       --    2
 route-17b  (s)       global route >= 0      0.0       0.009    95        --    23,693      route-17.rst
 route-17c  (t)       global route >= 0      0.0       0.009    45        --    23,745      route-17.rst
 route-17d  (u)       global route >= 0      0.0       0.009    33        --    23,791      route-17.rst
+synth-09   5258659   synthesis    (v)       --        --       --        --    --          route-18.rst
+route-18   5258659   final        >= 0      0.0       0.009    39        0     25,663      route-18.rst
+repair-06  5258659   repair       +0.014    0.0       0.010    --        0     25,722      route-18.rst
+eco2-04    (w)       second ECO   +0.007    0.0       0.005    --        0     --          route-18.rst
+synth-10   947998a   synthesis    (v)       --        --       --        --    --          route-18.rst
+route-19   947998a   final        >= 0      0.0       0.009    30        0     25,816      route-18.rst
+repair-07  947998a   repair       +0.015    0.0       0.011    --        0     25,988      route-18.rst
+eco2-05    e914d9d   second ECO   +0.012    0.0       0.006    --        0     25,997      route-18.rst
 ========== ========= ============ ========= ========= ======== ========= ===== =========== ===============
 
 (a) RTL before the first commit of the front pipeline, medium effort.
@@ -106,6 +114,13 @@ route-17d  (u)       global route >= 0      0.0       0.009    33        --    2
 (t) As (r), with the rename unit's named cells padded in global placement
     by a hook given in route-17.rst.
 (u) As (t), with the notch's pins kept 15 um from its corner.
+(v) Not a slack: the synthesis tool's layout estimate missed the clock on
+    the reset paths that the constraints of the third freeze time (162 ps
+    on synth-09, from ``rst_n`` to ``disp1_valid[1]``), and the layout met
+    them. synth-09 has 135,118 cells and synth-10 134,914.
+(w) On repair-06 with the ECO scripts of ``ff4dcdf`` (three rounds), whose
+    last round left one pin at 77.0 ps, and again with those of
+    ``6fefae8`` (a buffer at a slow input port), whose figures are given.
 
 The second ECO rows from eco2-02 on give hold at FF under the second
 stepping's 10 ps of uncertainty. repair-03 to repair-05 and eco2-03 were
@@ -131,6 +146,12 @@ commit ``d24e332``, part by part from clean checkouts, is signoff-07
 (signoff-07.rst): the base's run with the release bars, which gave SIGNOFF
 PASS, and the project's own checks on both layouts; its excerpt is
 signoff-07-excerpt.txt.
+
+From route-18 on the runs are of the RTL frozen at ``2ea5944`` with the
+constraints that time the resets through the synchronizers' clear pins
+(route-18.rst). route-18 and its runs were not taken further, because an
+inferred clock gate broke one scan chain, and route-19 is the base of that
+RTL.
 
 From synth-04 on, placement includes setup repair with ideal clocks, and
 place-06's unrepaired WNS was -0.315 ns. The ECO and repair rows give the

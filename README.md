@@ -14,124 +14,132 @@ when a consumer's cluster lacks a value, and checkpoints its state in 14
 933.3 MHz (1.0714 ns), with one level and one top module, both named
 `anole_ren`.
 
-![Cells by unit on the repaired base, run repair-05](doc/images/layout.png)
+![Cells by unit on the repaired base, run repair-07](doc/images/layout.png)
 
-The picture shows the cells of the repaired base layout (run repair-05)
+The picture shows the cells of the repaired base layout (run repair-07)
 coloured by unit, drawn by `make pictures`: the count slices in red around
 the count macros in the west and south, the north count pair with its
 channel, the replica array and copy scheduler in the north band, decode,
 idiom and map logic under the decode edge in the north-east, the two links
 in green towards the notch corner, and the notch for the reorder buffer in
-the south-east. The wire view and the congestion maps are in runs/.
+the south-east. The wire view and the congestion maps of earlier runs are
+in runs/.
 
 ## Targets and Results
 
 The table compares the specification's targets with measured results for
-both revisions: the base (first silicon) and the second stepping's ECO on
-it. Timing targets apply at SS, 0.63 V and 100 C with 5% OCV. Each figure
-names the run that made it (runs/README.rst). The base's sign-off figures
-are from the whole sign-off run signoff-05 on repair-05, which gave SIGNOFF
-PASS, and the ECO's from the whole sign-off run signoff-06 on eco2-03,
-which gave SIGNOFF PASS too (runs/signoff-06.rst). The bench figures are
-from the bench groups of signoff-05 and signoff-06.
+both revisions of the RTL frozen at `2ea5944` (the Anole-REN
+Specification, Section 12): the base (first silicon, repair-07) and the
+second stepping's ECO on it (eco2-05), built with the flow of commit
+`e914d9d` (runs/route-18.rst). Timing targets apply at SS, 0.63 V and 100 C with 5%
+OCV. The sign-off command has not yet run on these layouts, so the timing,
+transition and equivalence figures are the layout flow's own and the
+project's own checks', and the rows that only the sign-off command measures
+give the figures of the signed-off layouts of the earlier RTL (repair-05
+and eco2-03, commit `61fe363`), marked as such. Each figure names the run
+that made it (runs/README.rst).
 
-| Target                      | Specification                                   | Base (repair-05)                          | ECO (eco2-03)                 |
+| Target                      | Specification                                   | Base (repair-07)                          | ECO (eco2-05)                 |
 |-----------------------------|-------------------------------------------------|-------------------------------------------|-------------------------------|
-| Setup slack                 | At least 0 at 1.0714 ns, 32 ps uncertainty      | +0.035 SS, +0.156 TT, +0.210 ns FF (signoff-05)                                 | +0.033 SS, +0.156 TT, +0.210 ns FF (signoff-06)        |
-| Hold slack, func            | At least 0, 5 ps uncertainty (10 ps in the ECO) | +0.027 SS, +0.017 TT, +0.011 ns FF (signoff-05)                             | +0.022 SS, +0.012 TT, +0.006 ns FF (10 ps uncertainty, signoff-06)     |
-| Hold slack, shift           | At least 0                                      | +0.027 SS, +0.017 TT, +0.011 ns FF from the shift mode's own tables; the same scan-chain hop is the worst hold path in both modes (signoff-05)                            | +0.022 SS, +0.012 TT, +0.006 ns FF from the shift mode's own tables (signoff-06) |
-| Sustained throughput        | At least 8 micro-ops per cycle                  | 8.000, also 8.000 when every group needs a copy (signoff-05 bench)                                  | 8.000 (signoff-06 bench)                               |
-| Dispatch latency            | At most 6 cycles                                | 6, with a copy (signoff-05 bench)                                  | 6 (signoff-06 bench)                               |
-| Squash latency              | At most 7 cycles                                | 4 (signoff-05 bench)                                    | 4 (signoff-06 bench)                               |
-| Max transition, signal nets | 100 ps (75 ps in the ECO)                       | none over 100 ps; worst 85.7 ps at SS, 72.2 ps at TT, 70.5 ps at FF (signoff-05)                                  | none over 75 ps; worst 73.9 ps at SS, 63.9 ps at TT, 64.1 ps at FF (signoff-06) |
-| Max transition, clock nets  | 75 ps (60 ps at TT at sign-off)                 | 64.0 ps at SS, 47.1 ps at TT, own check of every tree pin (repair-05) | tree unchanged |
-| Flip-flop clock skew        | Given in the Specification, Section 8.4         | 38.9 ps at SS (`make clock-skew`, repair-05) | tree unchanged             |
-| SLVT cells                  | At most 25% of cells                            | 15.1% of logic cells (`make targets`, repair-05) | 15.1% (`make targets`) |
-| Hold buffers                | Under 10% of cell area                          | 5.0% (`make targets`, repair-05) | 5.0% (`make targets`) |
-| Cells                       | About 119,000 (derived, Specification 4.2)      | 118,911 after synthesis (synth-08)        | same netlist plus 30 cells    |
-| Die area                    | At most 88,800 um2                              | 88,793 um2 (377.1 x 235.4 um), goal met in signoff-05 | same, goal met in signoff-06  |
+| Setup slack                 | At least 0 at 1.0714 ns, 32 ps uncertainty      | +0.015 SS, +0.141 TT, +0.196 ns FF (repair-07, flow) | +0.012 SS, +0.140 TT, +0.195 ns FF (eco2-05, flow) |
+| Hold slack, func            | At least 0, 5 ps uncertainty (10 ps in the ECO) | +0.027 SS, +0.018 TT, +0.011 ns FF (repair-07, flow) | +0.022 SS, +0.013 TT, +0.006 ns FF (10 ps uncertainty, eco2-05, flow) |
+| Hold slack, shift           | At least 0                                      | +0.027 SS, +0.018 TT, +0.011 ns FF (repair-07, flow) | +0.022 SS, +0.013 TT, +0.006 ns FF (eco2-05, flow) |
+| Reset to gated pins         | Interface, Section 8: 449.4 to 559.4 ps from `rst_n`, 1039.4 ps from `presetn` | met: worst 382.2 ps to `copy0_valid[1]` at SS, 67.2 ps inside its bound (`make reset-paths`, repair-07) | met: worst 391.8 ps to `copy1_valid[0]` at SS, 57.6 ps inside its bound (`make reset-paths`, eco2-05) |
+| Sustained throughput        | At least 8 micro-ops per cycle                  | 8.000, also 8.000 when every group needs a copy (bench-05) | same RTL |
+| Dispatch latency            | At most 6 cycles                                | 6, with a copy (bench-05)                 | same RTL                      |
+| Squash latency              | At most 7 cycles                                | 4 (bench-05)                              | same RTL                      |
+| Max transition, signal nets | 100 ps (75 ps in the ECO)                       | none over 100 ps (repair-07, flow) | none over 75 ps (eco2-05, flow) |
+| Max transition, clock nets  | 75 ps (60 ps at TT at sign-off)                 | 50.4 ps at SS, 38.6 ps at TT, own check of every tree pin (repair-07) | tree unchanged |
+| Flip-flop clock skew        | Given in the Specification, Section 8.4         | 32.8 ps at SS (`make clock-skew`, repair-07) | tree unchanged |
+| SLVT cells                  | At most 25% of cells                            | 13.3% of logic cells (`make targets`, repair-07) | 13.3% (`make targets`, eco2-05) |
+| Hold buffers                | Under 10% of cell area                          | 5.6% (`make targets`, repair-07) | 5.6% (`make targets`, eco2-05) |
+| Cells                       | About 135,000 (Specification, Section 4.2)      | 134,914 after synthesis (synth-10)        | same netlist plus 115 cells |
+| Die area                    | At most 88,800 um2                              | 88,793 um2 (377.1 x 235.4 um), floorplan unchanged | same |
 | SRAM macros                 | 14                                              | 14                                        | 14                            |
-| Global-route overflow       | The flow's own aim, not a specification target: 0 before detailed routing | 65 tracks (route-16), not met; 33 in the trial route-17d, not taken up | --                            |
-| ECO instances touched       | At most 3%, moves of three rows at most         | --                                        | 116 (0.06%), largest move 2 rows |
-| Equivalence to the RTL      | Proved                                          | proved (signoff-05, equiv group)                                 | proved (`make equiv-eco`, and signoff-06's equiv group) |
-| Static IR drop              | At most 2% per rail                             | 1.35% (8.5 mV) VDD, 1.84% (11.6 mV) VSS (signoff-05)                                    | 1.35% (8.5 mV) VDD, 1.84% (11.6 mV) VSS (signoff-06) |
-| DRC and LVS                 | No class of error beyond a stock block's        | DRC 3 of 3 and LVS 7 of 7 pass (signoff-05)                                 | DRC 3 of 3 and LVS 7 of 7 pass (signoff-06) |
-| Sign-off verdict            | SIGNOFF PASS for both revisions                 | SIGNOFF PASS (signoff-05, whole run, 28 groups)                               | SIGNOFF PASS (signoff-06, whole run, 29 groups)                        |
+| Global-route overflow       | The flow's own aim, not a specification target: 0 before detailed routing | 30 tracks (route-19), not met | -- |
+| ECO instances touched       | At most 3%, moves of three rows at most         | --                                        | 486 (0.21%), largest move 3 rows (eco2-05) |
+| Equivalence to the RTL      | Proved                                          | the placed netlist proved (`make equiv-place`, route-19); the repaired one is left to the sign-off run | proved (`make equiv-eco`, eco2-05) |
+| Scan chains                 | 40 chains shift                                 | pass, 16,364 scan flip-flops (`make scan-shift`, repair-07) | pass, 16,364 scan flip-flops (`make scan-shift`, eco2-05) |
+| Static IR drop              | At most 2% per rail                             | not run; 1.35% VDD, 1.84% VSS on the earlier RTL (signoff-05) | not run; the same on the earlier RTL (signoff-06) |
+| DRC and LVS                 | No class of error beyond a stock block's        | not run; pass on the earlier RTL (signoff-05) | not run; pass on the earlier RTL (signoff-06) |
+| Sign-off verdict            | SIGNOFF PASS for both revisions                 | not run on this layout                    | not run on this layout        |
 
 ## Status
 
-Both revisions are signed off by whole runs of the sign-off command: the
-base by signoff-05 on repair-05 and the second stepping by signoff-06 on
-eco2-03, each SIGNOFF PASS (runs/signoff-05.rst, runs/signoff-06.rst), and
-the project's own checks pass on both layouts. The two runs were made from
-commits `de6afe5` and `89e9c05`, which differ only in run records,
-documents and the Makefile's sign-off job count, on layouts built from
-empty build folders that came out identical. Release 1.0 has not been made.
-Its commit is to be `d24e332`, on which `make signoff`'s base part gave
-SIGNOFF PASS with the release bars (signoff-07, comparing all 31 figures
-with the record) and its own checks passed, each from a clean checkout,
-and the hand-off views of both revisions were built; its ECO part has not
-run yet on that commit (runs/signoff-07.rst), so the design is not signed
-off as a release. The RTL was reopened after the first full pass and is
-frozen again at commit `61fe363` (the Anole-REN Specification, Section 12):
-240 registers per cluster, links whose ready inputs reach only their own
-edge, a two-entry CW per link, the copy producer mark, and the valids gated
-at the pins by the core reset.
+The RTL was reopened after both revisions of the earlier RTL had been
+signed off and is frozen a third time at commit `2ea5944`, for the faults
+that the Anole-REN Specification, Section 12, lists: the restore write-back
+after a restart, age tags with all 64 checkpoint entries allocated, held
+copies after a squash that keeps their consumers, `STATUS[0]` read
+asynchronously, and the counter request's clear flag and index moving
+under an APB reset. The functional constraints now also time the paths
+from the resets through the synchronizers' clear pins to the gated pins,
+at sign-off, in the layout's repair and in the hand-off timing models.
+Each repair has a directed test that fails on the earlier RTL and passes on
+the frozen one (runs/bench-05.rst), and the design review gained rows D5 to
+D11. The new base (route-19, repaired as repair-07) and the second
+stepping's ECO on it (eco2-05) meet setup, hold and the transition limits
+in the flow's own extraction, and the placed base netlist and the ECO's
+netlist are proved equal to the RTL (runs/route-18.rst). The sign-off command has not yet run on them, so
+this RTL is not signed off.
+
+Release 1.0 is to be commit `d24e332`, the signed-off state of the
+earlier RTL (`61fe363`): `make signoff`'s base part gave SIGNOFF PASS on it
+with the release bars and its own checks passed, each from a clean checkout
+(signoff-07, runs/signoff-07.rst), and its ECO part was running on it from
+a clean checkout when this state was recorded (signoff-08). That RTL has
+the faults that the third freeze repairs, so the release serves as the
+record of what was signed off, and a block for integration is to come from
+the frozen RTL once its own sign-off runs have passed.
 
 Closed in this state:
 
 - the specification, interface, microarchitecture, integration notes and
-  review table (rows R1 to R5 of the revision and D1 to D4 of its detailed
-  design) in doc/
+  review table in doc/, with the rules that the repairs changed at the
+  ports (Interface, Sections 3.5, 3.7, 5, 7 and 8)
 - the RTL and the self-checking testbench with its twelve runs, which pass
-  the sign-off command's lock, design, bench, coverage and mutant checks;
-  mutant survivors 3 and 12 are caught by bench phases, and 18 and 93 are
-  proved equal by `make mutant-proofs` (runs/bench-04.rst)
-- the base flow to GDS (`make final`) with a channel through the north count
-  pair and its post-route repair (`make repair`), which meet setup, hold and
-  the 100 ps transition limit at every corner in both modes (repair-05,
-  runs/route-16.rst); rebuilt from an empty layout folder, the final,
-  repaired and ECO layouts come out identical (runs/signoff-05.rst)
-- the base's sign-off: signoff-05, a whole run with `--record`, passed all
-  28 applicable groups, the timing audits of both modes and the four goals
-  among them, and wrote the base's rows of runs/signoff.csv
-- the second stepping's ECO (`make eco`, eco2-03), inside its touch and move
-  limits and proved equivalent to the RTL (runs/eco2-03.rst), and its
-  sign-off: signoff-06, a whole run of its own configuration with
-  `--record`, passed all 29 applicable groups at 10 ps of hold uncertainty
-  and a 75 ps transition limit, the frozen clock tree, macros and pins, the
-  timing audits of both modes and the four goals among them, and wrote the
-  ECO's rows of runs/signoff.csv (runs/signoff-06.rst)
-- the hand-off views of both revisions (`make views`), with their own check
-  of pins, outline and corner order, which `make views-probe` shows failing
-  on slow timing models under the fast corner's names
-- short excerpts of both revisions' sign-off timing and drop reports
-  (runs/signoff-07-excerpt.txt and runs/signoff-05b-excerpt.txt for the base, runs/signoff-06-excerpt.txt
-  for the ECO, by `make signoff-excerpt`) and the ECO's layout pictures with
-  its touched instances marked (runs/eco2-03-units.png, by `make
-  eco-pictures`)
+  the sign-off command's lock, design, bench, coverage and mutant checks
+  on the frozen RTL (26 of 30 and 19 of 20 mutants caught, bench-05);
+  survivors 18 and 94 are proved equal by `make mutant-proofs`
+- the base flow to GDS (`make final`) and its post-route repair (`make
+  repair`), and the second stepping's ECO (`make eco`), on the frozen RTL,
+  with the checks listed in the table
 - the project's own checks on both layouts: the scan shift through all 40
   chains, the target checks, the clock-slew check at 75 ps, the clock-skew
-  report and the four-state reset check
+  report, the reset-path bounds and the four-state reset check
+- the hand-off views of both revisions (`make views`), built on repair-07
+  and eco2-05 with the reset arcs in every timing model, whose check passed
+  and which `make views-probe` shows failing on slow models under the fast
+  corner's names (the Anole-REN Integration Notes, Section 11)
+- the layout pictures of repair-07 (doc/images/layout.png,
+  runs/repair-07-wires.png) and of eco2-05 with its touched instances
+  (runs/eco2-05-units.png, runs/eco2-05-wires.png)
 
 Open:
 
-- release 1.0: `make signoff` builds both revisions (about half an hour)
-  and runs the two whole sign-off runs one after the other (about four and
-  a half and five hours), longer than a working session on this machine,
-  and two runs cannot share its 47 GB. Its three parts therefore run one by
-  one on commit `d24e332`, each from a clean checkout: `make signoff-own`
-  passed; `make signoff-base`, the base's run with the release bars, gave
-  SIGNOFF PASS (signoff-07, runs/signoff-07.rst); `make signoff-eco` has
-  not run yet
-- global-route overflow of 65 tracks at the base flow's global route,
-  against the flow's own aim of none before detailed routing, which the
-  specification does not set (route-16); the
-  detailed router ends with no violation. Trials at global route brought it
-  to 33 tracks by padding the rename unit and keeping the notch's pins off
-  its corner (route-17d), which a next base can take up
+- the sign-off runs of both revisions of the frozen RTL: `make signoff` on
+  the commit to be released, about half an hour of building and two whole
+  runs of about five hours each, which do not fit one working session on
+  this machine together and are run part by part, each from a clean
+  checkout. runs/signoff.csv holds the figures of the earlier RTL's
+  layouts, so the first runs on these layouts must write theirs (`make
+  signoff-base SIGNOFF_RELEASE= SIGNOFF_RECORD=--record`, and the same for
+  `signoff-eco`) before a release run can compare them
+- mutant survivors 1, 23 and 26, each in one register's terms of the new
+  replica restore, for which no test has been written (runs/bench-05.rst)
+- global-route overflow of 30 tracks at the base flow's global route
+  (route-19), against the flow's own aim of none before detailed routing,
+  which the specification does not set; the detailed router ends with no
+  violation
 - the earlier RTL's mutant survivors 14, 92 and 107, unproved for that RTL
   (runs/bench-03.rst)
+- the unit bench of the APB block (tests/unit/apb/run.sh) does not build as
+  committed: it lacks the model of one kit cell that the RTL instantiates
+  and the `scan_en` pin; it is not part of CI
+
+No ECO script or patch became unneeded with the new base: the second
+stepping's ECO in eco/ runs on it as on the earlier base, with one more
+round and a buffer at a slow input port (runs/route-18.rst).
 
 ## Building
 
