@@ -481,7 +481,8 @@ rst_n     2 ``clk``      One edge with the synchronized reset asserted
                          clears every core flip-flop; the core-in-reset
                          flag in the APB domain is set asynchronously
 presetn   2 ``pclk``     One edge clears every APB flip-flop but the
-                         counter request, which finishes its handshake
+                         counter request with its clear flag and index,
+                         which finish their handshake
 ========= ============== ================================================
 
 A core reset alone clears the map, counts, checkpoints, pipeline, output
