@@ -48,7 +48,8 @@ whose counter request had no reset and no other clear, it fails with
 2 Bench
 =======
 
-``tests/run_bench.sh`` in Verilator on ``6172089`` passes all twelve runs,
+``tests/run_bench.sh`` in Verilator passes all twelve runs on the commit
+that records this run,
 with these figures:
 
 =================== ======= =====================================================
@@ -59,10 +60,10 @@ random, seed 1      2,758
 random, seed 2      2,756
 squash              3,042   squash latency 4
 stall_squash        2,594
-copies              5,921
+copies              6,192
 alias               4,421
 replica             17,052
-limits              16,054  13 sweep rounds; longest free-queue wait 6
+limits              16,216  13 sweep rounds; longest free-queue wait 6
 reset_core          2,653
 reset_apb           5,614
 apb                 9,213
@@ -114,4 +115,11 @@ change one register's terms in the new replica restore. The bench reaches a
 register's restore terms only when that register is copied for a slot that
 a squash keeps, which the held-copy phases do for the registers they
 allocate, and a surplus copy, the outcome of some such changes, is not seen
-by any check. They are open: no test for them has been written.
+by any check. The held-copy phases now also read r1 to r12 again after the
+squash, whose copies went out before the squashed group and must not be
+sent again, and two phases run with the producers on cluster 1. A trial
+that repeated the phase 32 times did not catch copies of survivors 23 and
+26 made by hand: the free queues give out the registers freed last, so the
+phases used the same twelve or so registers of each slice and never 249 or
+359. Survivors 1, 23 and 26 stay open until a test brings every register
+into a kept copy.

@@ -2238,22 +2238,23 @@ module anole_ren_tb;
   // ==========================================================================
 
   // Four cluster 0 micro-ops that write r(4k+1) to r(4k+4)
-  function automatic ren_stim_group held_producers(int round);
+  function automatic ren_stim_group held_producers(int round, bit home = 0);
     ren_stim_group group;
     group = new();
     for (int l = 0; l < 4; l++)
-      group.add(make_uop(CLASS_ALU, 0, 0, 1, 5'(4 * round + 1 + l), 0, 0, 0, 0, 0, 0));
+      group.add(make_uop(CLASS_ALU, home, 0, 1, 5'(4 * round + 1 + l), 0, 0, 0, 0, 0, 0));
     return group;
   endfunction
 
-  // Four cluster 1 micro-ops that read those registers, with a branch in slot 4
-  function automatic ren_stim_group held_consumers(int round, bit branch);
+  // Four micro-ops on the other cluster that read those registers, with a
+  // branch in slot 4
+  function automatic ren_stim_group held_consumers(int round, bit branch, bit home = 0);
     ren_stim_group group;
     group = new();
     for (int l = 0; l < 4; l++)
-      group.add(make_uop(CLASS_STORE, 1, 0, 0, 0, 1, 5'(4 * round + 1 + l), 0, 0, 0, 0));
+      group.add(make_uop(CLASS_STORE, !home, 0, 0, 0, 1, 5'(4 * round + 1 + l), 0, 0, 0, 0));
     if (branch)
-      group.add(make_uop(CLASS_BRANCH, 1, 1, 0, 0, 0, 0, 0, 0, 0, 0));
+      group.add(make_uop(CLASS_BRANCH, !home, 1, 0, 0, 0, 0, 0, 0, 0, 0));
     return group;
   endfunction
 
@@ -2279,34 +2280,39 @@ module anole_ren_tb;
   // keeps its consumers, so their copies stay, and later readers of r13 to
   // r16 must find them. With keep 2 the copies of r15 and r16 are dropped
   // and must be sent again. The rounds after the first squash repeat it on
-  // each new group of readers.
-  task automatic held_phase(int keep, int repeats);
+  // each new group of readers. Readers of r1 to r12 follow, whose copies
+  // went out before the squashed group and must not be sent again. With
+  // home 1 the producers are on cluster 1 and the readers on cluster 0.
+  task automatic held_phase(int keep, int repeats, bit home = 0);
     ren_stim_group consumers;
     drain();
     clusters.clear_statistics();
-    commit_on         = 0;
-    ckfree_on         = 0;
-    squash_pct        = 0;
-    disp_ready_pct[0] = 0;
-    disp_ready_pct[1] = 100;
-    copy_ready_pct[0] = 100;
-    copy_ready_pct[1] = 100;
+    commit_on            = 0;
+    ckfree_on            = 0;
+    squash_pct           = 0;
+    disp_ready_pct[home]  = 0;
+    disp_ready_pct[!home] = 100;
+    copy_ready_pct[0]    = 100;
+    copy_ready_pct[1]    = 100;
     cycles(2);
     for (int round = 0; round < 4; round++) begin
-      push_group(held_producers(round));
-      consumers = held_consumers(round, 1);
+      push_group(held_producers(round, home));
+      consumers = held_consumers(round, 1, home);
       push_group(consumers);
     end
     squash_consumers(consumers, keep);
     for (int n = 0; n < repeats; n++) begin
-      consumers = held_consumers(3, 1);
+      consumers = held_consumers(3, 1, home);
       push_group(consumers);
       squash_consumers(consumers, 5);
     end
-    push_group(held_consumers(3, 0));
+    for (int round = 0; round < 3; round++)
+      push_group(held_consumers(round, 0, home));
+    push_group(held_consumers(3, 0, home));
     wait_fifo();
     cycles(30);
-    $display("held copies: keep %0d, %0d repeats, at most %0d marked copies waiting", keep, repeats, clusters.most_marked);
+    $display("held copies: home %0d, keep %0d, %0d repeats, at most %0d marked copies waiting",
+             home, keep, repeats, clusters.most_marked);
     if (clusters.most_marked != 16)
       fail($sformatf("held copies: %0d marked copies waited, expected exactly 16", clusters.most_marked));
     all_ready();
@@ -2317,6 +2323,8 @@ module anole_ren_tb;
     held_phase(5, 6);
     held_phase(2, 0);
     held_phase(2, 6);
+    held_phase(5, 0, 1);
+    held_phase(2, 6, 1);
   endtask
 
   // ==========================================================================
