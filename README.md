@@ -119,9 +119,8 @@ Open:
 
 - the sign-off runs of both revisions of the frozen RTL: `make signoff` on
   the commit to be released, about half an hour of building and two whole
-  runs of about five hours each, which do not fit one working session on
-  this machine together and are run part by part, each from a clean
-  checkout. runs/signoff.csv holds the figures of the earlier RTL's
+  runs of about five hours each, which cannot share this machine's 47 GB
+  and are run part by part, each from a clean checkout. runs/signoff.csv holds the figures of the earlier RTL's
   layouts, so the first runs on these layouts must write theirs (`make
   signoff-base SIGNOFF_RELEASE= SIGNOFF_RECORD=--record`, and the same for
   `signoff-eco`) before a release run can compare them
