@@ -100,10 +100,10 @@ set_false_path -hold -from [get_clocks apb_clk]  -to [get_clocks core_clk]
 # Asynchronous inputs
 # ============================================================================
 
-# The resets reach the flip-flops through the scan bypass here. They stay
-# asynchronous and are held still while the chains shift. The timer follows
-# the synchronizers' clear pins as in the functional mode.
+# The timer follows the synchronizers' clear pins as in the functional mode
 set ::sta_preset_clear_arcs_enabled 1
 
+# The resets reach the flip-flops through the scan bypass here. They stay
+# asynchronous and are held still while the chains shift.
 set_max_delay 10000 -from [get_ports {rst_n presetn}]
 set_false_path -hold -from [get_ports {rst_n presetn}]
