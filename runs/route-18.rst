@@ -31,7 +31,11 @@ eco2-04    5258659   the second stepping's ECO on repair-06, with two rounds,
 synth-10   947998a   synthesis without inferred clock gates
 route-19   947998a   base flow to GDS on synth-10's netlist
 repair-07  947998a   post-route repair of route-19
-eco2-05    e914d9d   the second stepping's ECO on repair-07, setup aimed at 10 ps
+eco2-05    e914d9d   the second stepping's ECO on repair-07, setup aimed at
+                     10 ps
+route-20   5ccebaf   route-19 at 55% starting utilization
+repair-08  5ccebaf   post-route repair of route-20
+eco2-06    5ccebaf   the second stepping's ECO on repair-08
 ========== ========= ==========================================================
 
 2 route-18 and its scan fault

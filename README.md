@@ -54,7 +54,7 @@ that made it (runs/README.rst).
 | SLVT cells                  | At most 25% of cells                            | 13.3% of logic cells (`make targets`, repair-07) | 13.3% (`make targets`, eco2-05) |
 | Hold buffers                | Under 10% of cell area                          | 5.6% (`make targets`, repair-07) | 5.6% (`make targets`, eco2-05) |
 | Cells                       | About 135,000 (Specification, Section 4.2)      | 134,914 after synthesis (synth-10)        | same netlist plus 115 cells |
-| Die area                    | At most 88,800 um2                              | 88,793 um2 (377.1 x 235.4 um), floorplan unchanged | same |
+| Die area                    | At most 88,800 um2                              | 93,745 um2 (387.5 x 241.9 um) on route-19, over the limit; from `f7ac2b2` the flow starts at 55% utilization, which gives 88,793 um2 (377.1 x 235.4 um, route-20, whose later stages were running when this was written) | same as the base |
 | SRAM macros                 | 14                                              | 14                                        | 14                            |
 | Global-route overflow       | The flow's own aim, not a specification target: 0 before detailed routing | 30 tracks (route-19), not met | -- |
 | ECO instances touched       | At most 3%, moves of three rows at most         | --                                        | 486 (0.21%), largest move 3 rows (eco2-05) |
