@@ -498,10 +498,10 @@ again on repair-05 and eco2-03 with the corner check, it passed on both, and
 the probe failed the check on both. The medians over the 935 outputs with
 such arcs, in the functional mode at SS, TT and FF, were 968.9, 692.6 and
 536.7 ps on repair-05 and 966.6, 691.1 and 535.6 ps on eco2-03. On the
-layouts of the RTL frozen at ``2ea5944``, repair-07 and eco2-05, the views
+layouts of the RTL frozen at ``2ea5944``, repair-08 and eco2-06, the views
 of both revisions were built, the check passed on each with the same 1,715
 signal pins, the probe failed the check on both, and the medians were
-940.5, 679.0 and 528.0 ps and 940.4, 678.5 and 527.3 ps. Their timing
+958.6, 689.4 and 536.5 ps and 958.3, 689.4 and 536.3 ps. Their timing
 models carry arcs from ``rst_n`` and ``presetn`` to the pins that the
 resets pull down without a clock edge, which the build checks.
 

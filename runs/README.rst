@@ -70,6 +70,9 @@ synth-10   947998a   synthesis    (v)       --        --       --        --    -
 route-19   947998a   final        >= 0      0.0       0.009    30        0     25,816      route-18.rst
 repair-07  947998a   repair       +0.015    0.0       0.011    --        0     25,988      route-18.rst
 eco2-05    e914d9d   second ECO   +0.012    0.0       0.006    --        0     25,997      route-18.rst
+route-20   5ccebaf   final        >= 0      0.0       0.009    36        0     25,733      route-18.rst
+repair-08  5ccebaf   repair       +0.009    0.0       0.011    --        0     25,934      route-18.rst
+eco2-06    5ccebaf   second ECO   +0.009    0.0       0.006    --        0     25,942      route-18.rst
 ========== ========= ============ ========= ========= ======== ========= ===== =========== ===============
 
 (a) RTL before the first commit of the front pipeline, medium effort.
@@ -150,8 +153,10 @@ signoff-07-excerpt.txt.
 From route-18 on the runs are of the RTL frozen at ``2ea5944`` with the
 constraints that time the resets through the synchronizers' clear pins
 (route-18.rst). route-18 and its runs were not taken further, because an
-inferred clock gate broke one scan chain, and route-19 is the base of that
-RTL.
+inferred clock gate broke one scan chain, and route-19 and its runs were
+not taken further either, because their die came to 93,745 um2 at the
+flow's 52% starting utilization, over the limit of 88,800 um2. route-20, at
+55%, is the base of that RTL.
 
 From synth-04 on, placement includes setup repair with ideal clocks, and
 place-06's unrepaired WNS was -0.315 ns. The ECO and repair rows give the

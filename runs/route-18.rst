@@ -18,7 +18,10 @@ repair``, ``make eco``, ``make equiv-eco`` and ``make equiv-place`` at
 ``LAYOUT_THREADS=4``, from a clean clone of the commit named, with an empty
 build folder. The later ECO runs on the same base were made in the same
 build folder after the clone had been brought to the commit named, whose
-changes since the base's commit lie in eco/ alone.
+changes since the base's commit lie in eco/ alone. route-20 started from
+``f7ac2b2`` and its clone was brought to ``5ccebaf`` during the base flow;
+the commits between them change comments of the shift constraints and a
+document only.
 
 ========== ========= ==========================================================
 Run        Commit    Content
@@ -66,60 +69,81 @@ change it (77.0 ps). The pin is the first buffer on the input
 ``sq_ckpt[1]``, 36 um from its pin at the notch corner, and its net has no
 driver in the block that the ECO could size.
 
-3 route-19, repair-07 and eco2-05
-=================================
+3 route-19 and its die
+======================
 
 synth-10 counts 134,914 cells with 16,390 registers and no inferred clock
-gate. The table compares the flow's own figures of the three stages with
-those of route-16, repair-05 and eco2-03 on the earlier RTL. Setup is at
-SS and hold at FF, both after extraction, and the ECO's hold is under its
-10 ps of uncertainty.
+gate. route-19, repair-07 and eco2-05 on it met setup, hold and the
+transition limits in the flow's extraction (setup at SS +0.015 ns repaired
+and +0.012 ns after the ECO), and passed the project's checks. Their die,
+however, came to 387.5 x 241.9 um (93,745 um2) against the limit of 88,800
+um2: the floorplan derives the outline from the synthesized cell area at a
+starting utilization of 52%, and the third freeze synthesizes to 17,707 um2
+of cells, 12% more than the revised RTL. The feed-point check of CI, which
+compares the placement's bump feed points with the committed ones, failed
+on it, and the views' abstract showed the larger die. From ``f7ac2b2`` the
+flow starts at 55%, which gives the earlier base's die of 377.1 x 235.4 um
+(88,793 um2) again, and route-19 and its runs were not taken further.
+eco2-05 was also the run that set the ECO's setup target: with a target of
+0 it ended at +0.003 ns at SS, with 10 ps at +0.012 ns (``e914d9d``).
+
+4 route-20, repair-08 and eco2-06
+=================================
+
+The table compares the flow's own figures of the three stages with those
+of route-16, repair-05 and eco2-03 on the earlier RTL. Setup is at SS and
+hold at FF, both after extraction, and the ECO's hold is under its 10 ps of
+uncertainty.
 
 ======================== ============ ============ ============ ============ ============ ============
-Figure                   route-16     repair-05    eco2-03      route-19     repair-07    eco2-05
+Figure                   route-16     repair-05    eco2-03      route-20     repair-08    eco2-06
 ======================== ============ ============ ============ ============ ============ ============
-Setup WNS, SS (ns)       +0.036       +0.035       +0.023       >= 0         +0.015       +0.012
-Setup WNS, TT (ns)       --           --           +0.156       --           +0.141       +0.140
-Setup WNS, FF (ns)       --           --           +0.214       --           +0.196       +0.195
+Setup WNS, SS (ns)       +0.036       +0.035       +0.023       >= 0         +0.009       +0.009
+Setup WNS, TT (ns)       --           --           +0.156       --           +0.131       +0.130
+Setup WNS, FF (ns)       --           --           +0.214       --           +0.190       +0.189
 Hold, FF (ns)            +0.007       +0.011       +0.006       +0.009       +0.011       +0.006
-Hold, SS (ns)            --           --           +0.022       --           +0.027       +0.022
-Overflow (tracks)        65           --           --           30           --           --
+Hold, SS (ns)            --           --           +0.022       --           +0.029       +0.024
+Overflow (tracks)        65           --           --           36           --           --
 Routing violations       0            0            0            0            0            0
 Slew misses, SS          0 (100 ps)   0 (100 ps)   0 (75 ps)    --           0 (100 ps)   0 (75 ps)
-Cells                    206,141      207,359      --           229,280      231,501      231,616
-Cell area (um2)          23,549       23,646       23,648       25,816       25,988       25,997
-Hold cells               6,478        --           --           15,713       17,934       17,934
+Cells                    206,141      207,359      --           228,047      230,603      230,698
+Cell area (um2)          23,549       23,646       23,648       25,733       25,934       25,942
+Hold cells               6,478        --           --           12,570       15,123       15,123
+Utilization              --           62.5%        62.5%        --           65.7%        65.7%
 ======================== ============ ============ ============ ============ ============ ============
 
 The larger netlist, mostly the replica restore's 1,920 flip-flops and
-their terms, takes 2,300 um2 more cells and nearly three times the hold
-buffers, which stay at 5.6% of the cell area. Setup at SS lost 20 ps in the
-repaired base. The ECO raised drivers and buffered nets for its 75 ps
-limit, and with the setup target of 0 that it had before ``e914d9d`` it
-ended at +0.003 ns at SS (471 instances touched). With a target of 10 ps it
-ends at +0.012 ns, which the table gives, with 486 instances touched (0.21%
-of the base, limit 3%), 115 cells added, the largest move 3 rows (1.08 um),
-and the clock tree, macros and pins unchanged. Its port step buffered no
-port on this base. The sign-off timer read the same setup slack as the
-flow on repair-05 and 10 ps more on eco2-03 (signoff-05 and signoff-06),
-which is no promise for these layouts.
+their terms, takes 2,300 um2 more cells in the same die, so utilization
+rose from 62.5% to 65.7% (limit 70%), and the hold buffers more than
+doubled to 4.8% of the cell area. Setup at SS came out 26 ps lower in the
+repaired base. The ECO aims setup at 10 ps but could not raise the base's
++0.009 ns, and it ended there, with hold +0.006 ns at FF, no pin over 75
+ps, 357 instances touched (0.15% of the base, limit 3%), 95 cells added,
+the largest move 3 rows (1.13 um), and the clock tree, macros and pins
+unchanged. Its port step buffered one input port. The sign-off timer read
+the same setup slack as the flow on repair-05 and 10 ps more on eco2-03
+(signoff-05 and signoff-06), which is no promise for these layouts.
 
-4 Project checks
+5 Project checks
 ================
 
-All were run on repair-07 and on eco2-05 in the build folder of the runs.
+All were run on repair-08 and on eco2-06 in the build folder of the runs.
 
 ============================ ================================ ================================
-Check                        repair-07                        eco2-05
+Check                        repair-08                        eco2-06
 ============================ ================================ ================================
-Equivalence to the RTL       proved (``make equiv-place`` on  proved (``make equiv-eco``)
-                             the placed netlist)
+Equivalence to the RTL       proved on the placed netlist     proved (``make equiv-eco``)
+                             (``make equiv-place``)
 Scan shift, 40 chains        pass, 16,364 scan flip-flops     pass, 16,364 scan flip-flops
-SLVT share                   13.3% of logic cells             13.3%
-Hold buffers                 5.62% of cell area               5.62%
-Clock pin slew               50.4 ps SS, 38.6 TT, 35.9 FF                      50.4 ps SS, 39.4 TT, 36.1 FF
-Flip-flop clock skew, SS     32.8 ps over 16,337                      tree unchanged
-Reset paths, worst           382.2 ps to ``copy0_valid[1]``                     391.8 ps to ``copy1_valid[0]``
+SLVT share                   15.5% of logic cells             15.5%
+Hold buffers                 4.78% of cell area               4.77%
+Utilization                  65.7% (limit 70%)                65.7%
+Clock pin slew               49.6 ps SS, 39.4 TT, 37.0 FF     49.7 ps SS, 39.4 TT, 37.0 FF
+Flip-flop clock skew, SS     32.9 ps over 16,337              tree unchanged
+Reset paths, worst at SS     439.9 ps to ``disp1_valid[0]``,  439.0 ps to ``disp1_valid[0]``,
+                             bound 499.4 ps                   bound 499.4 ps
+Hand-off views               check passed, probe failed it    check passed, probe failed it
+Feed points                  equal to the committed ones      --
 ============================ ================================ ================================
 
 ``make reset-paths`` reports the worst path from each reset to each pin
@@ -129,10 +153,9 @@ constraints before ``5258659`` it found no path at all in the functional
 mode, and with the new constraints seven pins missed at SS by up to 57.8
 ps, since that layout had been repaired without the paths in view.
 
-5 Not run
+6 Not run
 =========
 
-The sign-off command has not run on repair-07 or eco2-05: its figures for
+The sign-off command has not run on repair-08 or eco2-06: its figures for
 static IR drop, DRC, LVS, antennas, the timing audits and the bench on the
-netlists are not known for this RTL. The hand-off views of both revisions were built on them, and their check
-passed (the Anole-REN Integration Notes, Section 11).
+netlists are not known for this RTL.

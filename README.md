@@ -14,13 +14,14 @@ when a consumer's cluster lacks a value, and checkpoints its state in 14
 933.3 MHz (1.0714 ns), with one level and one top module, both named
 `anole_ren`.
 
-![Cells by unit on the repaired base, run repair-07](doc/images/layout.png)
+![Cells by unit on the repaired base, run repair-08](doc/images/layout.png)
 
-The picture shows the cells of the repaired base layout (run repair-07)
+The picture shows the cells of the repaired base layout (run repair-08)
 coloured by unit, drawn by `make pictures`: the count slices in red around
 the count macros in the west and south, the north count pair with its
-channel, the replica array and copy scheduler in the north band, decode,
-idiom and map logic under the decode edge in the north-east, the two links
+channel, the replica array in blue across the north band and down the
+middle, the copy scheduler in purple beside the links, decode, idiom and
+map logic under the decode edge in the north-east, the two links
 in green towards the notch corner, and the notch for the reorder buffer in
 the south-east. The wire view and the congestion maps of earlier runs are
 in runs/.
@@ -29,9 +30,9 @@ in runs/.
 
 The table compares the specification's targets with measured results for
 both revisions of the RTL frozen at `2ea5944` (the Anole-REN
-Specification, Section 12): the base (first silicon, repair-07) and the
-second stepping's ECO on it (eco2-05), built with the flow of commit
-`e914d9d` (runs/route-18.rst). Timing targets apply at SS, 0.63 V and 100 C with 5%
+Specification, Section 12): the base (first silicon, repair-08) and the
+second stepping's ECO on it (eco2-06), built with the flow of commit
+`5ccebaf` (runs/route-18.rst). Timing targets apply at SS, 0.63 V and 100 C with 5%
 OCV. The sign-off command has not yet run on these layouts, so the timing,
 transition and equivalence figures are the layout flow's own and the
 project's own checks', and the rows that only the sign-off command measures
@@ -39,27 +40,27 @@ give the figures of the signed-off layouts of the earlier RTL (repair-05
 and eco2-03, commit `61fe363`), marked as such. Each figure names the run
 that made it (runs/README.rst).
 
-| Target                      | Specification                                   | Base (repair-07)                          | ECO (eco2-05)                 |
+| Target                      | Specification                                   | Base (repair-08)                          | ECO (eco2-06)                 |
 |-----------------------------|-------------------------------------------------|-------------------------------------------|-------------------------------|
-| Setup slack                 | At least 0 at 1.0714 ns, 32 ps uncertainty      | +0.015 SS, +0.141 TT, +0.196 ns FF (repair-07, flow) | +0.012 SS, +0.140 TT, +0.195 ns FF (eco2-05, flow) |
-| Hold slack, func            | At least 0, 5 ps uncertainty (10 ps in the ECO) | +0.027 SS, +0.018 TT, +0.011 ns FF (repair-07, flow) | +0.022 SS, +0.013 TT, +0.006 ns FF (10 ps uncertainty, eco2-05, flow) |
-| Hold slack, shift           | At least 0                                      | +0.027 SS, +0.018 TT, +0.011 ns FF (repair-07, flow) | +0.022 SS, +0.013 TT, +0.006 ns FF (eco2-05, flow) |
-| Reset to gated pins         | Interface, Section 8: 449.4 to 559.4 ps from `rst_n`, 1039.4 ps from `presetn` | met: worst 382.2 ps to `copy0_valid[1]` at SS, 67.2 ps inside its bound (`make reset-paths`, repair-07) | met: worst 391.8 ps to `copy1_valid[0]` at SS, 57.6 ps inside its bound (`make reset-paths`, eco2-05) |
+| Setup slack                 | At least 0 at 1.0714 ns, 32 ps uncertainty      | +0.009 SS, +0.131 TT, +0.190 ns FF (repair-08, flow) | +0.009 SS, +0.130 TT, +0.189 ns FF (eco2-06, flow) |
+| Hold slack, func            | At least 0, 5 ps uncertainty (10 ps in the ECO) | +0.029 SS, +0.017 TT, +0.011 ns FF (repair-08, flow) | +0.024 SS, +0.012 TT, +0.006 ns FF (10 ps uncertainty, eco2-06, flow) |
+| Hold slack, shift           | At least 0                                      | +0.029 SS, +0.017 TT, +0.011 ns FF (repair-08, flow) | +0.024 SS, +0.012 TT, +0.006 ns FF (eco2-06, flow) |
+| Reset to gated pins         | Interface, Section 8: 449.4 to 559.4 ps from `rst_n`, 1039.4 ps from `presetn` | met: worst 439.9 ps to `disp1_valid[0]` at SS, 59.5 ps inside its bound (`make reset-paths`, repair-08) | met: worst 439.0 ps to `disp1_valid[0]` at SS, 60.4 ps inside its bound (`make reset-paths`, eco2-06) |
 | Sustained throughput        | At least 8 micro-ops per cycle                  | 8.000, also 8.000 when every group needs a copy (bench-05) | same RTL |
 | Dispatch latency            | At most 6 cycles                                | 6, with a copy (bench-05)                 | same RTL                      |
 | Squash latency              | At most 7 cycles                                | 4 (bench-05)                              | same RTL                      |
-| Max transition, signal nets | 100 ps (75 ps in the ECO)                       | none over 100 ps (repair-07, flow) | none over 75 ps (eco2-05, flow) |
-| Max transition, clock nets  | 75 ps (60 ps at TT at sign-off)                 | 50.4 ps at SS, 38.6 ps at TT, own check of every tree pin (repair-07) | tree unchanged |
-| Flip-flop clock skew        | Given in the Specification, Section 8.4         | 32.8 ps at SS (`make clock-skew`, repair-07) | tree unchanged |
-| SLVT cells                  | At most 25% of cells                            | 13.3% of logic cells (`make targets`, repair-07) | 13.3% (`make targets`, eco2-05) |
-| Hold buffers                | Under 10% of cell area                          | 5.6% (`make targets`, repair-07) | 5.6% (`make targets`, eco2-05) |
-| Cells                       | About 135,000 (Specification, Section 4.2)      | 134,914 after synthesis (synth-10)        | same netlist plus 115 cells |
-| Die area                    | At most 88,800 um2                              | 93,745 um2 (387.5 x 241.9 um) on route-19, over the limit; from `f7ac2b2` the flow starts at 55% utilization, which gives 88,793 um2 (377.1 x 235.4 um, route-20, whose later stages were running when this was written) | same as the base |
+| Max transition, signal nets | 100 ps (75 ps in the ECO)                       | none over 100 ps (repair-08, flow) | none over 75 ps (eco2-06, flow) |
+| Max transition, clock nets  | 75 ps (60 ps at TT at sign-off)                 | 49.6 ps at SS, 39.4 ps at TT, own check of every tree pin (repair-08) | tree unchanged |
+| Flip-flop clock skew        | Given in the Specification, Section 8.4         | 32.9 ps at SS (`make clock-skew`, repair-08) | tree unchanged |
+| SLVT cells                  | At most 25% of cells                            | 15.5% of logic cells (`make targets`, repair-08) | 15.5% (`make targets`, eco2-06) |
+| Hold buffers                | Under 10% of cell area                          | 4.8% (`make targets`, repair-08) | 4.8% (`make targets`, eco2-06) |
+| Cells                       | About 135,000 (Specification, Section 4.2)      | 134,914 after synthesis (synth-10)        | same netlist plus 95 cells |
+| Die area                    | At most 88,800 um2                              | 88,793 um2 (377.1 x 235.4 um) at 55% starting utilization, the earlier base's die (route-20); 93,745 um2 at 52% on route-19, over the limit | same |
 | SRAM macros                 | 14                                              | 14                                        | 14                            |
-| Global-route overflow       | The flow's own aim, not a specification target: 0 before detailed routing | 30 tracks (route-19), not met | -- |
-| ECO instances touched       | At most 3%, moves of three rows at most         | --                                        | 486 (0.21%), largest move 3 rows (eco2-05) |
-| Equivalence to the RTL      | Proved                                          | the placed netlist proved (`make equiv-place`, route-19); the repaired one is left to the sign-off run | proved (`make equiv-eco`, eco2-05) |
-| Scan chains                 | 40 chains shift                                 | pass, 16,364 scan flip-flops (`make scan-shift`, repair-07) | pass, 16,364 scan flip-flops (`make scan-shift`, eco2-05) |
+| Global-route overflow       | The flow's own aim, not a specification target: 0 before detailed routing | 36 tracks (route-20), not met | -- |
+| ECO instances touched       | At most 3%, moves of three rows at most         | --                                        | 357 (0.15%), largest move 3 rows (eco2-06) |
+| Equivalence to the RTL      | Proved                                          | the placed netlist proved (`make equiv-place`, route-20); the repaired one is left to the sign-off run | proved (`make equiv-eco`, eco2-06) |
+| Scan chains                 | 40 chains shift                                 | pass, 16,364 scan flip-flops (`make scan-shift`, repair-08) | pass, 16,364 scan flip-flops (`make scan-shift`, eco2-06) |
 | Static IR drop              | At most 2% per rail                             | not run; 1.35% VDD, 1.84% VSS on the earlier RTL (signoff-05) | not run; the same on the earlier RTL (signoff-06) |
 | DRC and LVS                 | No class of error beyond a stock block's        | not run; pass on the earlier RTL (signoff-05) | not run; pass on the earlier RTL (signoff-06) |
 | Sign-off verdict            | SIGNOFF PASS for both revisions                 | not run on this layout                    | not run on this layout        |
@@ -77,8 +78,8 @@ from the resets through the synchronizers' clear pins to the gated pins,
 at sign-off, in the layout's repair and in the hand-off timing models.
 Each repair has a directed test that fails on the earlier RTL and passes on
 the frozen one (runs/bench-05.rst), and the design review gained rows D5 to
-D11. The new base (route-19, repaired as repair-07) and the second
-stepping's ECO on it (eco2-05) meet setup, hold and the transition limits
+D11. The new base (route-20, repaired as repair-08) and the second
+stepping's ECO on it (eco2-06) meet setup, hold and the transition limits
 in the flow's own extraction, and the placed base netlist and the ECO's
 netlist are proved equal to the RTL (runs/route-18.rst). The sign-off command has not yet run on them, so
 this RTL is not signed off.
@@ -107,13 +108,13 @@ Closed in this state:
 - the project's own checks on both layouts: the scan shift through all 40
   chains, the target checks, the clock-slew check at 75 ps, the clock-skew
   report, the reset-path bounds and the four-state reset check
-- the hand-off views of both revisions (`make views`), built on repair-07
-  and eco2-05 with the reset arcs in every timing model, whose check passed
+- the hand-off views of both revisions (`make views`), built on repair-08
+  and eco2-06 with the reset arcs in every timing model, whose check passed
   and which `make views-probe` shows failing on slow models under the fast
   corner's names (the Anole-REN Integration Notes, Section 11)
-- the layout pictures of repair-07 (doc/images/layout.png,
-  runs/repair-07-wires.png) and of eco2-05 with its touched instances
-  (runs/eco2-05-units.png, runs/eco2-05-wires.png)
+- the layout pictures of repair-08 (doc/images/layout.png,
+  runs/repair-08-wires.png) and of eco2-06 with its touched instances
+  (runs/eco2-06-units.png, runs/eco2-06-wires.png)
 
 Open:
 
@@ -126,8 +127,8 @@ Open:
   `signoff-eco`) before a release run can compare them
 - mutant survivors 1, 23 and 26, each in one register's terms of the new
   replica restore, for which no test has been written (runs/bench-05.rst)
-- global-route overflow of 30 tracks at the base flow's global route
-  (route-19), against the flow's own aim of none before detailed routing,
+- global-route overflow of 36 tracks at the base flow's global route
+  (route-20), against the flow's own aim of none before detailed routing,
   which the specification does not set; the detailed router ends with no
   violation
 - the earlier RTL's mutant survivors 14, 92 and 107, unproved for that RTL
