@@ -517,18 +517,20 @@ and resized cells. The table lists what differs.
 Item                        Base                         Second stepping
 =========================== ============================ ==============================
 Database                    Repair stage of the base     ECO on the repair stage's
-                            flow (repair-05)             database (eco2-03)
+                            flow (repair-08)             database (eco2-06)
 Hold uncertainty            5 ps                         10 ps
 Max transition, signal nets 100 ps                       75 ps
 Max transition, clock nets  75 ps                        75 ps
 Clock tree, macros, pins    Built by the flow            Frozen at the base's
-Cells                       Built by the flow            30 added, 42 resized, 5 moved,
-                                                         116 instances touched (0.06%)
+Cells                       Built by the flow            95 added, 141 resized, 19
+                                                         moved, 357 instances touched
+                                                         (0.15%)
 =========================== ============================ ==============================
 
-Setup uncertainty is 32 ps in both. Both revisions are signed off: the
-base's whole sign-off run signoff-05 and the second stepping's,
-signoff-06 under its own configuration with 10 ps of hold uncertainty and
-a 75 ps transition limit, each gave SIGNOFF PASS (runs/signoff-06.rst).
-Release 1.0, both runs from one clean checkout by ``make signoff``, has
-not been made.
+Setup uncertainty is 32 ps in both. The two revisions of the RTL frozen
+at ``2ea5944`` are built (runs/route-18.rst) and have not yet been signed
+off. Those of the earlier RTL (``61fe363``), repair-05 and eco2-03 with 30
+cells added and 116 instances touched, were signed off by the whole runs
+signoff-05 and signoff-06 of the two configurations, the second stepping's
+with 10 ps of hold uncertainty and a 75 ps transition limit, each SIGNOFF
+PASS (runs/signoff-06.rst).
