@@ -533,4 +533,5 @@ off. Those of the earlier RTL (``61fe363``), repair-05 and eco2-03 with 30
 cells added and 116 instances touched, were signed off by the whole runs
 signoff-05 and signoff-06 of the two configurations, the second stepping's
 with 10 ps of hold uncertainty and a 75 ps transition limit, each SIGNOFF
-PASS (runs/signoff-06.rst).
+PASS (runs/signoff-06.rst). Release 1.0, commit ``d24e332`` with that RTL,
+passed ``make signoff`` with the release bars (runs/signoff-08.rst).

@@ -148,7 +148,9 @@ pictures eco2-03-units.png and eco2-03-wires.png. ``make signoff`` on
 commit ``d24e332``, part by part from clean checkouts, is signoff-07
 (signoff-07.rst): the base's run with the release bars, which gave SIGNOFF
 PASS, and the project's own checks on both layouts; its excerpt is
-signoff-07-excerpt.txt.
+signoff-07-excerpt.txt. Its ECO part, ``make signoff-eco`` from a clean
+checkout of the same commit, is signoff-08 (signoff-08.rst), which gave
+SIGNOFF PASS with the release bars; its excerpt is signoff-08-excerpt.txt.
 
 From route-18 on the runs are of the RTL frozen at ``2ea5944`` with the
 constraints that time the resets through the synchronizers' clear pins

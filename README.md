@@ -84,14 +84,15 @@ in the flow's own extraction, and the placed base netlist and the ECO's
 netlist are proved equal to the RTL (runs/route-18.rst). The sign-off command has not yet run on them, so
 this RTL is not signed off.
 
-Release 1.0 is to be commit `d24e332`, the signed-off state of the
-earlier RTL (`61fe363`): `make signoff`'s base part gave SIGNOFF PASS on it
-with the release bars and its own checks passed, each from a clean checkout
-(signoff-07, runs/signoff-07.rst), and its ECO part was running on it from
-a clean checkout when this state was recorded (signoff-08). That RTL has
-the faults that the third freeze repairs, so the release serves as the
-record of what was signed off, and a block for integration is to come from
-the frozen RTL once its own sign-off runs have passed.
+Release 1.0 is commit `d24e332`, the signed-off state of the earlier RTL
+(`61fe363`): `make signoff` passed on it with the release bars, part by
+part, each from a clean checkout. Its base part and own checks are
+signoff-07 and its ECO part signoff-08, each SIGNOFF PASS with every figure
+equal to the record (runs/signoff-07.rst, runs/signoff-08.rst, and the
+excerpts runs/signoff-07-excerpt.txt and runs/signoff-08-excerpt.txt). That
+RTL has the faults that the third freeze repairs, so the release serves as
+the record of what was signed off, and a block for integration is to come
+from the frozen RTL once its own sign-off runs have passed.
 
 Closed in this state:
 
