@@ -19,6 +19,7 @@ verilator --binary --timing --sched-zero-delay --assert -j 4 \
   "$root/rtl/ren_reset_sync.sv" \
   "$root/rtl/ren_clock_gate.sv" \
   "$root/sim/cells/ICGx1_ASAP7_75t_L.sv" \
+  "$root/sim/cells/AO22x1_ASAP7_75t_R.sv" \
   "$root/rtl/ren_apb_counters.sv" \
   "$root/rtl/ren_apb.sv" \
   "$root/tests/unit/apb/tb_ren_apb.sv" > "$build/build.log"

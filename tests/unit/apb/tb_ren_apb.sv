@@ -76,6 +76,7 @@ module tb_ren_apb;
     .apb_pready  (apb_pready),
     .apb_pslverr (apb_pslverr),
     .scan_mode   (scan_mode),
+    .scan_en     (1'b0),
     .clk         (clk),
     .rst_n       (rst_n),
     .core_reset  (core_reset),
