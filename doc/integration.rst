@@ -121,18 +121,19 @@ Max transition, clock nets     75 ps        75 ps
 Port budgets count from the mean clock arrival at the block's registers, so
 insertion delay is not part of them. The port registers are DQ in the north,
 the dispatch and copy output registers at each cluster edge, and the commit
-and squash registers at the notch. On the repaired base (run repair-05)
-they lie within 20.3 ps of the mean arrival at SS and 13.0 ps at FF, by the
+and squash registers at the notch. On the repaired base (run repair-08)
+they lie within 20.7 ps of the mean arrival at SS and 11.2 ps at FF, by the
 flow's own report. The table gives the late arrival of ``core_clk`` at the
-flip-flops and its skew, as ``make clock-skew`` measured them on repair-05
-over all 14,381 flip-flops. The second stepping keeps the tree.
+flip-flops and its skew, as ``make clock-skew`` measured them on repair-08
+over all 16,337 flip-flops of that clock. The second stepping keeps the
+tree.
 
 ====== ========= ======
 Corner Mean      Skew
 ====== ========= ======
-SS     471 ps    39 ps
-TT     347 ps    29 ps
-FF     278 ps    27 ps
+SS     462 ps    33 ps
+TT     344 ps    27 ps
+FF     278 ps    24 ps
 ====== ========= ======
 
 The chip balances its clock to decode, the clusters and the reorder buffer

@@ -456,42 +456,39 @@ in the east beyond the notch, and the commit and squash registers at the
 notch. The SRAM clock pins are taken from the trunk about one SRAM hold time
 (55 ps with derate) early, so that their 3,696 input pins need no hold
 buffers. A clock gate's own clock pin sits one level of the tree above its
-registers, so it sees the clock about 220 ps before them at SS (244 against
-468 ps after the tree of the revised RTL). The paths into the gate enables
-are timed and repaired like any other path, and no ready input reaches one.
-The APB clock has a small separate tree at the south end.
+registers, so it sees the clock about 150 ps before them at SS (314 against
+462 ps on average after the tree of route-20). The paths into the gate
+enables are timed and repaired like any other path, and no ready input
+reaches one. The APB clock has a small separate tree at the south end.
 
 The tree builder aims at 40 ps of leaf slew and bounds skew at 40 ps. It
 plans about 14 ps of skew at the flip-flops and allows about 27 ps more for
 routing. The table gives the late rising arrival of the core clock on the
-routed base of the revised RTL (route-16, repaired as repair-05), over
-every sink, as
-``make clock-skew`` measures it. The post-route repair leaves the tree as it
-is.
+routed base of the RTL frozen at ``2ea5944`` (route-20, repaired as
+repair-08), over every sink, as ``make clock-skew`` measures it. The
+post-route repair and the second stepping's ECO leave the tree as it is.
 
 ================== ======= =============== =============== ===============
 Sinks              Count   SS (ps)         TT (ps)         FF (ps)
                            mean, skew      mean, skew      mean, skew
 ================== ======= =============== =============== ===============
-Flip-flops         14,381  471, 39         347, 29         278, 27
-Clock gates        45      337, 176        251, 132        202, 106
-SRAM clock pins    14      415, 86         309, 66         249, 54
+Flip-flops         16,337  462, 33         344, 27         278, 24
+Clock gates        45      314, 167        235, 127        192, 104
+SRAM clock pins    14      407, 31         304, 22         247, 22
 ================== ======= =============== =============== ===============
 
 The skew that the flow's reports and the sign-off timer give for the core
-clock (85 to 119 ps at SS on the layouts so far) is larger for two reasons.
-It is taken between the early and the late arrival, and the 5% derates on
-about 460 ps of insertion delay alone make up about 45 ps of it. It also
-counts the clock gates, which the tree reaches about 220 ps before their
-registers by design, since a gate stands one level above its branch.
-Neither is skew between flip-flops. The SRAM clock pins are taken early
-from the trunk, 22 to 108 ps before the flip-flop mean at SS on route-16.
-The branch of replica macro 1 finds no trunk net early enough within its
-reach and is the latest of them, 22 ps early. The 39 ps at SS lie within the tree builder's own
-allowance of about 41 ps. On route-15 the latest flip-flops were registers
-of count slices 6 and 7, whose cells sat on both sides of the north count
-pair, where the clock nets cross the macros. On route-16 the latest is an
-output register of link 0 at the west edge.
+clock (79 ps at SS in the flow's final report on route-20) is larger,
+because it is taken between the early and the late arrival. The 5% derates
+on about 460 ps of insertion delay alone make up about 45 ps of it. A figure
+that counts the clock gates is larger still, since the tree reaches a gate
+up to 230 ps before its registers by design, a gate standing one level above
+its branch. Neither is skew between flip-flops. The SRAM clock pins are
+taken early from the trunk, 34 to 65 ps before the flip-flop mean at SS on
+route-20. The 33 ps at SS lie within the tree builder's own allowance of
+about 41 ps. The earliest flip-flops are entry registers of dispatch link 0
+at the west edge and the latest a skid register of the decode queue in the
+north.
 
 9 Test
 ======
