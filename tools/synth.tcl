@@ -40,6 +40,11 @@ set_thread_count 4
 
 read_rtl -top anole_ren {*}$sources
 
+# make unit-cells names the units to keep as modules
+if { [info exists env(SYNTH_KEEP_UNITS)] } {
+    set_keep_hierarchy {*}$env(SYNTH_KEEP_UNITS)
+}
+
 # Registers pair by name with the RTL, and keep their polarity, so that the
 # equivalence and RTL checks can follow them.
 set_register_policy keep

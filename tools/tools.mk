@@ -143,18 +143,16 @@ SIM_RUN = $(SIM_TOOL) sim --seed 1 --top $(1) -f $(2)
 # ============================================================================
 
 # A second synthesis that keeps the main units as modules, for the cell count
-# of each. The borders stop some sharing, so its total lies above the flat
-# netlist's.
+# of each. It runs the flat synthesis's own script and settings. The borders
+# stop some sharing, so its total lies above the flat netlist's.
 UNIT_DIR     := build/synth_units
 UNIT_MODULES := ren_decode_queue ren_idiom ren_rename ren_count_array ren_free_queue \
     ren_checkpoint ren_replica ren_copy_sched ren_dispatch ren_disp_link ren_copy_link ren_apb
 
-unit-cells: $(RTL_FILES) $(FUNC_SDC)
+unit-cells: $(RTL_FILES) $(FUNC_SDC) $(SYNTH_SCRIPT) $(NETLIST)
 	mkdir -p $(UNIT_DIR)
-	$(SYNTH_TOOL) --top anole_ren $(addprefix --lib ,$(SYNTH_LIBS)) --sdc $(FUNC_SDC) \
-	    --sdc-dir /opt/signoff --threads 4 --same-polarity $(addprefix --keep ,$(UNIT_MODULES)) \
-	    -o $(UNIT_DIR)/anole_ren_units.v $(RTL_FILES) > $(UNIT_DIR)/synth.log 2>&1 \
-	    || { tail -n 20 $(UNIT_DIR)/synth.log; exit 1; }
-	python3 scripts/unit_cells.py $(UNIT_DIR)/anole_ren_units.v $(NETLIST) | tee $(UNIT_DIR)/unit_cells.txt
+	SYNTH_KEEP_UNITS="$(UNIT_MODULES)" $(SYNTH_CMD) $(UNIT_DIR) $(FUNC_SDC) $(RTL_FILES) \
+	    > $(UNIT_DIR)/synth.log 2>&1 || { tail -n 20 $(UNIT_DIR)/synth.log; exit 1; }
+	python3 scripts/unit_cells.py $(UNIT_DIR)/anole_ren.v $(NETLIST) | tee $(UNIT_DIR)/unit_cells.txt
 
 .PHONY: unit-cells
