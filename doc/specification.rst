@@ -215,41 +215,41 @@ The block was planned at about 50,000 cells. The first synthesis at 256
 registers per cluster gave 123,027, and the planned count is corrected here
 from the measured units. The table gives the cells of each unit of the RTL
 frozen at ``2ea5944`` (Section 12) from a synthesis that keeps the units as
-modules (``make unit-cells``, run synth-09), beside the flat netlist of the
-same RTL. The kept borders stop some sharing, so their total lies about 3%
+modules and otherwise runs the flat synthesis's own script and settings
+(``make unit-cells``, run synth-11), beside the flat netlist of the same RTL
+(synth-10). The kept borders stop some sharing, so their total lies about 2%
 above the flat count.
 
 =============================== ======= ===================================
 Unit                            Cells   Grows with
 =============================== ======= ===================================
-Count array (8 slices)          43,723  Registers (91 cells each)
-Replica array                   31,629  Registers (66 cells each)
-Map and RN                      21,791  Lanes and map entries
-Copy scheduler                  9,823   Registers and sources looked up
-Dispatch links and CW           9,827   Link width
-Idiom detector                  9,629   Lanes and registers (margin flags)
-Free queues                     4,075   Slices
-Decode queue                    2,784   Lanes
-Copy links                      2,340   Link width
-APB block                       1,585   Counters
-Checkpoint controller           1,191   Entries
-Top level                       539
-Kept units, total               138,936
-Flat netlist                    135,118
+Count array (8 slices)          48,156  Registers (100 cells each)
+Replica array                   30,238  Registers (63 cells each)
+Map and RN                      19,494  Lanes and map entries
+Copy scheduler                  9,902   Registers and sources looked up
+Dispatch links and CW           9,519   Link width
+Idiom detector                  7,802   Lanes and registers (margin flags)
+Free queues                     3,625   Slices
+Decode queue                    2,809   Lanes
+Copy links                      2,371   Link width
+APB block                       1,580   Counters
+Checkpoint controller           1,081   Entries
+Top level                       839
+Kept units, total               137,416
+Flat netlist                    134,914
 =============================== ======= ===================================
 
 The count array, the replica array and the copy scheduler scale with the
-register count and hold 61% of the cells. The plan allowed 15,000 to 19,000
-cells for the count slices, which hold 44,395, because each register's
+register count and hold 64% of the cells. The plan allowed 15,000 to 19,000
+cells for the count slices, which hold 48,156, because each register's
 acquire and release counters take twelve and eight port matches with a
 popcount and an adder. The replica look-up of 24 sources over 480 registers
 was not counted at all. The revised RTL of ``61fe363`` counted 118,911
 cells flat at 240 registers per cluster, the accepted value nearest the
 original 50,000. The replica restore of the third freeze adds a group bit
 and a consumer slot to each register's masks, with their compare and load
-logic, and brings the replica array from 18,143 to 31,629 cells and the
-flat netlist to 135,118. The sign-off size bar rests on the locked figure of
-100,000 cells, which allows 1.5 times it.
+logic, and brings the flat netlist to 134,914 cells. The sign-off size bar
+rests on the locked figure of 100,000 cells, which allows 1.5 times it.
 
 5 Pipeline and Units
 ====================

@@ -73,6 +73,7 @@ eco2-05    e914d9d   second ECO   +0.012    0.0       0.006    --        0     2
 route-20   5ccebaf   final        >= 0      0.0       0.009    36        0     25,733      route-18.rst
 repair-08  5ccebaf   repair       +0.009    0.0       0.011    --        0     25,934      route-18.rst
 eco2-06    5ccebaf   second ECO   +0.009    0.0       0.006    --        0     25,942      route-18.rst
+synth-11   394e452   synthesis    (v)       --        --       --        --    --          synth-11.rst
 ========== ========= ============ ========= ========= ======== ========= ===== =========== ===============
 
 (a) RTL before the first commit of the front pipeline, medium effort.
@@ -120,7 +121,8 @@ eco2-06    5ccebaf   second ECO   +0.009    0.0       0.006    --        0     2
 (v) Not a slack: the synthesis tool's layout estimate missed the clock on
     the reset paths that the constraints of the third freeze time (162 ps
     on synth-09, from ``rst_n`` to ``disp1_valid[1]``), and the layout met
-    them. synth-09 has 135,118 cells and synth-10 134,914.
+    them. synth-09 has 135,118 cells and synth-10 134,914. synth-11 is
+    the count by unit (``make unit-cells``) of synth-10's RTL.
 (w) On repair-06 with the ECO scripts of ``ff4dcdf`` (three rounds), whose
     last round left one pin at 77.0 ps, and again with those of
     ``6fefae8`` (a buffer at a slow input port), whose figures are given.
