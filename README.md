@@ -134,9 +134,6 @@ Open:
   violation
 - the earlier RTL's mutant survivors 14, 92 and 107, unproved for that RTL
   (runs/bench-03.rst)
-- the unit bench of the APB block (tests/unit/apb/run.sh) does not build as
-  committed: it lacks the model of one kit cell that the RTL instantiates
-  and the `scan_en` pin; it is not part of CI
 
 No ECO script or patch became unneeded with the new base: the second
 stepping's ECO in eco/ runs on it as on the earlier base, with one more
