@@ -2156,6 +2156,121 @@ module anole_ren_tb;
     drain();
   endtask
 
+  // Two values on each cluster, r0 and r1 on cluster 0 and r2 and r3 on
+  // cluster 1
+  function automatic ren_stim_group walk_values();
+    ren_stim_group group;
+    group = new();
+    for (int i = 0; i < 4; i++)
+      group.add(make_uop(CLASS_ALU, i >= 2, 0, 1, 5'(i), 0, 0, 0, 0, 0, 0));
+    return group;
+  endfunction
+
+  // For each i from first to last, a store on cluster 1 that reads r(i) and
+  // r(8 + i), and one on cluster 0 that reads r(2 + i) and r(10 + i)
+  function automatic ren_stim_group walk_readers(int first, int last);
+    ren_stim_group group;
+    group = new();
+    for (int i = first; i <= last; i++) begin
+      group.add(make_uop(CLASS_STORE, 1, 0, 0, 0, 1, 5'(i), 1, 5'(8 + i), 0, 0));
+      group.add(make_uop(CLASS_STORE, 0, 0, 0, 0, 1, 5'(2 + i), 1, 5'(10 + i), 0, 0));
+    end
+    return group;
+  endfunction
+
+  // Branch, two values on each cluster in r8 to r11, and their readers on
+  // the other cluster in the same bundle. Without values the four lanes
+  // are idle.
+  function automatic ren_stim_group walk_point(bit values);
+    ren_stim_group group;
+    group = new();
+    group.add(make_uop(CLASS_BRANCH, 0, 1, 0, 0, 0, 0, 0, 0, 0, 0));
+    for (int i = 0; i < 4; i++)
+      group.add(make_uop(CLASS_ALU, i >= 2, 0, values, 5'(8 + i), 0, 0, 0, 0, 0, 0));
+    group.add(make_uop(CLASS_STORE, 1, 0, 0, 0, 1, 8, 0, 0, 0, 0));
+    group.add(make_uop(CLASS_STORE, 1, 0, 0, 0, 1, 9, 0, 0, 0, 0));
+    group.add(make_uop(CLASS_STORE, 0, 0, 0, 0, 1, 10, 1, 11, 0, 0));
+    return group;
+  endfunction
+
+  // After a core reset and without commits, allocation walks through the
+  // register file. Each step copies two new values of each cluster before a
+  // checkpoint, one at a time so that each copy must set its own register's
+  // bit alone. The point group then allocates the next two of each cluster
+  // and copies them to its own later lanes. The squash keeps the whole
+  // point, so every one of these copies remains, and the readers after the
+  // restore must need none. Pass 1 opens with a point alone, so that each
+  // register takes the other role.
+  task automatic replica_walk(int pass, ref bit as_value [REG_NUMBERS], ref bit as_point [REG_NUMBERS]);
+    ren_stim_group point;
+    bit   [8:0]    read [$];
+    int            seq;
+    int            sent;
+    int            start;
+    drain();
+    core_reset(2);
+    wait_ready();
+    all_ready();
+    commit_on = 0;
+    for (int step = 0; step < REPLAY_STEPS + pass; step++) begin
+      // values, copied before the checkpoint
+      if (step >= pass) begin
+        push_group(walk_values());
+        for (int i = 0; i < 2; i++) begin
+          push_group(walk_readers(i, i));
+          wait_renamed();
+        end
+        for (int r = 0; r < 4; r++)
+          as_value[model.map_preg[r]] = 1;
+      end
+
+      // point with its own copies, all kept
+      point = walk_point(step < REPLAY_STEPS);
+      push_group(point);
+      shown_seq(point, seq);
+      sq_req_seq = seq;
+      request_squash(SQ_SEQ, 8);
+      cycles(4);
+      if (step < REPLAY_STEPS)
+        for (int r = 8; r < 12; r++)
+          as_point[model.map_preg[r]] = 1;
+
+      // the same values read again
+      read.delete();
+      for (int r = 0; r < 12; r++)
+        if ((r < 4 || r >= 8) && !model.map_zero[r])
+          read.push_back(model.map_preg[r]);
+      sent  = model.copies_sent;
+      start = cyc;
+      push_group(walk_readers(0, 1));
+      wait_renamed();
+      foreach (read[n])
+        for (int c = 0; c < model.copies[read[n]].size(); c++)
+          if (model.copies[read[n]][c].cycle >= start)
+            fail($sformatf("walk pass %0d step %0d: p%0d copied again after a squash that kept its copy", pass, step,
+                           read[n]));
+      if (model.copies_sent != sent)
+        fail($sformatf("walk pass %0d step %0d: %0d copies after the restore", pass, step, model.copies_sent - sent));
+    end
+    drain();
+  endtask
+
+  // Both passes, then every register in use must have taken both roles
+  task automatic walk_register_file();
+    bit as_value [REG_NUMBERS];
+    bit as_point [REG_NUMBERS];
+    int missed;
+    for (int pass = 0; pass < 2; pass++)
+      replica_walk(pass, as_value, as_point);
+    missed = 0;
+    for (int p = 0; p < REG_NUMBERS; p++)
+      if (!unused_number(9'(p)) && (!as_value[p] || !as_point[p]))
+        missed++;
+    $display("replica walk: %0d registers missed a role", missed);
+    if (missed != 0)
+      fail($sformatf("replica walk: %0d registers did not take both roles", missed));
+  endtask
+
   task automatic test_replica();
     ren_stim_group first;
     ren_stim_group second;
@@ -2231,6 +2346,9 @@ module anole_ren_tb;
 
     // picks next to values whose copies are in place
     pick_neighbours();
+
+    // every register copied before a checkpoint and by its kept lanes
+    walk_register_file();
   endtask
 
   // ==========================================================================
