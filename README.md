@@ -101,7 +101,8 @@ Closed in this state:
   ports (Interface, Sections 3.5, 3.7, 5, 7 and 8)
 - the RTL and the self-checking testbench with its twelve runs, which pass
   the sign-off command's lock, design, bench, coverage and mutant checks
-  on the frozen RTL (26 of 30 and 19 of 20 mutants caught, bench-05);
+  on the frozen RTL (29 of 30 and 19 of 20 mutants caught, bench-06, after
+  a walk through every register in the replica run);
   survivors 18 and 94 are proved equal by `make mutant-proofs`
 - the base flow to GDS (`make final`) and its post-route repair (`make
   repair`), and the second stepping's ECO (`make eco`), on the frozen RTL,
@@ -126,8 +127,6 @@ Open:
   layouts, so the first runs on these layouts must write theirs (`make
   signoff-base SIGNOFF_RELEASE= SIGNOFF_RECORD=--record`, and the same for
   `signoff-eco`) before a release run can compare them
-- mutant survivors 1, 23 and 26, each in one register's terms of the new
-  replica restore, for which no test has been written (runs/bench-05.rst)
 - global-route overflow of 36 tracks at the base flow's global route
   (route-20), against the flow's own aim of none before detailed routing,
   which the specification does not set; the detailed router ends with no
