@@ -492,19 +492,15 @@ each pin's largest clock-to-output delay must fall by at least 5% from SS
 to TT and again from TT to FF, so that a fast model written with the slow
 corner's delays, which would hide hold misses at the top, fails the build.
 ``make views-probe`` copies the built views with the slow models under the
-fast names and passes only if the check fails on the copy. The views of
-both revisions were built on repair-05 and eco2-03, and the check passed on
-each (1,715 signal pins in the abstract, the DEF and every model). Built
-again on repair-05 and eco2-03 with the corner check, it passed on both, and
-the probe failed the check on both. The medians over the 935 outputs with
-such arcs, in the functional mode at SS, TT and FF, were 968.9, 692.6 and
-536.7 ps on repair-05 and 966.6, 691.1 and 535.6 ps on eco2-03. On the
-layouts of the RTL frozen at ``2ea5944``, repair-08 and eco2-06, the views
-of both revisions were built, the check passed on each with the same 1,715
-signal pins, the probe failed the check on both, and the medians were
-958.6, 689.4 and 536.5 ps and 958.3, 689.4 and 536.3 ps. Their timing
-models carry arcs from ``rst_n`` and ``presetn`` to the pins that the
-resets pull down without a clock edge, which the build checks.
+fast names and passes only if the check fails on the copy. On the layouts
+of the RTL frozen at ``2ea5944``, repair-08 and eco2-06, the views of both
+revisions were built and the check passed on each, with 1,715 signal pins
+in the abstract, the DEF and every model, and the probe failed the check on
+both. The medians over the 935 outputs with such arcs, in the functional
+mode at SS, TT and FF, were 958.6, 689.4 and 536.5 ps on repair-08 and
+958.3, 689.4 and 536.3 ps on eco2-06. The timing models carry arcs from
+``rst_n`` and ``presetn`` to the pins that the resets pull down without a
+clock edge, which the build checks.
 
 12 Revisions
 ============
