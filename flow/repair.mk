@@ -130,3 +130,50 @@ reset-paths:
 	        RUN_LOG_NAME_STEM=reset_paths_$$mode > /dev/null || status=1; \
 	done; \
 	cat $(RESET_PATHS_OUT); exit $$status
+
+# Constraint checks of each mode on the repaired layout by default: clock
+# periods and uncertainty against the specification, endpoints that no
+# constraint reaches, and each exception's reason comment, the paths it names
+# and its reach. They stand in for the sign-off command's timing audit where
+# that cannot finish (runs/signoff-09.rst).
+SDC_CHECK_RESULTS ?= $(REPAIR_RESULTS)
+SDC_CHECK_EXTRA   ?=
+SDC_CHECK_HOLD_PS ?= 5
+SDC_CHECK_OUT     ?= $(LAYOUT_DIR)/sdc_checks.txt
+
+.PHONY: sdc-checks
+
+sdc-checks:
+	mkdir -p $(dir $(SDC_CHECK_OUT))
+	: > $(SDC_CHECK_OUT)
+	status=0; \
+	for mode in func shift; do \
+	    sdc=$(FUNC_SDC); [ $$mode = shift ] && sdc=$(SHIFT_SDC); \
+	    REPAIR_ODB=$(SDC_CHECK_RESULTS)/6_final.odb REPAIR_SPEF=$(SDC_CHECK_RESULTS)/6_final.spef \
+	    REPAIR_LOAD_SDC=$$sdc REPAIR_TIMING_MODE=$$mode SDC_CHECK_EXTRA_SDC="$(SDC_CHECK_EXTRA)" \
+	    SDC_CHECK_HOLD_PS=$(SDC_CHECK_HOLD_PS) SDC_CHECK_REPORT=$(abspath $(SDC_CHECK_OUT)) \
+	    $(REPAIR_FLOW) run RUN_SCRIPT=$(CURDIR)/flow/sdc_checks.tcl \
+	        RUN_LOG_NAME_STEM=sdc_checks_$$mode > /dev/null || status=1; \
+	done; \
+	cat $(SDC_CHECK_OUT); exit $$status
+
+# The same checks on a copy of the functional constraints with three faults:
+# a setup uncertainty of 20 ps, the presetn bound without its reason comment,
+# and a false path from a reserved, unread decode bit. The probe passes only
+# if the checks fail and report each fault.
+SDC_PROBE_DIR := $(LAYOUT_DIR)/sdc_probe
+
+.PHONY: sdc-checks-probe
+
+sdc-checks-probe:
+	mkdir -p $(SDC_PROBE_DIR)
+	sed -e 's/^set_clock_uncertainty -setup 32 /set_clock_uncertainty -setup 20 /' \
+	    -e '/^# presetn reaches apb_pready/,/^# core period\./d' $(FUNC_SDC) > $(SDC_PROBE_DIR)/func.sdc
+	printf '\n# Probe fault\nset_false_path -from [get_ports {dec_uop[60]}]\n' >> $(SDC_PROBE_DIR)/func.sdc
+	! $(MAKE) --no-print-directory sdc-checks FUNC_SDC=$(abspath $(SDC_PROBE_DIR))/func.sdc \
+	    SDC_CHECK_OUT=$(SDC_PROBE_DIR)/sdc_checks.txt > $(SDC_PROBE_DIR)/probe.log 2>&1
+	grep -q 'func   FAIL smallest setup uncertainty 20' $(SDC_PROBE_DIR)/sdc_checks.txt
+	grep -q 'func   FAIL func.sdc:[0-9]* has a reason' $(SDC_PROBE_DIR)/sdc_checks.txt
+	grep -q 'func   FAIL func.sdc:[0-9]* matches no max path' $(SDC_PROBE_DIR)/sdc_checks.txt
+	grep FAIL $(SDC_PROBE_DIR)/sdc_checks.txt
+	@echo "sdc-checks-probe: the checks failed on every planted fault"
