@@ -419,10 +419,10 @@ The block is flat, so the whole static drop limit of 2% per rail, 12.6 mV,
 belongs to it and is counted from the bump sites. The chip's drop to those
 sites is outside that budget.
 
-The whole sign-off run signoff-05 on the repaired base (repair-05) gave a
-worst static drop of 1.35% (8.5 mV) on VDD and 1.84% (11.6 mV) on VSS at
-SS, against the 2% limit. The second stepping adds 30 cells, and the drop
-analysis of a partial sign-off run on it gave the same figures.
+The sign-off command's drop analysis on the repaired base (repair-08, run
+signoff-09) gave a worst static drop of 1.44% (9.1 mV) on VDD and 1.86%
+(11.7 mV) on VSS at SS, against the 2% limit, and the same on the second
+stepping (eco2-06, signoff-10).
 
 10 Scan
 =======
@@ -525,8 +525,10 @@ Cells                       Built by the flow            95 added, 141 resized, 
 =========================== ============================ ==============================
 
 Setup uncertainty is 32 ps in both. The two revisions of the RTL frozen
-at ``2ea5944`` are built (runs/route-18.rst) and have not yet been signed
-off. Those of the earlier RTL (``61fe363``), repair-05 and eco2-03 with 30
+at ``2ea5944`` are built (runs/route-18.rst), and the sign-off command's
+runs on them passed every check that ran but were stopped in its timing
+audit, which does not finish within a session (runs/signoff-09.rst), so
+they are not signed off. Those of the earlier RTL (``61fe363``), repair-05 and eco2-03 with 30
 cells added and 116 instances touched, were signed off by the whole runs
 signoff-05 and signoff-06 of the two configurations, the second stepping's
 with 10 ps of hold uncertainty and a 75 ps transition limit, each SIGNOFF

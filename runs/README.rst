@@ -160,7 +160,10 @@ constraints that time the resets through the synchronizers' clear pins
 inferred clock gate broke one scan chain, and route-19 and its runs were
 not taken further either, because their die came to 93,745 um2 at the
 flow's 52% starting utilization, over the limit of 88,800 um2. route-20, at
-55%, is the base of that RTL.
+55%, is the base of that RTL. The sign-off command's runs on repair-08
+(signoff-09) and eco2-06 (signoff-10) are recorded in signoff-09.rst with
+their excerpts signoff-09-excerpt.txt and signoff-10-excerpt.txt; both were
+stopped in the timing audit and gave no verdict.
 
 From synth-04 on, placement includes setup repair with ideal clocks, and
 place-06's unrepaired WNS was -0.315 ns. The ECO and repair rows give the

@@ -148,11 +148,34 @@ bounds of the Anole-REN Interface, Section 8, are timed, and the exceptions
 add to the cost of each search. Neither can be dropped without leaving
 paths untimed.
 
-4 Outcome
+4 Early Runs on the Routed Layouts
+==================================
+
+The sign-off command's early mode judges constraints and taps with ideal
+clocks and no parasitics. Run on commit ``a031642`` on the routed DEF of
+each revision in route-20's build folder, it passed its exceptions,
+constrained and sdc checks in about seven minutes each (signoff-11 on
+repair.def, signoff-12 on eco.def)::
+
+   signoff run signoff/anole_ren.toml --early ROUTE20/layout/repair.def
+   signoff run signoff/anole_ren_eco.toml --early ROUTE20/layout/eco.def
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  placement    2 of 2 items passed, 59 s
+   PASS  exceptions   3 of 3 items passed, 402 s
+   PASS  constrained  19 of 19 items passed, 403 s
+   PASS  sdc          23 of 23 items passed, 404 s
+   figures: timed_endpoints=74370 exceptions=21 excepted_endpoints=67392 max_delays_ns=16.143
+
+The ECO's run gave the same lines and figures. Without parasitics these
+checks do not see the routed delays, and the clocks check does not run in
+this mode.
+
+5 Outcome
 =========
 
 Neither revision of the third freeze has a sign-off verdict, and no figure
 of these layouts is in runs/signoff.csv. The exceptions, clocks,
 constrained and sdc checks stand open in signoff/pending under a ``tool:``
-reason, with the project's own checks that stand in for them listed in the
-README.
+reason. The early runs above and the project's own checks stand in for
+them, as the README lists.

@@ -33,23 +33,23 @@ both revisions of the RTL frozen at `2ea5944` (the Anole-REN
 Specification, Section 12): the base (first silicon, repair-08) and the
 second stepping's ECO on it (eco2-06), built with the flow of commit
 `5ccebaf` (runs/route-18.rst). Timing targets apply at SS, 0.63 V and 100 C with 5%
-OCV. The sign-off command has not yet run on these layouts, so the timing,
-transition and equivalence figures are the layout flow's own and the
-project's own checks', and the rows that only the sign-off command measures
-give the figures of the signed-off layouts of the earlier RTL (repair-05
-and eco2-03, commit `61fe363`), marked as such. Each figure names the run
-that made it (runs/README.rst).
+OCV. The sign-off command's runs on these layouts, signoff-09 and
+signoff-10, passed every check that ran but were stopped inside the timing
+audit, which does not finish within a session (runs/signoff-09.rst), so
+they gave no verdict. Figures marked with them come from those runs' own
+reports; the others are the layout flow's and the project's own checks'.
+Each figure names the run that made it (runs/README.rst).
 
 | Target                      | Specification                                   | Base (repair-08)                          | ECO (eco2-06)                 |
 |-----------------------------|-------------------------------------------------|-------------------------------------------|-------------------------------|
-| Setup slack                 | At least 0 at 1.0714 ns, 32 ps uncertainty      | +0.009 SS, +0.131 TT, +0.190 ns FF (repair-08, flow) | +0.009 SS, +0.130 TT, +0.189 ns FF (eco2-06, flow) |
-| Hold slack, func            | At least 0, 5 ps uncertainty (10 ps in the ECO) | +0.029 SS, +0.017 TT, +0.011 ns FF (repair-08, flow) | +0.024 SS, +0.012 TT, +0.006 ns FF (10 ps uncertainty, eco2-06, flow) |
-| Hold slack, shift           | At least 0                                      | +0.029 SS, +0.017 TT, +0.011 ns FF (repair-08, flow) | +0.024 SS, +0.012 TT, +0.006 ns FF (eco2-06, flow) |
+| Setup slack                 | At least 0 at 1.0714 ns, 32 ps uncertainty      | +0.008 SS, +0.128 TT, +0.187 ns FF (signoff-09); +0.009 SS in the flow (repair-08) | +0.008 SS, +0.129 TT, +0.187 ns FF (signoff-10); +0.009 SS in the flow (eco2-06) |
+| Hold slack, func            | At least 0, 5 ps uncertainty (10 ps in the ECO) | +0.028 SS, +0.017 TT, +0.011 ns FF (signoff-09) | +0.023 SS, +0.012 TT, +0.006 ns FF (10 ps uncertainty, signoff-10) |
+| Hold slack, shift           | At least 0                                      | +0.028 SS, +0.017 TT, +0.011 ns FF (signoff-09) | +0.023 SS, +0.012 TT, +0.006 ns FF (signoff-10) |
 | Reset to gated pins         | Interface, Section 8: 449.4 to 559.4 ps from `rst_n`, 1039.4 ps from `presetn` | met: worst 439.9 ps to `disp1_valid[0]` at SS, 59.5 ps inside its bound (`make reset-paths`, repair-08) | met: worst 439.0 ps to `disp1_valid[0]` at SS, 60.4 ps inside its bound (`make reset-paths`, eco2-06) |
 | Sustained throughput        | At least 8 micro-ops per cycle                  | 8.000, also 8.000 when every group needs a copy (bench-05) | same RTL |
 | Dispatch latency            | At most 6 cycles                                | 6, with a copy (bench-05)                 | same RTL                      |
 | Squash latency              | At most 7 cycles                                | 4 (bench-05)                              | same RTL                      |
-| Max transition, signal nets | 100 ps (75 ps in the ECO)                       | none over 100 ps (repair-08, flow) | none over 75 ps (eco2-06, flow) |
+| Max transition, signal nets | 100 ps (75 ps in the ECO)                       | worst 83.7 ps at SS (signoff-09) | worst 72.9 ps at SS (signoff-10) |
 | Max transition, clock nets  | 75 ps (60 ps at TT at sign-off)                 | 49.6 ps at SS, 39.4 ps at TT, own check of every tree pin (repair-08) | tree unchanged |
 | Flip-flop clock skew        | Given in the Specification, Section 8.4         | 32.9 ps at SS (`make clock-skew`, repair-08) | tree unchanged |
 | SLVT cells                  | At most 25% of cells                            | 15.5% of logic cells (`make targets`, repair-08) | 15.5% (`make targets`, eco2-06) |
@@ -59,11 +59,12 @@ that made it (runs/README.rst).
 | SRAM macros                 | 14                                              | 14                                        | 14                            |
 | Global-route overflow       | The flow's own aim, not a specification target: 0 before detailed routing | 36 tracks (route-20), not met | -- |
 | ECO instances touched       | At most 3%, moves of three rows at most         | --                                        | 357 (0.15%), largest move 3 rows (eco2-06) |
-| Equivalence to the RTL      | Proved                                          | the placed netlist proved (`make equiv-place`, route-20); the repaired one is left to the sign-off run | proved (`make equiv-eco`, eco2-06) |
+| Equivalence to the RTL      | Proved                                          | proved (sign-off equivalence and RTL checks, signoff-09; `make equiv-place`, route-20) | proved (signoff-10; `make equiv-eco`, eco2-06) |
 | Scan chains                 | 40 chains shift                                 | pass, 16,364 scan flip-flops (`make scan-shift`, repair-08) | pass, 16,364 scan flip-flops (`make scan-shift`, eco2-06) |
-| Static IR drop              | At most 2% per rail                             | not run; 1.35% VDD, 1.84% VSS on the earlier RTL (signoff-05) | not run; the same on the earlier RTL (signoff-06) |
-| DRC and LVS                 | No class of error beyond a stock block's        | not run; pass on the earlier RTL (signoff-05) | not run; pass on the earlier RTL (signoff-06) |
-| Sign-off verdict            | SIGNOFF PASS for both revisions                 | not run on this layout                    | not run on this layout        |
+| Static IR drop              | At most 2% per rail                             | 1.44% VDD, 1.86% VSS (signoff-09) | 1.44% VDD, 1.86% VSS (signoff-10) |
+| DRC and LVS                 | No class of error beyond a stock block's        | pass, DRC on 183 of 912 windows (signoff-09) | pass (signoff-10) |
+| Constraints                 | Every exception reasoned and real, nothing unconstrained | the sign-off audit did not finish (signoff-09); the command's early run on the routed DEF passes exceptions, constrained and sdc (signoff-11); own `make sdc-checks` 44 of 44 pass (repair-08) | early run passes (signoff-12); own `make sdc-checks` 44 of 44 pass (eco2-06) |
+| Sign-off verdict            | SIGNOFF PASS for both revisions                 | none: stopped in the timing audit after 23 groups passed (signoff-09) | none: stopped in the timing audit after 24 groups passed (signoff-10) |
 
 ## Status
 
@@ -72,17 +73,33 @@ signed off and is frozen a third time at commit `2ea5944`, for the faults
 that the Anole-REN Specification, Section 12, lists: the restore write-back
 after a restart, age tags with all 64 checkpoint entries allocated, held
 copies after a squash that keeps their consumers, `STATUS[0]` read
-asynchronously, and the counter request's clear flag and index moving
-under an APB reset. The functional constraints now also time the paths
-from the resets through the synchronizers' clear pins to the gated pins,
-at sign-off, in the layout's repair and in the hand-off timing models.
-Each repair has a directed test that fails on the earlier RTL and passes on
-the frozen one (runs/bench-05.rst), and the design review gained rows D5 to
+asynchronously, and the counter request's clear flag and index moving under
+an APB reset. The functional constraints now also time the paths from the
+resets through the synchronizers' clear pins to the gated pins, at
+sign-off, in the layout's repair and in the hand-off timing models. Each
+repair has a directed test that fails on the earlier RTL and passes on the
+frozen one (runs/bench-05.rst), and the design review gained rows D5 to
 D11. The new base (route-20, repaired as repair-08) and the second
 stepping's ECO on it (eco2-06) meet setup, hold and the transition limits
 in the flow's own extraction, and the placed base netlist and the ECO's
-netlist are proved equal to the RTL (runs/route-18.rst). The sign-off command has not yet run on them, so
-this RTL is not signed off.
+netlist are proved equal to the RTL (runs/route-18.rst). The sign-off
+command ran on both (signoff-09 and signoff-10, runs/signoff-09.rst) and
+passed every check that ran, timing, drop, DRC, LVS, equivalence, bench and
+mutants included. Its timing audit, which the exceptions, constrained,
+clocks and sdc checks read, writes 5.4 to 7.3 port rows a minute on these
+layouts, so a whole run would take ten hours or more, longer than the
+machine's eight-hour session. Both runs were stopped without a verdict, and
+this RTL is not signed off. The four checks stand in signoff/pending with a
+`tool:` reason, and the project's own checks stand in for them: `make
+sdc-checks` (clock periods and uncertainty, unconstrained endpoints, and
+each exception's reason, paths and reach) passes 44 of 44 items on
+repair-08 and on eco2-06, `make reset-paths`, `make clock-slew` and `make
+clock-skew` pass as listed in the table, and the sign-off command's own
+early run (`signoff run --early`, ideal clocks and no parasitics) on the
+routed DEF of each revision passes its exceptions, constrained and sdc
+checks (signoff-11 and signoff-12). Port budgets, derates, drivers and
+loads at the routed layout with its parasitics have no check that stands
+in.
 
 Release 1.0 is commit `d24e332`, the signed-off state of the earlier RTL
 (`61fe363`): `make signoff` passed on it with the release bars, part by
@@ -109,7 +126,8 @@ Closed in this state:
   with the checks listed in the table
 - the project's own checks on both layouts: the scan shift through all 40
   chains, the target checks, the clock-slew check at 75 ps, the clock-skew
-  report, the reset-path bounds and the four-state reset check
+  report, the reset-path bounds, the constraint checks (`make sdc-checks`,
+  with a probe) and the four-state reset check
 - the hand-off views of both revisions (`make views`), built on repair-08
   and eco2-06 with the reset arcs in every timing model, whose check passed
   and which `make views-probe` shows failing on slow models under the fast
@@ -120,13 +138,13 @@ Closed in this state:
 
 Open:
 
-- the sign-off runs of both revisions of the frozen RTL: `make signoff` on
-  the commit to be released, about half an hour of building and two whole
-  runs of about five hours each, which cannot share this machine's 47 GB
-  and are run part by part, each from a clean checkout. runs/signoff.csv holds the figures of the earlier RTL's
-  layouts, so the first runs on these layouts must write theirs (`make
-  signoff-base SIGNOFF_RELEASE= SIGNOFF_RECORD=--record`, and the same for
-  `signoff-eco`) before a release run can compare them
+- the sign-off verdict of both revisions of the frozen RTL: the sign-off
+  command's timing audit takes ten hours or more a run on these layouts,
+  over the session length, so its exceptions, constrained, clocks and sdc
+  checks are pending with a `tool:` reason (signoff/pending) and the own
+  checks above stand in; no run has written these layouts' figures to
+  runs/signoff.csv, which still holds the earlier RTL's, so no release run
+  can compare them
 - global-route overflow of 36 tracks at the base flow's global route
   (route-20), against the flow's own aim of none before detailed routing,
   which the specification does not set; the detailed router ends with no
@@ -149,6 +167,10 @@ and `make views VIEWS_REVISION=base` or `eco` builds the hand-off views
 eco-pictures` draws the ECO's layout with its touched instances, and `make
 signoff-excerpt EXCERPT_RUN=FOLDER EXCERPT_NAME=NAME` writes
 runs/NAME-excerpt.txt from a sign-off run's output folder.
+`make sdc-checks` checks the constraints of each mode on the repaired base
+(on the ECO with `SDC_CHECK_RESULTS`, `SDC_CHECK_EXTRA` for the ECO's
+constraints and `SDC_CHECK_HOLD_PS=10`), and `make sdc-checks-probe` shows
+those checks failing on planted faults.
 `make signoff` runs three parts in order, each of which builds what it needs
 from the committed files and can also run alone from a clean checkout:
 `make signoff-base` builds the base and runs the sign-off command on
