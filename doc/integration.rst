@@ -63,8 +63,8 @@ power mesh, so the chip routes no signal over it.
 1.1 Notch
 ---------
 
-The outline is a 377.1 by 235.4 um rectangle less the southeast notch of
-132.0 by 105.9 um, which is kept for the reorder buffer (the Anole-REN
+The outline is a 387.5 by 241.9 um rectangle less the southeast notch of
+135.6 by 108.0 um, which is kept for the reorder buffer (the Anole-REN
 Specification, Section 8.1). The block places no cell, wire or grid in the
 notch. It is covered by a placement blockage and by an obstruction on every
 routing layer, and the standard-cell rows stop at its edge. The obstruction

@@ -356,24 +356,20 @@ by 45% of its height, which holds the reorder buffer. The notch is blocked
 for cells, wires and the grid on all layers, so the die figures at sign-off
 are those of the bounding rectangle. Utilization counts cells and macros
 against the notched core. The floorplan stage derives the outline from the
-synthesized cell area of each run, and the table gives the figures for the
-RTL frozen at ``2ea5944`` (Section 12, run synth-10). The die is snapped to
-the placement grid. The revised RTL of ``61fe363`` (15,753 um2 of cells) was
-laid out at 52% starting utilization. The third freeze's 17,707 um2 would
-have given a die of 387.5 x 241.9 um (93,745 um2) at 52%, over the limit of
-88,800 um2, so its starting utilization is 55%, which gives the die of the
-earlier base again.
+synthesized cell area of each run at a starting utilization of 52%, and the
+table gives the figures for the RTL frozen at ``2ea5944`` (Section 12, run
+synth-10). The die is snapped to the placement grid.
 
 ================================= ================ ==========================
 Quantity                          Value            Derivation
 ================================= ================ ==========================
 Cell area                         17,707 um2       134,900 placed cells
 Macro area                        21,785 um2       14 x 33.25 x 46.8 um
-Starting utilization              55%              Kept within the die limit
-Notched core area                 71,805 um2       (17,707 + 21,785) / 0.55
+Starting utilization              52%              The requirements' target
+Notched core area                 75,948 um2       (17,707 + 21,785) / 0.52
 Share of rectangle outside notch  84.25%           1 - 0.35 x 0.45
-Bounding rectangle                377.1 x 235.4 um 88,793 um2 at 1.6:1
-Notch                             132.0 x 105.9 um 35% and 45% of the sides
+Bounding rectangle                387.5 x 241.9 um 93,745 um2 at 1.6:1
+Notch                             135.6 x 108.0 um 35% and 45% of the sides
 ================================= ================ ==========================
 
 8.2 Placement

@@ -33,11 +33,9 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # Floorplan
 # ============================================================================
 
-# Cells and macros over the notched core. The RTL of the third freeze
-# synthesizes to 17,707 um2 of cells, 12% more than the revised RTL, and at
-# the earlier 52% its outline came to 93,745 um2, over the die limit of
-# 88,800 um2. At 55% the die stays within it.
-export OUTLINE_UTILIZATION   = 0.55
+# Cells and macros over the notched core, at the specification's starting
+# utilization
+export OUTLINE_UTILIZATION   = 0.52
 export OUTLINE_ASPECT_RATIO  = 1.6
 export NOTCH_WIDTH_FRACTION  = 0.35
 export NOTCH_HEIGHT_FRACTION = 0.45

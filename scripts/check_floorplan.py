@@ -18,6 +18,11 @@ ALL_LAYERS = SIGNAL_LAYERS + ["M8", "M9"]
 MACRO = "fakeram7_64x256"
 REPEATERS = ("BUF", "INV", "CKINV", "HB")
 
+# Starting utilization that the specification gives for the outline. The
+# flow's setting must equal it, so that the check does not follow an eased
+# setting.
+SPECIFIED_UTILIZATION = 0.52
+
 
 # ----------------------------------------------------------------------------
 # Inputs
@@ -263,6 +268,10 @@ def main():
             cell_area += w * h
     utilization = (cell_area + macro_area) / (core_area / units ** 2)
     target = float(settings["OUTLINE_UTILIZATION"])
+    if abs(target - SPECIFIED_UTILIZATION) > 1e-6:
+        miss(f"OUTLINE_UTILIZATION is {100 * target:.0f}%, "
+             f"the specification gives {100 * SPECIFIED_UTILIZATION:.0f}%")
+    target = SPECIFIED_UTILIZATION
     limit = float(settings["PLACE_UTILIZATION_LIMIT"])
     figures.append(f"utilization {100 * utilization:.1f}% of the notched core "
                    f"(cells {cell_area:.0f} um2, macros {macro_area:.0f} um2)")
