@@ -121,19 +121,19 @@ Max transition, clock nets     75 ps        75 ps
 Port budgets count from the mean clock arrival at the block's registers, so
 insertion delay is not part of them. The port registers are DQ in the north,
 the dispatch and copy output registers at each cluster edge, and the commit
-and squash registers at the notch. On the repaired base (run repair-08)
-they lie within 20.7 ps of the mean arrival at SS and 11.2 ps at FF, by the
+and squash registers at the notch. On the repaired base (run repair-09)
+they lie within 22.2 ps of the mean arrival at SS and 16.6 ps at FF, by the
 flow's own report. The table gives the late arrival of ``core_clk`` at the
-flip-flops and its skew, as ``make clock-skew`` measured them on repair-08
+flip-flops and its skew, as ``make clock-skew`` measured them on repair-09
 over all 16,337 flip-flops of that clock. The second stepping keeps the
 tree.
 
 ====== ========= ======
 Corner Mean      Skew
 ====== ========= ======
-SS     462 ps    33 ps
-TT     344 ps    27 ps
-FF     278 ps    24 ps
+SS     450 ps    33 ps
+TT     333 ps    29 ps
+FF     268 ps    30 ps
 ====== ========= ======
 
 The chip balances its clock to decode, the clusters and the reorder buffer
@@ -410,7 +410,7 @@ The mesh is fed from bump sites over the block. The sites are 16 um pads on a
 40 um checkerboard centred on the die, VDD and VSS alternating, clear of
 the edges and the notch. The drop analysis feeds each site at points on the
 M9 straps of its net under the pad. The feed list used at sign-off was made
-from the outline of run route-07 and holds 20 VDD and 19 VSS sites.
+from the outline of run route-21 and holds 22 VDD and 23 VSS sites.
 
 9.2 IR drop
 -----------
@@ -493,12 +493,13 @@ to TT and again from TT to FF, so that a fast model written with the slow
 corner's delays, which would hide hold misses at the top, fails the build.
 ``make views-probe`` copies the built views with the slow models under the
 fast names and passes only if the check fails on the copy. On the layouts
-of the RTL frozen at ``2ea5944``, repair-08 and eco2-06, the views of both
-revisions were built and the check passed on each, with 1,715 signal pins
-in the abstract, the DEF and every model, and the probe failed the check on
-both. The medians over the 935 outputs with such arcs, in the functional
-mode at SS, TT and FF, were 958.6, 689.4 and 536.5 ps on repair-08 and
-958.3, 689.4 and 536.3 ps on eco2-06. The timing models carry arcs from
+of the RTL frozen at ``2ea5944``, repair-09 and eco2-07, the views of both
+revisions were built and the check passed on each, with a 387.504 by
+241.92 um abstract and 1,715 signal pins in the abstract, the DEF and every
+model, and the probe failed the check on both. The medians over the 935
+outputs with such arcs, in the functional mode at SS, TT and FF, were
+940.5, 679.0 and 528.0 ps on repair-09 and 940.4, 678.5 and 527.3 ps on
+eco2-07. The timing models carry arcs from
 ``rst_n`` and ``presetn`` to the pins that the resets pull down without a
 clock edge, which the build checks.
 
@@ -514,21 +515,20 @@ and resized cells. The table lists what differs.
 Item                        Base                         Second stepping
 =========================== ============================ ==============================
 Database                    Repair stage of the base     ECO on the repair stage's
-                            flow (repair-08)             database (eco2-06)
+                            flow (repair-09)             database (eco2-07)
 Hold uncertainty            5 ps                         10 ps
 Max transition, signal nets 100 ps                       75 ps
 Max transition, clock nets  75 ps                        75 ps
 Clock tree, macros, pins    Built by the flow            Frozen at the base's
-Cells                       Built by the flow            95 added, 141 resized, 19
-                                                         moved, 357 instances touched
-                                                         (0.15%)
+Cells                       Built by the flow            115 added, 173 resized, 17
+                                                         moved, 486 instances touched
+                                                         (0.21%)
 =========================== ============================ ==============================
 
 Setup uncertainty is 32 ps in both. The two revisions of the RTL frozen
-at ``2ea5944`` are built (runs/route-18.rst), and the sign-off command's
-runs on them passed every check that ran but were stopped in its timing
-audit, which does not finish within a session (runs/signoff-09.rst), so
-they are not signed off. Those of the earlier RTL (``61fe363``), repair-05 and eco2-03 with 30
+at ``2ea5944`` are built at 52% starting utilization (runs/route-21.rst).
+No whole sign-off run has ended on them, so they are not signed off
+(runs/signoff-14.rst). Those of the earlier RTL (``61fe363``), repair-05 and eco2-03 with 30
 cells added and 116 instances touched, were signed off by the whole runs
 signoff-05 and signoff-06 of the two configurations, the second stepping's
 with 10 ps of hold uncertainty and a 75 ps transition limit, each SIGNOFF

@@ -452,39 +452,38 @@ in the east beyond the notch, and the commit and squash registers at the
 notch. The SRAM clock pins are taken from the trunk about one SRAM hold time
 (55 ps with derate) early, so that their 3,696 input pins need no hold
 buffers. A clock gate's own clock pin sits one level of the tree above its
-registers, so it sees the clock about 150 ps before them at SS (314 against
-462 ps on average after the tree of route-20). The paths into the gate
+registers, so it sees the clock about 150 ps before them at SS (306 against
+450 ps on average after the tree of route-21). The paths into the gate
 enables are timed and repaired like any other path, and no ready input
 reaches one. The APB clock has a small separate tree at the south end.
 
 The tree builder aims at 40 ps of leaf slew and bounds skew at 40 ps. It
 plans about 14 ps of skew at the flip-flops and allows about 27 ps more for
 routing. The table gives the late rising arrival of the core clock on the
-routed base of the RTL frozen at ``2ea5944`` (route-20, repaired as
-repair-08), over every sink, as ``make clock-skew`` measures it. The
+routed base of the RTL frozen at ``2ea5944`` (route-21, repaired as
+repair-09), over every sink, as ``make clock-skew`` measures it. The
 post-route repair and the second stepping's ECO leave the tree as it is.
 
 ================== ======= =============== =============== ===============
 Sinks              Count   SS (ps)         TT (ps)         FF (ps)
                            mean, skew      mean, skew      mean, skew
 ================== ======= =============== =============== ===============
-Flip-flops         16,337  462, 33         344, 27         278, 24
-Clock gates        45      314, 167        235, 127        192, 104
-SRAM clock pins    14      407, 31         304, 22         247, 22
+Flip-flops         16,337  450, 33         333, 29         268, 30
+Clock gates        45      306, 168        226, 124        182, 100
+SRAM clock pins    14      398, 65         296, 49         239, 39
 ================== ======= =============== =============== ===============
 
 The skew that the flow's reports and the sign-off timer give for the core
-clock (79 ps at SS in the flow's final report on route-20) is larger,
+clock (83 ps at SS in the flow's final report on route-21) is larger,
 because it is taken between the early and the late arrival. The 5% derates
-on about 460 ps of insertion delay alone make up about 45 ps of it. A figure
+on about 450 ps of insertion delay alone make up about 45 ps of it. A figure
 that counts the clock gates is larger still, since the tree reaches a gate
 up to 230 ps before its registers by design, a gate standing one level above
 its branch. Neither is skew between flip-flops. The SRAM clock pins are
-taken early from the trunk, 34 to 65 ps before the flip-flop mean at SS on
-route-20. The 33 ps at SS lie within the tree builder's own allowance of
-about 41 ps. The earliest flip-flops are entry registers of dispatch link 0
-at the west edge and the latest a skid register of the decode queue in the
-north.
+taken early from the trunk, 1 to 66 ps before the flip-flop mean at SS on
+route-21. The 33 ps at SS lie within the tree builder's own allowance of
+about 41 ps. At SS the earliest flip-flop is a register of count slice 4
+and the latest an output register of dispatch link 1.
 
 9 Test
 ======
