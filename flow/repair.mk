@@ -134,8 +134,8 @@ reset-paths:
 # Constraint checks of each mode on the repaired layout by default: clock
 # periods and uncertainty against the specification, endpoints that no
 # constraint reaches, and each exception's reason comment, the paths it names
-# and its reach. They stand in for the sign-off command's timing audit where
-# that cannot finish (runs/signoff-09.rst).
+# and its reach. They stand in for the sign-off command's timing audit on a
+# layout whose whole sign-off run has not ended (runs/signoff-13.rst).
 SDC_CHECK_RESULTS ?= $(REPAIR_RESULTS)
 SDC_CHECK_EXTRA   ?=
 SDC_CHECK_HOLD_PS ?= 5
