@@ -419,10 +419,10 @@ The block is flat, so the whole static drop limit of 2% per rail, 12.6 mV,
 belongs to it and is counted from the bump sites. The chip's drop to those
 sites is outside that budget.
 
-The sign-off command's drop analysis on the repaired base (repair-08, run
-signoff-09) gave a worst static drop of 1.44% (9.1 mV) on VDD and 1.86%
-(11.7 mV) on VSS at SS, against the 2% limit, and the same on the second
-stepping (eco2-06, signoff-10).
+The sign-off command's drop analysis on the repaired base (repair-09, run
+signoff-16) gave a worst static drop of 1.58% (10.0 mV) on VDD and 1.74%
+(10.9 mV) on VSS at SS, against the 2% limit, and the same on the second
+stepping (eco2-07, signoff-17).
 
 10 Scan
 =======

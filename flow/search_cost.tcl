@@ -6,7 +6,9 @@
 # A diagnostic, outside the build and CI. It reads a database and its
 # parasitics as the sign-off command exported them, one set of constraints,
 # and times path searches from a few inputs, first without the path
-# exceptions and then with them. Run it in OpenROAD with one thread:
+# exceptions and then with them. It measures the timer that the sign-off
+# command's audit runs in, so it runs in the same OpenROAD binary, with one
+# thread as the audit does:
 #
 #   SEARCH_COST_LIBS=<file listing one Liberty file a line>
 #   SEARCH_COST_ODB=<exported .odb> SEARCH_COST_SPEF=<SS .spef>

@@ -74,6 +74,9 @@ route-20   5ccebaf   final        >= 0      0.0       0.009    36        0     2
 repair-08  5ccebaf   repair       +0.009    0.0       0.011    --        0     25,934      route-18.rst
 eco2-06    5ccebaf   second ECO   +0.009    0.0       0.006    --        0     25,942      route-18.rst
 synth-11   394e452   synthesis    (v)       --        --       --        --    --          synth-11.rst
+route-21   c37bac9   final        >= 0      0.0       0.009    30        0     25,816      route-21.rst
+repair-09  c37bac9   repair       +0.015    0.0       0.011    --        0     25,988      route-21.rst
+eco2-07    c37bac9   second ECO   +0.012    0.0       0.006    --        0     25,997      route-21.rst
 ========== ========= ============ ========= ========= ======== ========= ===== =========== ===============
 
 (a) RTL before the first commit of the front pipeline, medium effort.
@@ -160,10 +163,15 @@ constraints that time the resets through the synchronizers' clear pins
 inferred clock gate broke one scan chain, and route-19 and its runs were
 not taken further either, because their die came to 93,745 um2 at the
 flow's 52% starting utilization, over the limit of 88,800 um2. route-20, at
-55%, is the base of that RTL. The sign-off command's runs on repair-08
+55%, was its base until the outline went back to the specified 52% with a
+die limit of 93,800 um2: route-21 (route-21.rst) is the base of that RTL
+now, with repair-09 and eco2-07. The sign-off command's runs on repair-08
 (signoff-09) and eco2-06 (signoff-10) are recorded in signoff-09.rst with
 their excerpts signoff-09-excerpt.txt and signoff-10-excerpt.txt; both were
-stopped in the timing audit and gave no verdict.
+stopped in the timing audit and gave no verdict. signoff-13 (signoff-13.rst)
+times that audit's phases on repair-08 and measures what its path searches
+cost. The runs on repair-09 and eco2-07, signoff-14 to signoff-19, are
+recorded in signoff-14.rst.
 
 From synth-04 on, placement includes setup repair with ideal clocks, and
 place-06's unrepaired WNS was -0.315 ns. The ECO and repair rows give the
