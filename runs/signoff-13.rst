@@ -44,9 +44,9 @@ Port census with the exceptions                      from 04:08      --
 The census traces every port bit alone. Of the 1,715 ports, 780 are
 inputs; a row of an input costs a path search from it, and the 935 outputs
 went by at about 165 rows a minute. The run was stopped at 04:17, before
-the second census wrote its first port row, when the machine ran out of
-memory as the two whole runs of signoff-14 and signoff-15 started beside
-it (runs/signoff-14.rst). It gave no verdict.
+the second census wrote its first port row, to free memory when the
+machine ran out of it beside the whole run signoff-14 and its RTL check
+(runs/signoff-14.rst). It gave no verdict.
 
 3 The Cost of One Search
 ========================
@@ -132,5 +132,5 @@ session's start, and two runs side by side share the machine's 47 GB.
 The second census was not timed in a sign-off run, since signoff-13 was
 stopped before it. The same searches were not timed on the earlier RTL's
 layout: its rebuild from ``d24e332`` was stopped to free memory for the
-sign-off runs of section 2. The variants of the first table were timed by
-scratch scripts, which are not kept.
+sign-off runs signoff-14 and signoff-15. The variants of the first table
+were timed by scratch scripts, which are not kept.
