@@ -6,9 +6,10 @@
 include = ["signoff/anole_ren.limits.toml", "signoff/anole_ren.power.toml"]
 design  = "design.json"
 
-# The timing audit of one mode takes about an hour on this design, so
-# every time-out is tripled
-patience = 3
+# The timing audit of one mode takes about three hours on this design
+# (runs/signoff-13.rst), over the one-hour time-out, so every time-out is
+# multiplied by six
+patience = 6
 
 # The base is the repair stage of the base flow, the ECO's start
 [vars]
