@@ -66,10 +66,14 @@ early: $(EARLY_DB)
 # Both revisions: the base flow to GDS with its post-route repair, the
 # second stepping's ECO on it, the sign-off command on each, then the
 # project's own checks on each layout. The two sign-off runs go one after
-# the other on three cores each. With three, one run alone used up to
-# 42 GB of the machine's 47: the RTL check's elaboration reached 24 GB,
-# and the command's own process grows to 28 GB. A fourth job or a second
-# run beside it leaves too little memory.
+# the other on four jobs each: the command asks for each mode's timing
+# audit from every corner's session through a pool of one thread a job, so
+# with three jobs the functional mode's three corners took every thread and
+# the shift mode's audit of about three hours waited for the functional
+# one; with four both audits run side by side (runs/signoff-20.rst). One
+# run alone uses up to about 42 GB of the machine's 47 (the RTL check's
+# elaboration about 20 GB, the command's own process up to 28 GB), so a
+# second run beside it swaps.
 #
 # make signoff is the three parts below in order. Each part builds what it
 # needs from the committed files, so each can also be run alone from a clean
@@ -80,7 +84,7 @@ early: $(EARLY_DB)
 # compare each figure with runs/signoff.csv; with one listed, they write
 # their figures there instead (--record), since a release run cannot.
 ECO_SIGNOFF_CONFIG := signoff/anole_ren_eco.toml
-SIGNOFF_JOBS       ?= 3
+SIGNOFF_JOBS       ?= 4
 SIGNOFF_RELEASE    ?= $(if $(wildcard signoff/pending tb/pending),,--release)
 SIGNOFF_RECORD     ?= $(if $(SIGNOFF_RELEASE),,--record)
 
