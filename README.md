@@ -37,7 +37,8 @@ starting utilization with the flow of commit `c37bac9`
 OCV. No whole sign-off run has ended on these layouts, so they have no
 verdict. Figures marked signoff-14 to signoff-19 come from the sign-off
 command's own reports of its whole runs, ended early, and partial runs on
-them (runs/signoff-14.rst); the others are the layout flow's and the
+them (runs/signoff-14.rst), and signoff-20 to signoff-23 are the whole runs
+that followed (runs/signoff-20.rst); the others are the layout flow's and the
 project's own checks'. Each figure names the run that made it
 (runs/README.rst).
 
@@ -64,9 +65,9 @@ project's own checks'. Each figure names the run that made it
 | Equivalence to the RTL      | Proved                                          | proved (sign-off equivalence and RTL checks, signoff-14; `make equiv-place`, route-21) | proved (signoff-15; `make equiv-eco`, eco2-07) |
 | Scan chains                 | 40 chains shift                                 | pass, 16,364 scan flip-flops (`make scan-shift`, repair-09) | pass, 16,364 scan flip-flops (`make scan-shift`, eco2-07) |
 | Static IR drop              | At most 2% per rail                             | 1.58% VDD, 1.74% VSS (signoff-16) | 1.58% VDD, 1.74% VSS (signoff-17) |
-| DRC and LVS                 | No class of error beyond a stock block's        | LVS pass (signoff-14); DRC had not ended when signoff-16 was stopped | LVS pass (signoff-15); DRC had not ended when signoff-17 was stopped |
+| DRC and LVS                 | No class of error beyond a stock block's        | LVS pass (signoff-14, signoff-20); DRC had not ended when signoff-16 and signoff-20 were stopped | LVS pass (signoff-15, signoff-21); DRC had not ended when signoff-17 and signoff-21 were stopped |
 | Constraints                 | Every exception reasoned and real, nothing unconstrained | the sign-off audit has not run on this layout; the command's early run on the routed DEF passes exceptions, constrained and sdc (signoff-18); own `make sdc-checks` 44 of 44 pass (repair-09) | early run passes (signoff-19); own `make sdc-checks` 44 of 44 pass (eco2-07) |
-| Sign-off verdict            | SIGNOFF PASS for both revisions                 | none: no whole run has ended (signoff-14 ended on a full disk after 15 groups had passed) | none: no whole run has ended (signoff-15) |
+| Sign-off verdict            | SIGNOFF PASS for both revisions                 | none: no whole run has ended; signoff-20 passed every group but drc, mutants and the four that read the timing audit before it was stopped, and signoff-22 is the whole run that follows it (runs/signoff-20.rst) | none: no whole run has ended; signoff-21 passed every group but drc, mutants and the audit's four before it was stopped, and signoff-23 was stopped for memory |
 
 ## Status
 
@@ -96,10 +97,18 @@ checks read spends about 4 to 7 s on a path search from each of the 780
 input bits in each of its two port censuses, over all 74,370 timed
 endpoints, whatever the constraints; the clear-pin arcs and the reset
 exceptions make no measurable difference, so the reset bounds stay timed
-(runs/signoff-13.rst). A whole run therefore takes about seven hours, and
-fits the machine's eight-hour session only when it starts at the session's
-start. The runs on route-21 were ended early, by memory and by a full
-disk, and partial runs followed (runs/signoff-14.rst): every group that ran passed on both revisions, timing at every corner in both modes with parasitics, electrical limits, drop, LVS, equivalence and gate-level simulation included; DRC on both and the routing check on the ECO had not ended when the partial runs were stopped. The four
+(runs/signoff-13.rst). Each mode's audit takes about 3.1 hours. With three
+jobs the command ran the two modes' audits one after the other, since the
+functional mode's three corners took all three of its threads, and a whole
+run took about seven hours; with four jobs (`SIGNOFF_JOBS`) the two audits
+run side by side (runs/signoff-20.rst). The first runs on route-21 were
+ended early, by memory and by a full disk, and partial runs followed
+(runs/signoff-14.rst). The whole runs signoff-20 (base) and signoff-21
+(ECO), at three jobs, passed every group but drc, mutants and the four
+that read the audit, the ECO's routing check included, and were stopped
+when it was clear that their second audits would end after the machine's
+session; signoff-23, the ECO's run at four jobs, was stopped for memory so
+that the base's signoff-22 could go on alone. The four
 audit checks stand in signoff/pending as not judged, and the project's own
 checks stand in for them: `make sdc-checks` (clock periods and
 uncertainty, unconstrained endpoints, and each exception's reason, paths
@@ -156,9 +165,13 @@ Open:
 - the sign-off verdict of both revisions of the frozen RTL: no whole run
   has ended on route-21's layouts, so the timing audit's exceptions,
   constrained, clocks and sdc checks are listed as not judged
-  (signoff/pending) and the own checks above stand in; DRC on both and the routing check on the ECO had not ended in the partial runs; no run has
-  written these layouts' figures to runs/signoff.csv, which still holds the
-  earlier RTL's, so no release run can compare them
+  (signoff/pending) and the own checks above stand in; DRC and the mutant
+  check on both had not ended when the runs were stopped (signoff-20,
+  signoff-21); no run has written these layouts' figures to
+  runs/signoff.csv, which still holds the earlier RTL's, so no release run
+  can compare them. Two whole runs side by side swap on this machine, so
+  each revision needs a run of its own, estimated at five hours at four
+  jobs
 - global-route overflow of 30 tracks at the base flow's global route
   (route-21), against the flow's own aim of none before detailed routing,
   which the specification does not set; the detailed router ends with no
@@ -193,9 +206,10 @@ from the committed files and can also run alone from a clean checkout:
 signoff/anole_ren.toml, `make signoff-eco` builds the base and the ECO and
 runs it on signoff/anole_ren_eco.toml, and `make signoff-own` runs the
 project's own checks on both layouts (scan shift, targets, clock slew and
-skew, four-state reset). The sign-off runs go one after the other on three
-cores each (`SIGNOFF_JOBS`), and each takes about seven hours on this
-design, most of it in the timing audit (runs/signoff-13.rst). With no open item listed in signoff/pending or
+skew, four-state reset). The sign-off runs go one after the other on four
+jobs each (`SIGNOFF_JOBS`), so that the two modes' timing audits of about
+three hours each run side by side (runs/signoff-13.rst,
+runs/signoff-20.rst). With no open item listed in signoff/pending or
 tb/pending they apply the release bars (`--release`), which compare every
 figure with runs/signoff.csv; with one listed they write their figures
 there (`--record`) instead. Layout runs repeat exactly at a given
