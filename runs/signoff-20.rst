@@ -130,5 +130,12 @@ rtl          6 of 6, 3922
 
 frozen, antenna and rebuilt were not applicable. The six timing sessions
 had ended at 12:32, and at 12:33 the audits of both modes started side by
-side, as the fourth job allows. drc, mutants, routing and the four groups
-that read the audit were still running when this record was written.
+side, as the fourth job allows. Later, drc passed 3 of 3 items (8062 s)
+and mutants 2 of 2 (8314 s). The functional mode's first port census ran
+from 12:45 to about 13:56, its exceptions' coverage to about 14:19, and its
+second census to about 15:45. The four groups that read the audit then
+passed: exceptions 3 of 3 (17862 s), clocks 16 of 16 (17863 s),
+constrained 19 of 19 (17864 s) and sdc 23 of 23 (17865 s). At 16:02 the
+routing check and the groups that come at a run's end (goals, record,
+levels, faults) had not reported, and the run had given no verdict; it was
+ended with the machine's session.
