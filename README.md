@@ -34,8 +34,8 @@ Specification, Section 12): the base (first silicon, repair-09) and the
 second stepping's ECO on it (eco2-07), laid out at the specified 52%
 starting utilization with the flow of commit `c37bac9`
 (runs/route-21.rst). Timing targets apply at SS, 0.63 V and 100 C with 5%
-OCV. No whole sign-off run has ended on these layouts, so they have no
-verdict. Figures marked signoff-14 to signoff-19 come from the sign-off
+OCV. The base is signed off by the whole run signoff-22; no whole run has
+ended on the ECO, so it has no verdict. Figures marked signoff-14 to signoff-19 come from the sign-off
 command's own reports of its whole runs, ended early, and partial runs on
 them (runs/signoff-14.rst), and signoff-20 to signoff-23 are the whole runs
 that followed (runs/signoff-20.rst); the others are the layout flow's and the
@@ -65,9 +65,9 @@ project's own checks'. Each figure names the run that made it
 | Equivalence to the RTL      | Proved                                          | proved (sign-off equivalence and RTL checks, signoff-14; `make equiv-place`, route-21) | proved (signoff-15; `make equiv-eco`, eco2-07) |
 | Scan chains                 | 40 chains shift                                 | pass, 16,364 scan flip-flops (`make scan-shift`, repair-09) | pass, 16,364 scan flip-flops (`make scan-shift`, eco2-07) |
 | Static IR drop              | At most 2% per rail                             | 1.58% VDD, 1.74% VSS (signoff-16) | 1.58% VDD, 1.74% VSS (signoff-17) |
-| DRC and LVS                 | No class of error beyond a stock block's        | LVS pass (signoff-14, signoff-20); DRC had not ended when signoff-16 and signoff-20 were stopped | LVS pass (signoff-15, signoff-21); DRC had not ended when signoff-17 and signoff-21 were stopped |
-| Constraints                 | Every exception reasoned and real, nothing unconstrained | the sign-off audit has not run on this layout; the command's early run on the routed DEF passes exceptions, constrained and sdc (signoff-18); own `make sdc-checks` 44 of 44 pass (repair-09) | early run passes (signoff-19); own `make sdc-checks` 44 of 44 pass (eco2-07) |
-| Sign-off verdict            | SIGNOFF PASS for both revisions                 | none: no whole run has ended; signoff-20 passed every group but drc, mutants and the four that read the timing audit before it was stopped, and signoff-22 is the whole run that follows it (runs/signoff-20.rst) | none: no whole run has ended; signoff-21 passed every group but drc, mutants and the audit's four before it was stopped, and signoff-23 was stopped for memory |
+| DRC and LVS                 | No class of error beyond a stock block's        | DRC and LVS pass (signoff-22) | LVS pass (signoff-15, signoff-21); DRC had not ended when signoff-17 and signoff-21 were stopped |
+| Constraints                 | Every exception reasoned and real, nothing unconstrained | the sign-off audit passes exceptions, constrained, clocks and sdc (exceptions 3 of 3, constrained 19 of 19, clocks 16 of 16, sdc 23 of 23, signoff-22); own `make sdc-checks` 44 of 44 pass (repair-09) | early run passes (signoff-19); own `make sdc-checks` 44 of 44 pass (eco2-07) |
+| Sign-off verdict            | SIGNOFF PASS for both revisions                 | SIGNOFF PASS, whole run signoff-22 with its figures recorded in runs/signoff.csv (runs/signoff-20.rst) | none: no whole run has ended; signoff-21 passed every group but drc, mutants and the audit's four before it was stopped, and signoff-23 was stopped for memory |
 
 ## Status
 
@@ -91,8 +91,10 @@ extraction, and the placed base netlist and the ECO's netlist are proved
 equal to the RTL (runs/route-21.rst). The die is 93,745 um2 against the
 limit of 93,800 um2.
 
-This RTL is not signed off: no whole sign-off run has ended on either
-revision. The timing audit that the exceptions, constrained, clocks and sdc
+The base of this RTL (repair-09) is signed off: the whole run signoff-22
+gave SIGNOFF PASS at 16:02 after 312 minutes, with its figures written to
+runs/signoff.csv (runs/signoff-20.rst). The second stepping's ECO (eco2-07)
+is not signed off: no whole sign-off run has ended on it. The timing audit that the exceptions, constrained, clocks and sdc
 checks read spends about 4 to 7 s on a path search from each of the 780
 input bits in each of its two port censuses, over all 74,370 timed
 endpoints, whatever the constraints; the clear-pin arcs and the reset
@@ -108,7 +110,7 @@ ended early, by memory and by a full disk, and partial runs followed
 that read the audit, the ECO's routing check included, and were stopped
 when it was clear that their second audits would end after the machine's
 session; signoff-23, the ECO's run at four jobs, was stopped for memory so
-that the base's signoff-22 could go on alone. The four
+that the base's signoff-22 could go on alone. For the ECO the four
 audit checks stand in signoff/pending as not judged, and the project's own
 checks stand in for them: `make sdc-checks` (clock periods and
 uncertainty, unconstrained endpoints, and each exception's reason, paths
@@ -162,16 +164,14 @@ Closed in this state:
 
 Open:
 
-- the sign-off verdict of both revisions of the frozen RTL: no whole run
-  has ended on route-21's layouts, so the timing audit's exceptions,
-  constrained, clocks and sdc checks are listed as not judged
-  (signoff/pending) and the own checks above stand in; DRC and the mutant
-  check on both had not ended when the runs were stopped (signoff-20,
-  signoff-21); no run has written these layouts' figures to
-  runs/signoff.csv, which still holds the earlier RTL's, so no release run
-  can compare them. Two whole runs side by side swap on this machine, so
-  each revision needs a run of its own, estimated at five hours at four
-  jobs
+- the sign-off verdict of the second stepping's ECO (eco2-07): no whole
+  run has ended on it, so the timing audit's exceptions, constrained,
+  clocks and sdc checks are listed as not judged for it (signoff/pending)
+  and the own checks above stand in; DRC and the mutant check had not
+  ended when signoff-21 was stopped; runs/signoff.csv holds the base's
+  figures from signoff-22 and still the earlier RTL's for the ECO. Two
+  whole runs side by side swap on this machine, so the ECO needs a run of
+  its own, about five hours at four jobs as signoff-22 took
 - global-route overflow of 30 tracks at the base flow's global route
   (route-21), against the flow's own aim of none before detailed routing,
   which the specification does not set; the detailed router ends with no
