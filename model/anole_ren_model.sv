@@ -15,6 +15,10 @@ package anole_ren_model;
   localparam int USED_PER_CLUSTER = 240;
   localparam int COPY_BITS        = 20;
   localparam int COPY_PROD        = 19;
+  // Checkpoint entries: up to 64 can be allocated (the Anole-REN Interface,
+  // Section 3.7). The bench takes the depth from here, not from the RTL's
+  // package, so that a shallower list in the RTL fails it.
+  localparam int CKPT_ENTRIES     = 64;
 
   // Offsets 60 to 63 of every 64 numbers are never in use
   function automatic bit unused_number(bit [8:0] preg);
@@ -388,8 +392,8 @@ package anole_ren_model;
     function int epoch_of_tag(bit [5:0] entry);
       int epoch;
       epoch = epoch_of_entry(entry);
-      if (epoch >= CKPTS && epoch_waiting(epoch - CKPTS))
-        return epoch - CKPTS;
+      if (epoch >= CKPT_ENTRIES && epoch_waiting(epoch - CKPT_ENTRIES))
+        return epoch - CKPT_ENTRIES;
       return epoch;
     endfunction
 
@@ -458,7 +462,7 @@ package anole_ren_model;
         fail($sformatf("link %0d presents squashed seq %0d two cycles after the squash", link, uop.seq));
       if (uop.cluster != link[0])
         fail($sformatf("seq %0d of cluster %0d presented on link %0d", uop.seq, uop.cluster, link));
-      old_epoch = uop.epoch - CKPTS;
+      old_epoch = uop.epoch - CKPT_ENTRIES;
       if (uop.tag_ingrp && old_epoch >= 1 && !uop.squashed) begin
         if (!free_cycle.exists(old_epoch) || free_cycle[old_epoch] >= cycle)
           fail($sformatf("seq %0d renamed while checkpoint entry %0d was still in use", uop.seq, uop.tag_ckpt));
@@ -846,7 +850,7 @@ package anole_ren_model;
       rec.after      = 0;
       rec.open_until = 32'h7fffffff;
       for (int e = epoch + 1; e <= epoch_count; e++)
-        if (e < CKPTS || !epoch_waiting(e - CKPTS))
+        if (e < CKPT_ENTRIES || !epoch_waiting(e - CKPT_ENTRIES))
           rec.after[entry_of(e)] = 1;
       squashes.push_back(rec);
       while (squashes.size() > 8)

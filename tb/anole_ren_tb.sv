@@ -2449,10 +2449,30 @@ module anole_ren_tb;
   // limits
   // ==========================================================================
 
+  // Whether the group of an epoch has a micro-op on a dispatch link
+  function automatic bit group_renamed(int epoch);
+    if (!model.epoch_group.exists(epoch))
+      return 0;
+    foreach (model.epoch_group[epoch].uops[l])
+      if (model.epoch_group[epoch].uops[l].present_cycle >= 0)
+        return 1;
+    return 0;
+  endfunction
+
+  // Entries from the oldest whose groups have been renamed, in order
+  function automatic int renamed_entries(int oldest);
+    int count;
+    count = 0;
+    while (count <= CKPT_ENTRIES && group_renamed(oldest + count))
+      count++;
+    return count;
+  endfunction
+
   task automatic test_limits();
     ren_stim_group group;
     int            seq;
     int            waited;
+    int            oldest;
     bit   [4:0]    dst;
     bit   [4:0]    src0;
     bit   [4:0]    src1;
@@ -2472,13 +2492,22 @@ module anole_ren_tb;
     ckfree_on  = 0;
     traffic_on = 1;
     waited     = 0;
-    while (model.allocated_entries() <= CKPTS && waited < 600) begin
+    while (model.allocated_entries() <= CKPT_ENTRIES && waited < 600) begin
       cycles(1);
       waited++;
     end
-    if (model.allocated_entries() <= CKPTS)
+    if (model.allocated_entries() <= CKPT_ENTRIES)
       fail("the checkpoint entries never ran out");
     cycles(40);
+    // Up to 64 entries can be allocated (the Anole-REN Interface, Section
+    // 3.7). With no frees and every link ready, the group of the 64th entry
+    // from the oldest has been renamed, and the group after it waits.
+    oldest = model.freed_count + 1;
+    if (!group_renamed(oldest + CKPT_ENTRIES - 1))
+      fail($sformatf("with no frees only %0d checkpoint entries were allocated, expected %0d",
+                     renamed_entries(oldest), CKPT_ENTRIES));
+    if (group_renamed(oldest + CKPT_ENTRIES))
+      fail($sformatf("a group with a branch was renamed while all %0d entries were allocated", CKPT_ENTRIES));
     ckfree_on = 1;
     cycles(100);
 
@@ -3781,7 +3810,7 @@ module anole_ren_tb;
     ckfree_on = 0;
 
     // the window
-    for (int g = 0; g < CKPTS; g++)
+    for (int g = 0; g < CKPT_ENTRIES; g++)
       push_group(window_group(cluster, g));
     wait_fifo();
     cycles(20);
@@ -3811,7 +3840,7 @@ module anole_ren_tb;
     if (older == null || older.squashed || older.transfer_cycle < 0)
       fail($sformatf("shape %0d: seq %0d, older than every entry, did not transfer", shape, older_seq));
     if (shape == 3) begin
-      if (!model.epoch_group.exists(CKPTS) || !model.epoch_group[CKPTS].uops[1].transferred || model.freed_count != 0)
+      if (!model.epoch_group.exists(CKPT_ENTRIES) || !model.epoch_group[CKPT_ENTRIES].uops[1].transferred || model.freed_count != 0)
         fail("shape 3: the 64th entry was not allocated after the older micro-op left");
     end
     $display("full window shape %0d: seq %0d transferred in cycle %0d", shape, older_seq,
