@@ -142,7 +142,9 @@ Closed in this state:
   frozen RTL (signoff-14) and its mutant check (29 of 30 and 19 of 20
   mutants caught, bench-06 and signoff-09, after a walk through every
   register in the replica run); survivors 18 and 94 are proved equal by
-  `make mutant-proofs`
+  `make mutant-proofs`; the limits run checks the interface's depth of 64
+  checkpoint entries from the bench's own model, and the same sign-off
+  checks pass on that bench with the same figures (runs/bench-07.rst)
 - the floorplan at the specified 52% starting utilization, which the
   floorplan check now holds itself, and the base flow to GDS (`make
   final`), its post-route repair (`make repair`) and the second stepping's
