@@ -171,8 +171,9 @@ their excerpts signoff-09-excerpt.txt and signoff-10-excerpt.txt; both were
 stopped in the timing audit and gave no verdict. signoff-13 (signoff-13.rst)
 times that audit's phases on repair-08 and measures what its path searches
 cost. The runs on repair-09 and eco2-07, signoff-14 to signoff-19, are
-recorded in signoff-14.rst, and the whole runs on them that followed,
-signoff-20 to signoff-23, in signoff-20.rst.
+recorded in signoff-14.rst, the whole runs on them that followed,
+signoff-20 to signoff-23, in signoff-20.rst, and the ECO's whole run alone,
+signoff-24, in signoff-24.rst.
 
 From synth-04 on, placement includes setup repair with ideal clocks, and
 place-06's unrepaired WNS was -0.315 ns. The ECO and repair rows give the

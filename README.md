@@ -37,8 +37,9 @@ starting utilization with the flow of commit `c37bac9`
 OCV. The base is signed off by the whole run signoff-22; no whole run has
 ended on the ECO, so it has no verdict. Figures marked signoff-14 to signoff-19 come from the sign-off
 command's own reports of its whole runs, ended early, and partial runs on
-them (runs/signoff-14.rst), and signoff-20 to signoff-23 are the whole runs
-that followed (runs/signoff-20.rst); the others are the layout flow's and the
+them (runs/signoff-14.rst), signoff-20 to signoff-23 are the whole runs
+that followed (runs/signoff-20.rst), and signoff-24 is the ECO's whole run
+alone (runs/signoff-24.rst); the others are the layout flow's and the
 project's own checks'. Each figure names the run that made it
 (runs/README.rst).
 
@@ -65,9 +66,9 @@ project's own checks'. Each figure names the run that made it
 | Equivalence to the RTL      | Proved                                          | proved (sign-off equivalence and RTL checks, signoff-14; `make equiv-place`, route-21) | proved (signoff-15; `make equiv-eco`, eco2-07) |
 | Scan chains                 | 40 chains shift                                 | pass, 16,364 scan flip-flops (`make scan-shift`, repair-09) | pass, 16,364 scan flip-flops (`make scan-shift`, eco2-07) |
 | Static IR drop              | At most 2% per rail                             | 1.58% VDD, 1.74% VSS (signoff-16) | 1.58% VDD, 1.74% VSS (signoff-17) |
-| DRC and LVS                 | No class of error beyond a stock block's        | DRC and LVS pass (signoff-22) | LVS pass (signoff-15, signoff-21); DRC had not ended when signoff-17 and signoff-21 were stopped |
+| DRC and LVS                 | No class of error beyond a stock block's        | DRC and LVS pass (signoff-22) | DRC pass (signoff-24); LVS pass (signoff-21, signoff-24) |
 | Constraints                 | Every exception reasoned and real, nothing unconstrained | the sign-off audit passes exceptions, constrained, clocks and sdc (exceptions 3 of 3, constrained 19 of 19, clocks 16 of 16, sdc 23 of 23, signoff-22); own `make sdc-checks` 44 of 44 pass (repair-09) | early run passes (signoff-19); own `make sdc-checks` 44 of 44 pass (eco2-07) |
-| Sign-off verdict            | SIGNOFF PASS for both revisions                 | SIGNOFF PASS, whole run signoff-22 with its figures recorded in runs/signoff.csv (runs/signoff-20.rst) | none: no whole run has ended; signoff-21 passed every group but drc, mutants and the audit's four before it was stopped, and signoff-23 was stopped for memory |
+| Sign-off verdict            | SIGNOFF PASS for both revisions                 | SIGNOFF PASS, whole run signoff-22 with its figures recorded in runs/signoff.csv (runs/signoff-20.rst) | none: no whole run has ended; signoff-24 passed every group that ended, drc and mutants included, and could not finish the audit's four, ir and routing within the machine's session (runs/signoff-24.rst) |
 
 ## Status
 
@@ -103,14 +104,21 @@ exceptions make no measurable difference, so the reset bounds stay timed
 jobs the command ran the two modes' audits one after the other, since the
 functional mode's three corners took all three of its threads, and a whole
 run took about seven hours; with four jobs (`SIGNOFF_JOBS`) the two audits
-run side by side (runs/signoff-20.rst). The first runs on route-21 were
+ran side by side in signoff-22 (runs/signoff-20.rst). They did not in
+signoff-24, the ECO's run of four jobs alone on the machine: the command
+starts a timing run on the layout only while its own process and the runs
+already going fit in 80% of the machine's memory, and with its own
+process at 27.8 GB the functional mode's audit waited for the shift
+mode's, which put the run's end past the machine's session
+(runs/signoff-24.rst). The first runs on route-21 were
 ended early, by memory and by a full disk, and partial runs followed
 (runs/signoff-14.rst). The whole runs signoff-20 (base) and signoff-21
 (ECO), at three jobs, passed every group but drc, mutants and the four
 that read the audit, the ECO's routing check included, and were stopped
 when it was clear that their second audits would end after the machine's
 session; signoff-23, the ECO's run at four jobs, was stopped for memory so
-that the base's signoff-22 could go on alone. For the ECO the four
+that the base's signoff-22 could go on alone. signoff-24, the ECO's run
+alone, passed every group that ended, drc and mutants included. For the ECO the four
 audit checks stand in signoff/pending as not judged, and the project's own
 checks stand in for them: `make sdc-checks` (clock periods and
 uncertainty, unconstrained endpoints, and each exception's reason, paths
@@ -169,11 +177,14 @@ Open:
 - the sign-off verdict of the second stepping's ECO (eco2-07): no whole
   run has ended on it, so the timing audit's exceptions, constrained,
   clocks and sdc checks are listed as not judged for it (signoff/pending)
-  and the own checks above stand in; DRC and the mutant check had not
-  ended when signoff-21 was stopped; runs/signoff.csv holds the base's
-  figures from signoff-22 and still the earlier RTL's for the ECO. Two
-  whole runs side by side swap on this machine, so the ECO needs a run of
-  its own, about five hours at four jobs as signoff-22 took
+  and the own checks above stand in; signoff-24 passed every other group
+  that ended, drc and mutants included, and by 14:29 had not judged ir
+  and routing either (runs/signoff-24.rst);
+  runs/signoff.csv holds the base's figures from signoff-22 and still the
+  earlier RTL's for the ECO. A whole run of the ECO takes about five hours
+  when the two audits run side by side and about eight and a half when the command's
+  memory gate runs them one after the other, so it is to be started alone
+  at the start of a session
 - global-route overflow of 30 tracks at the base flow's global route
   (route-21), against the flow's own aim of none before detailed routing,
   which the specification does not set; the detailed router ends with no
