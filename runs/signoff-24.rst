@@ -67,15 +67,24 @@ signoff-22 the two audits started side by side, before the mutant and DRC
 checks had ended; here those two ended at 12:38 and 12:40, after the
 audits were asked for at 12:19.
 
-With about 3.1 hours a mode (runs/signoff-13.rst), the shift mode's audit
-ends near 15:35 and the functional one near 18:40, which is past the end
-of the machine's session. The run therefore cannot give its verdict in
-this session.
+At about 3.1 hours a mode (runs/signoff-13.rst), the shift mode's audit
+was expected to end near 15:35. At 15:55 it was still running, after 3
+hours 26 minutes, and the functional mode's audit, ir and routing had
+still not started. The functional mode's audit alone would end after the
+machine's session, so the run cannot give its verdict; it was left
+running until the session ended, and no later group is recorded here.
 
 4 State
 =======
 
 The ECO is not signed off. The exceptions, constrained, clocks and sdc
-checks, which read the audit, and the ir and routing groups have not been
+checks, which read the audit, and the ir and routing groups were not
 judged in this run; ir and routing passed on this layout in signoff-21
 (runs/signoff-20.rst).
+
+A whole run of the ECO therefore takes about five hours when the two audits
+start side by side, as in signoff-22, and more than eight and a half when
+the memory gate runs them one after the other, which is longer than one
+session of the machine. Which of the two happens depends on how large the
+command's own process is when the audits are asked for; nothing in the
+configuration sets it.

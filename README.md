@@ -178,13 +178,13 @@ Open:
   run has ended on it, so the timing audit's exceptions, constrained,
   clocks and sdc checks are listed as not judged for it (signoff/pending)
   and the own checks above stand in; signoff-24 passed every other group
-  that ended, drc and mutants included, and by 14:29 had not judged ir
+  that ended, drc and mutants included, and by 15:55 had not judged ir
   and routing either (runs/signoff-24.rst);
   runs/signoff.csv holds the base's figures from signoff-22 and still the
   earlier RTL's for the ECO. A whole run of the ECO takes about five hours
-  when the two audits run side by side and about eight and a half when the command's
-  memory gate runs them one after the other, so it is to be started alone
-  at the start of a session
+  when the two audits run side by side and more than eight and a half when the command's
+  memory gate runs them one after the other, longer than one session of
+  the machine; it is to be started alone at the start of a session
 - global-route overflow of 30 tracks at the base flow's global route
   (route-21), against the flow's own aim of none before detailed routing,
   which the specification does not set; the detailed router ends with no
